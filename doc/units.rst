@@ -1,0 +1,165 @@
+Jabiru-GMP units and internal interfaces
+========================================
+
+This page fixes the module boundaries inside ``jabiru_gmp`` so that the units
+can be written side by side. The port behaviour is in the interface page.
+Names in ``code`` are module or signal names in ``rtl/``. ``C`` is
+``CHANNELS``.
+
+Domains and their clocks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock net in the top
+     - Reset (synchronous, active high)
+   * - line
+     - ``lclk`` (output of ``line_clock_mux``)
+     - ``l_rst``
+   * - client
+     - ``s_clk`` (``sclk`` through ``test_clock_mux``)
+     - ``s_rst``
+   * - AHB
+     - ``h_clk`` (``hclk`` through ``test_clock_mux``)
+     - ``h_rst``
+
+Every register has a synchronous reset from its domain's ``reset_sync``.
+Only the synchroniser stages inside ``sync_cell`` and ``reset_sync`` go
+without. ``l_s_ready`` (line domain) and ``s_l_ready`` (client domain) are
+high while the other domain is out of reset, through ``sync_cell``.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Notes
+   * - ``sram_128x64``
+     - ``wclk, wen, waddr[6:0], wdata[63:0], rclk, ren, raddr[6:0], rdata[63:0]``
+     - One fakeregfile_128x64. ``rdata`` is valid in the cycle after ``ren``
+       and holds until the next read. ``wmask_in`` is tied to all ones.
+   * - ``sram_32x46``
+     - ``wclk, wen, waddr[4:0], wdata[45:0], rclk, ren, raddr[4:0], rdata[45:0]``
+     - One fakeregfile_32x46, same timing.
+   * - ``sync_cell #(WIDTH, STAGES=2)``
+     - ``clk, d[WIDTH-1:0], q[WIDTH-1:0]``
+     - Synchroniser flops, no reset, never scanned.
+   * - ``reset_sync``
+     - ``clk, rst_n_async, test_mode, rst``
+     - Asynchronous assertion, three-stage release. ``rst`` is low while
+       ``test_mode`` is high.
+   * - ``clock_gate``
+     - ``clk, enable, test_enable, gclk``
+     - ICG cell, ``test_enable`` from ``scan_en``.
+   * - ``test_clock_mux``
+     - ``clk, tclk, test_mode, clk_out``
+     - ``tclk`` when ``test_mode`` is high.
+   * - ``line_clock_mux``
+     - ``lclk_a, lclk_b, tclk, test_mode, sel_b, lclk``
+     - One AO222 cell with enables from negative-edge synchronisers on each
+       source; ``test_mode`` clears both line enables and sets the ``tclk`` one.
+
+Memories in the top
+-------------------
+
+``u_ingress_r{0,1}_c{0..3}`` and ``u_egress_r{0,1}_c{0..3}`` are
+``sram_128x64`` instances: row r, column c holds bytes 8c to 8c + 7 of each
+32-byte word. ``u_tx_count``, ``u_tx_cmcn``, ``u_rx_cmcn`` and ``u_rx_count``
+are ``sram_32x46`` instances, addressed by channel.
+
+Ingress FIFO pointers
+---------------------
+
+``tx_ingress`` (client) keeps a write pointer per channel in words, 8 bits,
+counting accepted words modulo 256. Word w of channel c lands at FIFO word
+``BASE + (w mod 2^SIZE_LOG2)`` in both rows. The write pointers cross to the
+line domain as Gray codes through ``sync_cell`` (2 stages).
+
+The line side keeps a read pointer per channel in bytes, 13 bits: the upper
+8 bits count whole words consumed, the low 5 bits the byte inside the word.
+The upper 8 bits cross back to the client as Gray codes. A channel's region
+has space when ``wp - rp_sync < 2^SIZE_LOG2``. The line side has
+``32 x (wp_sync - rp_word) - rp_byte`` bytes available.
+
+A line or client reset flushes the FIFO: the resetting side raises
+``flush`` for the other side through a ``sync_cell`` one stage shorter than
+the pointers' (one stage, plus the pointer's second stage), and the other
+side masks its fill count with it in the same cycle.
+
+Egress FIFO pointers
+--------------------
+
+The mirror arrangement: ``rx_extract`` (line) keeps a write pointer per
+channel in 8-byte chunks and a tail of at most 7 bytes; ``rx_egress``
+(client) keeps a read pointer per channel in words. The chunk write pointer
+crosses as Gray code, and the row map (128 x 4 bits, flops in the line
+domain) tells the reader which row holds each chunk.
+
+Unit boundaries
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Talks to
+   * - ``gmp_sched`` (TX and RX copies)
+     - line
+     - calendar and channel settings in; per block: channel, data count,
+       accumulator and Cm/P for ``lane_marks``
+   * - ``lane_marks`` (four copies)
+     - line
+     - 16 data marks per block from a, Cm and P
+   * - ``tx_pack``
+     - line
+     - ingress macros' read ports, ``ln_tx_data``
+   * - ``rx_extract``
+     - line
+     - ``ln_rx_data``, egress macros' write ports, row map
+   * - ``tx_ingress``
+     - client
+     - ``cl_in_*``, ingress macros' write ports, TX count table write port
+   * - ``rx_egress``
+     - client
+     - egress macros' read ports, ``cl_out_*``
+   * - ``cm_cn``
+     - line, client
+     - TX Cm per period for the schedule and ``jc_io``; TX Cm/Cn table write;
+       TX count table read; RX Cn filter, RX Cm/Cn table, ``cl_cn_*``
+   * - ``jc_io``
+     - line
+     - ``ln_tx_jc_*`` out, ``ln_rx_jc_*`` in, CRC-8, RX Cm per channel
+   * - ``ahb_regs``
+     - AHB, line, client
+     - ``ahb_*``, the apply handshake into line and client copies,
+       status synchronisers, HCLK read ports of the TX Cm/Cn and RX count
+       tables
+
+Settings copies
+---------------
+
+``ahb_regs`` holds the registers and, behind the apply handshake, the copies
+that the other domains use. Line domain outputs: ``ln_rate_b``,
+``ln_slot_blocks[7:0]``, ``ln_cal_used[79:0]``, ``ln_cal_chan[79:0][4:0]``,
+``ln_tx_en[C-1:0]``, ``ln_rx_en[C-1:0]``, ``ln_base[C-1:0][6:0]``,
+``ln_size_log2[C-1:0][2:0]``, ``ln_nominal[C-1:0][25:0]``, ``ln_drain[C-1:0]``.
+Client domain outputs: ``cl_tx_en``, ``cl_rx_en``, ``cl_base``,
+``cl_size_log2``. Status inputs: line ``ln_drained[C-1:0]`` (level),
+``ln_underflow_evt[C-1:0]``, ``ln_jc_error_evt[C-1:0]``,
+``ln_period_error_evt`` (one-cycle pulses), ``ln_rate_active``; client
+``cl_rx_empty[C-1:0]`` (level), ``cl_overflow_evt[C-1:0]`` (pulses). Pulses
+cross as toggles.
+
+Table sweeps
+------------
+
+Each 32x46 table is written once per period by its source domain, entry by
+entry for channels 0 to C - 1. The writer raises its sweep flag, waits 32 of
+its own cycles, writes, and lowers the flag. A reader in another domain reads
+only while it does not see the flag, through a two-stage ``sync_cell``.
