@@ -137,7 +137,9 @@ of blocks that each tributary slot gets in one period. Block b of a period
 out whole after 5 frames at rate A (S = 238, 4,760 words) and 8 frames at rate
 B (S = 95, 3,800 words), so the GMP period spans 5 or 8 server frames. The
 calendar position is carried across the frames inside a period and restarts
-only at ``ln_tx_pstart`` (``ln_rx_pstart`` on receive).
+only at ``ln_tx_pstart`` (``ln_rx_pstart`` on receive). ``SLOT_BLOCKS`` must
+be at least 8, so a period is at least 160 words long, and at most 204 at rate
+B, so P fits 18 bits.
 
 The framer marks the first word of every period with ``ln_tx_pstart`` and
 ``ln_rx_pstart``. A period start that arrives earlier or later than ``N x S /
@@ -157,7 +159,7 @@ JC sideband
 
 During period t the block sends, on the TX JC sideband, one entry for each
 channel 0 to ``CHANNELS - 1`` in ascending order, in consecutive cycles
-starting 16 cycles after the ``ln_tx_pstart`` request of period t. Each entry
+starting 64 cycles after the ``ln_tx_pstart`` request of period t. Each entry
 carries the Cm that the channel will use in period t + 1 (0 for a channel with
 no calendar entry). The framer inserts it into the overhead.
 
@@ -165,7 +167,8 @@ The CRC is CRC-8 with the polynomial x^8 + x^3 + x^2 + 1, initial value 0,
 computed most significant bit first over the 23 bits ``{chan[4:0], cm[17:0]}``.
 
 On receive, the framer presents the received entries in the same format, at
-any time in period t and at most one a cycle. At the next ``ln_rx_pstart`` the
+any time in period t up to 64 cycles before the next ``ln_rx_pstart``, at
+most one a cycle. At the next ``ln_rx_pstart`` the
 latest entry of each channel whose CRC is correct becomes that channel's Cm
 for period t + 1. An entry with a CRC error is dropped, the channel keeps its
 previous Cm, its bit in ``JC_ERROR`` is set, and its RX error count rises. A
@@ -233,6 +236,10 @@ Client egress
    * - ``cl_out_tlast``
      - out
      - The last word of a channel's stream before it goes empty
+
+The egress region of channel c has the same ``BASE`` and ``SIZE_LOG2`` in the
+128-word egress FIFO. A chunk that finds its channel's egress region full is
+dropped and sets bit c of ``RX_OVERFLOW``.
 
 The egress serves the channels that have a complete 32-byte word in their
 region in round-robin order, one word per ``sclk`` cycle while
@@ -336,6 +343,10 @@ ignore writes. ``ahb_hresp`` is always OKAY. ``ahb_irq`` is high while
      - JC_ERROR
      - W1C
      - Bit c: a received JC entry of channel c failed its CRC
+   * - 0x030
+     - RX_OVERFLOW
+     - W1C
+     - Bit c: a demapped chunk of channel c was dropped because its egress region was full
    * - 0x100 + 4i
      - CAL[i], i = 0 to 19
      - RW
@@ -373,14 +384,16 @@ domain writes its once-per-period sweep of a table, a ``*_LO`` read waits with
 Settings and the apply handshake
 --------------------------------
 
-CTRL, CAL and CH_CFG and CH_NOMINAL are registers of the AHB domain. The line
+CTRL, CAL, CH_CFG and CH_NOMINAL are registers of the AHB domain. The line
 and client domains work from copies of their own. Writing APPLY copies, in one
 handshake per domain, the rate, SLOT_BLOCKS and the calendar into the line
 domain and the settings of every channel whose TX_EN and RX_EN are both low in
-its current copy (a stopped channel) into both domains. Settings of a running
+its current copy (a stopped channel) into both domains. A domain whose own
+copy shows the channel stopped (for example after its own reset) takes the
+channel's settings even if the other domain's copy still runs. Settings of a running
 channel are left as they are. APPLY_BUSY is high until both domains have taken
 the copy, then IRQ_STATUS.APPLY_DONE is set. The rate and the calendar are
-taken only while every channel is stopped in the line domain's copy; an apply
+taken only while every channel is stopped in the line domain's copy. An apply
 at any other time copies neither and leaves the line clock alone.
 
 A change of RATE_SEL switches the line clock when it is applied.
@@ -411,11 +424,12 @@ For each enabled channel, the line domain computes the Cm of period t + 1 at
 the start of period t:
 
 * Cn is kept with 8 fraction bits. It starts at ``CH_NOMINAL`` and follows
-  ``Cn(t+1) = Cn(t) + (count(t) x 256 - Cn(t)) / 16``, where count(t) is the
-  number of client bytes accepted in period t, clamped to ``CH_NOMINAL``
+  ``Cn(t+1) = Cn(t) + (count x 256 - Cn(t)) / 16``, where count is the
+  number of client bytes accepted in period t - 2 (the newest count that the
+  client domain has written to the TX count table by then), clamped to ``CH_NOMINAL``
   plus or minus ``CH_NOMINAL / 1024``.
-* Cm(t+1) is the integer part of ``Cn(t+1)`` plus the fraction carried from
-  period t, plus 1 when the region holds more than three quarters of its bytes
+* Cm(t+1) is ``floor(Cn(t+1) / 256 + f(t))``, where f(t) is the 8-bit
+  remainder carried from period t (f(t+1) keeps the new remainder), plus 1 when the region holds more than three quarters of its bytes
   beyond what is announced, minus 1 when it holds less than one quarter, and
   is limited to 0 to P.
 
@@ -434,6 +448,9 @@ A rate switch is drain, switch and resume:
 3. Write RATE_SEL, SLOT_BLOCKS, the new calendar and the channel settings,
    and APPLY. Wait until APPLY_BUSY is low and RATE_ACTIVE shows the new rate.
 4. Set TX_EN and RX_EN, APPLY, and clear DRAIN.
+
+From the APPLY that changes RATE_SEL until RATE_ACTIVE shows the new rate,
+the framer holds ``ln_tx_req`` and ``ln_rx_valid`` low.
 
 No byte is lost or repeated across a switch on any channel.
 

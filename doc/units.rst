@@ -87,9 +87,9 @@ has space when ``wp - rp_sync < 2^SIZE_LOG2``. The line side has
 ``32 x (wp_sync - rp_word) - rp_byte`` bytes available.
 
 A line or client reset flushes the FIFO: the resetting side raises
-``flush`` for the other side through a ``sync_cell`` one stage shorter than
-the pointers' (one stage, plus the pointer's second stage), and the other
-side masks its fill count with it in the same cycle.
+``flush`` for the other side through a one-stage ``sync_cell``, one stage
+shorter than the pointers' two, and the other side masks its fill count with
+it in the same cycle.
 
 Egress FIFO pointers
 --------------------

@@ -1,0 +1,200 @@
+Jabiru-GMP design review
+========================
+
+The plan was reviewed twice against the requirements, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix now
+in the design or the reason for none, and the bench run (by its plusargs) or
+physical run (by stage) that covers it. Sections named below are those of
+*Jabiru-GMP interface* unless another document is given.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Rate A, 32 channels of 4-word regions. Software stops a client in
+       mid-frame, and about 1,400 data positions already announced in Cm have
+       no client byte, so the far end takes stale bytes as data.
+     - high
+     - The block drains each channel itself: it keeps accepting until the
+       announced Cm is covered, announces the rest and then 0, and only then
+       closes the space flag and sets ``DRAINED`` ("Drain and resume"). A
+       client that stops on its own is an underflow.
+     - ``test=switch_ab``, ``test=switch_ba``
+   * - 2
+     - One channel on all 40 slots at rate A has P of about 30,000 bytes a
+       frame, while G.709 stuffs in groups of ts or 16 x ts bytes and carries
+       a narrower Cm over a multiframe.
+     - high
+     - Byte stuffing (m = 8) over a GMP period of 5 or 8 frames and the full
+       Cm on the JC sideband are interface definitions of the block. The
+       integration notes list the differences for the framer.
+     - ``test=calendar``, ``test=jc``
+   * - 3
+     - Rate B with 32 ODU0 on OPU4 slots 1 to 32. Byte interleaving puts one
+       byte of every channel in one word, which needs 32 region reads and
+       accumulator updates per cycle.
+     - high
+     - The framer presents rate B, like rate A, as 16-byte slot blocks
+       ("Payload word layout"), to be confirmed with the framer. A
+       byte-interleaved datapath would need about 8,000 more flops.
+     - ``test=calendar``, ``test=workload``
+   * - 4
+     - Rate B, 32 channels. ``hrst_n`` alone resets rate select, calendar and
+       regions at one ``hclk`` edge, the line clock falls back to ``lclk_a``
+       in mid-frame and the ingress writes into other regions.
+     - high
+     - Line and client domains take the settings through an apply handshake
+       into their own registers, reset by their own resets. ``hrst_n`` alone
+       resets only the AHB slave, status and interrupts ("Resets alone").
+     - ``test=resets``, ``test=reset_min``
+   * - 5
+     - ``scan_shift`` with a toggling pattern (0101) through the scanned
+       select flop of the line clock switch, which then swallows most shift
+       edges of the line domain.
+     - high
+     - The switch cell takes ``tclk`` as a third input, and ``test_mode``
+       clears both line enables and sets the ``tclk`` one. Its select flops
+       are synchroniser stages and are not scanned.
+     - scan shift simulation, line clock switch bench
+   * - 6
+     - A test mux and a glitch-free mux before the line tree cost 107 to
+       122 ps at SS, which with a 260 to 300 ps tree gives 382 to 407 ps
+       against 350 ps.
+     - high
+     - One AO222 stage for all three clocks (about 60 ps with its input
+       buffer), a 270 ps tree of SLVT buffers on M5 and above, flops in LVT
+       or RVT, macro clock pins on the register tree (*Jabiru-GMP
+       specification*, "Clock tree").
+     - clock tree stage, latency in ``rate_a`` and ``rate_b`` at SS
+   * - 7
+     - The schedulers alone hold about 5,600 scan flops at 32 channels
+       against 6,000 cells planned, so the area under the notch reaches about
+       75% before buffers.
+     - high
+     - Estimates redone per unit and per channel (60,000 cells), outline
+       recomputed to 202.5 um, scheduler state allowed to spread into the
+       lower band (*Jabiru-GMP specification*, "Units and their size",
+       "Floorplan").
+     - synthesis stage (cell and flop count), placement stage (utilization by
+       region, hold buffers after repair)
+   * - 8
+     - Rate B. The line writes table entry 3 about 4.8 ns after a period
+       boundary while an AHB read of entry 3 arrives at 5 ns, and a 46-bit
+       entry read in two AHB accesses can straddle two periods.
+     - medium
+     - Sweep flag raised 32 writer cycles before each sweep, AHB table reads
+       wait while it is seen (at most 96 ``hclk`` cycles), and the ``*_LO``
+       read captures the whole entry.
+     - ``test=tables``
+   * - 9
+     - Egress region of 4 words, empty at pointers 6 and 6. ``lrst_n`` alone
+       moves the write pointer to 0 in the same cycle as the flush flag, and
+       the client side may see the pointer first and send stale words.
+     - medium
+     - The flush flag's synchroniser is one stage shorter than the pointers',
+       and the reader masks its fill count with it.
+     - ``test=resets``, ``test=reset_min``
+   * - 10
+     - A 1-word ingress region read at byte offset 20 needs bytes 20 to 35,
+       but the word holding 32 to 35 can only be written over the word being
+       read, so bytes repeat or are lost.
+     - medium
+     - Regions of at least 4 words, larger for fast channels as derived in
+       *Jabiru-GMP specification*, "Region sizes".
+     - ``test=regions``
+   * - 11
+     - Calendar lookup and per-channel state read in one stage give about
+       920 ps (966 ps derated) against 913 ps.
+     - medium
+     - The calendar entries of the next word are looked up one cycle ahead,
+       so the stage holds only the state read (about 725 ps).
+     - synthesis stage (early timing at SS with 5% derate),
+       ``test=workload`` (latency of 8)
+   * - 12
+     - Each FIFO holds 128 distinct words, 4 per channel at 32 equal
+       regions, not the 256 that the plan assumed.
+     - medium
+     - No fix in the memory: two accesses per cycle at any byte offset need
+       the second row or about 8,000 flops. The integration notes state 128
+       words, and the specification sizes each region.
+     - ``test=workload`` (sustained rate-A RX with 32 channels)
+   * - 13
+     - At the old size, four flat macros are 134 um wide against an upper
+       arm of 105 um, and two standing rows leave 2.9 um halos with about
+       1,150 RX nets to cross.
+     - medium
+     - Upright macros 5 um apart in a 48 x 72 um array, outline of 202.5 um,
+       pointer synchronisers on one side of each FIFO.
+     - CI floorplan check (halos, keep-outs), global route stage (overflow in
+       the upper arm)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Rate B with ten ODU2 of eight slots. If the calendar restarted every
+       frame, each slot would get 950 / 80 = 11.875 blocks a frame, and some
+       slots would come out short.
+     - high
+     - The calendar position is carried across frames, and the GMP period is
+       ``N x S`` blocks, 5 frames at rate A (S = 238) and 8 at rate B
+       (S = 95) ("GMP period and calendar").
+     - ``test=calendar``
+   * - 2
+     - Rate A with 31 one-slot channels and one nine-slot channel. The
+       smallest regions (31 x 4 + 4 words) fill the 128-word FIFO, and the
+       nine-slot channel underflows on ingress and overflows on egress.
+     - high
+     - Open. The region map is one per FIFO and each FIFO has 128 distinct
+       words, so no layout fits. The specification derives each region from
+       the channel's rate and pointer round trip and states which calendars
+       are supported, and this one (140 words) is not.
+     - ``test=regions`` (supported calendars at their derived sizes)
+   * - 3
+     - Cm derived from a byte count that Cm itself limits never finds the
+       client's real rate, for instance after a channel starts.
+     - high
+     - Cn starts from ``CH_NOMINAL``, is clamped to nominal plus or minus
+       1/1024, and the ingress opens at once on resume ("Transmit Cm and
+       Cn", "Drain and resume").
+     - ``test=startup``
+   * - 4
+     - Drain closes the ingress after the final count has been announced, so
+       the bytes for that count never arrive.
+     - high
+     - The ingress closes only once the announced Cm is covered, the
+       remainder is announced next, then 0, and ``DRAINED`` rises after the
+       last byte has left ("Drain and resume").
+     - ``test=switch_ab``, ``test=switch_ba``
+   * - 5
+     - A partial word in an egress region never leaves, so the channel never
+       shows empty and the next rate switch hangs.
+     - high
+     - When a received Cm of 0 takes effect, the rest leaves as a final word
+       with ``cl_out_tkeep`` and ``cl_out_tlast`` ("Client egress").
+     - ``test=jc``
+   * - 6
+     - A port at rate B. ``lrst_n`` alone clears the applied rate, moving the
+       line domain to ``lclk_a`` while the framer stays on ``lclk_b``.
+     - high
+     - The applied rate clears only while ``lrst_n`` and ``hrst_n`` are both
+       low ("Resets alone").
+     - ``test=resets``, with the framer model on its own clock
