@@ -288,6 +288,10 @@ Other sizes and unmapped addresses answer with an OKAY response, read as 0 and
 ignore writes. ``ahb_hresp`` is always OKAY. ``ahb_irq`` is high while
 ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
+Every register except CTRL resets to 0. IRQ_STATUS.UNDERFLOW, OVERFLOW and
+JC_ERROR are set whenever a per-channel bit of that kind is set, and are
+cleared only through IRQ_STATUS. A line or client reset sets no status bit.
+
 .. list-table::
    :header-rows: 1
 
@@ -377,9 +381,16 @@ ignore writes. ``ahb_hresp`` is always OKAY. ``ahb_irq`` is high while
      - [17:0] Cm in force
 
 A read of a ``*_LO`` table register captures the whole 46-bit entry, and the
-matching ``*_HI`` read returns the rest of that same entry. While the line
+matching ``*_HI`` read returns the rest of that same entry, whatever channel
+its address names. While the line
 domain writes its once-per-period sweep of a table, a ``*_LO`` read waits with
-``ahb_hreadyout`` low. The wait is at most 96 ``hclk`` cycles.
+``ahb_hreadyout`` low. If the sweep flag is still seen after 95 cycles of waiting, the read goes ahead,
+so the wait is at most 96 ``hclk`` cycles.
+
+The TX Cm/Cn table entry holds Cm in bits 17:0, Cn in 43:18, the underflow
+flag in 44 and the drained flag in 45. The RX count table entry holds the byte
+count in bits 17:0, the JC error count in 25:18 and Cm in 43:26. The RX JC
+error count saturates at 255 and is cleared only by ``lrst_n``.
 
 Settings and the apply handshake
 --------------------------------
@@ -387,11 +398,15 @@ Settings and the apply handshake
 CTRL, CAL, CH_CFG and CH_NOMINAL are registers of the AHB domain. The line
 and client domains work from copies of their own. Writing APPLY copies, in one
 handshake per domain, the rate, SLOT_BLOCKS and the calendar into the line
-domain and the settings of every channel whose TX_EN and RX_EN are both low in
-its current copy (a stopped channel) into both domains. A domain whose own
-copy shows the channel stopped (for example after its own reset) takes the
-channel's settings even if the other domain's copy still runs. Settings of a running
-channel are left as they are. APPLY_BUSY is high until both domains have taken
+domain, and TX_EN, RX_EN and DRAIN of every channel into both domains, so
+that APPLY starts, drains and stops channels. BASE, SIZE_LOG2 and CH_NOMINAL
+are copied only for a channel whose TX_EN and RX_EN are both low in that
+domain's current copy (a stopped channel), so a running channel keeps the
+values it has. A domain whose own copy shows the channel stopped (for example
+after its own reset) takes them even if the other domain's copy still runs.
+While APPLY_BUSY is high, writes to CTRL, CAL, CH_CFG, CH_NOMINAL, DRAIN and
+APPLY are ignored. An APPLY made while the line or client domain is in reset
+completes when that domain leaves reset. APPLY_BUSY is high until both domains have taken
 the copy, then IRQ_STATUS.APPLY_DONE is set. The rate and the calendar are
 taken only while every channel is stopped in the line domain's copy. An apply
 at any other time copies neither and leaves the line clock alone.
@@ -402,7 +417,7 @@ A change of RATE_SEL switches the line clock when it is applied.
 Drain and resume
 ----------------
 
-To stop channel c on transmit, software sets ``DRAIN[c]``. The block then:
+To stop channel c on transmit, software sets ``DRAIN[c]`` and writes APPLY. The block then:
 
 1. keeps accepting client words until the bytes in the region cover every data
    byte that is already announced (the rest of the current period and the Cm
@@ -413,7 +428,7 @@ To stop channel c on transmit, software sets ``DRAIN[c]``. The block then:
 4. sets ``DRAINED[c]`` when the last byte of the channel has left in a word on
    ``ln_tx_data``.
 
-To resume, software clears ``DRAIN[c]``. The channel's Cn restarts from
+To resume, software clears ``DRAIN[c]`` and writes APPLY. The channel's Cn restarts from
 ``CH_NOMINAL`` and ``cl_in_space[c]`` opens at once, so the client can fill
 the region before the first non-zero Cm applies.
 
@@ -442,12 +457,12 @@ Rate switch
 
 A rate switch is drain, switch and resume:
 
-1. Set ``DRAIN`` for every running channel and wait until ``DRAINED`` shows
+1. Set ``DRAIN`` for every running channel, APPLY, and wait until ``DRAINED`` shows
    every channel and ``RX_EMPTY`` shows every channel.
 2. Clear TX_EN and RX_EN of every channel and APPLY.
 3. Write RATE_SEL, SLOT_BLOCKS, the new calendar and the channel settings,
    and APPLY. Wait until APPLY_BUSY is low and RATE_ACTIVE shows the new rate.
-4. Set TX_EN and RX_EN, APPLY, and clear DRAIN.
+4. Set TX_EN and RX_EN, clear DRAIN, and APPLY.
 
 From the APPLY that changes RATE_SEL until RATE_ACTIVE shows the new rate,
 the framer holds ``ln_tx_req`` and ``ln_rx_valid`` low.
