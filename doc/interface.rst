@@ -249,7 +249,11 @@ rises, the word and its tag are held until ``cl_out_tready`` is high.
 When a received Cm of 0 takes effect for a channel that has bytes left in its
 region or tail, those bytes leave as a final word with ``cl_out_tkeep`` low
 above the last byte and ``cl_out_tlast`` high. The channel then shows empty in
-``RX_EMPTY``.
+``RX_EMPTY``. A stream that ends exactly on a word boundary gets
+``cl_out_tlast`` only if its last word is still unread when the Cm of 0 takes
+effect, so the client must not rely on ``cl_out_tlast`` to find the end of a
+stream. The client must take a channel's final word before that channel's
+next stop.
 
 Cn output
 ---------

@@ -95,10 +95,19 @@ Egress FIFO pointers
 --------------------
 
 The mirror arrangement: ``rx_extract`` (line) keeps a write pointer per
-channel in 8-byte chunks and a tail of at most 7 bytes; ``rx_egress``
-(client) keeps a read pointer per channel in words. The chunk write pointer
-crosses as Gray code, and the row map (128 x 4 bits, flops in the line
-domain) tells the reader which row holds each chunk.
+channel in 8-byte chunks and a tail of at most 7 bytes, and ``rx_egress``
+(client) keeps a read pointer per channel in words. Only the word part of the
+write pointer crosses, as an 8-bit Gray code one cycle after the macro write,
+because the chunk pointer can move by four in one cycle while the word pointer
+moves by at most one. The row map (128 x 4 bits, flops in the line domain)
+tells the reader which row holds each chunk. It is written before the word
+pointer that covers it crosses, so the reader never uses an entry that is
+still changing.
+
+A channel's final word (its tail and any partial word, sent when a received
+Cm of 0 takes effect) is described by a record of end word and length, held in
+line flops and announced by a toggle five line cycles before the rounded-up
+word pointer is published.
 
 Unit boundaries
 ---------------
