@@ -1,0 +1,643 @@
+// Cm and Cn per channel and period, for both directions. On transmit, a scan
+// visits one channel a cycle: in the round that starts 32 cycles after a period
+// start it sets the next Cm from the filtered Cn and the region fill, and in
+// every round it tracks the bytes owed by a draining channel, closes its space
+// flag once they are covered, announces the rest and then 0. On receive, Cn
+// follows the received Cm and reaches cl_cn_* through the RX Cm/Cn table.
+module cm_cn #(
+  parameter int CHANNELS = 32
+) (
+  input  logic                        l_clk,
+  input  logic                        l_rst,
+  input  logic                        s_clk,
+  input  logic                        s_rst,
+  input  logic                        s_l_ready,
+
+  // line copies of the channel settings
+  input  logic [CHANNELS-1:0]         tx_en,
+  input  logic [CHANNELS-1:0]         rx_en,
+  input  logic [CHANNELS-1:0][2:0]    size_log2,
+  input  logic [CHANNELS-1:0][25:0]   nominal,
+  input  logic [CHANNELS-1:0]         drain,
+
+  // TX schedule
+  input  logic                        ln_tx_req,
+  input  logic                        ln_tx_pstart,
+  input  logic [CHANNELS-1:0][18:0]   tx_chan_p,
+  input  logic [CHANNELS-1:0][17:0]   tx_chan_cm,
+  input  logic [CHANNELS-1:0][12:0]   tx_chan_offset,
+  input  logic [CHANNELS-1:0][12:0]   tx_limit,
+  input  logic                        tx_blk_valid,
+  input  logic [1:0]                  tx_blk_used,
+  input  logic [1:0][4:0]             tx_blk_chan,
+  input  logic [1:0][4:0]             tx_blk_count,
+  input  logic [CHANNELS-1:0]         underflow_evt,
+
+  output logic [CHANNELS-1:0][17:0]   tx_next_cm,
+  output logic [CHANNELS-1:0]         tx_hold,
+  output logic [CHANNELS-1:0]         tx_drained,
+  output logic                        tx_period_toggle,
+
+  // TX count table read port and the client's sweep flag
+  input  logic                        tx_count_sweep,
+  output logic                        tx_count_ren,
+  output logic [4:0]                  tx_count_raddr,
+  input  logic [45:0]                 tx_count_rdata,
+
+  // TX Cm/Cn table write port
+  output logic                        tx_cmcn_sweep,
+  output logic                        tx_cmcn_wen,
+  output logic [4:0]                  tx_cmcn_waddr,
+  output logic [45:0]                 tx_cmcn_wdata,
+
+  // RX schedule and status
+  input  logic                        ln_rx_valid,
+  input  logic                        ln_rx_pstart,
+  input  logic [CHANNELS-1:0][17:0]   rx_chan_cm,
+  input  logic [CHANNELS-1:0][17:0]   rx_period_bytes,
+  input  logic [CHANNELS-1:0][7:0]    rx_jc_error_count,
+
+  // RX count table write port
+  output logic                        rx_count_sweep,
+  output logic                        rx_count_wen,
+  output logic [4:0]                  rx_count_waddr,
+  output logic [45:0]                 rx_count_wdata,
+
+  // RX Cm/Cn table, written on the line clock and read on the client clock
+  output logic                        rx_cmcn_wen,
+  output logic [4:0]                  rx_cmcn_waddr,
+  output logic [45:0]                 rx_cmcn_wdata,
+  output logic                        rx_cmcn_ren,
+  output logic [4:0]                  rx_cmcn_raddr,
+  input  logic [45:0]                 rx_cmcn_rdata,
+
+  // Cn to the desynchronizer
+  output logic                        cl_cn_valid,
+  output logic [4:0]                  cl_cn_chan,
+  output logic [17:0]                 cl_cn_cm,
+  output logic [25:0]                 cl_cn_value
+);
+
+  // TX period start
+  logic tx_pstart_q;
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      tx_pstart_q <= 1'b0;
+      tx_period_toggle <= 1'b0;
+    end else begin
+      tx_pstart_q <= ln_tx_req & ln_tx_pstart;
+      if (tx_pstart_q) begin
+        tx_period_toggle <= !tx_period_toggle;
+      end
+    end
+  end
+
+  // per-channel TX state
+  logic [CHANNELS-1:0][25:0] cn;
+  logic [CHANNELS-1:0][7:0]  fraction;
+  logic [CHANNELS-1:0][18:0] owed;
+  logic [CHANNELS-1:0][10:0] sent;
+  logic [CHANNELS-1:0]       hold;
+  logic [CHANNELS-1:0]       drained;
+  logic [CHANNELS-1:0]       candidate;
+  logic [CHANNELS-1:0]       drain_before;
+  logic [CHANNELS-1:0]       underflow_period;
+  logic [CHANNELS-1:0]       underflow_last;
+
+  assign tx_hold = hold & drain;
+  assign tx_drained = drained & (drain | ~tx_en);
+
+  // The table flag rises at the period start and the announce round starts 32
+  // cycles later, so each entry is written as its Cm is set.
+  logic       announce_wait;
+  logic [4:0] announce_count;
+  logic       announce_round;
+  logic [4:0] scan_chan;
+  logic       scan_last;
+
+  assign scan_last = 32'(scan_chan) == CHANNELS - 1;
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      announce_wait <= 1'b0;
+      announce_count <= '0;
+      announce_round <= 1'b0;
+      scan_chan <= '0;
+    end else begin
+      if (tx_pstart_q) begin
+        announce_wait <= 1'b1;
+        announce_count <= '0;
+      end else if (announce_wait) begin
+        announce_count <= announce_count + 5'd1;
+        announce_wait <= announce_count != 5'd31;
+      end
+
+      if (announce_wait && announce_count == 5'd31) begin
+        announce_round <= 1'b1;
+        scan_chan <= '0;
+      end else begin
+        if (scan_last) begin
+          announce_round <= 1'b0;
+          scan_chan <= '0;
+        end else begin
+          scan_chan <= scan_chan + 5'd1;
+        end
+      end
+    end
+  end
+
+  // scan visit, first cycle
+  logic [8:0]  fraction_sum;
+  logic [18:0] whole;
+  logic [12:0] region_bytes;
+  logic [12:0] visit_fill;
+  logic [19:0] visit_owed;
+
+  assign fraction_sum = {1'b0, cn[scan_chan][7:0]} + {1'b0, fraction[scan_chan]};
+  assign whole = {1'b0, cn[scan_chan][25:8]} + {18'b0, fraction_sum[8]};
+  assign region_bytes = 13'(13'd32 << size_log2[scan_chan]);
+  assign visit_fill = tx_limit[scan_chan] - tx_chan_offset[scan_chan];
+  assign visit_owed = {1'b0, owed[scan_chan]} - {9'b0, sent[scan_chan]};
+
+  logic        v2_valid;
+  logic        v2_announce;
+  logic [4:0]  v2_chan;
+  logic [18:0] v2_whole;
+  logic [7:0]  v2_fraction;
+  logic        v2_plus;
+  logic        v2_minus;
+  logic [12:0] v2_fill;
+  logic [18:0] v2_owed;
+  logic [18:0] v2_p;
+  logic        v2_enabled;
+  logic        v2_drain;
+  logic        v2_idle;
+  logic        v2_underflow;
+  logic [25:0] v2_cn;
+
+  // Region fill above three quarters adds a byte, below one quarter takes one.
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      v2_valid <= 1'b0;
+      v2_announce <= 1'b0;
+      v2_chan <= '0;
+      v2_whole <= '0;
+      v2_fraction <= '0;
+      v2_plus <= 1'b0;
+      v2_minus <= 1'b0;
+      v2_fill <= '0;
+      v2_owed <= '0;
+      v2_p <= '0;
+      v2_enabled <= 1'b0;
+      v2_drain <= 1'b0;
+      v2_idle <= 1'b0;
+      v2_underflow <= 1'b0;
+      v2_cn <= '0;
+    end else begin
+      v2_valid <= 1'b1;
+      v2_announce <= announce_round;
+      v2_chan <= scan_chan;
+      v2_whole <= whole;
+      v2_fraction <= fraction_sum[7:0];
+      v2_plus <= visit_fill > region_bytes - {2'b0, region_bytes[12:2]};
+      v2_minus <= visit_fill < {2'b0, region_bytes[12:2]};
+      v2_fill <= visit_fill;
+      v2_owed <= visit_owed[19] ? 19'd0 : visit_owed[18:0];
+      v2_p <= tx_chan_p[scan_chan];
+      v2_enabled <= tx_en[scan_chan];
+      v2_drain <= drain[scan_chan];
+      v2_idle <= tx_next_cm[scan_chan] == '0 && tx_chan_cm[scan_chan] == '0;
+      v2_underflow <= underflow_last[scan_chan];
+      v2_cn <= cn[scan_chan];
+    end
+  end
+
+  // scan visit, second cycle
+  logic [18:0] cm_ceiling;
+  logic [19:0] adjusted;
+  logic [18:0] regular_cm;
+  logic [19:0] leftover;
+  logic [18:0] drain_cm;
+  logic [17:0] announce_cm;
+  logic        covered;
+  logic        empty;
+
+  assign cm_ceiling = (v2_p > 19'h3FFFF) ? 19'h3FFFF : v2_p;
+  assign adjusted = {1'b0, v2_whole} + {19'b0, v2_plus} - {19'b0, v2_minus};
+
+  always_comb begin
+    if (adjusted[19]) begin
+      regular_cm = '0;
+    end else if (adjusted[18:0] > cm_ceiling) begin
+      regular_cm = cm_ceiling;
+    end else begin
+      regular_cm = adjusted[18:0];
+    end
+  end
+
+  // A draining channel announces only what its region holds beyond the bytes
+  // owed, at most P a period.
+  assign leftover = {7'b0, v2_fill} - {1'b0, v2_owed};
+
+  always_comb begin
+    if (leftover[19]) begin
+      drain_cm = '0;
+    end else if (leftover[18:0] > cm_ceiling) begin
+      drain_cm = cm_ceiling;
+    end else begin
+      drain_cm = leftover[18:0];
+    end
+  end
+
+  always_comb begin
+    if (!v2_enabled) begin
+      announce_cm = '0;
+    end else if (v2_drain) begin
+      announce_cm = drain_cm[17:0];
+    end else begin
+      announce_cm = regular_cm[17:0];
+    end
+  end
+
+  assign covered = {6'b0, v2_fill} >= v2_owed;
+  assign empty = v2_owed == '0 && v2_fill == '0 && v2_idle;
+
+  // TX Cm/Cn table, written in the announce round
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      tx_cmcn_sweep <= 1'b0;
+    end else if (tx_pstart_q) begin
+      tx_cmcn_sweep <= 1'b1;
+    end else if (tx_cmcn_wen && 32'(tx_cmcn_waddr) == CHANNELS - 1) begin
+      tx_cmcn_sweep <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      tx_cmcn_wen <= 1'b0;
+      tx_cmcn_waddr <= '0;
+      tx_cmcn_wdata <= '0;
+    end else begin
+      tx_cmcn_wen <= v2_announce;
+      tx_cmcn_waddr <= v2_chan;
+      tx_cmcn_wdata <= {drained[v2_chan] && (v2_drain || !v2_enabled), v2_underflow, v2_cn, announce_cm};
+    end
+  end
+
+  // count pass: after the client's sweep and our own table sweep
+  logic       count_flag;
+  logic       count_flag_before;
+  logic       count_armed;
+  logic       count_seen;
+  logic       count_active;
+  logic [4:0] count_chan;
+
+  sync_cell #(.WIDTH(1), .STAGES(2)) u_count_flag_sync (
+    .clk (l_clk),
+    .d   (tx_count_sweep),
+    .q   (count_flag)
+  );
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      count_flag_before <= 1'b0;
+      count_armed <= 1'b0;
+      count_seen <= 1'b0;
+      count_active <= 1'b0;
+      count_chan <= '0;
+    end else begin
+      count_flag_before <= count_flag;
+      if (tx_pstart_q) begin
+        count_armed <= 1'b1;
+        count_seen <= 1'b0;
+        count_active <= 1'b0;
+      end else if (count_active) begin
+        if (count_flag) begin
+          count_active <= 1'b0;
+        end else begin
+          count_active <= (32'(count_chan) != CHANNELS - 1);
+          count_chan <= count_chan + 5'd1;
+        end
+      end else if (count_armed) begin
+        if (count_flag) begin
+          count_seen <= 1'b1;
+        end else if (count_seen && !count_flag_before && !tx_cmcn_sweep && !announce_wait) begin
+          count_armed <= 1'b0;
+          count_active <= 1'b1;
+          count_chan <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      tx_count_ren <= 1'b0;
+      tx_count_raddr <= '0;
+    end else begin
+      tx_count_ren <= count_active && !count_flag;
+      tx_count_raddr <= count_chan;
+    end
+  end
+
+  logic        b1_valid;
+  logic [4:0]  b1_chan;
+  logic        b2_valid;
+  logic [4:0]  b2_chan;
+  logic [26:0] b2_diff;
+  logic [25:0] b2_low;
+  logic [25:0] b2_high;
+  logic [25:0] b2_cn;
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      b1_valid <= 1'b0;
+      b1_chan <= '0;
+    end else begin
+      b1_valid <= tx_count_ren;
+      b1_chan <= tx_count_raddr;
+    end
+  end
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      b2_valid <= 1'b0;
+      b2_chan <= '0;
+      b2_diff <= '0;
+      b2_low <= '0;
+      b2_high <= '0;
+      b2_cn <= '0;
+    end else begin
+      b2_valid <= b1_valid;
+      b2_chan <= b1_chan;
+      b2_diff <= {1'b0, tx_count_rdata[17:0], 8'b0} - {1'b0, cn[b1_chan]};
+      b2_low <= nominal[b1_chan] - {10'b0, nominal[b1_chan][25:10]};
+      b2_high <= nominal[b1_chan] + {10'b0, nominal[b1_chan][25:10]};
+      b2_cn <= cn[b1_chan];
+    end
+  end
+
+  logic [26:0] filtered;
+  logic [25:0] cn_update;
+
+  assign filtered = {1'b0, b2_cn} + {{4{b2_diff[26]}}, b2_diff[26:4]};
+
+  always_comb begin
+    if (filtered[26] || filtered[25:0] < b2_low) begin
+      cn_update = b2_low;
+    end else if (filtered[25:0] > b2_high) begin
+      cn_update = b2_high;
+    end else begin
+      cn_update = filtered[25:0];
+    end
+  end
+
+  // per-channel registers
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
+    logic       visit;
+    logic       finish;
+    logic       resume;
+    logic [5:0] sent_now;
+
+    assign visit = scan_chan == 5'(c);
+    assign finish = v2_valid && v2_chan == 5'(c);
+    assign resume = drain_before[c] && !drain[c];
+
+    always_comb begin
+      sent_now = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (tx_blk_valid && tx_blk_used[k] && tx_blk_chan[k] == 5'(c)) begin
+          sent_now = sent_now + {1'b0, tx_blk_count[k]};
+        end
+      end
+    end
+
+    // Positions sent collect here between visits and come off owed at a visit.
+    always_ff @(posedge l_clk) begin
+      if (l_rst || !tx_en[c]) begin
+        sent[c] <= '0;
+      end else if (visit) begin
+        sent[c] <= {5'b0, sent_now};
+      end else begin
+        sent[c] <= sent[c] + {5'b0, sent_now};
+      end
+    end
+
+    always_ff @(posedge l_clk) begin
+      if (l_rst || !tx_en[c]) begin
+        owed[c] <= '0;
+      end else if (finish) begin
+        owed[c] <= v2_owed + (v2_announce ? {1'b0, announce_cm} : 19'd0);
+      end
+    end
+
+    always_ff @(posedge l_clk) begin
+      if (l_rst) begin
+        tx_next_cm[c] <= '0;
+        fraction[c] <= '0;
+      end else if (!tx_en[c]) begin
+        tx_next_cm[c] <= '0;
+        fraction[c] <= '0;
+      end else if (resume) begin
+        fraction[c] <= '0;
+      end else if (finish && v2_announce) begin
+        tx_next_cm[c] <= announce_cm;
+        fraction[c] <= v2_drain ? 8'd0 : v2_fraction;
+      end
+    end
+
+    always_ff @(posedge l_clk) begin
+      if (l_rst) begin
+        cn[c] <= '0;
+      end else if (!tx_en[c] || resume) begin
+        cn[c] <= nominal[c];
+      end else if (b2_valid && b2_chan == 5'(c)) begin
+        cn[c] <= cn_update;
+      end
+    end
+
+    always_ff @(posedge l_clk) begin
+      if (l_rst) begin
+        drain_before[c] <= 1'b0;
+        hold[c] <= 1'b0;
+        candidate[c] <= 1'b0;
+        drained[c] <= 1'b0;
+      end else begin
+        drain_before[c] <= drain[c];
+        if (!drain[c]) begin
+          hold[c] <= 1'b0;
+        end else if (finish && covered) begin
+          hold[c] <= 1'b1;
+        end
+        if (!tx_en[c]) begin
+          candidate[c] <= 1'b1;
+          drained[c] <= 1'b1;
+        end else if (!drain[c]) begin
+          candidate[c] <= 1'b0;
+          drained[c] <= 1'b0;
+        end else if (finish) begin
+          candidate[c] <= hold[c] && empty;
+          drained[c] <= drained[c] || (candidate[c] && hold[c] && empty);
+        end
+      end
+    end
+
+    always_ff @(posedge l_clk) begin
+      if (l_rst) begin
+        underflow_period[c] <= 1'b0;
+        underflow_last[c] <= 1'b0;
+      end else if (tx_pstart_q) begin
+        underflow_period[c] <= underflow_evt[c];
+        underflow_last[c] <= underflow_period[c] || underflow_evt[c];
+      end else if (underflow_evt[c]) begin
+        underflow_period[c] <= 1'b1;
+      end
+    end
+  end
+
+  // RX pass: the flag rises at the period start, and 32 cycles later one
+  // channel a cycle has its Cn filtered and both table entries written.
+  logic       rx_pstart_q;
+  logic       rx_wait;
+  logic [4:0] rx_wait_count;
+  logic       rx_active;
+  logic [4:0] rx_chan;
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      rx_pstart_q <= 1'b0;
+      rx_wait <= 1'b0;
+      rx_wait_count <= '0;
+      rx_active <= 1'b0;
+      rx_chan <= '0;
+      rx_count_sweep <= 1'b0;
+    end else begin
+      rx_pstart_q <= ln_rx_valid & ln_rx_pstart;
+      if (rx_pstart_q) begin
+        rx_wait <= 1'b1;
+        rx_wait_count <= '0;
+        rx_active <= 1'b0;
+        rx_count_sweep <= 1'b1;
+      end else if (rx_wait) begin
+        rx_wait_count <= rx_wait_count + 5'd1;
+        if (rx_wait_count == 5'd31) begin
+          rx_wait <= 1'b0;
+          rx_active <= 1'b1;
+          rx_chan <= '0;
+        end
+      end else if (rx_active) begin
+        rx_active <= (32'(rx_chan) != CHANNELS - 1);
+        rx_chan <= rx_chan + 5'd1;
+      end else if (rx_count_wen) begin
+        rx_count_sweep <= 1'b0;
+      end
+    end
+  end
+
+  // RX Cn filter
+  logic [CHANNELS-1:0][25:0] rx_cn;
+  logic [CHANNELS-1:0]       rx_live;
+  logic [17:0]               rx_cm_now;
+  logic [26:0]               rx_diff;
+  logic [26:0]               rx_filtered;
+  logic [25:0]               rx_cn_new;
+
+  assign rx_cm_now = rx_chan_cm[rx_chan];
+  assign rx_diff = {1'b0, rx_cm_now, 8'b0} - {1'b0, rx_cn[rx_chan]};
+  assign rx_filtered = {1'b0, rx_cn[rx_chan]} + {{3{rx_diff[26]}}, rx_diff[26:3]};
+
+  always_comb begin
+    if (!rx_en[rx_chan] || rx_cm_now == '0) begin
+      rx_cn_new = '0;
+    end else if (!rx_live[rx_chan]) begin
+      rx_cn_new = {rx_cm_now, 8'b0};
+    end else begin
+      rx_cn_new = rx_filtered[25:0];
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_rx_chan
+    always_ff @(posedge l_clk) begin
+      if (l_rst || !rx_en[c]) begin
+        rx_cn[c] <= '0;
+        rx_live[c] <= 1'b0;
+      end else if (rx_active && rx_chan == 5'(c)) begin
+        rx_cn[c] <= rx_cn_new;
+        rx_live[c] <= rx_cm_now != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      rx_count_wen <= 1'b0;
+      rx_count_waddr <= '0;
+      rx_count_wdata <= '0;
+      rx_cmcn_wen <= 1'b0;
+      rx_cmcn_waddr <= '0;
+      rx_cmcn_wdata <= '0;
+    end else begin
+      rx_count_wen <= rx_active;
+      rx_count_waddr <= rx_chan;
+      rx_count_wdata <= {2'b0, rx_cm_now, rx_jc_error_count[rx_chan], rx_period_bytes[rx_chan]};
+      rx_cmcn_wen <= rx_active;
+      rx_cmcn_waddr <= rx_chan;
+      rx_cmcn_wdata <= {2'b0, rx_cn_new, rx_cm_now};
+    end
+  end
+
+  // client side: read the RX Cm/Cn table once its sweep is over
+  logic rx_flag_sync;
+  logic rx_flag_before;
+  logic cn_active;
+  logic [4:0] cn_chan;
+  logic cn_read;
+  logic [4:0] cn_read_chan;
+
+  sync_cell #(.WIDTH(1), .STAGES(2)) u_rx_flag_sync (
+    .clk (s_clk),
+    .d   (rx_count_sweep),
+    .q   (rx_flag_sync)
+  );
+
+  always_ff @(posedge s_clk) begin
+    if (s_rst || !s_l_ready) begin
+      rx_flag_before <= 1'b0;
+      cn_active <= 1'b0;
+      cn_chan <= '0;
+    end else begin
+      rx_flag_before <= rx_flag_sync;
+      if (rx_flag_before && !rx_flag_sync) begin
+        cn_active <= 1'b1;
+        cn_chan <= '0;
+      end else if (cn_active) begin
+        cn_active <= (32'(cn_chan) != CHANNELS - 1);
+        cn_chan <= cn_chan + 5'd1;
+      end
+    end
+  end
+
+  assign rx_cmcn_ren = cn_active;
+  assign rx_cmcn_raddr = cn_chan;
+
+  always_ff @(posedge s_clk) begin
+    if (s_rst || !s_l_ready) begin
+      cn_read <= 1'b0;
+      cn_read_chan <= '0;
+      cl_cn_valid <= 1'b0;
+      cl_cn_chan <= '0;
+      cl_cn_cm <= '0;
+      cl_cn_value <= '0;
+    end else begin
+      cn_read <= cn_active;
+      cn_read_chan <= cn_chan;
+      cl_cn_valid <= cn_read;
+      cl_cn_chan <= cn_read ? cn_read_chan : 5'd0;
+      cl_cn_cm <= cn_read ? rx_cmcn_rdata[17:0] : 18'd0;
+      cl_cn_value <= cn_read ? rx_cmcn_rdata[43:18] : 26'd0;
+    end
+  end
+
+endmodule
