@@ -1,6 +1,6 @@
 // Jabiru-GMP top level
 module jabiru_gmp #(
-  parameter int CHANNELS = 32
+  parameter int CHANNELS = 24
 ) (
   // clocks and resets
   input  logic                 lclk_a,
