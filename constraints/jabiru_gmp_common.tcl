@@ -1,0 +1,127 @@
+# Jabiru-GMP constraints common to every mode
+
+source /opt/signoff/sdc.tcl
+
+# Clock uncertainty, setup rounded up to 0.1 ps
+foreach clock [all_clocks] {
+  set period [get_property $clock period]
+  set_clock_uncertainty -setup [expr {ceil($period * 0.3) / 10.0}] $clock
+  set_clock_uncertainty -hold 8 $clock
+}
+
+# Clock tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Port environment
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have a typical view only, so they take twice the derate
+# of the cells to stand in for the slow and fast corners they lack.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Port budgets
+# The mean arrival is measured once a clock, because each measurement times
+# the whole design. The cache is cleared first, since the flow sources these
+# constraints again once the clock tree is built.
+array unset ::clock_reference
+proc port_budget {ports clock share} {
+  if {![info exists ::clock_reference($clock)]} {
+    set ::clock_reference($clock) [at_mean_arrival $clock]
+  }
+  set outside $::clock_reference($clock)
+  set delay [expr {[get_property [get_clocks $clock] period] * $share}]
+  set inputs [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $delay $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $delay $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+# Framer interface
+port_budget ln_* $line_clock $line_share
+
+# Client bus
+port_budget cl_* $client_clock $client_share
+
+# AHB-Lite
+port_budget ahb_* $ahb_clock $ahb_share
+
+# Scan ports
+# Each chain stays in one domain, so in the functional modes each scan port is
+# budgeted against the clock of the flop at its end of the chain. Before the
+# chains are stitched the ports reach no register and are left without a delay.
+if {$scan_clock ne ""} {
+  port_budget {scan_in* scan_out*} $scan_clock 0.50
+} else {
+  set register_clock [dict create]
+  foreach clock [all_clocks] {
+    foreach register [all_registers -clock $clock -cells] {
+      dict set register_clock [get_full_name $register] [get_name $clock]
+    }
+  }
+  foreach port [get_ports scan_in*] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set register [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $register_clock $register]} {
+        port_budget $port [dict get $register_clock $register] 0.50
+        break
+      }
+    }
+  }
+  foreach port [get_ports scan_out*] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set register [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $register_clock $register]} {
+        port_budget $port [dict get $register_clock $register] 0.50
+        break
+      }
+    }
+  }
+}
+
+# Resets
+# The resets are asserted asynchronously and only reach the reset
+# synchronisers, whose release takes three cycles of their own clock. Their
+# paths are bounded by one period of the domain clock and cut for removal.
+set_max_delay -ignore_clock_latency [get_property [get_clocks $line_clock] period] -from [get_ports lrst_n]
+set_max_delay -ignore_clock_latency [get_property [get_clocks $client_clock] period] -from [get_ports srst_n]
+set_max_delay -ignore_clock_latency [get_property [get_clocks $ahb_clock] period] -from [get_ports hrst_n]
+set_false_path -hold -from [get_ports {lrst_n srst_n hrst_n}]
+
+# Test control
+# test_mode and scan_en are static in functional use and change only between
+# TCLK edges in test, so they are bounded by half a TCLK period and cut for hold.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {test_mode scan_en}]
+set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# Clock-domain crossings
+# Every path between two clocks ends in a synchroniser first stage, or in a
+# register that takes held data once a synchronised handshake or Gray pointer
+# allows it. Each such path is bounded by the shorter of the two periods, which
+# keeps the bits of a Gray pointer within one source cycle of each other, and
+# hold is cut because the clocks have no phase relation.
+foreach source [all_clocks] {
+  foreach destination [all_clocks] {
+    if {$source eq $destination} {
+      continue
+    }
+    set bound [expr {min([get_property $source period], [get_property $destination period])}]
+    set_max_delay -ignore_clock_latency $bound -from $source -to $destination
+    set_false_path -hold -from $source -to $destination
+  }
+}

@@ -1,0 +1,35 @@
+# Jabiru-GMP in rate A, with the line domain on LCLK_A
+
+# Clocks
+create_clock -name LCLK_A -period 941 [get_ports lclk_a]
+create_clock -name LCLK_B -period 1600 [get_ports lclk_b]
+create_clock -name SCLK -period 1111 [get_ports sclk]
+create_clock -name HCLK -period 4000 [get_ports hclk]
+
+# Line clock switch
+# Rate A holds the AO222 on lclk_a, and tclk is cut because test_mode is low
+# in functional use. LCLK_B still clocks the switch's own enable synchroniser.
+set_case_analysis 1 [get_pins *u_line_clock_ao/A2]
+set_case_analysis 0 [get_pins *u_line_clock_ao/B2]
+set_case_analysis 0 [get_pins *u_line_clock_ao/C2]
+
+# The timer's clock network ignores the case on B2 and would still carry
+# LCLK_B to every line register, so the unused clock arc is disabled as well.
+set_disable_timing -from B1 -to Y [get_cells *u_line_clock_ao]
+
+# Test clock muxes
+# Every test clock mux passes its functional clock while test_mode is low. The
+# case is set on the AO22 pins, so test_mode stays a timed input elsewhere.
+set_case_analysis 1 [get_pins *u_clock_ao/A2]
+set_case_analysis 0 [get_pins *u_clock_ao/B2]
+
+# Interface clocks and shares of their periods
+set line_clock LCLK_A
+set line_share 0.40
+set client_clock SCLK
+set client_share 0.50
+set ahb_clock HCLK
+set ahb_share 0.55
+set scan_clock ""
+
+source constraints/jabiru_gmp_common.tcl

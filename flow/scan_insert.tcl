@@ -1,0 +1,209 @@
+# Scan insertion: swap flops for scan flops and stitch 16 chains by location
+#
+# scan_replace crashes on this platform, so we swap each DFFHQN for the SDFH of
+# the same drive and threshold by hand and stitch after global placement. The
+# synchroniser stages (sync_stage*) stay plain flops and join no chain. Each
+# chain keeps to one clock domain, found by tracing the clock pin back through
+# buffers and clock gates to the first cell that is neither.
+
+set scan_chains 16
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# clock root of a pin
+proc scan_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net == "NULL"} {
+      return "unclocked"
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver == "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return "port:[$bterm getName]"
+      }
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set next [$inst findITerm A]
+    } elseif {[regexp {^ICG} $master_name]} {
+      set next [$inst findITerm CLK]
+    } else {
+      return [$inst getName]
+    }
+    set net [$next getNet]
+  }
+  return "deep"
+}
+
+# swap
+set domains [dict create]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match "*sync_stage*" $name]} {
+    continue
+  }
+  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_${vt}"]
+  if {$scan_master == "NULL"} {
+    error "scan: no SDFHx${drive} in threshold $vt"
+  }
+  set d_net [[$inst findITerm D] getNet]
+  set clk_net [[$inst findITerm CLK] getNet]
+  set qn_net [[$inst findITerm QN] getNet]
+  set root [scan_clock_root [$inst findITerm CLK]]
+  set location [$inst getLocation]
+  set status [$inst getPlacementStatus]
+  set orient [$inst getOrient]
+
+  $inst rename "${name}__plain"
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  [$scan_inst findITerm D] connect $d_net
+  [$scan_inst findITerm CLK] connect $clk_net
+  if {$qn_net != "NULL"} {
+    [$scan_inst findITerm QN] connect $qn_net
+  }
+  $scan_inst setOrient $orient
+  $scan_inst setLocation [lindex $location 0] [lindex $location 1]
+  if {$status != "NONE"} {
+    $scan_inst setPlacementStatus $status
+  }
+  odb::dbInst_destroy $inst
+  dict lappend domains $root $scan_inst
+  incr swapped
+}
+puts "scan: $swapped flops swapped for scan flops"
+
+# chains per domain, at least one each, the rest by size
+set total 0
+dict for {root flops} $domains {
+  incr total [llength $flops]
+}
+if {[dict size $domains] > $scan_chains} {
+  error "scan: [dict size $domains] clock domains for $scan_chains chains"
+}
+set shares [dict create]
+set given 0
+dict for {root flops} $domains {
+  dict set shares $root 1
+  incr given
+}
+while {$given < $scan_chains} {
+  set best ""
+  set best_load 0
+  dict for {root flops} $domains {
+    set load [expr {double([llength $flops]) / [dict get $shares $root]}]
+    if {$load > $best_load} {
+      set best $root
+      set best_load $load
+    }
+  }
+  dict incr shares $best
+  incr given
+}
+
+# scan enable
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net == "NULL"} {
+  set scan_en_net [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_en_net
+}
+
+# port net, freed from its tie cell
+proc scan_port_net {block port_name} {
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  if {$net != "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $bterm disconnect
+        set net "NULL"
+        break
+      }
+    }
+  }
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "${port_name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# stitch by location: stripes in x, serpentine in y
+set chain 0
+set report {}
+dict for {root flops} $domains {
+  set count [dict get $shares $root]
+  set by_x [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} $flops]
+  set length [expr {int(ceil(double([llength $by_x]) / $count))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $by_x [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set band [expr {$y / 5400}]
+      set key_x [expr {($band % 2) ? -$x : $x}]
+      lappend keyed [list $band $key_x $inst]
+    }
+    set ordered [lsort -integer -index 1 $keyed]
+    set ordered [lsort -integer -index 0 $ordered]
+
+    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$previous_net == "NULL"} {
+      set previous_net [odb::dbNet_create $block "scan_in_${chain}_net"]
+      [$block findBTerm "scan_in\[$chain\]"] connect $previous_net
+    }
+    foreach entry $ordered {
+      set inst [lindex $entry 2]
+      [$inst findITerm SI] connect $previous_net
+      [$inst findITerm SE] connect $scan_en_net
+      set qn [$inst findITerm QN]
+      set previous_net [$qn getNet]
+      if {$previous_net == "NULL"} {
+        set previous_net [odb::dbNet_create $block "[$inst getName]_qn"]
+        $qn connect $previous_net
+      }
+    }
+    set out_net [scan_port_net $block "scan_out\[$chain\]"]
+    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+    $out_bterm disconnect
+    $out_bterm connect $previous_net
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+      odb::dbNet_destroy $out_net
+    }
+    lappend report "chain $chain: [llength $ordered] flops, domain $root"
+    incr chain
+  }
+}
+foreach line $report {
+  puts "scan: $line"
+}
+
+# leftover tie cells of the scan outputs
+foreach inst [$block getInsts] {
+  if {[string match "TIE*" [[$inst getMaster] getName]]} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$iterm isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
