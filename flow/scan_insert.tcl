@@ -17,12 +17,7 @@ proc scan_clock_root {iterm} {
     if {$net == "NULL"} {
       return "unclocked"
     }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [$net getFirstOutput]
     if {$driver == "NULL"} {
       foreach bterm [$net getBTerms] {
         return "port:[$bterm getName]"
@@ -120,24 +115,25 @@ if {$scan_en_net == "NULL"} {
   [$block findBTerm scan_en] connect $scan_en_net
 }
 
-# port net, freed from its tie cell
-proc scan_port_net {block port_name} {
+# port freed from its tie cell and output buffer
+proc scan_free_port {block port_name} {
   set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
-  if {$net != "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $bterm disconnect
-        set net "NULL"
-        break
+  if {$net == "NULL"} {
+    return
+  }
+  $bterm disconnect
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
       }
     }
   }
-  if {$net == "NULL"} {
-    set net [odb::dbNet_create $block "${port_name}_net"]
-    $bterm connect $net
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
   }
-  return $net
 }
 
 # stitch by location: stripes in x, serpentine in y
@@ -177,13 +173,8 @@ dict for {root flops} $domains {
         $qn connect $previous_net
       }
     }
-    set out_net [scan_port_net $block "scan_out\[$chain\]"]
-    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-    $out_bterm disconnect
-    $out_bterm connect $previous_net
-    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
-      odb::dbNet_destroy $out_net
-    }
+    scan_free_port $block "scan_out\[$chain\]"
+    [$block findBTerm "scan_out\[$chain\]"] connect $previous_net
     lappend report "chain $chain: [llength $ordered] flops, domain $root"
     incr chain
   }
