@@ -1,0 +1,117 @@
+# Jabiru-GMP build
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 8
+FLOW_CPUS    ?= 0-7
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC     ?= constraints/jabiru_gmp_rate_a.sdc
+
+WORK_HOME    := build/flow
+STAMPS       := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+RESULTS      := $(WORK_HOME)/results/asap7/jabiru_gmp/$(FLOW_VARIANT)
+REPORTS      := $(WORK_HOME)/reports/asap7/jabiru_gmp/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so it is passed here. DFFHQx4 has no
+# scan twin, so synthesis must not use it.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk FLOW_DIR=flow WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+	RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE)"
+
+# Inputs of each stage, by content
+SDC_INPUTS       := $(FLOW_SDC) $(wildcard constraints/*.tcl)
+SYNTH_INPUTS     := flow/config.mk flow/synth.mk $(RTL_FILES) $(SDC_INPUTS)
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+                    flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS     := flow/place.mk flow/outline.tcl flow/place.tcl flow/scan_insert.tcl
+CTS_INPUTS       := $(SDC_INPUTS)
+ROUTE_INPUTS     :=
+FINAL_INPUTS     :=
+FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)
+
+.PHONY: all synth floorplan place cts route final check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
+all: place
+
+# A stage's stamp changes only when the hash of its inputs changes, so a fresh
+# checkout with new file dates rebuilds nothing.
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@{ echo "$(FLOW_SETTINGS)"; cat /dev/null $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.inputs: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.inputs: FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+$(STAMPS)/place.inputs: FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+$(STAMPS)/cts.inputs: FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+$(STAMPS)/route.inputs: FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+$(STAMPS)/final.inputs: FORCE
+	$(call hash_inputs,$(FINAL_INPUTS))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done
+	$(ORFS) do-final
+	touch $@
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# Floorplan and scan targets on the placed design
+check_floorplan: place
+	CHECK_DB=$(RESULTS)/3_place.odb openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+image: place
+	IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_PNG=$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads 1 flow/layout_image.tcl
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/jabiru_gmp.toml
+
+signoff_rtl:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff_early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+ci: signoff_rtl place signoff_early check_floorplan
+
+clean_flow:
+	rm -rf $(WORK_HOME)/*/asap7/jabiru_gmp/$(FLOW_VARIANT) $(STAMPS)
+
+FORCE:
+
+-include flow/checks.mk
