@@ -1,7 +1,7 @@
 Jabiru-GMP interface
 ====================
 
-Jabiru-GMP maps up to ``CHANNELS`` client streams (32 in this build) into the
+Jabiru-GMP maps up to ``CHANNELS`` client streams (24 in this build) into the
 256-bit payload words of one line port and demaps them again on receive. This
 page defines what is seen at the ports and in the registers, fully enough to
 verify the block from. Sizes and the floorplan are in the specification.
@@ -45,6 +45,12 @@ keep running while the rate is switched.
 Each reset is synchronised inside the block to its own domain and must be held
 low for at least 100 ns. That covers the three-stage synchronisers and the
 flush handshakes to the other domains at the slowest clock (``hclk``).
+
+Each domain leaves reset three edges of its own clock after its pin rises,
+so a port is live from the fourth rising edge of its clock after the pin
+rises, and the first transfer may come in that cycle. The framer must make no
+request, and the AHB master no transfer, before it. The client bus has its own
+handshake, because ``cl_in_tready`` and ``cl_out_tvalid`` stay low until then.
 
 Framer transmit port
 --------------------
@@ -144,7 +150,8 @@ B, so P fits 18 bits.
 The framer marks the first word of every period with ``ln_tx_pstart`` and
 ``ln_rx_pstart``. A period start that arrives earlier or later than ``N x S /
 2`` words after the previous one restarts the calendar there and sets
-``IRQ_STATUS.PERIOD_ERROR``.
+``IRQ_STATUS.PERIOD_ERROR``. The check starts afresh after an apply that
+changes the rate or SLOT_BLOCKS.
 
 A calendar entry names one channel or is unused. A channel with n entries has
 ``P = 16 x n x S`` byte positions per period, numbered j = 1 to P in line
@@ -281,7 +288,9 @@ Once per RX period the block presents one entry for every channel in
 ascending order on consecutive ``sclk`` cycles, after the line domain has
 written the RX Cm/Cn table for that period. Cn follows
 ``Cn(t+1) = Cn(t) + (Cm(t+1) x 256 - Cn(t)) / 8`` (arithmetic shift), starting
-from ``Cm x 256`` at the first non-zero Cm after the channel was empty.
+from ``Cm x 256`` at the first non-zero Cm after a period in force with Cm 0
+(or after ``lrst_n``). The filter keeps running while Cm is 0 and while
+RX_EN is low.
 
 AHB-Lite slave
 --------------
@@ -462,7 +471,8 @@ Rate switch
 A rate switch is drain, switch and resume:
 
 1. Set ``DRAIN`` for every running channel, APPLY, and wait until ``DRAINED`` shows
-   every channel and ``RX_EMPTY`` shows every channel.
+   every channel, the received Cm in force (``RX_TABLE_HI``) is 0 for every
+   channel, and ``RX_EMPTY`` shows every channel.
 2. Clear TX_EN and RX_EN of every channel and APPLY.
 3. Write RATE_SEL, SLOT_BLOCKS, the new calendar and the channel settings,
    and APPLY. Wait until APPLY_BUSY is low and RATE_ACTIVE shows the new rate.

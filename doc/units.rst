@@ -60,7 +60,7 @@ Wrappers
      - ``clk, tclk, test_mode, clk_out``
      - ``tclk`` when ``test_mode`` is high.
    * - ``line_clock_mux``
-     - ``lclk_a, lclk_b, tclk, test_mode, sel_b, lclk``
+     - ``lclk_a, lclk_b, tclk, test_mode, sel_b, lclk, active_b``
      - One AO222 cell with enables from negative-edge synchronisers on each
        source; ``test_mode`` clears both line enables and sets the ``tclk`` one.
 

@@ -43,6 +43,7 @@ module ahb_regs #(
   input  logic [CHANNELS-1:0]       ln_drained,
   input  logic [CHANNELS-1:0]       ln_underflow_evt,
   input  logic [CHANNELS-1:0]       ln_jc_error_evt,
+  input  logic [CHANNELS-1:0]       ln_rx_overflow_evt,
   input  logic                      ln_period_error_evt,
   input  logic                      ln_rate_active,
 
@@ -89,6 +90,7 @@ module ahb_regs #(
   localparam logic [3:0] REG_UNDERFLOW = 4'h9;
   localparam logic [3:0] REG_OVERFLOW = 4'hA;
   localparam logic [3:0] REG_JC_ERROR = 4'hB;
+  localparam logic [3:0] REG_RX_OVERFLOW = 4'hC;
 
   // word offsets inside a channel block
   localparam logic [1:0] CHAN_CFG = 2'd0;
@@ -116,6 +118,7 @@ module ahb_regs #(
   logic [CHANNELS-1:0]       underflow;
   logic [CHANNELS-1:0]       overflow;
   logic [CHANNELS-1:0]       jc_error;
+  logic [CHANNELS-1:0]       rx_overflow;
   logic [79:0]               cal_used;
   logic [79:0][4:0]          cal_chan;
   logic [CHANNELS-1:0][6:0]  ch_base;
@@ -349,6 +352,7 @@ module ahb_regs #(
   logic                line_request_sync;
   logic                line_ack;
   logic                line_copy;
+  logic                line_enable_copy;
   logic [CHANNELS-1:0] line_stopped;
   logic                line_all_stopped;
   logic                h_rst_line;
@@ -413,14 +417,18 @@ module ahb_regs #(
   end
 
   // Enables and drain are always taken, so that APPLY can stop a running
-  // channel, and an AHB reset alone leaves a drain in progress alone.
+  // channel, and an AHB reset alone leaves a drain in progress alone. We take
+  // them a cycle after the region and nominal, so that a channel starting
+  // here loads its Cn from the new CH_NOMINAL.
+  assign line_enable_copy = line_request_sync & line_ack;
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_line_copy
     always_ff @(posedge l_clk) begin
       if (l_rst) begin
         ln_tx_en[c] <= 1'b0;
         ln_rx_en[c] <= 1'b0;
         ln_drain[c] <= 1'b0;
-      end else if (line_copy) begin
+      end else if (line_enable_copy) begin
         ln_tx_en[c] <= ch_tx_en[c];
         ln_rx_en[c] <= ch_rx_en[c];
         ln_drain[c] <= drain[c];
@@ -523,6 +531,7 @@ module ahb_regs #(
   // Event toggles in their own domains
   logic [CHANNELS-1:0] underflow_toggle;
   logic [CHANNELS-1:0] jc_error_toggle;
+  logic [CHANNELS-1:0] rx_overflow_toggle;
   logic                period_error_toggle;
   logic [CHANNELS-1:0] overflow_toggle;
 
@@ -530,10 +539,12 @@ module ahb_regs #(
     if (l_rst) begin
       underflow_toggle <= '0;
       jc_error_toggle <= '0;
+      rx_overflow_toggle <= '0;
       period_error_toggle <= 1'b0;
     end else begin
       underflow_toggle <= underflow_toggle ^ ln_underflow_evt;
       jc_error_toggle <= jc_error_toggle ^ ln_jc_error_evt;
+      rx_overflow_toggle <= rx_overflow_toggle ^ ln_rx_overflow_evt;
       period_error_toggle <= period_error_toggle ^ ln_period_error_evt;
     end
   end
@@ -549,8 +560,8 @@ module ahb_regs #(
   // A source reset clears its toggles, which would look like events. The
   // toggles take one stage more than the reset level, so the reset is always
   // seen first and masks them.
-  logic [2*CHANNELS:0] line_toggle_sync;
-  logic [2*CHANNELS:0] line_toggle_seen;
+  logic [3*CHANNELS:0] line_toggle_sync;
+  logic [3*CHANNELS:0] line_toggle_seen;
   logic [CHANNELS-1:0] client_toggle_sync;
   logic [CHANNELS-1:0] client_toggle_seen;
   logic                event_armed;
@@ -558,11 +569,11 @@ module ahb_regs #(
   logic                client_events_on;
 
   sync_cell #(
-    .WIDTH  (2 * CHANNELS + 1),
+    .WIDTH  (3 * CHANNELS + 1),
     .STAGES (3)
   ) u_line_event_sync (
     .clk (h_clk),
-    .d   ({period_error_toggle, jc_error_toggle, underflow_toggle}),
+    .d   ({period_error_toggle, rx_overflow_toggle, jc_error_toggle, underflow_toggle}),
     .q   (line_toggle_sync)
   );
 
@@ -592,26 +603,30 @@ module ahb_regs #(
 
   logic [CHANNELS-1:0] underflow_event;
   logic [CHANNELS-1:0] jc_error_event;
+  logic [CHANNELS-1:0] rx_overflow_event;
   logic                period_error_event;
   logic [CHANNELS-1:0] overflow_event;
-  logic [2*CHANNELS:0] line_change;
+  logic [3*CHANNELS:0] line_change;
 
   assign line_change = line_toggle_sync ^ line_toggle_seen;
   assign underflow_event = line_change[CHANNELS-1:0] & {CHANNELS{line_events_on}};
   assign jc_error_event = line_change[2*CHANNELS-1:CHANNELS] & {CHANNELS{line_events_on}};
-  assign period_error_event = line_change[2*CHANNELS] & line_events_on;
+  assign rx_overflow_event = line_change[3*CHANNELS-1:2*CHANNELS] & {CHANNELS{line_events_on}};
+  assign period_error_event = line_change[3*CHANNELS] & line_events_on;
   assign overflow_event = (client_toggle_sync ^ client_toggle_seen) & {CHANNELS{client_events_on}};
 
   // Sticky status, write one to clear
   logic [CHANNELS-1:0] underflow_clear;
   logic [CHANNELS-1:0] overflow_clear;
   logic [CHANNELS-1:0] jc_error_clear;
+  logic [CHANNELS-1:0] rx_overflow_clear;
   logic [4:0]          irq_clear;
   logic [4:0]          irq_set;
 
   assign underflow_clear = (write_fixed && fixed_index == REG_UNDERFLOW) ? ahb_hwdata[CHANNELS-1:0] : '0;
   assign overflow_clear = (write_fixed && fixed_index == REG_OVERFLOW) ? ahb_hwdata[CHANNELS-1:0] : '0;
   assign jc_error_clear = (write_fixed && fixed_index == REG_JC_ERROR) ? ahb_hwdata[CHANNELS-1:0] : '0;
+  assign rx_overflow_clear = (write_fixed && fixed_index == REG_RX_OVERFLOW) ? ahb_hwdata[CHANNELS-1:0] : '0;
   assign irq_clear = (write_fixed && fixed_index == REG_IRQ_STATUS) ? ahb_hwdata[4:0] : '0;
   assign irq_set = {period_error_event, |jc_error_event, |overflow_event, |underflow_event, apply_done_event};
 
@@ -621,11 +636,13 @@ module ahb_regs #(
       underflow <= '0;
       overflow <= '0;
       jc_error <= '0;
+      rx_overflow <= '0;
       irq_status <= '0;
     end else begin
       underflow <= (underflow & ~underflow_clear) | underflow_event;
       overflow <= (overflow & ~overflow_clear) | overflow_event;
       jc_error <= (jc_error & ~jc_error_clear) | jc_error_event;
+      rx_overflow <= (rx_overflow & ~rx_overflow_clear) | rx_overflow_event;
       irq_status <= (irq_status & ~irq_clear) | irq_set;
     end
   end
@@ -712,6 +729,7 @@ module ahb_regs #(
       REG_UNDERFLOW: fixed_data[CHANNELS-1:0] = underflow;
       REG_OVERFLOW: fixed_data[CHANNELS-1:0] = overflow;
       REG_JC_ERROR: fixed_data[CHANNELS-1:0] = jc_error;
+      REG_RX_OVERFLOW: fixed_data[CHANNELS-1:0] = rx_overflow;
       default: fixed_data = '0;
     endcase
   end

@@ -15,7 +15,6 @@ module cm_cn #(
 
   // line copies of the channel settings
   input  logic [CHANNELS-1:0]         tx_en,
-  input  logic [CHANNELS-1:0]         rx_en,
   input  logic [CHANNELS-1:0][2:0]    size_log2,
   input  logic [CHANNELS-1:0][25:0]   nominal,
   input  logic [CHANNELS-1:0]         drain,
@@ -112,11 +111,17 @@ module cm_cn #(
   // cycles later, so each entry is written as its Cm is set.
   logic       announce_wait;
   logic [4:0] announce_count;
+  logic       announce_start;
   logic       announce_round;
   logic [4:0] scan_chan;
   logic       scan_last;
 
   assign scan_last = 32'(scan_chan) == CHANNELS - 1;
+
+  // The round restarts the scan at channel 0. If channel 0 is being visited
+  // now, the start waits one cycle, because a visit in the next cycle would
+  // read its state before this visit has written it.
+  assign announce_start = announce_wait && announce_count == 5'd31 && scan_chan != '0;
 
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
@@ -128,12 +133,13 @@ module cm_cn #(
       if (tx_pstart_q) begin
         announce_wait <= 1'b1;
         announce_count <= '0;
-      end else if (announce_wait) begin
+      end else if (announce_start) begin
+        announce_wait <= 1'b0;
+      end else if (announce_wait && announce_count != 5'd31) begin
         announce_count <= announce_count + 5'd1;
-        announce_wait <= announce_count != 5'd31;
       end
 
-      if (announce_wait && announce_count == 5'd31) begin
+      if (announce_start) begin
         announce_round <= 1'b1;
         scan_chan <= '0;
       end else begin
@@ -548,10 +554,10 @@ module cm_cn #(
   assign rx_diff = {1'b0, rx_cm_now, 8'b0} - {1'b0, rx_cn[rx_chan]};
   assign rx_filtered = {1'b0, rx_cn[rx_chan]} + {{3{rx_diff[26]}}, rx_diff[26:3]};
 
+  // The filter also runs on a Cm of 0 and while RX_EN is low, so Cn decays
+  // towards 0 and restarts from Cm x 256 only when Cm leaves 0.
   always_comb begin
-    if (!rx_en[rx_chan] || rx_cm_now == '0) begin
-      rx_cn_new = '0;
-    end else if (!rx_live[rx_chan]) begin
+    if (!rx_live[rx_chan] && rx_cm_now != '0) begin
       rx_cn_new = {rx_cm_now, 8'b0};
     end else begin
       rx_cn_new = rx_filtered[25:0];
@@ -560,7 +566,7 @@ module cm_cn #(
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_rx_chan
     always_ff @(posedge l_clk) begin
-      if (l_rst || !rx_en[c]) begin
+      if (l_rst) begin
         rx_cn[c] <= '0;
         rx_live[c] <= 1'b0;
       end else if (rx_active && rx_chan == 5'(c)) begin

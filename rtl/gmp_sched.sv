@@ -116,16 +116,21 @@ module gmp_sched #(
   // period length check
   logic [13:0] word_count;
   logic [13:0] period_words;
+  logic [13:0] period_words_new;
   logic        period_seen;
+
+  assign period_words_new = (rate_b ? 14'd40 : 14'd20) * {6'b0, slot_blocks};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       period_words <= '0;
     end else begin
-      period_words <= (rate_b ? 14'd40 : 14'd20) * {6'b0, slot_blocks};
+      period_words <= period_words_new;
     end
   end
 
+  // A new rate or SLOT_BLOCKS starts the check afresh, so the first period
+  // start under the new calendar is not measured against the old one.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_count <= '0;
@@ -136,8 +141,13 @@ module gmp_sched #(
       if (in_pstart) begin
         word_count <= 14'd1;
         period_seen <= 1'b1;
-      end else if (in_req && word_count != '1) begin
-        word_count <= word_count + 14'd1;
+      end else begin
+        if (in_req && word_count != '1) begin
+          word_count <= word_count + 14'd1;
+        end
+        if (period_words_new != period_words) begin
+          period_seen <= 1'b0;
+        end
       end
     end
   end
@@ -166,6 +176,14 @@ module gmp_sched #(
   end
 
   assign word_double = word_on[0] && word_on[1] && (word_chan[0] == word_chan[1]);
+
+  // Until the background engine has reached a channel after a calendar copy
+  // or a line reset, its P reads 0. The accumulator must then never wrap,
+  // because every wrap moves the stream offset by a byte that is not sent.
+  logic [1:0] no_period;
+
+  assign no_period[0] = q_read[0] == '0;
+  assign no_period[1] = q_read[1] == '0;
 
   // A channel that owns both blocks steps by 32 x Cm mod P in block 1.
   logic [QW:0]   rem_twice;
@@ -245,15 +263,15 @@ module gmp_sched #(
       s2_write[0] <= word_on[0] && !word_double;
       s2_write[1] <= word_on[1];
       s2_step[0] <= rem_read[0];
-      s2_step_less_q[0] <= {2'b0, rem_read[0]} - {2'b0, q_read[0]};
+      s2_step_less_q[0] <= no_period[0] ? '1 : {2'b0, rem_read[0]} - {2'b0, q_read[0]};
       s2_base[0] <= {1'b0, base_read[0]};
       if (word_double) begin
         s2_step[1] <= rem_double;
-        s2_step_less_q[1] <= rem_double_less_q;
+        s2_step_less_q[1] <= no_period[1] ? '1 : rem_double_less_q;
         s2_base[1] <= base_double;
       end else begin
         s2_step[1] <= rem_read[1];
-        s2_step_less_q[1] <= {2'b0, rem_read[1]} - {2'b0, q_read[1]};
+        s2_step_less_q[1] <= no_period[1] ? '1 : {2'b0, rem_read[1]} - {2'b0, q_read[1]};
         s2_base[1] <= {1'b0, base_read[1]};
       end
       s2_accum <= accum_read;
@@ -626,7 +644,10 @@ module gmp_sched #(
   assign e4_rest_a = e4_bit1 ? e4_rest - e4_two : e4_rest;
   assign e4_bit0 = e4_rest_a >= {2'b0, e4_q};
   assign e4_rest_b = e4_bit0 ? e4_rest_a - {2'b0, e4_q} : e4_rest_a;
-  assign e4_base = e4_clamp ? 5'd16 : {1'b0, e4_high, e4_bit1, e4_bit0};
+  // A channel with no calendar entry (q = 0) gets base 0. The first period
+  // start can come before this engine has reached a newly placed channel,
+  // and a base of 16 there would move its stream offset with Cm = 0.
+  assign e4_base = (e4_q == '0) ? 5'd0 : e4_clamp ? 5'd16 : {1'b0, e4_high, e4_bit1, e4_bit0};
   assign e4_rem = e4_clamp ? '0 : e4_rest_b[QW-1:0];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_next

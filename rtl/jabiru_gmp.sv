@@ -80,6 +80,7 @@ module jabiru_gmp #(
   logic s_clk;
   logic h_clk;
   logic ln_rate_b;
+  logic ln_rate_active;
 
   line_clock_mux u_line_clock_mux (
     .lclk_a    (lclk_a),
@@ -87,7 +88,10 @@ module jabiru_gmp #(
     .tclk      (tclk),
     .test_mode (test_mode),
     .sel_b     (ln_rate_b),
-    .lclk      (lclk)
+    .lrst_n    (lrst_n),
+    .hrst_n    (hrst_n),
+    .lclk      (lclk),
+    .active_b  (ln_rate_active)
   );
 
   test_clock_mux u_sclk_mux (
@@ -168,6 +172,7 @@ module jabiru_gmp #(
   logic                   rx_period_error_evt;
   logic [C-1:0]           cl_rx_empty;
   logic [C-1:0]           overflow_evt;
+  logic [C-1:0]           rx_overflow_evt;
   logic                   tx_cmcn_sweep;
   logic                   tx_cmcn_ren;
   logic [4:0]             tx_cmcn_raddr;
@@ -212,8 +217,9 @@ module jabiru_gmp #(
     .ln_drained          (tx_drained),
     .ln_underflow_evt    (underflow_evt),
     .ln_jc_error_evt     (rx_jc_error_evt),
+    .ln_rx_overflow_evt  (rx_overflow_evt),
     .ln_period_error_evt (tx_period_error_evt || rx_period_error_evt),
-    .ln_rate_active      (ln_rate_b),
+    .ln_rate_active      (ln_rate_active),
     .cl_rx_empty         (cl_rx_empty),
     .cl_overflow_evt     (overflow_evt),
     .tx_cmcn_sweep       (tx_cmcn_sweep),
@@ -426,7 +432,6 @@ module jabiru_gmp #(
   logic [127:0][3:0]      rx_row_map;
   logic                   rx_client_flush;
   logic [C-1:0][7:0]      rx_rp_gray;
-  logic [C-1:0]           rx_overflow_evt;
   logic [C-1:0][17:0]     rx_period_bytes;
 
   rx_extract #(.CHANNELS(C)) u_rx_extract (
@@ -504,7 +509,6 @@ module jabiru_gmp #(
     .s_rst             (s_rst),
     .s_l_ready         (s_l_ready),
     .tx_en             (ln_tx_en),
-    .rx_en             (ln_rx_en),
     .size_log2         (ln_size_log2),
     .nominal           (ln_nominal),
     .drain             (ln_drain),

@@ -9,7 +9,10 @@ module line_clock_mux (
   input  logic tclk,
   input  logic test_mode,
   input  logic sel_b,
-  output logic lclk
+  input  logic lrst_n,
+  input  logic hrst_n,
+  output logic lclk,
+  output logic active_b
 );
 
   logic sync_clk_a;
@@ -19,6 +22,13 @@ module line_clock_mux (
 
   (* keep *) logic [1:0] sync_stage_a;
   (* keep *) logic [1:0] sync_stage_b;
+
+  // The enables come up on lclk_a while both resets are low, the state in
+  // which the applied rate also clears. Without it the line clock, and the rate
+  // register that it clocks, would never leave X in a four-state simulation.
+  logic power_on_n;
+
+  assign power_on_n = lrst_n | hrst_n;
 
   // Synchroniser clocks, tclk in scan
   test_clock_mux u_sync_clk_a (
@@ -36,19 +46,30 @@ module line_clock_mux (
   );
 
   // Enable of lclk_a
-  always_ff @(negedge sync_clk_a) begin
-    sync_stage_a[0] <= ~sel_b & ~sync_stage_b[1];
-    sync_stage_a[1] <= sync_stage_a[0];
+  always_ff @(negedge sync_clk_a or negedge power_on_n) begin
+    if (!power_on_n) begin
+      sync_stage_a <= 2'b11;
+    end else begin
+      sync_stage_a[0] <= ~sel_b & ~sync_stage_b[1];
+      sync_stage_a[1] <= sync_stage_a[0];
+    end
   end
 
   // Enable of lclk_b
-  always_ff @(negedge sync_clk_b) begin
-    sync_stage_b[0] <= sel_b & ~sync_stage_a[1];
-    sync_stage_b[1] <= sync_stage_b[0];
+  always_ff @(negedge sync_clk_b or negedge power_on_n) begin
+    if (!power_on_n) begin
+      sync_stage_b <= 2'b00;
+    end else begin
+      sync_stage_b[0] <= sel_b & ~sync_stage_a[1];
+      sync_stage_b[1] <= sync_stage_b[0];
+    end
   end
 
   assign enable_a = sync_stage_a[1] & ~test_mode;
   assign enable_b = sync_stage_b[1] & ~test_mode;
+
+  // Rate that the output runs, for STATUS
+  assign active_b = sync_stage_b[1];
 
   // Output stage
   AO222x2_ASAP7_75t_SL u_line_clock_ao (

@@ -66,7 +66,7 @@ reason = "table sweep flags, raised a fixed lead longer than the synchroniser be
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.period_error_toggle", "u_ahb_regs.jc_error_toggle", "u_ahb_regs.underflow_toggle", "u_ahb_regs.overflow_toggle", "u_cm_cn.tx_period_toggle", "u_rx_extract.rx_final_toggle"]
+from = ["u_ahb_regs.period_error_toggle", "u_ahb_regs.jc_error_toggle", "u_ahb_regs.underflow_toggle", "u_ahb_regs.overflow_toggle", "u_cm_cn.tx_period_toggle", "u_rx_extract.rx_final_toggle", "u_ahb_regs.rx_overflow_toggle"]
 reason = "one-cycle events cross as toggles, and the receiver detects each edge"
 
 [[crossing]]
@@ -111,3 +111,10 @@ reason = "the row map and the final word of a channel are held by the line side 
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test controls, held low in functional use and changed only with the clocks stopped"
+
+# Line clock switch alone, at random source phases
+
+[[extra_bench]]
+top = "line_clock_mux_tb"
+files = ["tb/line_clock_mux_tb.sv"]
+plusargs = ["+seed=1"]

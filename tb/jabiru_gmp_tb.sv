@@ -1,0 +1,2560 @@
+// Top-level testbench of jabiru_gmp
+module jabiru_gmp_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gmp_model_pkg::*;
+
+  localparam int LATENCY = 8;
+  localparam int JC_OFFSET = 64;
+  localparam int JC_GAP = 64;
+  localparam int TABLE_WAIT_MAX = 96;
+  localparam int LOOP_DELAY = 2;
+  localparam real RESET_MIN_NS = 100.0;
+
+  // A port whose logic sits behind another domain's reset learns of that
+  // reset through the domain's synchroniser, so we allow this many cycles
+  // of the port's own clock before we expect it idle, and again after the
+  // release before we expect it ready.
+  localparam int SYNC_GRACE = 4;
+  localparam int RELEASE_GRACE = 12;
+
+  // AHB register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_APPLY = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] ADDR_DRAIN = 12'h018;
+  localparam logic [11:0] ADDR_DRAINED = 12'h01C;
+  localparam logic [11:0] ADDR_RX_EMPTY = 12'h020;
+  localparam logic [11:0] ADDR_UNDERFLOW = 12'h024;
+  localparam logic [11:0] ADDR_OVERFLOW = 12'h028;
+  localparam logic [11:0] ADDR_JC_ERROR = 12'h02C;
+  localparam logic [11:0] ADDR_RX_OVERFLOW = 12'h030;
+  localparam logic [31:0] ID_VALUE = 32'h4A470001;
+
+  localparam int IRQ_APPLY_DONE = 0;
+  localparam int IRQ_UNDERFLOW = 1;
+  localparam int IRQ_OVERFLOW = 2;
+  localparam int IRQ_JC_ERROR = 3;
+  localparam int IRQ_PERIOD_ERROR = 4;
+
+  function automatic logic [11:0] addr_cal(int i);
+    return 12'(12'h100 + 4 * i);
+  endfunction
+
+  function automatic logic [11:0] addr_ch_cfg(int c);
+    return 12'(12'h200 + 16 * c);
+  endfunction
+
+  function automatic logic [11:0] addr_ch_nominal(int c);
+    return 12'(12'h204 + 16 * c);
+  endfunction
+
+  function automatic logic [11:0] addr_tx_table_lo(int c);
+    return 12'(12'h208 + 16 * c);
+  endfunction
+
+  function automatic logic [11:0] addr_tx_table_hi(int c);
+    return 12'(12'h20C + 16 * c);
+  endfunction
+
+  function automatic logic [11:0] addr_rx_table_lo(int c);
+    return 12'(12'h600 + 8 * c);
+  endfunction
+
+  function automatic logic [11:0] addr_rx_table_hi(int c);
+    return 12'(12'h604 + 8 * c);
+  endfunction
+
+  // Clocks and resets
+
+  real  lclk_a_period = 0.941;
+  real  lclk_b_period = 1.6;
+  real  sclk_period = 1.111;
+  real  hclk_period = 4.0;
+  real  tclk_period = 10.0;
+  logic lclk_a = 1'b0;
+  logic lclk_b = 1'b0;
+  logic sclk = 1'b0;
+  logic hclk = 1'b0;
+  logic tclk = 1'b0;
+  logic lrst_n = 1'b0;
+  logic srst_n = 1'b0;
+  logic hrst_n = 1'b0;
+  bit   clocks_ready = 1'b0;
+  real  phase_a;
+  real  phase_b;
+  real  phase_s;
+  real  phase_h;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    wait (clocks_ready);
+    period_ps = int'(lclk_a_period * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    #(phase_a);
+    forever begin
+      lclk_a = 1'b1;
+      #(high_ps / 1000.0);
+      lclk_a = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(phase_b);
+    forever begin
+      lclk_b = 1'b1;
+      #(lclk_b_period / 2.0);
+      lclk_b = 1'b0;
+      #(lclk_b_period / 2.0);
+    end
+  end
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    wait (clocks_ready);
+    period_ps = int'(sclk_period * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    #(phase_s);
+    forever begin
+      sclk = 1'b1;
+      #(high_ps / 1000.0);
+      sclk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(phase_h);
+    forever begin
+      hclk = 1'b1;
+      #(hclk_period / 2.0);
+      hclk = 1'b0;
+      #(hclk_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      tclk = 1'b1;
+      #(tclk_period / 2.0);
+      tclk = 1'b0;
+      #(tclk_period / 2.0);
+    end
+  end
+
+  realtime posedge_a_time = -1.0;
+  realtime posedge_b_time = -1.0;
+
+  always @(posedge lclk_a) posedge_a_time = $realtime;
+  always @(posedge lclk_b) posedge_b_time = $realtime;
+
+  // Device under test
+
+  logic                test_mode = 1'b0;
+  logic                scan_en = 1'b0;
+  logic [15:0]         scan_in = '0;
+  logic [15:0]         scan_out;
+  logic                ln_tx_req = 1'b0;
+  logic                ln_tx_pstart = 1'b0;
+  logic                ln_tx_valid;
+  logic [255:0]        ln_tx_data;
+  logic                ln_tx_jc_valid;
+  logic [4:0]          ln_tx_jc_chan;
+  logic [17:0]         ln_tx_jc_cm;
+  logic [7:0]          ln_tx_jc_crc;
+  logic                ln_rx_valid = 1'b0;
+  logic                ln_rx_pstart = 1'b0;
+  logic [255:0]        ln_rx_data = '0;
+  logic                ln_rx_jc_valid = 1'b0;
+  logic [4:0]          ln_rx_jc_chan = '0;
+  logic [17:0]         ln_rx_jc_cm = '0;
+  logic [7:0]          ln_rx_jc_crc = '0;
+  logic                cl_in_tvalid = 1'b0;
+  logic                cl_in_tready;
+  logic [255:0]        cl_in_tdata = '0;
+  logic [4:0]          cl_in_tdest = '0;
+  logic [CHANNELS-1:0] cl_in_space;
+  logic                cl_out_tvalid;
+  logic                cl_out_tready = 1'b0;
+  logic [255:0]        cl_out_tdata;
+  logic [31:0]         cl_out_tkeep;
+  logic [4:0]          cl_out_tdest;
+  logic                cl_out_tlast;
+  logic                cl_cn_valid;
+  logic [4:0]          cl_cn_chan;
+  logic [17:0]         cl_cn_cm;
+  logic [25:0]         cl_cn_value;
+  logic                ahb_hsel = 1'b0;
+  logic [11:0]         ahb_haddr = '0;
+  logic [1:0]          ahb_htrans = 2'b00;
+  logic                ahb_hwrite = 1'b0;
+  logic [2:0]          ahb_hsize = 3'd2;
+  logic [31:0]         ahb_hwdata = '0;
+  logic                ahb_hready;
+  logic [31:0]         ahb_hrdata;
+  logic                ahb_hreadyout;
+  logic                ahb_hresp;
+  logic                ahb_irq;
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  jabiru_gmp dut (
+    .lclk_a         (lclk_a),
+    .lclk_b         (lclk_b),
+    .sclk           (sclk),
+    .hclk           (hclk),
+    .tclk           (tclk),
+    .lrst_n         (lrst_n),
+    .srst_n         (srst_n),
+    .hrst_n         (hrst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ln_tx_req      (ln_tx_req),
+    .ln_tx_pstart   (ln_tx_pstart),
+    .ln_tx_valid    (ln_tx_valid),
+    .ln_tx_data     (ln_tx_data),
+    .ln_tx_jc_valid (ln_tx_jc_valid),
+    .ln_tx_jc_chan  (ln_tx_jc_chan),
+    .ln_tx_jc_cm    (ln_tx_jc_cm),
+    .ln_tx_jc_crc   (ln_tx_jc_crc),
+    .ln_rx_valid    (ln_rx_valid),
+    .ln_rx_pstart   (ln_rx_pstart),
+    .ln_rx_data     (ln_rx_data),
+    .ln_rx_jc_valid (ln_rx_jc_valid),
+    .ln_rx_jc_chan  (ln_rx_jc_chan),
+    .ln_rx_jc_cm    (ln_rx_jc_cm),
+    .ln_rx_jc_crc   (ln_rx_jc_crc),
+    .cl_in_tvalid   (cl_in_tvalid),
+    .cl_in_tready   (cl_in_tready),
+    .cl_in_tdata    (cl_in_tdata),
+    .cl_in_tdest    (cl_in_tdest),
+    .cl_in_space    (cl_in_space),
+    .cl_out_tvalid  (cl_out_tvalid),
+    .cl_out_tready  (cl_out_tready),
+    .cl_out_tdata   (cl_out_tdata),
+    .cl_out_tkeep   (cl_out_tkeep),
+    .cl_out_tdest   (cl_out_tdest),
+    .cl_out_tlast   (cl_out_tlast),
+    .cl_cn_valid    (cl_cn_valid),
+    .cl_cn_chan     (cl_cn_chan),
+    .cl_cn_cm       (cl_cn_cm),
+    .cl_cn_value    (cl_cn_value),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_irq        (ahb_irq)
+  );
+
+  // JC fields are 18 bits wide, wider than a G.709 JC field
+  initial begin
+    assert ($bits(ln_tx_jc_cm) == 18 && $bits(ln_rx_jc_cm) == 18 && $bits(cl_cn_cm) == 18)
+      else $error("JC Cm field is not 18 bits wide");
+  end
+
+  // Errors and the verdict
+
+  int    errors = 0;
+  int    error_limit = 40;
+  string test_name = "workload";
+  int    seed = 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit)
+      $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, message);
+    if (errors == error_limit)
+      $display("ERROR further errors are counted only");
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  // xorshift generator, so that a seed gives the same run on every simulator
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // Settings that software writes, and the copies that the block applies
+
+  bit cfg_rate_b;
+  int cfg_slot_blocks;
+  bit cfg_cal_used[MAX_ENTRIES];
+  int cfg_cal_chan[MAX_ENTRIES];
+  bit cfg_tx_en[CHANNELS];
+  bit cfg_rx_en[CHANNELS];
+  int cfg_base[CHANNELS];
+  int cfg_size_log2[CHANNELS];
+  int cfg_nominal[CHANNELS];
+
+  bit written_rate_b;
+  int written_slot_blocks = 238;
+  bit written_cal_used[MAX_ENTRIES];
+  int written_cal_chan[MAX_ENTRIES];
+  bit written_tx_en[CHANNELS];
+  bit written_rx_en[CHANNELS];
+  int written_size_log2[CHANNELS];
+  int written_nominal[CHANNELS];
+
+  bit app_rate_b;
+  int app_entries = 40;
+  int app_slot_blocks = 8;
+  bit app_cal_used[MAX_ENTRIES];
+  int app_cal_chan[MAX_ENTRIES];
+  bit app_tx_en[CHANNELS];
+  bit app_rx_en[CHANNELS];
+  int app_size_log2[CHANNELS];
+  int app_nominal[CHANNELS];
+  longint app_positions[CHANNELS];
+
+  gmp_schedule tx_schedule;
+  gmp_schedule rx_schedule;
+  gmp_schedule generator_schedule;
+
+  // Client ingress model
+
+  typedef enum int {STREAM_CHECKED, STREAM_RELOCK, STREAM_UNCHECKED} stream_state_t;
+
+  bit     client_on[CHANNELS];
+  longint accepted_words[CHANNELS];
+  longint client_stop_index[CHANNELS];
+  int     client_idle_percent = 0;
+  int     client_next = 0;
+  bit     client_valid = 1'b0;
+  int     client_chan = 0;
+  bit     client_tready_sampled = 1'b0;
+  bit     client_force_pending = 1'b0;
+  int     client_force_chan = 0;
+  bit     client_force_active = 1'b0;
+  bit     client_force_accepted = 1'b0;
+  bit     client_after_srst = 1'b0;
+
+  function automatic longint accepted_bytes(int c);
+    return accepted_words[c] * WORD_BYTES;
+  endfunction
+
+  function automatic logic [255:0] client_word(int c, longint word_index);
+    logic [255:0] data;
+    for (int i = 0; i < WORD_BYTES; i++)
+      data[8 * i +: 8] = client_byte(c, word_index * WORD_BYTES + i);
+    return data;
+  endfunction
+
+  function automatic void client_step();
+    int pick;
+
+    // transfer at the last rising edge
+    if (cl_in_tvalid && client_tready_sampled) begin
+      if (client_force_active) begin
+        client_force_active = 1'b0;
+        client_force_accepted = 1'b1;
+      end else begin
+        accepted_words[client_chan]++;
+      end
+      client_valid = 1'b0;
+    end
+
+    // the client's own logic shares the client reset
+    if (!srst_n) begin
+      client_valid = 1'b0;
+      client_force_active = 1'b0;
+      cl_in_tvalid = 1'b0;
+      client_tready_sampled = 1'b0;
+      client_after_srst = 1'b1;
+      return;
+    end
+
+    if (client_after_srst) begin
+      client_after_srst = 1'b0;
+      if (client_force_pending) begin
+        client_force_pending = 1'b0;
+        client_force_active = 1'b1;
+        client_valid = 1'b1;
+        client_chan = client_force_chan;
+      end
+    end
+
+    if (!client_valid && !random_percent(client_idle_percent)) begin
+      pick = -1;
+      for (int k = 0; k < CHANNELS; k++) begin
+        int c;
+        c = (client_next + k) % CHANNELS;
+        if (pick < 0 && client_on[c] && cl_in_space[c])
+          pick = c;
+      end
+      if (pick >= 0) begin
+        client_valid = 1'b1;
+        client_chan = pick;
+        client_next = (pick + 1) % CHANNELS;
+      end
+    end
+
+    cl_in_tvalid = client_valid;
+    cl_in_tdest = 5'(client_chan);
+    cl_in_tdata = client_valid ? client_word(client_chan, accepted_words[client_chan]) : '0;
+    client_tready_sampled = cl_in_tready;
+  endfunction
+
+  always @(negedge sclk) client_step();
+
+  // Reset levels as the client and AHB ports see them, counted in falling
+  // edges of their clocks, so that a count of 2 means a rising edge passed
+  int sclk_srst_low = 0;
+  int sclk_lrst_low = 0;
+  int sclk_released = 0;
+  int hclk_hrst_low = 0;
+
+  always @(negedge sclk) begin
+    sclk_srst_low = srst_n ? 0 : sclk_srst_low + 1;
+    sclk_lrst_low = lrst_n ? 0 : sclk_lrst_low + 1;
+    sclk_released = (srst_n && lrst_n) ? sclk_released + 1 : 0;
+  end
+
+  always @(negedge hclk)
+    hclk_hrst_low = hrst_n ? 0 : hclk_hrst_low + 1;
+
+  // cl_in_tready follows both resets
+  always @(negedge sclk) begin
+    if (sclk_srst_low >= 2 && cl_in_tready)
+      fail("cl_in_tready high while srst_n is low");
+    if (sclk_lrst_low > SYNC_GRACE && cl_in_tready)
+      fail("cl_in_tready high while lrst_n is low");
+    if (sclk_released > RELEASE_GRACE && !cl_in_tready)
+      fail("cl_in_tready low with both domains out of reset");
+  end
+
+  // Cn output, one burst per receive period
+
+  typedef struct packed {
+    logic [CHANNELS-1:0][17:0] cm;
+    logic [CHANNELS-1:0][25:0] cn;
+  } cn_expect_t;
+
+  bit         cn_check_on = 1'b1;
+  cn_expect_t cn_expect[$];
+  cn_expect_t cn_current;
+  int         cn_position = 0;
+  int         cn_bursts = 0;
+
+  // Framer model. It runs from lclk_a or lclk_b directly, drives at the
+  // falling edge and samples what the rising edge before it launched.
+
+  typedef struct packed {
+    logic [63:0] cycle;
+    logic [15:0] block;
+    logic        pstart;
+    logic        zero;
+    logic        used0;
+    logic [4:0]  chan0;
+    logic [15:0] mask0;
+    logic        used1;
+    logic [4:0]  chan1;
+    logic [15:0] mask1;
+  } tx_expect_t;
+
+  typedef struct packed {
+    logic [4:0]  chan;
+    logic [17:0] cm;
+    logic [7:0]  crc;
+  } jc_entry_t;
+
+  bit         framer_rate_b = 1'b0;
+  bit         framer_on = 1'b0;
+  bit         framer_stop_at_end = 1'b0;
+  bit         framer_generate = 1'b0;
+  int         framer_density = 75;
+  longint     framer_cycle = 0;
+  longint     framer_word = 0;
+  longint     framer_period_words = 160;
+  bit         framer_in_reset = 1'b0;
+  tx_expect_t tx_expect[$];
+  int         tx_periods = 0;
+  int         rx_periods = 0;
+
+  // transmit checker state
+  stream_state_t tx_state[CHANNELS];
+  longint     tx_next_index[CHANNELS];
+  longint     relock_low[CHANNELS];
+  longint     relock_high[CHANNELS];
+  longint     relock_seen[CHANNELS];
+  longint     relock_alive[CHANNELS];
+  bit         underflow_ok[CHANNELS];
+  longint     underflow_bytes[CHANNELS];
+  int         latency_max = 0;
+  int         latency_min = 1000;
+  longint     tx_words = 0;
+  longint     tx_data_bytes = 0;
+  int         flip_byte = -1;
+  longint     checked_bytes = 0;
+  bit         region_cover[8][32];
+  bit         srst_zero_window = 1'b0;
+
+  // transmit JC state
+  int         announced[CHANNELS];
+  bit         jc_window = 1'b0;
+  longint     jc_pstart_cycle = 0;
+  int         jc_count = 0;
+  int         jc_bursts = 0;
+  bit         tx_bound_on[CHANNELS];
+  bit         tx_start_pending[CHANNELS];
+  int         tx_zero_announcements[CHANNELS];
+  bit         tx_expect_zero[CHANNELS];
+  int         tx_history[CHANNELS][4];
+  int         tx_history_count[CHANNELS];
+
+  // JC changes that a test asks the loopback to make
+  int         tamper_crc_chan = -1;
+  int         tamper_extra_chan = -1;
+  int         tamper_drop_chan = -1;
+  int         tamper_done = 0;
+
+  // loopback and receive model
+  logic       loop_valid[LOOP_DELAY];
+  logic       loop_pstart[LOOP_DELAY];
+  logic [255:0] loop_data[LOOP_DELAY];
+  jc_entry_t  rx_jc_queue[$];
+  longint     rx_jc_last_cycle = -1000;
+  bit         rx_jc_in_period = 1'b0;
+  int         rx_cm[CHANNELS];
+  int         rx_latest[CHANNELS];
+  bit         rx_latest_valid[CHANNELS];
+  int         rx_cn[CHANNELS];
+  bit         rx_in_period = 1'b0;
+  // Arrays of queues misbehave in the simulator, so demapped bytes wait in a
+  // ring per channel
+  localparam int RX_RING = 8192;
+  logic [7:0] rx_ring[CHANNELS][RX_RING];
+  int         rx_head[CHANNELS];
+  int         rx_count[CHANNELS];
+  stream_state_t rx_state[CHANNELS];
+  bit         rx_final_ok[CHANNELS];
+  int         rx_history_last[CHANNELS][3];
+  int         rx_history_now[CHANNELS][3];
+  int         rx_history_count[CHANNELS];
+  longint     rx_words = 0;
+
+  // receive generator
+  int         generator_cm[$];
+  int         generator_chan = 0;
+  int         generator_period = 0;
+  int         generator_pattern = 0;
+  longint     generator_word = 0;
+  longint     generator_index = 0;
+
+  // end-to-end byte scoreboard
+  bit         e2e_on[CHANNELS];
+  longint     e2e_index[CHANNELS];
+  longint     egress_bytes[CHANNELS];
+  int         partial_words = 0;
+  int         last_words = 0;
+
+  // throughput windows
+  bit         window_on = 1'b0;
+  longint     window_cycles = 0;
+  longint     window_tx_words = 0;
+  longint     window_rx_words = 0;
+  longint     window_need[CHANNELS];
+
+  function automatic void rx_push(int c, logic [7:0] value);
+    if (rx_count[c] == RX_RING) begin
+      fail($sformatf("bench: more than %0d demapped bytes wait on channel %0d", RX_RING, c));
+      return;
+    end
+    rx_ring[c][(rx_head[c] + rx_count[c]) % RX_RING] = value;
+    rx_count[c]++;
+  endfunction
+
+  function automatic logic [7:0] rx_pop(int c);
+    logic [7:0] value;
+    value = rx_ring[c][rx_head[c]];
+    rx_head[c] = (rx_head[c] + 1) % RX_RING;
+    rx_count[c]--;
+    return value;
+  endfunction
+
+  function automatic void rx_clear(int c);
+    rx_head[c] = 0;
+    rx_count[c] = 0;
+  endfunction
+
+  function automatic void channel_started(int c);
+    tx_start_pending[c] = 1'b1;
+    tx_zero_announcements[c] = 0;
+    tx_bound_on[c] = 1'b0;
+    tx_expect_zero[c] = 1'b0;
+  endfunction
+
+  function automatic void model_line_reset();
+    for (int c = 0; c < CHANNELS; c++) begin
+      announced[c] = 0;
+      rx_cm[c] = 0;
+      rx_latest_valid[c] = 1'b0;
+      rx_cn[c] = 0;
+      tx_bound_on[c] = 1'b0;
+      tx_start_pending[c] = 1'b0;
+      tx_expect_zero[c] = 1'b0;
+      tx_history_count[c] = 0;
+      rx_history_count[c] = 0;
+      rx_final_ok[c] = 1'b0;
+    end
+    tx_expect.delete();
+    rx_jc_queue.delete();
+    for (int i = 0; i < LOOP_DELAY; i++)
+      loop_valid[i] = 1'b0;
+    tx_schedule.start_period(announced);
+    rx_schedule.start_period(rx_cm);
+    jc_window = 1'b0;
+    rx_in_period = 1'b0;
+    rx_jc_in_period = 1'b0;
+    framer_word = 0;
+    cn_expect.delete();
+    cn_position = 0;
+  endfunction
+
+  // One data byte of channel c on transmit
+  function automatic void tx_data_byte(int c, logic [7:0] value, longint cycle);
+    longint index;
+    logic [7:0] expected;
+
+    tx_data_bytes++;
+    if (tx_state[c] == STREAM_UNCHECKED) begin
+      tx_next_index[c]++;
+      return;
+    end
+
+    if (tx_state[c] == STREAM_RELOCK) begin
+      for (int k = 0; k < 64; k++)
+        if (relock_alive[c][k] &&
+            client_byte(c, (relock_low[c] + k) * WORD_BYTES + relock_seen[c]) != value)
+          relock_alive[c][k] = 1'b0;
+      relock_seen[c]++;
+      if (relock_alive[c] == 0) begin
+        fail($sformatf("channel %0d restarts after the line reset with byte %02x (%0d in), not at words %0d to %0d",
+                       c, value, relock_seen[c] - 1, relock_low[c], relock_high[c] + 1));
+        tx_state[c] = STREAM_UNCHECKED;
+      end else if ($countones(relock_alive[c]) == 1 || relock_seen[c] >= WORD_BYTES) begin
+        longint start;
+        start = 0;
+        for (int k = 63; k >= 0; k--)
+          if (relock_alive[c][k])
+            start = (relock_low[c] + k) * WORD_BYTES;
+        tx_state[c] = STREAM_CHECKED;
+        tx_next_index[c] = start + relock_seen[c];
+        e2e_index[c] = start;
+        e2e_on[c] = 1'b1;
+      end
+      return;
+    end
+
+    index = tx_next_index[c];
+    tx_next_index[c]++;
+    if (index >= accepted_bytes(c) || index >= client_stop_index[c]) begin
+      if (!underflow_ok[c])
+        fail($sformatf("channel %0d: data position for byte %0d before the client sent it (cycle %0d)",
+                       c, index, cycle));
+      else if (value != 8'h00)
+        fail($sformatf("channel %0d: underflow byte %0d is %02x, not 00", c, index, value));
+      underflow_bytes[c]++;
+      return;
+    end
+
+    expected = client_byte(c, index);
+    checked_bytes++;
+    if (checked_bytes == flip_byte)
+      expected = expected ^ 8'h01;
+    if (value != expected)
+      fail($sformatf("channel %0d: transmit byte %0d is %02x, expected %02x (request cycle %0d, block %0d)",
+                     c, index, value, expected, cycle, tx_word_block));
+  endfunction
+
+  longint tx_word_block = 0;
+
+  function automatic void tx_check_word(tx_expect_t e, logic [255:0] data);
+    logic        used;
+    logic [4:0]  chan;
+    logic [15:0] mask;
+    int          stuff_errors;
+
+    stuff_errors = 0;
+    tx_words++;
+    tx_word_block = e.block;
+    for (int half = 0; half < 2; half++) begin
+      used = half ? e.used1 : e.used0;
+      chan = half ? e.chan1 : e.chan0;
+      mask = half ? e.mask1 : e.mask0;
+      if (used && !e.zero && tx_state[chan] == STREAM_CHECKED && mask != 0)
+        region_cover[app_size_log2[chan]][tx_next_index[chan] % WORD_BYTES] = 1'b1;
+      for (int lane = 0; lane < BLOCK_BYTES; lane++) begin
+        logic [7:0] value;
+        value = data[8 * (16 * half + lane) +: 8];
+        if (!used || !mask[lane] || e.zero) begin
+          if (value != 8'h00)
+            stuff_errors++;
+        end else begin
+          tx_data_byte(chan, value, longint'(e.cycle));
+        end
+      end
+    end
+    if (stuff_errors != 0)
+      fail($sformatf("word for request cycle %0d has %0d non-zero stuff bytes%s", e.cycle,
+                     stuff_errors, e.zero ? " while the client domain is in reset" : ""));
+  endfunction
+
+  function automatic void tx_output_step(bit was_in_reset);
+    int latency;
+    tx_expect_t e;
+
+    if (framer_in_reset) begin
+      if (ln_tx_valid && was_in_reset)
+        fail("ln_tx_valid high while lrst_n is low");
+      return;
+    end
+
+    if (ln_tx_valid) begin
+      if (tx_expect.size() == 0) begin
+        fail("ln_tx_valid without a request");
+        return;
+      end
+      e = tx_expect.pop_front();
+      latency = int'(framer_cycle - longint'(e.cycle));
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency != LATENCY)
+        fail($sformatf("word for request cycle %0d came after %0d cycles", e.cycle, latency));
+      tx_check_word(e, ln_tx_data);
+      if (window_on)
+        window_tx_words++;
+      loop_valid[0] = 1'b1;
+      loop_pstart[0] = e.pstart;
+      loop_data[0] = ln_tx_data;
+    end else begin
+      if (ln_tx_data != '0)
+        fail("ln_tx_data not zero while ln_tx_valid is low");
+      while (tx_expect.size() != 0 && longint'(tx_expect[0].cycle) + LATENCY < framer_cycle) begin
+        fail($sformatf("no word for the request of cycle %0d", tx_expect[0].cycle));
+        void'(tx_expect.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void loop_jc(jc_entry_t entry);
+    jc_entry_t extra;
+    if (framer_generate)
+      return;
+    if (tamper_drop_chan == entry.chan && announced[entry.chan] == entry.cm &&
+        tx_schedule.cm[entry.chan] == entry.cm) begin
+      tamper_drop_chan = -1;
+      tamper_done++;
+      return;
+    end
+    if (tamper_crc_chan == entry.chan && tx_schedule.cm[entry.chan] == entry.cm) begin
+      entry.crc = entry.crc ^ 8'h5A;
+      tamper_crc_chan = -1;
+      tamper_done++;
+    end
+    rx_jc_queue.push_back(entry);
+    if (tamper_extra_chan == entry.chan) begin
+      extra.chan = entry.chan;
+      extra.cm = entry.cm + 7;
+      extra.crc = jc_crc(extra.chan, extra.cm) ^ 8'h01;
+      rx_jc_queue.push_back(extra);
+      tamper_extra_chan = -1;
+      tamper_done++;
+    end
+  endfunction
+
+  function automatic void tx_jc_step();
+    int c;
+    int cm;
+    jc_entry_t entry;
+
+    if (framer_in_reset || !ln_tx_jc_valid)
+      return;
+    c = ln_tx_jc_chan;
+    cm = ln_tx_jc_cm;
+    if (!jc_window) begin
+      fail($sformatf("JC entry for channel %0d outside its window", c));
+      return;
+    end
+    if (jc_count == 0)
+      jc_bursts++;
+    if (framer_cycle != jc_pstart_cycle + JC_OFFSET + jc_count || c != jc_count)
+      fail($sformatf("JC entry for channel %0d at cycle %0d after the period start, expected channel %0d at %0d",
+                     c, framer_cycle - jc_pstart_cycle, jc_count, JC_OFFSET + jc_count));
+    if (ln_tx_jc_crc != jc_crc(ln_tx_jc_chan, ln_tx_jc_cm))
+      fail($sformatf("JC CRC of channel %0d is %02x, expected %02x", c, ln_tx_jc_crc,
+                     jc_crc(ln_tx_jc_chan, ln_tx_jc_cm)));
+    if (c < CHANNELS) begin
+      if (longint'(cm) > app_positions[c])
+        fail($sformatf("JC Cm %0d of channel %0d is above P = %0d", cm, c, app_positions[c]));
+      if (tx_expect_zero[c] && cm != 0)
+        fail($sformatf("drained channel %0d announces Cm %0d", c, cm));
+      if (tx_start_pending[c] && app_positions[c] != 0) begin
+        if (cm == 0) begin
+          tx_zero_announcements[c]++;
+          if (tx_zero_announcements[c] > 2)
+            fail($sformatf("channel %0d still announces Cm 0 in its third period after the start", c));
+        end else begin
+          tx_start_pending[c] = 1'b0;
+          tx_bound_on[c] = 1'b1;
+        end
+      end
+      if (tx_bound_on[c] && (cm < tx_cm_low(app_nominal[c]) ||
+                             cm > tx_cm_high(app_nominal[c], app_positions[c])))
+        fail($sformatf("channel %0d announces Cm %0d outside %0d to %0d from its nominal Cn",
+                       c, cm, tx_cm_low(app_nominal[c]), tx_cm_high(app_nominal[c], app_positions[c])));
+      announced[c] = cm;
+      tx_history[c][tx_history_count[c] % 4] = cm;
+      tx_history_count[c]++;
+    end
+    jc_count++;
+    if (jc_count >= CHANNELS)
+      jc_window = 1'b0;
+    entry.chan = ln_tx_jc_chan;
+    entry.cm = ln_tx_jc_cm;
+    entry.crc = ln_tx_jc_crc;
+    loop_jc(entry);
+  endfunction
+
+  function automatic void rx_period_start();
+    int previous;
+    if (rx_jc_in_period && framer_cycle - rx_jc_last_cycle < JC_GAP)
+      fail("bench: receive JC entry too close to the period start");
+    rx_jc_in_period = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      previous = rx_cm[c];
+      if (rx_latest_valid[c])
+        rx_cm[c] = rx_latest[c];
+      rx_latest_valid[c] = 1'b0;
+      rx_cn[c] = rx_cn_next(rx_cn[c], previous, rx_cm[c]);
+      rx_history_last[c][rx_history_count[c] % 3] = previous;
+      rx_history_now[c][rx_history_count[c] % 3] = rx_cm[c];
+      rx_history_count[c]++;
+      if (rx_cm[c] == 0)
+        rx_final_ok[c] = 1'b1;
+      else if (previous == 0)
+        rx_final_ok[c] = 1'b0;
+    end
+    cn_period_expect();
+    rx_schedule.start_period(rx_cm);
+    rx_in_period = 1'b1;
+    rx_periods++;
+  endfunction
+
+  function automatic void rx_model_word(logic pstart, logic [255:0] data);
+    bit          used;
+    int          chan;
+    logic [15:0] mask;
+
+    rx_words++;
+    if (window_on)
+      window_rx_words++;
+    if (pstart)
+      rx_period_start();
+    if (!rx_in_period)
+      return;
+    for (int half = 0; half < 2; half++) begin
+      rx_schedule.next_block(used, chan, mask);
+      if (used && app_rx_en[chan] && rx_state[chan] != STREAM_UNCHECKED)
+        for (int lane = 0; lane < BLOCK_BYTES; lane++)
+          if (mask[lane])
+            rx_push(chan, data[8 * (16 * half + lane) +: 8]);
+    end
+    if (rx_schedule.period_overrun())
+      fail("bench: receive period longer than N x S blocks");
+  endfunction
+
+  function automatic void rx_jc_drive();
+    jc_entry_t entry;
+    if (rx_jc_queue.size() == 0) begin
+      ln_rx_jc_valid = 1'b0;
+      return;
+    end
+    entry = rx_jc_queue.pop_front();
+    ln_rx_jc_valid = 1'b1;
+    ln_rx_jc_chan = entry.chan;
+    ln_rx_jc_cm = entry.cm;
+    ln_rx_jc_crc = entry.crc;
+    rx_jc_last_cycle = framer_cycle;
+    rx_jc_in_period = 1'b1;
+    if (entry.crc == jc_crc(entry.chan, entry.cm)) begin
+      rx_latest[entry.chan] = entry.cm;
+      rx_latest_valid[entry.chan] = 1'b1;
+    end
+  endfunction
+
+  // Receive words made by the bench alone, for one channel
+  function automatic void generator_step();
+    bit          used;
+    int          chan;
+    logic [15:0] mask;
+    logic [255:0] data;
+    bit          pstart;
+    jc_entry_t   entry;
+
+    if (!random_percent(framer_density)) begin
+      ln_rx_valid = 1'b0;
+      ln_rx_pstart = 1'b0;
+      ln_rx_data = '0;
+      return;
+    end
+    pstart = (generator_word == 0);
+    if (pstart) begin
+      for (int c = 0; c < CHANNELS; c++)
+        generator_schedule.cm[c] = 0;
+      generator_schedule.cm[generator_chan] =
+        (generator_period < generator_cm.size()) ? generator_cm[generator_period] : 0;
+      for (int c = 0; c < CHANNELS; c++)
+        generator_schedule.done[c] = 0;
+      generator_schedule.block = 0;
+    end
+    data = '0;
+    for (int half = 0; half < 2; half++) begin
+      generator_schedule.next_block(used, chan, mask);
+      for (int lane = 0; lane < BLOCK_BYTES; lane++)
+        if (used && mask[lane]) begin
+          data[8 * (16 * half + lane) +: 8] = client_byte(chan + generator_pattern, generator_index);
+          generator_index++;
+        end
+    end
+    ln_rx_valid = 1'b1;
+    ln_rx_pstart = pstart;
+    ln_rx_data = data;
+    rx_model_word(pstart, data);
+
+    // announce the next period's Cm early in this one
+    if (generator_word == 16) begin
+      entry.chan = 5'(generator_chan);
+      entry.cm = 18'((generator_period + 1 < generator_cm.size()) ? generator_cm[generator_period + 1] : 0);
+      entry.crc = jc_crc(entry.chan, entry.cm);
+      rx_jc_queue.push_back(entry);
+    end
+    generator_word++;
+    if (generator_word == framer_period_words) begin
+      generator_word = 0;
+      generator_period++;
+    end
+  endfunction
+
+  function automatic void request_step();
+    tx_expect_t  e;
+    bit          used;
+    int          chan;
+    logic [15:0] mask;
+
+    ln_tx_req = 1'b0;
+    ln_tx_pstart = 1'b0;
+    if (!framer_on || framer_generate || !random_percent(framer_density))
+      return;
+
+    e = '0;
+    e.cycle = 64'(framer_cycle);
+    e.pstart = (framer_word == 0);
+    if (e.pstart) begin
+      if (jc_window)
+        fail($sformatf("only %0d JC entries in the period before cycle %0d", jc_count, framer_cycle));
+      tx_schedule.start_period(announced);
+      jc_window = 1'b1;
+      jc_pstart_cycle = framer_cycle;
+      jc_count = 0;
+      tx_periods++;
+    end
+    e.zero = srst_zero_window;
+    e.block = 16'(tx_schedule.block);
+    tx_schedule.next_block(used, chan, mask);
+    e.used0 = used;
+    e.chan0 = 5'(chan);
+    e.mask0 = mask;
+    tx_schedule.next_block(used, chan, mask);
+    e.used1 = used;
+    e.chan1 = 5'(chan);
+    e.mask1 = mask;
+    tx_expect.push_back(e);
+    ln_tx_req = 1'b1;
+    ln_tx_pstart = e.pstart;
+
+    framer_word++;
+    if (framer_word == framer_period_words) begin
+      framer_word = 0;
+      if (framer_stop_at_end) begin
+        framer_on = 1'b0;
+        framer_stop_at_end = 1'b0;
+      end
+    end
+  endfunction
+
+  // The framer port is live from the fourth line clock edge after lrst_n rises
+  int line_release_edges = 0;
+
+  function automatic void framer_step();
+    bit was_in_reset;
+
+    framer_cycle++;
+    was_in_reset = framer_in_reset;
+    if (!lrst_n)
+      line_release_edges = 4;
+    else if (line_release_edges != 0)
+      line_release_edges--;
+    framer_in_reset = !lrst_n || line_release_edges != 0;
+    if (framer_in_reset && !was_in_reset)
+      model_line_reset();
+    if (window_on)
+      window_cycles++;
+
+    // shift the loopback; stage 0 is loaded by the transmit check
+    for (int i = LOOP_DELAY - 1; i > 0; i--) begin
+      loop_valid[i] = loop_valid[i - 1];
+      loop_pstart[i] = loop_pstart[i - 1];
+      loop_data[i] = loop_data[i - 1];
+    end
+    loop_valid[0] = 1'b0;
+
+    tx_output_step(was_in_reset);
+    tx_jc_step();
+
+    if (framer_in_reset) begin
+      ln_tx_req = 1'b0;
+      ln_tx_pstart = 1'b0;
+      ln_rx_valid = 1'b0;
+      ln_rx_pstart = 1'b0;
+      ln_rx_data = '0;
+      ln_rx_jc_valid = 1'b0;
+      return;
+    end
+
+    if (framer_generate) begin
+      generator_step();
+    end else begin
+      ln_rx_valid = loop_valid[LOOP_DELAY - 1];
+      ln_rx_pstart = loop_valid[LOOP_DELAY - 1] && loop_pstart[LOOP_DELAY - 1];
+      ln_rx_data = loop_valid[LOOP_DELAY - 1] ? loop_data[LOOP_DELAY - 1] : '0;
+      if (loop_valid[LOOP_DELAY - 1])
+        rx_model_word(loop_pstart[LOOP_DELAY - 1], loop_data[LOOP_DELAY - 1]);
+    end
+    rx_jc_drive();
+    request_step();
+  endfunction
+
+  always @(negedge lclk_a) if (!framer_rate_b) framer_step();
+  always @(negedge lclk_b) if (framer_rate_b) framer_step();
+
+  // The block must launch ln_tx_valid on the framer's own clock
+  always @(ln_tx_valid) begin
+    realtime edge_time;
+    edge_time = framer_rate_b ? posedge_b_time : posedge_a_time;
+    if (lrst_n && framer_on && $realtime - edge_time > 0.002)
+      fail($sformatf("ln_tx_valid changed %0.3f ns after the %s rising edge", $realtime - edge_time,
+                     framer_rate_b ? "lclk_b" : "lclk_a"));
+  end
+
+  // Egress sink and the end-to-end scoreboard
+
+  int   sink_ready_percent = 100;
+  int   sink_stall = 0;
+  bit   sink_ready = 1'b0;
+  bit   sink_held = 1'b0;
+  logic [255:0] sink_data_held;
+  logic [31:0]  sink_keep_held;
+  logic [4:0]   sink_dest_held;
+  logic         sink_last_held;
+
+  function automatic bit keep_contiguous(logic [31:0] keep);
+    return keep != 0 && ((keep + 32'd1) & keep) == 0;
+  endfunction
+
+  function automatic void egress_word(logic [255:0] data, logic [31:0] keep, int c, logic last);
+    logic [7:0] value;
+    logic [7:0] expected;
+
+    if (keep != 32'hFFFF_FFFF) begin
+      partial_words++;
+      if (!keep_contiguous(keep))
+        fail($sformatf("cl_out_tkeep %08x is not contiguous from byte 0", keep));
+      if (!last)
+        fail($sformatf("partial word of channel %0d without cl_out_tlast", c));
+    end
+    if (last)
+      last_words++;
+    if (rx_state[c] == STREAM_UNCHECKED)
+      return;
+    for (int i = 0; i < WORD_BYTES; i++) begin
+      if (!keep[i])
+        continue;
+      value = data[8 * i +: 8];
+      egress_bytes[c]++;
+      if (rx_count[c] == 0) begin
+        fail($sformatf("channel %0d: egress byte %0d was never demapped", c, egress_bytes[c]));
+        return;
+      end
+      expected = rx_pop(c);
+      if (value != expected)
+        fail($sformatf("channel %0d: egress byte %0d is %02x, demapped %02x", c, egress_bytes[c],
+                       value, expected));
+      if (e2e_on[c]) begin
+        expected = (e2e_index[c] >= client_stop_index[c]) ? 8'h00 : client_byte(c, e2e_index[c]);
+        if (value != expected)
+          fail($sformatf("channel %0d: client byte %0d arrives as %02x, sent %02x", c, e2e_index[c],
+                         value, expected));
+        e2e_index[c]++;
+      end
+    end
+    if (last) begin
+      if (!rx_final_ok[c])
+        fail($sformatf("cl_out_tlast on channel %0d while its received Cm is not 0", c));
+      if (rx_count[c] != 0)
+        fail($sformatf("cl_out_tlast on channel %0d with %0d demapped bytes still to come", c,
+                       rx_count[c]));
+    end
+  endfunction
+
+  function automatic void sink_step();
+    if (sink_held) begin
+      if (!cl_out_tvalid || cl_out_tdata != sink_data_held || cl_out_tkeep != sink_keep_held ||
+          cl_out_tdest != sink_dest_held || cl_out_tlast != sink_last_held)
+        fail("egress word changed before cl_out_tready");
+    end
+    if (cl_out_tvalid && sclk_srst_low >= 2)
+      fail("cl_out_tvalid high while srst_n is low");
+    if (cl_out_tvalid && sclk_lrst_low > SYNC_GRACE)
+      fail("cl_out_tvalid high while lrst_n is low");
+
+    if (sink_stall > 0) begin
+      sink_stall--;
+      sink_ready = 1'b0;
+    end else begin
+      sink_ready = random_percent(sink_ready_percent);
+      if (sink_ready_percent < 100 && random_percent(1))
+        sink_stall = random_range(4, 24);
+    end
+    cl_out_tready = sink_ready;
+
+    sink_held = cl_out_tvalid && !sink_ready;
+    sink_data_held = cl_out_tdata;
+    sink_keep_held = cl_out_tkeep;
+    sink_dest_held = cl_out_tdest;
+    sink_last_held = cl_out_tlast;
+    if (cl_out_tvalid && sink_ready) begin
+      if (int'(cl_out_tdest) >= CHANNELS)
+        fail($sformatf("cl_out_tdest %0d out of range", cl_out_tdest));
+      else
+        egress_word(cl_out_tdata, cl_out_tkeep, int'(cl_out_tdest), cl_out_tlast);
+    end
+  endfunction
+
+  always @(negedge sclk) sink_step();
+
+  function automatic void cn_period_expect();
+    cn_expect_t e;
+    if (!cn_check_on)
+      return;
+    for (int c = 0; c < CHANNELS; c++) begin
+      e.cm[c] = 18'(rx_cm[c]);
+      e.cn[c] = 26'(rx_cn[c]);
+    end
+    cn_expect.push_back(e);
+  endfunction
+
+  always @(negedge sclk) begin
+    if (!cl_cn_valid) begin
+      if (cn_position != 0 && cn_check_on)
+        fail($sformatf("Cn burst stops after %0d channels", cn_position));
+      cn_position = 0;
+    end else if (cn_check_on) begin
+      if (cn_position == 0) begin
+        if (cn_expect.size() == 0) begin
+          fail("Cn burst with no receive period to report");
+          cn_check_on = 1'b0;
+        end else begin
+          cn_current = cn_expect.pop_front();
+          cn_bursts++;
+        end
+      end
+      if (cn_check_on) begin
+        if (int'(cl_cn_chan) != cn_position)
+          fail($sformatf("Cn entry for channel %0d where channel %0d was due", cl_cn_chan, cn_position));
+        else if (cl_cn_cm != cn_current.cm[cn_position] || cl_cn_value != cn_current.cn[cn_position])
+          fail($sformatf("Cn entry of channel %0d: Cm %0d Cn %0d, expected Cm %0d Cn %0d", cn_position,
+                         cl_cn_cm, cl_cn_value, cn_current.cm[cn_position], cn_current.cn[cn_position]));
+        cn_position++;
+        if (cn_position == CHANNELS)
+          cn_position = 0;
+      end
+    end
+  end
+
+  // AHB-Lite master, single transfers, driven at the falling edge of hclk
+
+  realtime ahb_ready_time = -1.0;
+  int      ahb_wait_max = 0;
+  int      ahb_wait_limit = TABLE_WAIT_MAX;
+
+  always @(negedge hclk) begin
+    if (ahb_hresp !== 1'b0)
+      fail("ahb_hresp is not OKAY");
+    if (hclk_hrst_low >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hrdata !== '0))
+      fail("AHB slave not idle while hrst_n is low");
+  end
+
+  // The simulator does not follow writes made inside a class into the
+  // continuous logic that reads them, so the software class drives the
+  // block's reset and AHB inputs through these copies and an event.
+  logic       drive_lrst_n = 1'b0;
+  logic       drive_srst_n = 1'b0;
+  logic       drive_hrst_n = 1'b0;
+  logic       drive_hsel = 1'b0;
+  logic [11:0] drive_haddr = '0;
+  logic [1:0] drive_htrans = 2'b00;
+  logic       drive_hwrite = 1'b0;
+  logic [2:0] drive_hsize = 3'd2;
+  logic [31:0] drive_hwdata = '0;
+  event       drive_inputs;
+
+  always @(drive_inputs) begin
+    lrst_n = drive_lrst_n;
+    srst_n = drive_srst_n;
+    hrst_n = drive_hrst_n;
+    ahb_hsel = drive_hsel;
+    ahb_haddr = drive_haddr;
+    ahb_htrans = drive_htrans;
+    ahb_hwrite = drive_hwrite;
+    ahb_hsize = drive_hsize;
+    ahb_hwdata = drive_hwdata;
+  end
+
+  // Software and the test sequences. A class keeps them out of line, so
+  // the simulator compiles each sequence once.
+
+  class software;
+
+    task automatic set_resets(logic line, logic client, logic ahb);
+      drive_lrst_n = line;
+      drive_srst_n = client;
+      drive_hrst_n = ahb;
+      -> drive_inputs;
+      #0;
+    endtask
+
+    function automatic void plan_clear(bit rate_b, int slot_blocks);
+      cfg_rate_b = rate_b;
+      cfg_slot_blocks = slot_blocks;
+      for (int e = 0; e < MAX_ENTRIES; e++) begin
+        cfg_cal_used[e] = 1'b0;
+        cfg_cal_chan[e] = 0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_tx_en[c] = 1'b0;
+        cfg_rx_en[c] = 1'b0;
+        cfg_base[c] = 0;
+        cfg_size_log2[c] = 2;
+        cfg_nominal[c] = 0;
+      end
+    endfunction
+
+    function automatic void plan_entry(int e, int c);
+      cfg_cal_used[e] = 1'b1;
+      cfg_cal_chan[e] = c;
+    endfunction
+
+    function automatic void plan_channel(int c, int base, int size_log2);
+      cfg_tx_en[c] = 1'b1;
+      cfg_rx_en[c] = 1'b1;
+      cfg_base[c] = base;
+      cfg_size_log2[c] = size_log2;
+    endfunction
+
+    function automatic longint plan_positions(int c);
+      int slots;
+      int entries;
+      slots = 0;
+      entries = cfg_rate_b ? 80 : 40;
+      for (int e = 0; e < entries; e++)
+        if (cfg_cal_used[e] && cfg_cal_chan[e] == c)
+          slots++;
+      return longint'(BLOCK_BYTES) * slots * cfg_slot_blocks;
+    endfunction
+
+    // Nominal Cn at a share of P, in thousandths, plus a fraction so that the
+    // carried fraction moves Cm
+    function automatic void plan_nominal(int c, int permille, int fraction);
+      cfg_nominal[c] = int'(plan_positions(c) * permille * 256 / 1000) + fraction;
+    endfunction
+
+    // Every channel on the whole calendar, equal regions
+    function automatic void plan_uniform(bit rate_b, int slot_blocks, int channels,
+                                         int size_log2, int permille);
+      int entries;
+      plan_clear(rate_b, slot_blocks);
+      entries = rate_b ? 80 : 40;
+      for (int e = 0; e < entries; e++)
+        plan_entry(e, e % channels);
+      for (int c = 0; c < channels; c++) begin
+        plan_channel(c, c << size_log2, size_log2);
+        plan_nominal(c, permille, 77 + 5 * c);
+      end
+    endfunction
+
+    // Copies the block takes on APPLY: the rate and calendar only with every
+    // channel stopped, the enables of every channel, a channel's region and
+    // nominal Cn only while it is stopped
+    function automatic void mirror_apply();
+      bit all_stopped;
+      all_stopped = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (app_tx_en[c] || app_rx_en[c])
+          all_stopped = 1'b0;
+      if (all_stopped) begin
+        app_rate_b = written_rate_b;
+        app_entries = written_rate_b ? 80 : 40;
+        app_slot_blocks = written_slot_blocks;
+        for (int e = 0; e < MAX_ENTRIES; e++) begin
+          app_cal_used[e] = written_cal_used[e];
+          app_cal_chan[e] = written_cal_chan[e];
+        end
+        tx_schedule.set_calendar(app_entries, app_slot_blocks, app_cal_used, app_cal_chan);
+        rx_schedule.set_calendar(app_entries, app_slot_blocks, app_cal_used, app_cal_chan);
+        for (int c = 0; c < CHANNELS; c++)
+          app_positions[c] = tx_schedule.positions[c];
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!app_tx_en[c] && !app_rx_en[c]) begin
+          app_size_log2[c] = written_size_log2[c];
+          app_nominal[c] = written_nominal[c];
+        end
+        if (!app_tx_en[c] && written_tx_en[c])
+          channel_started(c);
+        app_tx_en[c] = written_tx_en[c];
+        app_rx_en[c] = written_rx_en[c];
+      end
+    endfunction
+
+    function automatic void mirror_line_reset();
+      for (int e = 0; e < MAX_ENTRIES; e++)
+        app_cal_used[e] = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        app_tx_en[c] = 1'b0;
+        app_rx_en[c] = 1'b0;
+      end
+      tx_schedule.set_calendar(app_entries, app_slot_blocks, app_cal_used, app_cal_chan);
+      rx_schedule.set_calendar(app_entries, app_slot_blocks, app_cal_used, app_cal_chan);
+      for (int c = 0; c < CHANNELS; c++)
+        app_positions[c] = 0;
+    endfunction
+
+    // AHB-Lite master tasks
+
+    task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, input logic [2:0] size = 3'd2);
+      int waits;
+      if ($realtime != ahb_ready_time)
+        @(negedge hclk);
+      drive_hsel = 1'b1;
+      drive_haddr = address;
+      drive_htrans = 2'b10;
+      drive_hwrite = write;
+      drive_hsize = size;
+      -> drive_inputs;
+      @(negedge hclk);
+      drive_htrans = 2'b00;
+      drive_hwdata = wdata;
+      -> drive_inputs;
+      waits = 0;
+      while (ahb_hreadyout !== 1'b1) begin
+        waits++;
+        if (waits > 4 * TABLE_WAIT_MAX) begin
+          fail($sformatf("AHB transfer to %03x waits for ever", address));
+          break;
+        end
+        @(negedge hclk);
+      end
+      if (waits > ahb_wait_max)
+        ahb_wait_max = waits;
+      if (waits > ahb_wait_limit)
+        fail($sformatf("AHB transfer to %03x waited %0d cycles", address, waits));
+      rdata = ahb_hrdata;
+      if (!write && $isunknown(rdata))
+        fail($sformatf("AHB read of %03x returns unknown bits", address));
+      ahb_ready_time = $realtime;
+    endtask
+
+    task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      ahb_transfer(1'b1, address, data, unused);
+    endtask
+
+    task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+      ahb_transfer(1'b0, address, '0, data);
+    endtask
+
+    task automatic ahb_expect(input logic [11:0] address, input logic [31:0] mask,
+                              input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      ahb_read(address, data);
+      if ((data & mask) != expected)
+        fail($sformatf("%s: register %03x reads %08x, expected %08x under mask %08x", what, address,
+                       data, expected, mask));
+    endtask
+
+    // Software sequences
+
+    task automatic wait_line_cycles(int cycles);
+      repeat (cycles) begin
+        if (framer_rate_b)
+          @(negedge lclk_b);
+        else
+          @(negedge lclk_a);
+      end
+    endtask
+
+    task automatic wait_tx_periods(int count);
+      int target;
+      realtime limit;
+      target = tx_periods + count;
+      limit = $realtime + (count + 2) * framer_period_words * 2.0 * lclk_b_period + 2000.0;
+      while (tx_periods < target && $realtime < limit)
+        wait_line_cycles(16);
+      if (tx_periods < target)
+        fail("transmit periods stopped");
+    endtask
+
+    task automatic wait_rx_periods(int count);
+      int target;
+      realtime limit;
+      target = rx_periods + count;
+      limit = $realtime + (count + 2) * framer_period_words * 2.0 * lclk_b_period + 2000.0;
+      while (rx_periods < target && $realtime < limit)
+        wait_line_cycles(16);
+      if (rx_periods < target)
+        fail("receive periods stopped");
+    endtask
+
+    task automatic write_channel(int c);
+      logic [31:0] value;
+      value = '0;
+      value[6:0] = 7'(cfg_base[c]);
+      value[10:8] = 3'(cfg_size_log2[c]);
+      value[16] = cfg_tx_en[c];
+      value[17] = cfg_rx_en[c];
+      ahb_write(addr_ch_cfg(c), value);
+      written_tx_en[c] = cfg_tx_en[c];
+      written_rx_en[c] = cfg_rx_en[c];
+      written_size_log2[c] = cfg_size_log2[c];
+    endtask
+
+    task automatic write_settings();
+      logic [31:0] value;
+      value = '0;
+      value[0] = cfg_rate_b;
+      value[15:8] = 8'(cfg_slot_blocks);
+      ahb_write(ADDR_CTRL, value);
+      written_rate_b = cfg_rate_b;
+      written_slot_blocks = cfg_slot_blocks;
+      for (int i = 0; i < 20; i++) begin
+        value = '0;
+        for (int k = 0; k < 4; k++) begin
+          value[8 * k + 7] = cfg_cal_used[4 * i + k];
+          value[8 * k +: 5] = 5'(cfg_cal_chan[4 * i + k]);
+        end
+        ahb_write(addr_cal(i), value);
+      end
+      for (int e = 0; e < MAX_ENTRIES; e++) begin
+        written_cal_used[e] = cfg_cal_used[e];
+        written_cal_chan[e] = cfg_cal_chan[e];
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_channel(c);
+        ahb_write(addr_ch_nominal(c), 32'(cfg_nominal[c]));
+        written_nominal[c] = cfg_nominal[c];
+      end
+    endtask
+
+    task automatic apply();
+      logic [31:0] status;
+      int polls;
+      ahb_write(ADDR_APPLY, 32'h1);
+      polls = 0;
+      do begin
+        ahb_read(ADDR_STATUS, status);
+        polls++;
+      end while (status[0] && polls < 200);
+      if (status[0])
+        fail("APPLY_BUSY stays high");
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1, 32'h1, "APPLY_DONE after the apply");
+      ahb_write(ADDR_IRQ_STATUS, 32'h1);
+      mirror_apply();
+    endtask
+
+    task automatic start_framer(bit rate_b);
+      framer_rate_b = rate_b;
+      framer_period_words = longint'(app_entries) * app_slot_blocks / 2;
+      framer_word = 0;
+      framer_stop_at_end = 1'b0;
+      framer_on = 1'b1;
+    endtask
+
+    task automatic stop_framer();
+      realtime limit;
+      framer_stop_at_end = 1'b1;
+      limit = $realtime + 4.0 * framer_period_words * lclk_b_period + 100.0;
+      while (framer_on && $realtime < limit)
+        wait_line_cycles(4);
+      if (framer_on)
+        fail("bench: framer does not stop");
+      wait_line_cycles(LATENCY + LOOP_DELAY + 8);
+    endtask
+
+    task automatic clients_on(bit [CHANNELS-1:0] channels);
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c]) begin
+          client_on[c] = 1'b1;
+          e2e_on[c] = 1'b1;
+        end
+    endtask
+
+    // Drain the given channels: DRAIN bits are applied at random points after
+    // a transmit JC burst, then we wait for DRAINED, for a received Cm of 0
+    // and for RX_EMPTY, and every accepted byte must have come out
+    task automatic drain(bit [CHANNELS-1:0] channels, bit random_points);
+      logic [31:0] value;
+      logic [31:0] drain_bits;
+      bit [CHANNELS-1:0] done;
+      realtime limit;
+      int bursts;
+
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c])
+          tx_bound_on[c] = 1'b0;
+      drain_bits = '0;
+      if (random_points) begin
+        for (int group = 0; group < 4; group++) begin
+          bursts = jc_bursts;
+          while (jc_bursts == bursts && framer_on)
+            wait_line_cycles(8);
+          wait_line_cycles(random_range(0, int'(framer_period_words)));
+          for (int c = group; c < CHANNELS; c += 4)
+            if (channels[c])
+              drain_bits[c] = 1'b1;
+          ahb_write(ADDR_DRAIN, drain_bits);
+          apply();
+        end
+      end else begin
+        drain_bits = channels;
+        ahb_write(ADDR_DRAIN, drain_bits);
+        apply();
+      end
+
+      limit = $realtime + 30.0 * framer_period_words * lclk_b_period + 4000.0;
+      do begin
+        ahb_read(ADDR_DRAINED, value);
+      end while ((value & channels) != channels && $realtime < limit);
+      if ((value & channels) != channels) begin
+        fail($sformatf("DRAINED reads %08x waiting for %08x", value, channels));
+        return;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!channels[c])
+          continue;
+        tx_expect_zero[c] = 1'b1;
+        if (cl_in_space[c])
+          fail($sformatf("cl_in_space of drained channel %0d is high", c));
+        if (tx_state[c] == STREAM_CHECKED && tx_next_index[c] != accepted_bytes(c))
+          fail($sformatf("channel %0d drained after %0d bytes on the line, the client gave %0d", c,
+                         tx_next_index[c], accepted_bytes(c)));
+      end
+
+      done = '0;
+      do begin
+        for (int c = 0; c < CHANNELS; c++)
+          if (channels[c] && !done[c]) begin
+            ahb_read(addr_rx_table_lo(c), value);
+            ahb_read(addr_rx_table_hi(c), value);
+            if (value[17:0] == 0)
+              done[c] = 1'b1;
+          end
+        ahb_read(ADDR_RX_EMPTY, value);
+      end while ((done != channels || (value & channels) != channels) && $realtime < limit);
+      if (done != channels || (value & channels) != channels) begin
+        fail($sformatf("receive side does not empty: RX_EMPTY %08x, Cm 0 on %08x", value, done));
+        return;
+      end
+      wait_line_cycles(40);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!channels[c] || rx_state[c] != STREAM_CHECKED)
+          continue;
+        if (rx_count[c] != 0)
+          fail($sformatf("channel %0d empty with %0d demapped bytes not delivered", c, rx_count[c]));
+        if (e2e_on[c] && tx_state[c] == STREAM_CHECKED && e2e_index[c] != accepted_bytes(c))
+          fail($sformatf("channel %0d delivered %0d client bytes of %0d", c, e2e_index[c], accepted_bytes(c)));
+        if (window_need[c] > egress_bytes[c] && window_need[c] != 0)
+          fail($sformatf("channel %0d: bytes of the throughput window are missing", c));
+      end
+    endtask
+
+    // After a drain: every stream restarts checked at the client's next byte
+    task automatic restart_scoreboard(bit [CHANNELS-1:0] channels);
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c]) begin
+          tx_state[c] = STREAM_CHECKED;
+          tx_next_index[c] = accepted_bytes(c);
+          rx_state[c] = STREAM_CHECKED;
+          rx_clear(c);
+          e2e_index[c] = accepted_bytes(c);
+          e2e_on[c] = client_on[c];
+        end
+    endtask
+
+    task automatic resume(bit [CHANNELS-1:0] channels);
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c])
+          channel_started(c);
+      ahb_write(ADDR_DRAIN, 32'h0);
+      apply();
+      repeat (RELEASE_GRACE) @(negedge sclk);
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && app_tx_en[c] && !cl_in_space[c] && client_on[c])
+          fail($sformatf("cl_in_space of channel %0d closed after the resume", c));
+    endtask
+
+    task automatic stop_channels();
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_tx_en[c] = 1'b0;
+        cfg_rx_en[c] = 1'b0;
+        write_channel(c);
+      end
+      apply();
+    endtask
+
+    // Rate switch or calendar change as the specification orders it: drain,
+    // stop, apply the new settings with the line quiet, start, resume
+    task automatic reconfigure(bit rate_b, bit [CHANNELS-1:0] next_channels, bit random_points);
+      bit [CHANNELS-1:0] running;
+      logic [31:0] status;
+      int polls;
+      bit rate_change;
+
+      running = '0;
+      for (int c = 0; c < CHANNELS; c++)
+        running[c] = app_tx_en[c];
+      drain(running, random_points);
+      restart_scoreboard(running);
+
+      // the new plan is already in cfg; keep it aside while we stop
+      begin
+        bit keep_tx[CHANNELS];
+        bit keep_rx[CHANNELS];
+        for (int c = 0; c < CHANNELS; c++) begin
+          keep_tx[c] = cfg_tx_en[c];
+          keep_rx[c] = cfg_rx_en[c];
+        end
+        stop_channels();
+        rate_change = (rate_b != app_rate_b) ||
+                      (longint'(rate_b ? 80 : 40) * cfg_slot_blocks != longint'(app_entries) * app_slot_blocks);
+        if (rate_change)
+          stop_framer();
+        write_settings();
+        apply();
+        if (rate_change) begin
+          polls = 0;
+          do begin
+            ahb_read(ADDR_STATUS, status);
+            polls++;
+          end while (status[1] != rate_b && polls < 100);
+          if (status[1] != rate_b)
+            fail("STATUS.RATE_ACTIVE does not follow the new rate");
+          start_framer(rate_b);
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+          cfg_tx_en[c] = keep_tx[c];
+          cfg_rx_en[c] = keep_rx[c];
+          if (cfg_tx_en[c] || cfg_rx_en[c])
+            write_channel(c);
+        end
+      end
+      ahb_write(ADDR_IRQ_STATUS, 32'h1F);
+      resume(next_channels);
+      clients_on(next_channels);
+    endtask
+
+    task automatic power_up(real length);
+      set_resets(1'b0, 1'b0, 1'b0);
+      #(length);
+      set_resets(1'b1, 1'b1, 1'b1);
+      repeat (8) @(negedge hclk);
+      ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
+      ahb_expect(ADDR_CTRL, 32'hFFFF, 32'd238 << 8, "CTRL reset value");
+    endtask
+
+    // Bring up a plan from reset: settings, apply, framer, clients
+    task automatic bring_up(bit [CHANNELS-1:0] channels);
+      write_settings();
+      ahb_write(ADDR_IRQ_ENABLE, 32'h1E);
+      apply();
+      begin
+        logic [31:0] status;
+        ahb_read(ADDR_STATUS, status);
+        if (status[1] != cfg_rate_b)
+          fail("STATUS.RATE_ACTIVE differs from the applied rate");
+      end
+      start_framer(cfg_rate_b);
+      clients_on(channels);
+    endtask
+
+    task automatic final_checks(logic [31:0] allowed_irq);
+      logic [31:0] value;
+      ahb_read(ADDR_IRQ_STATUS, value);
+      if ((value & ~allowed_irq & 32'h1E) != 0)
+        fail($sformatf("IRQ_STATUS reads %08x at the end", value));
+      if (!allowed_irq[IRQ_OVERFLOW])
+        ahb_expect(ADDR_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "OVERFLOW at the end");
+      if (!allowed_irq[IRQ_UNDERFLOW])
+        ahb_expect(ADDR_UNDERFLOW, 32'hFFFF_FFFF, 32'h0, "UNDERFLOW at the end");
+      if (!allowed_irq[IRQ_JC_ERROR])
+        ahb_expect(ADDR_JC_ERROR, 32'hFFFF_FFFF, 32'h0, "JC_ERROR at the end");
+      ahb_expect(ADDR_RX_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "RX_OVERFLOW at the end");
+      if (cn_check_on && cn_expect.size() > 2)
+        fail($sformatf("%0d receive periods have no Cn burst", cn_expect.size()));
+      if (tx_words == 0)
+        fail("no transmit word was checked");
+      $display("tx words %0d, rx words %0d, data bytes %0d, Cn bursts %0d, longest AHB wait %0d",
+               tx_words, rx_words, tx_data_bytes, cn_bursts, ahb_wait_max);
+    endtask
+
+    // Throughput window: the framer requests in every cycle
+    task automatic throughput_window(int cycles, output real tx_ratio, output real rx_ratio);
+      framer_density = 100;
+      wait_line_cycles(LATENCY + LOOP_DELAY + 4);
+      window_cycles = 0;
+      window_tx_words = 0;
+      window_rx_words = 0;
+      window_on = 1'b1;
+      wait_line_cycles(cycles);
+      window_on = 1'b0;
+      framer_density = 75;
+      tx_ratio = real'(window_tx_words) / real'(window_cycles);
+      rx_ratio = real'(window_rx_words) / real'(window_cycles);
+      for (int c = 0; c < CHANNELS; c++)
+        window_need[c] = egress_bytes[c] + rx_count[c];
+    endtask
+
+    // Tests
+
+    task automatic test_workload();
+      real tx_a;
+      real rx_a;
+      real tx_b;
+      real rx_b;
+      bit [CHANNELS-1:0] all;
+
+      all = '1;
+      power_up(150.0);
+      plan_uniform(1'b0, 8, CHANNELS, 2, 680);
+      bring_up(all);
+      wait_tx_periods(4);
+      throughput_window(1200, tx_a, rx_a);
+      wait_tx_periods(1);
+
+      plan_uniform(1'b1, 8, CHANNELS, 2, 900);
+      reconfigure(1'b1, all, 1'b1);
+      wait_tx_periods(4);
+      throughput_window(1000, tx_b, rx_b);
+      wait_tx_periods(1);
+      drain(all, 1'b0);
+      final_checks(32'h0);
+
+      // every byte of the windows came out checked, or the drain said otherwise
+      $display("FIGURE tx_gbps_rate_a %0.1f", 256.0 * tx_a * 1.0625);
+      $display("FIGURE rx_gbps_rate_a %0.1f", 256.0 * rx_a * 1.0625);
+      $display("FIGURE tx_gbps_rate_b %0.1f", 256.0 * tx_b * 0.625);
+      $display("FIGURE rx_gbps_rate_b %0.1f", 256.0 * rx_b * 0.625);
+      $display("FIGURE mapper_latency_cycles %0d", latency_max);
+      if (latency_min != LATENCY)
+        fail($sformatf("shortest mapper latency %0d cycles", latency_min));
+    endtask
+
+    task automatic test_switch(bit from_b);
+      bit [CHANNELS-1:0] all;
+      all = '1;
+      power_up(150.0);
+      if (from_b)
+        plan_uniform(1'b1, 9, CHANNELS, 2, 880);
+      else
+        plan_uniform(1'b0, 9, CHANNELS, 2, 650);
+      bring_up(all);
+      wait_tx_periods(4);
+
+      if (from_b)
+        plan_uniform(1'b0, 8, CHANNELS, 2, 650);
+      else
+        plan_uniform(1'b1, 8, CHANNELS, 2, 880);
+      reconfigure(!from_b, all, 1'b1);
+      wait_tx_periods(4);
+
+      // and back, so that each run crosses the mux both ways
+      if (from_b)
+        plan_uniform(1'b1, 8, CHANNELS, 2, 880);
+      else
+        plan_uniform(1'b0, 8, CHANNELS, 2, 650);
+      reconfigure(from_b, all, 1'b1);
+      wait_tx_periods(3);
+      drain(all, 1'b1);
+      final_checks(32'h0);
+    endtask
+
+    // Reset of one domain alone, at a given time in traffic
+
+    task automatic reapply_after_reset();
+      write_settings();
+      apply();
+    endtask
+
+    task automatic hclk_reset(real length);
+      logic [31:0] value;
+      @(negedge hclk);
+      set_resets(lrst_n, srst_n, 1'b0);
+      #(length);
+      @(negedge hclk);
+      set_resets(lrst_n, srst_n, 1'b1);
+
+      // read in the first cycle that the slave is live
+      repeat (4) @(negedge hclk);
+      ahb_ready_time = $realtime;
+      ahb_read(ADDR_ID, value);
+      if (value != ID_VALUE)
+        fail($sformatf("ID reads %08x in the first cycle after hrst_n", value));
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h0, "IRQ_STATUS after hrst_n");
+      ahb_expect(ADDR_CTRL, 32'hFFFF, 32'd238 << 8, "CTRL after hrst_n");
+      ahb_expect(ADDR_STATUS, 32'h2, {30'd0, app_rate_b, 1'b0}, "RATE_ACTIVE kept across hrst_n");
+
+      // software restores its registers; nothing is applied
+      written_rate_b = 1'b0;
+      written_slot_blocks = 238;
+      for (int e = 0; e < MAX_ENTRIES; e++)
+        written_cal_used[e] = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        written_tx_en[c] = 1'b0;
+        written_rx_en[c] = 1'b0;
+      end
+      write_settings();
+      ahb_write(ADDR_IRQ_ENABLE, 32'h1E);
+    endtask
+
+    task automatic line_reset(real length);
+      for (int c = 0; c < CHANNELS; c++) begin
+        relock_low[c] = accepted_words[c];
+        rx_state[c] = STREAM_CHECKED;
+      end
+      set_resets(1'b0, srst_n, hrst_n);
+      #(length);
+      if (framer_rate_b)
+        @(posedge lclk_b);
+      else
+        @(posedge lclk_a);
+      #(0.05);
+      set_resets(1'b1, srst_n, hrst_n);
+      mirror_line_reset();
+      for (int c = 0; c < CHANNELS; c++) begin
+        relock_high[c] = accepted_words[c];
+        relock_alive[c] = '0;
+        for (longint w = relock_low[c]; w <= relock_high[c] + 1 && w < relock_low[c] + 64; w++)
+          relock_alive[c][w - relock_low[c]] = 1'b1;
+        relock_seen[c] = 0;
+        tx_state[c] = STREAM_RELOCK;
+        rx_clear(c);
+        e2e_on[c] = 1'b0;
+      end
+      cn_check_on = 1'b0;
+      reapply_after_reset();
+    endtask
+
+    task automatic client_reset(real length, int force_chan);
+      logic [31:0] value;
+      bit [CHANNELS-1:0] all;
+
+      srst_zero_window = 1'b0;
+      fork
+        begin
+          wait_line_cycles(SYNC_GRACE);
+          if (!srst_n)
+            srst_zero_window = 1'b1;
+        end
+      join_none
+      for (int c = 0; c < CHANNELS; c++) begin
+        tx_state[c] = STREAM_UNCHECKED;
+        rx_state[c] = STREAM_UNCHECKED;
+        e2e_on[c] = 1'b0;
+        underflow_ok[c] = 1'b1;
+      end
+      client_force_pending = 1'b1;
+      client_force_chan = force_chan;
+      client_force_accepted = 1'b0;
+      @(negedge sclk);
+      set_resets(lrst_n, 1'b0, hrst_n);
+      #(length);
+      @(posedge sclk);
+      #(0.05);
+      set_resets(lrst_n, 1'b1, hrst_n);
+      wait_line_cycles(1);
+      srst_zero_window = 1'b0;
+
+      // the word offered in the first cycle lands on a channel that the reset
+      // stopped, so it must be dropped and counted
+      repeat (RELEASE_GRACE * 2) @(negedge sclk);
+      if (!client_force_accepted)
+        fail("word offered in the first cycle after srst_n was never taken");
+      ahb_read(ADDR_OVERFLOW, value);
+      if (!value[force_chan])
+        fail($sformatf("word for channel %0d taken after srst_n before any apply did not set OVERFLOW", force_chan));
+      ahb_write(ADDR_OVERFLOW, 32'hFFFF_FFFF);
+
+      reapply_after_reset();
+      all = '0;
+      for (int c = 0; c < CHANNELS; c++)
+        all[c] = app_tx_en[c];
+      drain(all, 1'b0);
+      restart_scoreboard(all);
+      for (int c = 0; c < CHANNELS; c++)
+        underflow_ok[c] = 1'b0;
+      resume(all);
+      ahb_write(ADDR_UNDERFLOW, 32'hFFFF_FFFF);
+      ahb_write(ADDR_OVERFLOW, 32'hFFFF_FFFF);
+      ahb_write(ADDR_IRQ_STATUS, 32'h1F);
+    endtask
+
+    task automatic test_resets();
+      bit [CHANNELS-1:0] all;
+      all = '1;
+      cn_check_on = 1'b0;
+      power_up(150.0);
+      plan_uniform(1'b1, 8, CHANNELS, 2, 850);
+      bring_up(all);
+      wait_tx_periods(3);
+
+      wait_line_cycles(random_range(0, 300));
+      hclk_reset(150.0 + random_range(0, 40));
+      wait_tx_periods(2);
+
+      wait_line_cycles(random_range(0, 300));
+      line_reset(150.0 + random_range(0, 40));
+      ahb_expect(ADDR_STATUS, 32'h2, 32'h2, "RATE_ACTIVE kept across lrst_n");
+      wait_tx_periods(4);
+
+      wait_line_cycles(random_range(0, 300));
+      client_reset(150.0 + random_range(0, 40), 3);
+      wait_tx_periods(4);
+      drain(all, 1'b0);
+      final_checks(32'h0);
+    endtask
+
+    // Reset at the minimum length, its assertion swept across a client word
+    // on its way to the line
+    task automatic wait_client_accept();
+      do
+        @(posedge sclk);
+      while (!(cl_in_tvalid && cl_in_tready));
+    endtask
+
+    task automatic test_reset_min();
+      bit [CHANNELS-1:0] all;
+      all = '1;
+      cn_check_on = 1'b0;
+      power_up(RESET_MIN_NS);
+      plan_uniform(1'b0, 8, CHANNELS, 2, 700);
+      bring_up(all);
+      wait_tx_periods(3);
+
+      for (int offset = 0; offset < 6; offset++) begin
+        wait_client_accept();
+        #(offset * lclk_a_period);
+        line_reset(RESET_MIN_NS);
+        wait_tx_periods(3);
+      end
+
+      for (int offset = 0; offset < 4; offset++) begin
+        wait_client_accept();
+        #(offset * lclk_a_period);
+        client_reset(RESET_MIN_NS, offset * 5);
+        wait_tx_periods(2);
+      end
+
+      wait_line_cycles(random_range(0, 200));
+      hclk_reset(RESET_MIN_NS);
+      wait_tx_periods(2);
+
+      // all three together clear the applied rate back to rate A
+      plan_uniform(1'b1, 8, CHANNELS, 2, 850);
+      reconfigure(1'b1, all, 1'b0);
+      wait_tx_periods(2);
+      wait_line_cycles(random_range(0, 300));
+      set_resets(1'b0, 1'b0, 1'b0);
+      #(RESET_MIN_NS);
+      set_resets(1'b1, 1'b1, 1'b1);
+      framer_on = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        client_on[c] = 1'b0;
+        app_tx_en[c] = 1'b0;
+        app_rx_en[c] = 1'b0;
+      end
+      app_rate_b = 1'b0;
+      repeat (RELEASE_GRACE) @(negedge hclk);
+      ahb_expect(ADDR_STATUS, 32'h2, 32'h0, "RATE_ACTIVE after all three resets");
+      ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after all three resets");
+      framer_rate_b = 1'b0;
+      model_line_reset();
+      for (int c = 0; c < CHANNELS; c++) begin
+        tx_state[c] = STREAM_CHECKED;
+        tx_next_index[c] = accepted_bytes(c);
+        rx_state[c] = STREAM_CHECKED;
+        rx_clear(c);
+        e2e_index[c] = accepted_bytes(c);
+      end
+      plan_uniform(1'b0, 8, CHANNELS, 2, 700);
+      bring_up(all);
+      wait_tx_periods(4);
+      drain(all, 1'b0);
+      final_checks(32'h0);
+    endtask
+
+    task automatic test_jc();
+      bit [CHANNELS-1:0] all;
+      bit [CHANNELS-1:0] none;
+      logic [31:0] value;
+
+      all = '1;
+      none = '0;
+      power_up(150.0);
+      plan_uniform(1'b0, 8, CHANNELS, 2, 600);
+      bring_up(all);
+      wait_tx_periods(4);
+
+      // a bad CRC on an unchanged Cm, a bad extra entry, a missing entry
+      tamper_crc_chan = 3;
+      tamper_extra_chan = 9;
+      tamper_drop_chan = 12;
+      wait_tx_periods(6);
+      if (tamper_done != 3)
+        fail($sformatf("only %0d of 3 JC faults could be placed", tamper_done));
+      wait_rx_periods(2);
+      ahb_read(ADDR_JC_ERROR, value);
+      if (value != ((32'h1 << 3) | (32'h1 << 9)))
+        fail($sformatf("JC_ERROR reads %08x, expected channels 3 and 9", value));
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_JC_ERROR, 32'h1 << IRQ_JC_ERROR, "IRQ_STATUS.JC_ERROR");
+      if (!ahb_irq)
+        fail("ahb_irq low with JC_ERROR pending and enabled");
+      ahb_expect(addr_rx_table_lo(3), 32'h3FC_0000, 32'h1 << 18, "RX JC error count of channel 3");
+      ahb_expect(addr_rx_table_lo(9), 32'h3FC_0000, 32'h1 << 18, "RX JC error count of channel 9");
+      ahb_expect(addr_rx_table_lo(12), 32'h3FC_0000, 32'h0, "RX JC error count of channel 12");
+      ahb_write(ADDR_JC_ERROR, 32'hFFFF_FFFF);
+      ahb_write(ADDR_IRQ_STATUS, 32'h1F);
+      ahb_expect(ADDR_JC_ERROR, 32'hFFFF_FFFF, 32'h0, "JC_ERROR after the clear");
+      repeat (2) @(negedge hclk);
+      if (ahb_irq)
+        fail("ahb_irq stays high after IRQ_STATUS is cleared");
+      wait_tx_periods(2);
+      drain(all, 1'b0);
+
+      // receive only: channel 5 on every entry with a Cm that needs bit 17,
+      // then 0, which must push out a partial final word
+      restart_scoreboard(all);
+      plan_clear(1'b0, 205);
+      for (int e = 0; e < 40; e++)
+        plan_entry(e, 5);
+      plan_channel(5, 0, 7);
+      cfg_tx_en[5] = 1'b0;
+      cfg_nominal[5] = 100 * 256;
+      reconfigure(1'b0, none, 1'b0);
+      stop_framer();
+      e2e_on[5] = 1'b0;
+      generator_cm = '{0, 131090, 0};
+      generator_chan = 5;
+      generator_pattern = 7;
+      generator_period = 0;
+      generator_word = 0;
+      generator_schedule.set_calendar(app_entries, app_slot_blocks, app_cal_used, app_cal_chan);
+      framer_period_words = longint'(app_entries) * app_slot_blocks / 2;
+      framer_density = 66;
+      partial_words = 0;
+      last_words = 0;
+      framer_generate = 1'b1;
+      framer_on = 1'b1;
+      wait_rx_periods(2);
+      ahb_read(addr_rx_table_lo(5), value);
+      ahb_expect(addr_rx_table_hi(5), 32'h3FFFF, 32'd131090, "received Cm in force with bit 17 set");
+      wait_rx_periods(1);
+      wait_line_cycles(3000);
+      framer_on = 1'b0;
+      framer_generate = 1'b0;
+      if (rx_count[5] != 0)
+        fail($sformatf("channel 5 keeps %0d bytes after a received Cm of 0", rx_count[5]));
+      if (partial_words != 1 || last_words != 1)
+        fail($sformatf("%0d partial and %0d last words after a Cm of 0, expected one of each",
+                       partial_words, last_words));
+      ahb_expect(ADDR_RX_EMPTY, 32'h1 << 5, 32'h1 << 5, "RX_EMPTY of channel 5");
+      final_checks(32'h0);
+    endtask
+
+    task automatic test_regions();
+      bit [CHANNELS-1:0] phase_channels;
+      int slots[5];
+      int entry;
+      int uncovered;
+
+      power_up(150.0);
+      slots = '{1, 2, 4, 8, 25};
+      plan_clear(1'b0, 9);
+      entry = 0;
+      for (int k = 0; k < 5; k++)
+        for (int s = 0; s < slots[k]; s++) begin
+          plan_entry((entry * 13) % 40, k);
+          entry++;
+        end
+      plan_channel(0, 0, 2);
+      plan_channel(1, 4, 3);
+      plan_channel(2, 12, 4);
+      plan_channel(3, 28, 5);
+      plan_channel(4, 60, 6);
+      for (int c = 0; c < 5; c++)
+        plan_nominal(c, 830 + 13 * c, 101);
+      phase_channels = 32'h1F;
+      bring_up(phase_channels);
+      for (int period = 0; period < 60; period++) begin
+        wait_tx_periods(1);
+        uncovered = 0;
+        for (int size = 2; size <= 6; size++)
+          for (int offset = 17; offset < 32; offset++)
+            uncovered += !region_cover[size][offset];
+        if (uncovered == 0)
+          break;
+      end
+
+      plan_clear(1'b0, 9);
+      for (int e = 0; e < 40; e++)
+        plan_entry(e, 7);
+      plan_channel(7, 0, 7);
+      plan_nominal(7, 930, 59);
+      reconfigure(1'b0, 32'h80, 1'b1);
+      for (int period = 0; period < 20; period++) begin
+        wait_tx_periods(1);
+        uncovered = 0;
+        for (int offset = 17; offset < 32; offset++)
+          uncovered += !region_cover[7][offset];
+        if (uncovered == 0 && period > 4)
+          break;
+      end
+      drain(32'h80, 1'b0);
+
+      for (int size = 2; size <= 7; size++)
+        for (int offset = 17; offset < 32; offset++)
+          if (!region_cover[size][offset])
+            fail($sformatf("no block starts at byte %0d of a word in a %0d-word region", offset,
+                           1 << size));
+      final_checks(32'h0);
+    endtask
+
+    // One pass over every table entry, each HI read right behind its LO read
+    task automatic table_pass();
+      logic [31:0] low;
+      logic [31:0] high;
+      int cm;
+      int cn;
+      bit found;
+      for (int c = 0; c < CHANNELS; c++) begin
+        ahb_read(addr_tx_table_lo(c), low);
+        ahb_read(addr_tx_table_hi(c), high);
+        cm = low[17:0];
+        cn = {high[11:0], low[31:18]};
+        if (!tx_announced_lately(c, cm)) begin
+          wait_jc_burst();
+          if (!tx_announced_lately(c, cm))
+            fail($sformatf("TX_TABLE Cm %0d of channel %0d was never announced", cm, c));
+        end
+        if (cm != 0 && (cm - cn / 256 < -1 || cm - cn / 256 > 2))
+          fail($sformatf("TX_TABLE of channel %0d: Cm %0d does not belong with Cn %0d", c, cm, cn));
+        if (high[13:12] != 2'b00)
+          fail($sformatf("TX_TABLE of channel %0d shows underflow or drained", c));
+
+        ahb_read(addr_rx_table_lo(c), low);
+        ahb_read(addr_rx_table_hi(c), high);
+        found = 1'b0;
+        for (int k = 0; k < 3 && k < rx_history_count[c]; k++)
+          if (rx_history_last[c][k] == int'(low[17:0]) && rx_history_now[c][k] == int'(high[17:0]))
+            found = 1'b1;
+        if (!found && rx_history_count[c] >= 2)
+          fail($sformatf("RX_TABLE of channel %0d: %0d bytes with Cm %0d in force belong to no period",
+                         c, low[17:0], high[17:0]));
+        if (low[25:18] != 0)
+          fail($sformatf("RX_TABLE of channel %0d counts JC errors", c));
+      end
+    endtask
+
+    function automatic bit tx_announced_lately(int c, int cm);
+      for (int k = 0; k < 4 && k < tx_history_count[c]; k++)
+        if (tx_history[c][k] == cm)
+          return 1'b1;
+      return tx_history_count[c] == 0;
+    endfunction
+
+    // The table takes Cm of the next period before the JC announces it, so a
+    // value not yet announced is checked again after the next JC burst
+    task automatic wait_jc_burst();
+      int bursts;
+      bursts = jc_bursts;
+      while ((jc_bursts == bursts || jc_window) && framer_on)
+        wait_line_cycles(8);
+    endtask
+
+    task automatic test_tables();
+      bit [CHANNELS-1:0] all;
+      int target;
+      all = '1;
+      power_up(150.0);
+
+      // unmapped addresses and other sizes read 0 and ignore writes
+      ahb_write(12'h040, 32'hFFFF_FFFF);
+      ahb_expect(12'h040, 32'hFFFF_FFFF, 32'h0, "unmapped address");
+      begin
+        logic [31:0] unused;
+        ahb_transfer(1'b1, ADDR_IRQ_ENABLE, 32'h1F, unused, 3'd0);
+      end
+      ahb_expect(ADDR_IRQ_ENABLE, 32'h1F, 32'h0, "byte write ignored");
+
+      // Cm fractions of one half, so Cm alternates and a torn entry shows
+      plan_uniform(1'b0, 8, CHANNELS, 2, 600);
+      for (int c = 0; c < CHANNELS; c++)
+        cfg_nominal[c] = int'(plan_positions(c) * 600 * 256 / 1000) / 256 * 256 + 128;
+      bring_up(all);
+      wait_tx_periods(3);
+      framer_density = 100;
+      target = rx_periods + 200;
+      while (rx_periods < target) begin
+        table_pass();
+      end
+      framer_density = 75;
+
+      plan_uniform(1'b1, 8, CHANNELS, 2, 850);
+      for (int c = 0; c < CHANNELS; c++)
+        cfg_nominal[c] = int'(plan_positions(c) * 850 * 256 / 1000) / 256 * 256 + 128;
+      reconfigure(1'b1, all, 1'b0);
+      wait_tx_periods(3);
+      framer_density = 100;
+      target = rx_periods + 200;
+      while (rx_periods < target) begin
+        table_pass();
+      end
+      framer_density = 75;
+      drain(all, 1'b0);
+      final_checks(32'h0);
+      $display("longest table read wait %0d hclk cycles", ahb_wait_max);
+    endtask
+
+    task automatic test_backpressure();
+      bit [CHANNELS-1:0] all;
+      all = '1;
+      power_up(150.0);
+      plan_uniform(1'b0, 8, CHANNELS, 2, 400);
+      bring_up(all);
+      sink_ready_percent = 60;
+      client_idle_percent = 10;
+      wait_tx_periods(14);
+      drain(all, 1'b0);
+      sink_ready_percent = 100;
+      final_checks(32'h0);
+    endtask
+
+    // Model cross-check against the values generated by model/gmp_model.py
+    task automatic check_generated_cases();
+      logic [31:0] crc_cases[10];
+      logic [31:0] cn_cases[18];
+      string names[6];
+      logic [31:0] positions[700];
+      gmp_schedule schedule;
+      bit used;
+      int chan;
+      logic [15:0] mask;
+      int cm_model[CHANNELS];
+      bit cal_used[MAX_ENTRIES];
+      int cal_chan[MAX_ENTRIES];
+      int cn;
+      int cm_previous;
+
+      $readmemh("tests/cases/jc_crc.hex", crc_cases);
+      foreach (crc_cases[i])
+        if (jc_crc(crc_cases[i][30:26], crc_cases[i][25:8]) != crc_cases[i][7:0])
+          fail($sformatf("model CRC differs from the generated case %0d", i));
+
+      $readmemh("tests/cases/rx_cn.hex", cn_cases);
+      cn = 0;
+      cm_previous = 0;
+      for (int i = 0; i < 9; i++) begin
+        cn = rx_cn_next(cn, cm_previous, int'(cn_cases[2 * i]));
+        cm_previous = int'(cn_cases[2 * i]);
+        if (cn != int'(cn_cases[2 * i + 1]))
+          fail($sformatf("model Cn differs from the generated case %0d", i));
+      end
+
+      names = '{"a01", "a02", "a40", "b01", "b08", "b80"};
+      foreach (names[n]) begin
+        int slots;
+        for (int i = 0; i < 700; i++)
+          positions[i] = 'x;
+        $readmemh($sformatf("tests/cases/positions_%s.hex", names[n]), positions);
+        slots = int'(positions[0]);
+        schedule = new();
+        for (int e = 0; e < MAX_ENTRIES; e++) begin
+          cal_used[e] = (e < slots);
+          cal_chan[e] = 0;
+        end
+        schedule.set_calendar(slots, int'(positions[1]), cal_used, cal_chan);
+        if (schedule.positions[0] != positions[3])
+          fail($sformatf("model P differs in case %s", names[n]));
+        for (int c = 0; c < CHANNELS; c++)
+          cm_model[c] = 0;
+        cm_model[0] = int'(positions[2]);
+        schedule.start_period(cm_model);
+        for (int b = 0; b < slots * int'(positions[1]) && b < 640; b++) begin
+          schedule.next_block(used, chan, mask);
+          if (mask != positions[4 + b][15:0])
+            fail($sformatf("model marks differ in case %s block %0d", names[n], b));
+        end
+      end
+    endtask
+
+    task automatic test_calendar();
+      bit [CHANNELS-1:0] phase_channels;
+      check_generated_cases();
+      power_up(150.0);
+
+      // rate A: 1 slot, 2 slots across the calendar wrap, 2 slots in one word
+      plan_clear(1'b0, 8);
+      plan_entry(7, 0);
+      plan_entry(39, 1);
+      plan_entry(0, 1);
+      plan_entry(12, 2);
+      plan_entry(13, 2);
+      plan_channel(0, 0, 3);
+      plan_channel(1, 8, 3);
+      plan_channel(2, 16, 3);
+      plan_nominal(0, 900, 131);
+      plan_nominal(1, 910, 17);
+      plan_nominal(2, 870, 200);
+      phase_channels = 32'h7;
+      bring_up(phase_channels);
+      wait_tx_periods(5);
+
+      // rate A: one channel on all 40 slots
+      plan_clear(1'b0, 8);
+      for (int e = 0; e < 40; e++)
+        plan_entry(e, 4);
+      plan_channel(4, 0, 7);
+      plan_nominal(4, 880, 33);
+      reconfigure(1'b0, 32'h10, 1'b0);
+      wait_tx_periods(5);
+
+      // rate B: 1 slot at the end of the calendar and 8 consecutive slots
+      plan_clear(1'b1, 8);
+      plan_entry(79, 6);
+      for (int e = 10; e < 18; e++)
+        plan_entry(e, 7);
+      plan_channel(6, 0, 3);
+      plan_channel(7, 8, 5);
+      plan_nominal(6, 920, 90);
+      plan_nominal(7, 905, 3);
+      reconfigure(1'b1, 32'hC0, 1'b0);
+      wait_tx_periods(5);
+
+      // rate B: one channel on all 80 slots
+      plan_clear(1'b1, 8);
+      for (int e = 0; e < 80; e++)
+        plan_entry(e, CHANNELS - 1);
+      plan_channel(CHANNELS - 1, 0, 7);
+      plan_nominal(CHANNELS - 1, 900, 201);
+      reconfigure(1'b1, 1 << (CHANNELS - 1), 1'b0);
+      wait_tx_periods(5);
+      drain(1 << (CHANNELS - 1), 1'b0);
+      final_checks(32'h0);
+    endtask
+
+    task automatic test_startup();
+      logic [31:0] value;
+      power_up(150.0);
+      plan_clear(1'b0, 8);
+      for (int e = 0; e < 40; e++)
+        plan_entry(e, e % 8);
+      for (int c = 0; c < 8; c++) begin
+        plan_channel(c, 16 * c, 4);
+        plan_nominal(c, 800, 50 + c);
+      end
+      cfg_tx_en[6] = 1'b0;
+      cfg_rx_en[6] = 1'b0;
+      cfg_tx_en[7] = 1'b0;
+      cfg_rx_en[7] = 1'b0;
+      bring_up(32'h3F);
+      wait_tx_periods(3);
+
+      // start channels 6 and 7 while the others run, at random points
+      wait_line_cycles(random_range(0, int'(framer_period_words)));
+      cfg_tx_en[6] = 1'b1;
+      cfg_rx_en[6] = 1'b1;
+      write_channel(6);
+      apply();
+      clients_on(32'h40);
+      wait_line_cycles(random_range(0, int'(framer_period_words)));
+      cfg_tx_en[7] = 1'b1;
+      cfg_rx_en[7] = 1'b1;
+      write_channel(7);
+      apply();
+      clients_on(32'h80);
+      wait_tx_periods(4);
+      for (int c = 6; c < 8; c++)
+        if (tx_start_pending[c] || !tx_bound_on[c])
+          fail($sformatf("channel %0d did not reach its rate within two periods", c));
+
+      // client 2 stops without a drain
+      client_on[2] = 1'b0;
+      underflow_ok[2] = 1'b1;
+      wait_line_cycles(4);
+      client_stop_index[2] = accepted_bytes(2);
+      wait_tx_periods(4);
+      ahb_read(ADDR_UNDERFLOW, value);
+      if (value != 32'h4)
+        fail($sformatf("UNDERFLOW reads %08x, expected channel 2", value));
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, 32'h1 << IRQ_UNDERFLOW, "IRQ_STATUS.UNDERFLOW");
+      ahb_read(addr_tx_table_lo(2), value);
+      ahb_expect(addr_tx_table_hi(2), 32'h1000, 32'h1000, "TX_TABLE underflow bit of channel 2");
+      ahb_read(addr_tx_table_lo(1), value);
+      ahb_expect(addr_tx_table_hi(1), 32'h1000, 32'h0, "TX_TABLE underflow bit of channel 1");
+      if (underflow_bytes[2] == 0)
+        fail("no underflow position was seen on channel 2");
+      wait_rx_periods(2);
+      final_checks(32'h1 << IRQ_UNDERFLOW);
+    endtask
+
+  endclass
+
+  // Main
+
+  software bench;
+
+  initial begin
+    int watchdog_us;
+    real period;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("flip_byte=%d", flip_byte));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if ($value$plusargs("period_ns=%f", period))
+      lclk_a_period = period;
+    random_state = random_state ^ (64'(seed) * 64'h2545F4914F6CDD1D);
+    void'(random_word());
+    phase_a = random_range(0, 940) / 1000.0;
+    phase_b = random_range(0, 1599) / 1000.0;
+    phase_s = random_range(0, 1110) / 1000.0;
+    phase_h = random_range(0, 3999) / 1000.0;
+
+    tx_schedule = new();
+    rx_schedule = new();
+    generator_schedule = new();
+    for (int c = 0; c < CHANNELS; c++) begin
+      client_on[c] = 1'b0;
+      accepted_words[c] = 0;
+      client_stop_index[c] = 64'h7FFF_FFFF_FFFF_FFFF;
+      tx_state[c] = STREAM_CHECKED;
+      rx_state[c] = STREAM_CHECKED;
+      tx_next_index[c] = 0;
+      underflow_ok[c] = 1'b0;
+      underflow_bytes[c] = 0;
+      e2e_on[c] = 1'b0;
+      e2e_index[c] = 0;
+      egress_bytes[c] = 0;
+      rx_clear(c);
+      window_need[c] = 0;
+      app_tx_en[c] = 1'b0;
+      app_rx_en[c] = 1'b0;
+      app_positions[c] = 0;
+      app_size_log2[c] = 2;
+      app_nominal[c] = 0;
+      written_tx_en[c] = 1'b0;
+      written_rx_en[c] = 1'b0;
+      written_size_log2[c] = 2;
+      written_nominal[c] = 0;
+    end
+    app_rate_b = 1'b0;
+    for (int e = 0; e < MAX_ENTRIES; e++) begin
+      app_cal_used[e] = 1'b0;
+      app_cal_chan[e] = 0;
+      written_cal_used[e] = 1'b0;
+      written_cal_chan[e] = 0;
+    end
+    for (int s = 0; s < 8; s++)
+      for (int o = 0; o < 32; o++)
+        region_cover[s][o] = 1'b0;
+    model_line_reset();
+    clocks_ready = 1'b1;
+
+    watchdog_us = 400;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: %0s still running after %0d us", test_name, watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    bench = new();
+    case (test_name)
+      "workload": bench.test_workload();
+      "switch_ab": bench.test_switch(1'b0);
+      "switch_ba": bench.test_switch(1'b1);
+      "resets": bench.test_resets();
+      "reset_min": bench.test_reset_min();
+      "jc": bench.test_jc();
+      "regions": bench.test_regions();
+      "tables": bench.test_tables();
+      "backpressure": bench.test_backpressure();
+      "calendar": bench.test_calendar();
+      "startup": bench.test_startup();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
