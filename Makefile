@@ -99,10 +99,10 @@ image: place
 SIGNOFF_CONFIG := signoff/jabiru_gmp.toml
 
 signoff_rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES)
 
 signoff_early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
