@@ -115,3 +115,8 @@ clean_flow:
 FORCE:
 
 -include flow/checks.mk
+
+# Layout picture of the placed design, committed as doc/images/jabiru_gmp_placed.png
+picture: place
+	IMAGE_TXT=$(REPORTS)/3_place_cells.txt openroad -no_splash -exit -threads 1 -db $(RESULTS)/3_place.odb flow/layout_dump.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(REPORTS)/3_place_cells.txt doc/images/jabiru_gmp_placed.png

@@ -59,9 +59,9 @@ set gap 5.0
 set row_grid 2.16
 
 # FIFO macros stand upright in two rows of four columns, row 0 below row 1.
-# Ingress pins face east towards tx_pack at the inside corner, egress pins
-# face west towards the egress reader, and the write data of both crosses
-# over the macros on M5 to M7.
+# Both arrays are mirrored so that their pins face east, towards the line-side
+# logic that reads the ingress and writes the egress FIFO. The client-side
+# data crosses over the macros on M5 to M7.
 set fifo_master fakeregfile_128x64
 set fifo_macro [[ord::get_db] findMaster $fifo_master]
 set fifo_width [expr {[$fifo_macro getWidth] / double($dbu)}]
@@ -70,21 +70,24 @@ set column_pitch [expr {$fifo_width + $gap}]
 set row_pitch [expr {ceil(($fifo_height + $gap) / $row_grid) * $row_grid}]
 set fifo_block_height [expr {$row_pitch + $fifo_height}]
 
-# The client logic keeps a channel along the west edge.
-set fifo_x [expr {0.12 * $width}]
+# The ingress array sits east of the middle of the lower band, close to
+# tx_pack at the inside corner, with tx_ingress and ahb_regs to its west. The
+# egress array leaves room for rx_egress on its west and rx_extract on its east.
+set ingress_x [expr {0.45 * $notch_x}]
+set egress_x [expr {0.29 * $notch_x}]
 set ingress_y [expr {floor(($notch_y - $fifo_block_height) / 2.0 / $row_grid) * $row_grid}]
 set egress_y [expr {floor(($notch_y + $height - $fifo_block_height) / 2.0 / $row_grid) * $row_grid}]
 
-foreach {direction base_y orient} [list ingress $ingress_y MY egress $egress_y R0] {
+foreach {direction base_x base_y} [list ingress $ingress_x $ingress_y egress $egress_x $egress_y] {
   set macros [find_macros $fifo_master "u_${direction}_r\[01\]_c\[0-3\]"]
   if {[llength $macros] != 8} {
     utl::error FLW 911 "expected 8 $direction macros, found [llength $macros]"
   }
   foreach inst $macros {
     regexp "u_${direction}_r(\[01\])_c(\[0-3\])" [$inst getName] -> row column
-    set x [expr {$fifo_x + $column * $column_pitch}]
+    set x [expr {$base_x + $column * $column_pitch}]
     set y [expr {$base_y + $row * $row_pitch}]
-    place_on_tracks $inst $x $y $orient
+    place_on_tracks $inst $x $y MY
   }
 }
 
