@@ -1,0 +1,70 @@
+Jabiru-GMP runs
+===============
+
+Every run of the flow that decided something, newest last. Slack is at the
+slow corner (SS, 0.63 V, 100 C) in ``rate_a`` with 5% OCV and uncertainty,
+with ideal clocks and wires estimated from placement, before any timing
+repair. Overflow and DRC need global and detailed routing, which no run has
+reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - CHANNELS
+     - Cells
+     - WNS LCLK_A (ps)
+     - WNS SCLK (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - synthesis
+     - 32
+     - 261,110
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35,917
+   * - r02
+     - synthesis
+     - 24
+     - 217,074
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,740
+   * - r03
+     - global placement, stopped in scan insertion
+     - 32
+     - 261,110
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,195 placed
+   * - r04
+     - detailed placement
+     - 24
+     - 208,044
+     - -287.0
+     - -233.8
+     - -800.6
+     - not run
+     - not run
+     - not run
+     - 29,240 placed
+
+Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
+in *First placement*, and the testbench bring-up in *Bench bring-up*.
