@@ -215,12 +215,11 @@ report_item keepouts [expr {[microns $halo_x] >= 2.0 && [microns $halo_y] >= 2.0
   [format "halo %.2f x %.2f um, %d cells inside one%s" [microns $halo_x] [microns $halo_y] [llength $intruders] \
     [expr {[llength $intruders] ? ": [lindex $intruders 0]" : ""}]]
 
-# Orientation: upright, with the pins facing the logic that uses them. Ingress
-# macros and tables face the inside corner, egress macros the west edge.
+# Orientation: upright, with the pins facing the line-side logic, which is
+# east of the FIFO arrays and west of the tables, towards the inside corner
 set wrong {}
 foreach inst $macros {
   set box [$inst getBBox]
-  set name [$inst getName]
   set pin_x ""
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
@@ -229,13 +228,9 @@ foreach inst $macros {
     }
   }
   set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {[string match *egress* $name]} {
-    set facing_ok [expr {$pin_x < $center_x}]
-  } else {
-    set facing_ok [expr {($pin_x > $center_x) == ($center_x < $notch_x)}]
-  }
+  set facing_ok [expr {($pin_x > $center_x) == ($center_x < $notch_x)}]
   if {[$box getDY] <= [$box getDX] || !$facing_ok} {
-    lappend wrong "$name [$inst getOrient]"
+    lappend wrong "[$inst getName] [$inst getOrient]"
   }
 }
 report_item orientation [expr {[llength $wrong] == 0}] \
