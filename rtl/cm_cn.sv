@@ -472,9 +472,13 @@ module cm_cn #(
         drained[c] <= 1'b0;
       end else begin
         drain_before[c] <= drain[c];
+
+        // Only a visit that saw the drain in its first cycle may close the
+        // space flag. One that saw it later has announced a regular Cm that
+        // its covered compare leaves out.
         if (!drain[c]) begin
           hold[c] <= 1'b0;
-        end else if (finish && covered) begin
+        end else if (finish && v2_drain && covered) begin
           hold[c] <= 1'b1;
         end
         if (!tx_en[c]) begin

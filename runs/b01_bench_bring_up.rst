@@ -26,6 +26,9 @@ interface page:
    * - "DRAINED reads 00fffffe", channel 0 never drained
      - the announce round read channel 0's counts one cycle before the last visit wrote them
      - the round waits one cycle when channel 0 is being visited
+   * - ``test=backpressure`` at seeds 2, 5, 6, 7 and 11: data positions with no client byte after a drain
+     - a drain that arrived between the two cycles of an announce visit closed the space flag against the owed count from before that visit's Cm
+     - only a visit that saw the drain in its first cycle may close the flag
    * - PERIOD_ERROR set after a new SLOT_BLOCKS
      - the first period was measured against the old length
      - the check starts afresh after a new rate or SLOT_BLOCKS
@@ -37,7 +40,14 @@ reads in the first three edges after a reset pin rose, while the reset
 synchroniser still held the domain. The interface page now says that a port
 is live from the fourth edge of its clock after the pin rises, and the bench
 waits for it. With that, all eleven runs pass (272 and 160 Gb/s each way,
-mapper latency 8 cycles).
+mapper latency 8 cycles), and so do ``test=backpressure`` at seeds 1 to 40 and
+``test=switch_ab`` and ``test=switch_ba`` at seeds 1 to 8, run beside the
+bench.
+
+One more race is known and not fixed: when a resume and an announce visit fall
+in the same cycle, the carried fraction is cleared while the next Cm keeps its
+old value. After a completed drain both are 0, so it matters only if software
+resumes a channel before DRAINED is set, which no run does.
 
 The line clock cell's enable synchronisers had no reset, so in a four-state
 simulation the line clock, and the rate register that it clocks, never left
