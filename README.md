@@ -18,7 +18,7 @@ about four times its planned cell count.
 ## Targets and results
 
 Figures name the run that made them (see `runs/runs.rst`). The bench figures
-come from `signoff run --only lock,design,bench` at commit `9d7d727` (the CI dry run); the
+come from `signoff run --only design,bench` at commit `a2b8e98`; the
 placement figures from run r04, made from the tree just before commit
 `692fe4f` (the same RTL except the bench fixes of that commit). Timing at
 placement uses ideal clocks and estimated wires, so it is an estimate.
@@ -60,7 +60,8 @@ Open, each with its figure in `signoff/pending`:
   RTL paths that need another pipeline stage (run r04).
 - Clock trees, routing, GDS, parasitics and every sign-off check that needs a
   routed database.
-- Mutants are being run; coverage has not been run.
+- Mutants: the first draw caught 23 of 30 (26 needed) and 15 of 20 in control
+  logic, and the survivors are not answered yet. Coverage has not been run.
 - Crossings: two status signals of `cm_cn` are gated before their
   synchronisers and must be registered in the line domain first.
 - Second-review case 2 (regions for 32 one-slot channels plus a fast channel)
