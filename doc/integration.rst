@@ -157,6 +157,12 @@ and they may be applied in any order and at any time. At power-up, hold
 ``lrst_n`` and ``hrst_n`` low together, since only that returns the line
 clock to rate A.
 
+The framer and the AHB master must wait for the fourth rising edge of their
+clock after the reset pin rises before the first request or transfer, because
+the synchronisers hold the domain in reset for three edges. The client bus
+needs no such care, since ``cl_in_tready`` and ``cl_out_tvalid`` stay low
+until then.
+
 A reset of one domain alone leaves the others running, as defined in
 *Jabiru-GMP interface*, "Resets alone". After ``lrst_n`` alone the line
 domain's copies of the calendar and channel settings are cleared, so software

@@ -161,7 +161,8 @@ that the other domains use. Line domain outputs: ``ln_rate_b``,
 Client domain outputs: ``cl_tx_en``, ``cl_rx_en``, ``cl_base``,
 ``cl_size_log2``. Status inputs: line ``ln_drained[C-1:0]`` (level),
 ``ln_underflow_evt[C-1:0]``, ``ln_jc_error_evt[C-1:0]``,
-``ln_period_error_evt`` (one-cycle pulses), ``ln_rate_active``; client
+``ln_period_error_evt``, ``ln_rx_overflow_evt[C-1:0]`` (one-cycle pulses),
+``ln_rate_active`` (the synchronised ``lclk_b`` enable of the clock cell); client
 ``cl_rx_empty[C-1:0]`` (level), ``cl_overflow_evt[C-1:0]`` (pulses). Pulses
 cross as toggles.
 
