@@ -67,4 +67,6 @@ reached yet.
      - 29,240 placed
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
-in *First placement*, and the testbench bring-up in *Bench bring-up*.
+in *First placement*, the scan shift and four-state runs (r05) in *Own checks
+on the placed and synthesized netlists*, and the testbench bring-up in *Bench
+bring-up*.

@@ -42,7 +42,8 @@ placement uses ideal clocks and estimated wires, so it is an estimate.
 | Signal routing | M1 to M7 | MAX_ROUTING_LAYER M7, no routing yet | r04 | open |
 | Static IR drop per rail | 3% (block share 1.5%) | not run | | open |
 | Cell count | about 50,000 | 217,074 at 24 channels | r02 | missed |
-| Scan | 16 chains, one domain each | 16 chains, 27,040 flops | r04 | met |
+| Scan | 16 chains, one domain each | 16 chains, 27,040 flops, all shift in simulation | r04, r05 `make check-scan` | met |
+| No control output unknown after reset | four-state run | 12 of 12 outputs known | r05 `make check-xprop` | met |
 
 ## What is closed and what is open
 
