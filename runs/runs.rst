@@ -66,7 +66,19 @@ reached yet.
      - not run
      - 29,240 placed
 
+   * - r06
+     - detailed placement, clean checkout
+     - 24
+     - 218,484
+     - -249.9
+     - -222.0
+     - -686.7
+     - not run
+     - not run
+     - not run
+     - 30,923 synthesized
+
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
 on the placed and synthesized netlists*, and the testbench bring-up in *Bench
-bring-up*.
+bring-up*. Run r06 is in *Placement from a clean checkout*.

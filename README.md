@@ -9,7 +9,7 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Placed jabiru_gmp, 24 channels (run r04): flops dark, other cells light, macros orange](doc/images/jabiru_gmp_placed.png)
+![Placed jabiru_gmp, 24 channels (run r06): flops dark, other cells light, macros orange](doc/images/jabiru_gmp_placed.png)
 
 The design is **not signed off**. The flow reaches detailed placement; clock
 trees, routing and a whole sign-off run have not been done, and the design is
@@ -19,8 +19,8 @@ about four times its planned cell count.
 
 Figures name the run that made them (see `runs/runs.rst`). The bench figures
 come from `signoff run --only design,bench` at commit `a2b8e98`; the
-placement figures from run r04, made from the tree just before commit
-`692fe4f` (the same RTL except the bench fixes of that commit). Timing at
+placement figures from run r06, `.ci/run` in a clean clone of commit
+`9d7d727`. Timing at
 placement uses ideal clocks and estimated wires, so it is an estimate.
 
 | Target | Limit | Result | Run | Status |
@@ -30,19 +30,19 @@ placement uses ideal clocks and estimated wires, so it is an estimate.
 | Mapper latency | at most 8 line cycles | 8 | bench `test=workload` | met |
 | Switched clock's shortest phase | 423 ps (45% of 941) | 471 ps | `line_clock_mux_tb +seed=1` | met |
 | Rate switch both ways, no byte lost or repeated | all channels | pass | bench `test=switch_ab`, `test=switch_ba` | met |
-| LCLK_A setup, SS with OCV | 0 ps | -287 ps (`u_cm_cn`) | r04, rate_a, placed | open |
-| LCLK_B setup | 0 ps | +289 ps | r04, rate_b, placed | met at placement |
-| SCLK setup | 0 ps | -234 ps (`u_tx_ingress`) | r04, placed | open |
-| HCLK setup | 0 ps | +232 ps | r04, placed | met at placement |
+| LCLK_A setup, SS with OCV | 0 ps | -250 ps (`u_rx_extract`) | r06, rate_a, placed | open |
+| LCLK_B setup | 0 ps | +266 ps | r06, rate_b, placed | met at placement |
+| SCLK setup | 0 ps | -222 ps (`u_tx_ingress`) | r06, placed | open |
+| HCLK setup | 0 ps | +376 ps | r06, placed | met at placement |
 | Hold at FF | 0 ps | not run | | open |
 | Clock skew per domain | 80 ps | no tree yet | | open |
 | Clock insertion, both rates | 350 ps | no tree yet | | open |
-| SLVT share | at most 32% | 5.5% | r04, `scripts/check_targets.tcl` | met at placement |
-| Starting utilization of the L | 52% | 50.0% placed (sized at 52% with scan and hold allowance) | r04, `scripts/check_floorplan.tcl` | met |
-| Signal routing | M1 to M7 | MAX_ROUTING_LAYER M7, no routing yet | r04 | open |
+| SLVT share | at most 32% | 6.0% | r06, `scripts/check_targets.tcl` | met at placement |
+| Starting utilization of the L | 52% | 50.4% placed (sized at 52% with scan and hold allowance) | r06, `scripts/check_floorplan.tcl` | met |
+| Signal routing | M1 to M7 | MAX_ROUTING_LAYER M7, no routing yet | r06 | open |
 | Static IR drop per rail | 3% (block share 1.5%) | not run | | open |
-| Cell count | about 50,000 | 217,074 at 24 channels | r02 | missed |
-| Scan | 16 chains, one domain each | 16 chains, 27,040 flops, all shift in simulation | r04, r05 `make check-scan` | met |
+| Cell count | about 50,000 | 218,484 at 24 channels | r06 | missed |
+| Scan | 16 chains, one domain each | 16 chains, 27,136 flops (r06); all 27,040 of r04 shift in simulation | r06, r05 `make check-scan` | met |
 | No control output unknown after reset | four-state run | 12 of 12 outputs known | r05 `make check-xprop` | met |
 
 ## What is closed and what is open
@@ -55,10 +55,12 @@ through detailed placement on the designed L floorplan with scan inserted.
 
 Open, each with its figure in `signoff/pending`:
 
-- Area. 217,074 cells at 24 channels against about 50,000, and 187,250 logic
-  cells against the synthesized ceiling of 150,000 (run r01 says where).
-- Timing. LCLK_A misses by 287 ps and SCLK by 234 ps after placement, both on
-  RTL paths that need another pipeline stage (run r04).
+- Area. 218,484 cells at 24 channels against about 50,000 (run r06), and
+  187,250 logic cells against the synthesized ceiling of 150,000 (run r02;
+  run r01 says where the area goes).
+- Timing. LCLK_A misses by 250 ps and SCLK by 222 ps after placement, on RTL
+  paths in `rx_extract`, `cm_cn` and `tx_ingress` that need another pipeline
+  stage (runs r04 and r06). No timing repair or clock tree has been run.
 - Clock trees, routing, GDS, parasitics and every sign-off check that needs a
   routed database.
 - Mutants: the first draw caught 23 of 30 (26 needed) and 15 of 20 in control
