@@ -27,8 +27,8 @@ SYNTH_INPUTS     := flow/config.mk flow/synth.mk $(RTL_FILES) $(SDC_INPUTS)
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
                     flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/outline.tcl flow/place.tcl flow/scan_insert.tcl
-CTS_INPUTS       := $(SDC_INPUTS)
-ROUTE_INPUTS     :=
+CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl
 FINAL_INPUTS     :=
 FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)
 
