@@ -143,7 +143,9 @@ Unit boundaries
        TX count table read; RX Cn filter, RX Cm/Cn table, ``cl_cn_*``
    * - ``jc_io``
      - line
-     - ``ln_tx_jc_*`` out, ``ln_rx_jc_*`` in, CRC-8, RX Cm per channel
+     - ``ln_tx_jc_*`` out, ``ln_rx_jc_*`` in, CRC-8, the received Cm of
+       each channel that the RX ``gmp_sched`` takes at the period start
+       (``rx_cm_next``), JC error counts
    * - ``ahb_regs``
      - AHB, line, client
      - ``ahb_*``, the apply handshake into line and client copies,
@@ -163,8 +165,27 @@ Client domain outputs: ``cl_tx_en``, ``cl_rx_en``, ``cl_base``,
 ``ln_underflow_evt[C-1:0]``, ``ln_jc_error_evt[C-1:0]``,
 ``ln_period_error_evt``, ``ln_rx_overflow_evt[C-1:0]`` (one-cycle pulses),
 ``ln_rate_active`` (the synchronised ``lclk_b`` enable of the clock cell); client
-``cl_rx_empty[C-1:0]`` (level), ``cl_overflow_evt[C-1:0]`` (pulses). Pulses
-cross as toggles.
+``cl_rx_empty[C-1:0]`` (level), ``cl_overflow_evt[C-1:0]`` (pulses).
+
+The copies that load together sit behind clock gates: each CAL word and each
+CH_NOMINAL on the AHB side, the line calendar, the line and client enables,
+and the base, size and nominal of each channel in the line domain. A gate is
+enabled by the load or by the domain's reset, and the gated flops take their
+data ANDed with not-reset, so that every one of them still has a synchronous
+reset. CH_CFG on the AHB side and the client base and size are 10 or 12 bits
+a channel, too few for a gate, and keep ordinary enables.
+
+Pulses reach the AHB domain in batches, one for the line domain's 3C + 1
+event bits and one for the client's C. The source ORs its pulses into
+pending bits. When no batch is out, it copies the pending bits into a batch
+register, clears them and flips a request toggle. The AHB side sees the
+toggle through three ``sync_cell`` stages, ORs the batch into the sticky
+status and returns the toggle as a taken level through two stages. Events
+that come while a batch is out wait in the pending bits, so none is lost.
+The reset level of the source takes two stages, so the AHB side sees a
+source reset before the toggle that the reset clears and ignores that
+batch. Events in flight when the line or client domain is reset are
+dropped, as its reset clears them.
 
 Table sweeps
 ------------

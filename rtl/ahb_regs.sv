@@ -2,8 +2,9 @@
 // settings. APPLY runs a four-phase handshake into each domain, and the domain
 // copies the AHB registers in the cycle that its synchronised request rises.
 // Settings writes are ignored while the handshake runs, so the copied registers
-// hold still. Status levels and event toggles come back through synchronisers,
-// and a table LO read waits while the writer's sweep flag is seen.
+// hold still. Status levels come back through synchronisers, events in
+// batches behind a toggle handshake, and a table LO read waits while the
+// writer's sweep flag is seen.
 module ahb_regs #(
   parameter int CHANNELS = 32
 ) (
@@ -13,6 +14,7 @@ module ahb_regs #(
   input  logic                      l_rst,
   input  logic                      s_clk,
   input  logic                      s_rst,
+  input  logic                      test_enable,
 
   // AHB-Lite slave
   input  logic                      ahb_hsel,
@@ -224,16 +226,25 @@ module ahb_regs #(
     end
   end
 
+  // Gated registers load the write data, forced to 0 in reset
+  logic [31:0] write_data;
+
+  assign write_data = ahb_hwdata & {32{~h_rst}};
+
   for (genvar i = 0; i < 20; i++) begin : g_cal
+    logic cal_clk;
+
+    clock_gate u_cal_gate (
+      .clk         (h_clk),
+      .enable      ((write_settings && cal_region && cal_index == 6'(i)) || h_rst),
+      .test_enable (test_enable),
+      .gclk        (cal_clk)
+    );
+
     for (genvar k = 0; k < 4; k++) begin : g_byte
-      always_ff @(posedge h_clk) begin
-        if (h_rst) begin
-          cal_used[4*i+k] <= 1'b0;
-          cal_chan[4*i+k] <= '0;
-        end else if (write_settings && cal_region && cal_index == 6'(i)) begin
-          cal_used[4*i+k] <= ahb_hwdata[8*k+7];
-          cal_chan[4*i+k] <= ahb_hwdata[8*k+4:8*k];
-        end
+      always_ff @(posedge cal_clk) begin
+        cal_used[4*i+k] <= write_data[8*k+7];
+        cal_chan[4*i+k] <= write_data[8*k+4:8*k];
       end
     end
   end
@@ -253,12 +264,17 @@ module ahb_regs #(
       end
     end
 
-    always_ff @(posedge h_clk) begin
-      if (h_rst) begin
-        ch_nominal[c] <= '0;
-      end else if (write_settings && chan_region && chan_index == 5'(c) && chan_register == CHAN_NOMINAL) begin
-        ch_nominal[c] <= ahb_hwdata[25:0];
-      end
+    logic nominal_clk;
+
+    clock_gate u_nominal_gate (
+      .clk         (h_clk),
+      .enable      ((write_settings && chan_region && chan_index == 5'(c) && chan_register == CHAN_NOMINAL) || h_rst),
+      .test_enable (test_enable),
+      .gclk        (nominal_clk)
+    );
+
+    always_ff @(posedge nominal_clk) begin
+      ch_nominal[c] <= write_data[25:0];
     end
   end
 
@@ -385,17 +401,20 @@ module ahb_regs #(
   assign line_stopped = ~(ln_tx_en | ln_rx_en);
   assign line_all_stopped = &line_stopped;
 
-  // Line copies
-  always_ff @(posedge l_clk) begin
-    if (l_rst) begin
-      ln_slot_blocks <= SLOT_BLOCKS_RESET;
-      ln_cal_used <= '0;
-      ln_cal_chan <= '0;
-    end else if (line_copy && line_all_stopped) begin
-      ln_slot_blocks <= ctrl_slot_blocks;
-      ln_cal_used <= cal_used;
-      ln_cal_chan <= cal_chan;
-    end
+  // Line calendar copy
+  logic line_calendar_clk;
+
+  clock_gate u_line_calendar_gate (
+    .clk         (l_clk),
+    .enable      ((line_copy && line_all_stopped) || l_rst),
+    .test_enable (test_enable),
+    .gclk        (line_calendar_clk)
+  );
+
+  always_ff @(posedge line_calendar_clk) begin
+    ln_slot_blocks <= l_rst ? SLOT_BLOCKS_RESET : ctrl_slot_blocks;
+    ln_cal_used <= cal_used & {80{~l_rst}};
+    ln_cal_chan <= cal_chan & {400{~l_rst}};
   end
 
   // The rate survives a line reset alone, so that the line clock does not
@@ -422,29 +441,35 @@ module ahb_regs #(
   // here loads its Cn from the new CH_NOMINAL.
   assign line_enable_copy = line_request_sync & line_ack;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_line_copy
-    always_ff @(posedge l_clk) begin
-      if (l_rst) begin
-        ln_tx_en[c] <= 1'b0;
-        ln_rx_en[c] <= 1'b0;
-        ln_drain[c] <= 1'b0;
-      end else if (line_enable_copy) begin
-        ln_tx_en[c] <= ch_tx_en[c];
-        ln_rx_en[c] <= ch_rx_en[c];
-        ln_drain[c] <= drain[c];
-      end
-    end
+  logic line_enable_clk;
 
-    always_ff @(posedge l_clk) begin
-      if (l_rst) begin
-        ln_base[c] <= '0;
-        ln_size_log2[c] <= '0;
-        ln_nominal[c] <= '0;
-      end else if (line_copy && line_stopped[c]) begin
-        ln_base[c] <= ch_base[c];
-        ln_size_log2[c] <= ch_size_log2[c];
-        ln_nominal[c] <= ch_nominal[c];
-      end
+  clock_gate u_line_enable_gate (
+    .clk         (l_clk),
+    .enable      (line_enable_copy || l_rst),
+    .test_enable (test_enable),
+    .gclk        (line_enable_clk)
+  );
+
+  always_ff @(posedge line_enable_clk) begin
+    ln_tx_en <= ch_tx_en & {CHANNELS{~l_rst}};
+    ln_rx_en <= ch_rx_en & {CHANNELS{~l_rst}};
+    ln_drain <= drain & {CHANNELS{~l_rst}};
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_line_copy
+    logic line_channel_clk;
+
+    clock_gate u_line_channel_gate (
+      .clk         (l_clk),
+      .enable      ((line_copy && line_stopped[c]) || l_rst),
+      .test_enable (test_enable),
+      .gclk        (line_channel_clk)
+    );
+
+    always_ff @(posedge line_channel_clk) begin
+      ln_base[c] <= ch_base[c] & {7{~l_rst}};
+      ln_size_log2[c] <= ch_size_log2[c] & {3{~l_rst}};
+      ln_nominal[c] <= ch_nominal[c] & {26{~l_rst}};
     end
   end
 
@@ -483,17 +508,21 @@ module ahb_regs #(
   assign client_stopped = ~(cl_tx_en | cl_rx_en);
 
   // Client copies
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_client_copy
-    always_ff @(posedge s_clk) begin
-      if (s_rst) begin
-        cl_tx_en[c] <= 1'b0;
-        cl_rx_en[c] <= 1'b0;
-      end else if (client_copy) begin
-        cl_tx_en[c] <= ch_tx_en[c];
-        cl_rx_en[c] <= ch_rx_en[c];
-      end
-    end
+  logic client_enable_clk;
 
+  clock_gate u_client_enable_gate (
+    .clk         (s_clk),
+    .enable      (client_copy || s_rst),
+    .test_enable (test_enable),
+    .gclk        (client_enable_clk)
+  );
+
+  always_ff @(posedge client_enable_clk) begin
+    cl_tx_en <= ch_tx_en & {CHANNELS{~s_rst}};
+    cl_rx_en <= ch_rx_en & {CHANNELS{~s_rst}};
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_client_copy
     always_ff @(posedge s_clk) begin
       if (s_rst) begin
         cl_base[c] <= '0;
@@ -528,92 +557,140 @@ module ahb_regs #(
     .q   ({rx_empty_sync, client_in_reset})
   );
 
-  // Event toggles in their own domains
-  logic [CHANNELS-1:0] underflow_toggle;
-  logic [CHANNELS-1:0] jc_error_toggle;
-  logic [CHANNELS-1:0] rx_overflow_toggle;
-  logic                period_error_toggle;
-  logic [CHANNELS-1:0] overflow_toggle;
+  // Line events, sent to h_clk in batches
+  // Events pile up in pending while a batch is out, and the batch register
+  // holds still until h_clk has taken it, so no event is lost and no batch
+  // bit is sampled while it moves.
+  localparam int LINE_EVENTS = 3 * CHANNELS + 1;
+
+  logic [LINE_EVENTS-1:0] line_event;
+  logic [LINE_EVENTS-1:0] line_pending;
+  logic [LINE_EVENTS-1:0] line_batch;
+  logic                   line_batch_toggle;
+  logic                   line_batch_taken;
+  logic                   line_batch_taken_sync;
+  logic                   line_batch_send;
+  logic                   line_batch_clk;
+
+  assign line_event = {ln_period_error_evt, ln_rx_overflow_evt, ln_jc_error_evt, ln_underflow_evt};
+  assign line_batch_send = (line_batch_toggle == line_batch_taken_sync) && (line_pending != '0);
 
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
-      underflow_toggle <= '0;
-      jc_error_toggle <= '0;
-      rx_overflow_toggle <= '0;
-      period_error_toggle <= 1'b0;
+      line_pending <= '0;
+      line_batch_toggle <= 1'b0;
     end else begin
-      underflow_toggle <= underflow_toggle ^ ln_underflow_evt;
-      jc_error_toggle <= jc_error_toggle ^ ln_jc_error_evt;
-      rx_overflow_toggle <= rx_overflow_toggle ^ ln_rx_overflow_evt;
-      period_error_toggle <= period_error_toggle ^ ln_period_error_evt;
+      line_pending <= (line_batch_send ? '0 : line_pending) | line_event;
+      line_batch_toggle <= line_batch_toggle ^ line_batch_send;
     end
   end
+
+  clock_gate u_line_batch_gate (
+    .clk         (l_clk),
+    .enable      (line_batch_send || l_rst),
+    .test_enable (test_enable),
+    .gclk        (line_batch_clk)
+  );
+
+  always_ff @(posedge line_batch_clk) begin
+    line_batch <= line_pending & {LINE_EVENTS{~l_rst}};
+  end
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_line_taken_sync (
+    .clk (l_clk),
+    .d   (line_batch_taken),
+    .q   (line_batch_taken_sync)
+  );
+
+  // Client events, the same way
+  logic [CHANNELS-1:0] client_pending;
+  logic [CHANNELS-1:0] client_batch;
+  logic                client_batch_toggle;
+  logic                client_batch_taken;
+  logic                client_batch_taken_sync;
+  logic                client_batch_send;
+  logic                client_batch_clk;
+
+  assign client_batch_send = (client_batch_toggle == client_batch_taken_sync) && (client_pending != '0);
 
   always_ff @(posedge s_clk) begin
     if (s_rst) begin
-      overflow_toggle <= '0;
+      client_pending <= '0;
+      client_batch_toggle <= 1'b0;
     end else begin
-      overflow_toggle <= overflow_toggle ^ cl_overflow_evt;
+      client_pending <= (client_batch_send ? '0 : client_pending) | cl_overflow_evt;
+      client_batch_toggle <= client_batch_toggle ^ client_batch_send;
     end
   end
 
-  // A source reset clears its toggles, which would look like events. The
-  // toggles take one stage more than the reset level, so the reset is always
-  // seen first and masks them.
-  logic [3*CHANNELS:0] line_toggle_sync;
-  logic [3*CHANNELS:0] line_toggle_seen;
-  logic [CHANNELS-1:0] client_toggle_sync;
-  logic [CHANNELS-1:0] client_toggle_seen;
-  logic                event_armed;
-  logic                line_events_on;
-  logic                client_events_on;
-
-  sync_cell #(
-    .WIDTH  (3 * CHANNELS + 1),
-    .STAGES (3)
-  ) u_line_event_sync (
-    .clk (h_clk),
-    .d   ({period_error_toggle, rx_overflow_toggle, jc_error_toggle, underflow_toggle}),
-    .q   (line_toggle_sync)
+  clock_gate u_client_batch_gate (
+    .clk         (s_clk),
+    .enable      (client_batch_send || s_rst),
+    .test_enable (test_enable),
+    .gclk        (client_batch_clk)
   );
 
+  always_ff @(posedge client_batch_clk) begin
+    client_batch <= client_pending & {CHANNELS{~s_rst}};
+  end
+
   sync_cell #(
-    .WIDTH  (CHANNELS),
+    .WIDTH (1)
+  ) u_client_taken_sync (
+    .clk (s_clk),
+    .d   (client_batch_taken),
+    .q   (client_batch_taken_sync)
+  );
+
+  // Batch take on h_clk
+  // A source reset clears its toggle, which would look like a new batch. The
+  // toggles take one stage more than the reset level, so the reset is always
+  // seen first and masks the take.
+  logic line_batch_toggle_sync;
+  logic client_batch_toggle_sync;
+  logic event_armed;
+  logic line_take;
+  logic client_take;
+
+  sync_cell #(
+    .WIDTH  (2),
     .STAGES (3)
-  ) u_client_event_sync (
+  ) u_batch_sync (
     .clk (h_clk),
-    .d   (overflow_toggle),
-    .q   (client_toggle_sync)
+    .d   ({client_batch_toggle, line_batch_toggle}),
+    .q   ({client_batch_toggle_sync, line_batch_toggle_sync})
   );
 
   always_ff @(posedge h_clk) begin
     if (h_rst) begin
-      line_toggle_seen <= '0;
-      client_toggle_seen <= '0;
+      line_batch_taken <= 1'b0;
+      client_batch_taken <= 1'b0;
       event_armed <= 1'b0;
     end else begin
-      line_toggle_seen <= line_toggle_sync;
-      client_toggle_seen <= client_toggle_sync;
+      line_batch_taken <= line_batch_toggle_sync;
+      client_batch_taken <= client_batch_toggle_sync;
       event_armed <= 1'b1;
     end
   end
 
-  assign line_events_on = event_armed & ~line_in_reset;
-  assign client_events_on = event_armed & ~client_in_reset;
+  assign line_take = (line_batch_toggle_sync != line_batch_taken) && event_armed && !line_in_reset;
+  assign client_take = (client_batch_toggle_sync != client_batch_taken) && event_armed && !client_in_reset;
 
-  logic [CHANNELS-1:0] underflow_event;
-  logic [CHANNELS-1:0] jc_error_event;
-  logic [CHANNELS-1:0] rx_overflow_event;
-  logic                period_error_event;
-  logic [CHANNELS-1:0] overflow_event;
-  logic [3*CHANNELS:0] line_change;
+  logic [CHANNELS-1:0]    underflow_event;
+  logic [CHANNELS-1:0]    jc_error_event;
+  logic [CHANNELS-1:0]    rx_overflow_event;
+  logic                   period_error_event;
+  logic [CHANNELS-1:0]    overflow_event;
+  logic [LINE_EVENTS-1:0] line_change;
 
-  assign line_change = line_toggle_sync ^ line_toggle_seen;
-  assign underflow_event = line_change[CHANNELS-1:0] & {CHANNELS{line_events_on}};
-  assign jc_error_event = line_change[2*CHANNELS-1:CHANNELS] & {CHANNELS{line_events_on}};
-  assign rx_overflow_event = line_change[3*CHANNELS-1:2*CHANNELS] & {CHANNELS{line_events_on}};
-  assign period_error_event = line_change[3*CHANNELS] & line_events_on;
-  assign overflow_event = (client_toggle_sync ^ client_toggle_seen) & {CHANNELS{client_events_on}};
+  assign line_change = line_batch & {LINE_EVENTS{line_take}};
+  assign underflow_event = line_change[CHANNELS-1:0];
+  assign jc_error_event = line_change[2*CHANNELS-1:CHANNELS];
+  assign rx_overflow_event = line_change[3*CHANNELS-1:2*CHANNELS];
+  assign period_error_event = line_change[3*CHANNELS];
+  assign overflow_event = client_batch & {CHANNELS{client_take}};
 
   // Sticky status, write one to clear
   logic [CHANNELS-1:0] underflow_clear;

@@ -189,6 +189,7 @@ module jabiru_gmp #(
     .l_rst               (l_rst),
     .s_clk               (s_clk),
     .s_rst               (s_rst),
+    .test_enable         (scan_en),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),
@@ -348,13 +349,13 @@ module jabiru_gmp #(
   );
 
   // JC sideband
-  logic [C-1:0][17:0]     rx_cm;
   logic [C-1:0][17:0]     rx_cm_next;
   logic [C-1:0][7:0]      rx_jc_error_count;
 
   jc_io #(.CHANNELS(C)) u_jc_io (
     .lclk              (lclk),
     .l_rst             (l_rst),
+    .test_enable       (scan_en),
     .ln_tx_req         (ln_tx_req),
     .ln_tx_pstart      (ln_tx_pstart),
     .tx_next_cm        (tx_next_cm),
@@ -362,13 +363,10 @@ module jabiru_gmp #(
     .ln_tx_jc_chan     (ln_tx_jc_chan),
     .ln_tx_jc_cm       (ln_tx_jc_cm),
     .ln_tx_jc_crc      (ln_tx_jc_crc),
-    .ln_rx_valid       (ln_rx_valid),
-    .ln_rx_pstart      (ln_rx_pstart),
     .ln_rx_jc_valid    (ln_rx_jc_valid),
     .ln_rx_jc_chan     (ln_rx_jc_chan),
     .ln_rx_jc_cm       (ln_rx_jc_cm),
     .ln_rx_jc_crc      (ln_rx_jc_crc),
-    .rx_cm             (rx_cm),
     .rx_cm_next        (rx_cm_next),
     .rx_jc_error_evt   (rx_jc_error_evt),
     .rx_jc_error_count (rx_jc_error_count)

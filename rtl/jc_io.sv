@@ -1,14 +1,15 @@
 // JC sideband of the line port. On transmit we walk the channels once per
 // period, starting 64 cycles after the period-start request, and send each
 // channel's next Cm with its CRC. On receive we check the CRC of every entry,
-// keep the latest good Cm of each channel as pending, and move pending into
-// rx_cm at the period start. A bad entry is dropped and counted against the
-// channel that it names.
+// keep the latest good Cm of each channel as pending for the RX scheduler,
+// which takes it at the period start. A bad entry is dropped and counted
+// against the channel that it names.
 module jc_io #(
   parameter int CHANNELS = 32
 ) (
   input  logic                     lclk,
   input  logic                     l_rst,
+  input  logic                     test_enable,
 
   // transmit
   input  logic                     ln_tx_req,
@@ -20,13 +21,10 @@ module jc_io #(
   output logic [7:0]               ln_tx_jc_crc,
 
   // receive
-  input  logic                     ln_rx_valid,
-  input  logic                     ln_rx_pstart,
   input  logic                     ln_rx_jc_valid,
   input  logic [4:0]               ln_rx_jc_chan,
   input  logic [17:0]              ln_rx_jc_cm,
   input  logic [7:0]               ln_rx_jc_crc,
-  output logic [CHANNELS-1:0][17:0] rx_cm,
   output logic [CHANNELS-1:0][17:0] rx_cm_next,
   output logic [CHANNELS-1:0]      rx_jc_error_evt,
   output logic [CHANNELS-1:0][7:0] rx_jc_error_count
@@ -64,26 +62,37 @@ module jc_io #(
   end
 
   // TX entry select
-  logic        select_valid;
-  logic [4:0]  select_chan;
-  logic [17:0] select_cm;
-  logic [4:0]  select_index;
+  // A token walks the channels, so that no wide index fans out to the Cm mux.
+  logic [CHANNELS-1:0] select_token;
+  logic                select_valid;
+  logic [4:0]          select_chan;
+  logic [17:0]         select_cm;
+  logic [17:0]         token_cm;
 
-  assign select_index = 5'(tx_position - 7'(FIRST_SELECT));
+  always_ff @(posedge lclk) begin
+    if (l_rst || tx_pstart_q) begin
+      select_token <= '0;
+    end else begin
+      select_token <= {select_token[CHANNELS-2:0], tx_active && tx_position == 7'(FIRST_SELECT - 1)};
+    end
+  end
+
+  always_comb begin
+    token_cm = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      token_cm = token_cm | (tx_next_cm[c] & {18{select_token[c]}});
+    end
+  end
 
   always_ff @(posedge lclk) begin
     if (l_rst) begin
       select_valid <= 1'b0;
       select_chan <= '0;
       select_cm <= '0;
-    end else if (tx_active && tx_position >= 7'(FIRST_SELECT)) begin
-      select_valid <= 1'b1;
-      select_chan <= select_index;
-      select_cm <= tx_next_cm[select_index];
     end else begin
-      select_valid <= 1'b0;
-      select_chan <= '0;
-      select_cm <= '0;
+      select_valid <= |select_token;
+      select_chan <= (|select_token) ? 5'(tx_position - 7'(FIRST_SELECT)) : 5'd0;
+      select_cm <= token_cm;
     end
   end
 
@@ -111,7 +120,6 @@ module jc_io #(
   end
 
   // RX input register
-  logic        rx_pstart_q;
   logic        rx_entry_valid;
   logic [4:0]  rx_entry_chan;
   logic [17:0] rx_entry_cm;
@@ -119,13 +127,11 @@ module jc_io #(
 
   always_ff @(posedge lclk) begin
     if (l_rst) begin
-      rx_pstart_q <= 1'b0;
       rx_entry_valid <= 1'b0;
       rx_entry_chan <= '0;
       rx_entry_cm <= '0;
       rx_entry_crc <= '0;
     end else begin
-      rx_pstart_q <= ln_rx_valid & ln_rx_pstart;
       rx_entry_valid <= ln_rx_jc_valid;
       rx_entry_chan <= ln_rx_jc_chan;
       rx_entry_cm <= ln_rx_jc_cm;
@@ -160,41 +166,79 @@ module jc_io #(
     end
   end
 
-  // Per-channel pending and applied Cm
+  // Error event, decoded per channel
+  logic       error_valid;
+  logic [4:0] error_chan;
+
+  always_ff @(posedge lclk) begin
+    if (l_rst) begin
+      error_valid <= 1'b0;
+      error_chan <= '0;
+    end else begin
+      error_valid <= check_bad;
+      error_chan <= check_chan;
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_error_event
+    assign rx_jc_error_evt[c] = error_valid && (error_chan == 5'(c));
+  end
+
+  // Error count, read one cycle early
+  // A bad entry right behind a bad entry of the same channel takes the count
+  // that is being written, not the stale table value.
+  logic [7:0] entry_count;
+  logic [7:0] check_count;
+  logic [7:0] count_next;
+
+  always_comb begin
+    entry_count = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rx_entry_chan == 5'(c)) begin
+        entry_count = rx_jc_error_count[c];
+      end
+    end
+  end
+
+  assign count_next = (check_count == 8'hFF) ? check_count : check_count + 8'd1;
+
+  always_ff @(posedge lclk) begin
+    if (l_rst) begin
+      check_count <= '0;
+    end else if (check_bad && check_chan == rx_entry_chan) begin
+      check_count <= count_next;
+    end else begin
+      check_count <= entry_count;
+    end
+  end
+
+  // Pending Cm, one gated entry per channel
+  logic [17:0] pending_data;
+
+  assign pending_data = check_cm & {18{~l_rst}};
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic hit;
+    logic pending_clk;
 
     assign hit = (check_chan == 5'(c));
 
-    always_ff @(posedge lclk) begin
-      if (l_rst) begin
-        rx_cm_next[c] <= '0;
-      end else if (check_good && hit) begin
-        rx_cm_next[c] <= check_cm;
-      end
-    end
+    clock_gate u_pending_gate (
+      .clk         (lclk),
+      .enable      ((check_good && hit) || l_rst),
+      .test_enable (test_enable),
+      .gclk        (pending_clk)
+    );
 
-    always_ff @(posedge lclk) begin
-      if (l_rst) begin
-        rx_cm[c] <= '0;
-      end else if (rx_pstart_q) begin
-        rx_cm[c] <= rx_cm_next[c];
-      end
-    end
-
-    always_ff @(posedge lclk) begin
-      if (l_rst) begin
-        rx_jc_error_evt[c] <= 1'b0;
-      end else begin
-        rx_jc_error_evt[c] <= check_bad && hit;
-      end
+    always_ff @(posedge pending_clk) begin
+      rx_cm_next[c] <= pending_data;
     end
 
     always_ff @(posedge lclk) begin
       if (l_rst) begin
         rx_jc_error_count[c] <= '0;
-      end else if (check_bad && hit && rx_jc_error_count[c] != 8'hFF) begin
-        rx_jc_error_count[c] <= rx_jc_error_count[c] + 8'd1;
+      end else if (check_bad && hit) begin
+        rx_jc_error_count[c] <= count_next;
       end
     end
   end

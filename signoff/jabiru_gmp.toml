@@ -66,8 +66,13 @@ reason = "table sweep flags, raised a fixed lead longer than the synchroniser be
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.period_error_toggle", "u_ahb_regs.jc_error_toggle", "u_ahb_regs.underflow_toggle", "u_ahb_regs.overflow_toggle", "u_cm_cn.tx_period_toggle", "u_rx_extract.rx_final_toggle", "u_ahb_regs.rx_overflow_toggle"]
+from = ["u_cm_cn.tx_period_toggle", "u_rx_extract.rx_final_toggle"]
 reason = "one-cycle events cross as toggles, and the receiver detects each edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.line_batch_toggle", "u_ahb_regs.line_batch_taken", "u_ahb_regs.client_batch_toggle", "u_ahb_regs.client_batch_taken"]
+reason = "request toggle and taken level of the status event batches"
 
 [[crossing]]
 scheme = "other"
@@ -101,6 +106,11 @@ reason = "a domain's synchronised reset tells the other domains, through their o
 scheme = "qualified"
 from = ["u_ahb_regs.ctrl_rate_sel", "u_ahb_regs.ctrl_slot_blocks", "u_ahb_regs.drain", "u_ahb_regs.cal_used", "u_ahb_regs.cal_chan", "u_ahb_regs.ch_tx_en", "u_ahb_regs.ch_rx_en", "u_ahb_regs.ch_base", "u_ahb_regs.ch_size_log2", "u_ahb_regs.ch_nominal"]
 reason = "AHB settings are held while the apply handshake copies them into the line and client registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.line_batch", "u_ahb_regs.client_batch"]
+reason = "an event batch is held by its source until the HCLK side has taken it and the taken level has come back"
 
 [[crossing]]
 scheme = "qualified"
