@@ -55,7 +55,9 @@ Wrappers
        ``test_mode`` is high.
    * - ``clock_gate``
      - ``clk, enable, test_enable, gclk``
-     - ICG cell, ``test_enable`` from ``scan_en``.
+     - ICG cell, ``test_enable`` from ``scan_en``. ``cm_cn`` and
+       ``tx_ingress`` use one for each entry of their per-channel tables
+       (see "Per-channel tables").
    * - ``test_clock_mux``
      - ``clk, tclk, test_mode, clk_out``
      - ``tclk`` when ``test_mode`` is high.
@@ -85,6 +87,15 @@ The line side keeps a read pointer per channel in bytes, 13 bits: the upper
 The upper 8 bits cross back to the client as Gray codes. A channel's region
 has space when ``wp - rp_sync < 2^SIZE_LOG2``. The line side has
 ``32 x (wp_sync - rp_word) - rp_byte`` bytes available.
+
+In ``tx_ingress`` the write pointer, its published Gray copy and the word
+count of the period share one clock-gated entry per channel. An accepted word
+reaches its entry two ``sclk`` cycles after acceptance, in the cycle of its
+macro write. A second word of the same channel in the next cycle takes the
+pointer and count from the write on its way instead of the entry. The space
+flag adds the words still on their way to the entry, so it still falls in the
+cycle after the word that fills the region. The count written into the TX
+count table at the sweep also includes them.
 
 A line or client reset flushes the FIFO: the resetting side raises
 ``flush`` for the other side through a one-stage ``sync_cell``, one stage
@@ -173,3 +184,64 @@ Each 32x46 table is written once per period by its source domain, entry by
 entry for channels 0 to C - 1. The writer raises its sweep flag, waits 32 of
 its own cycles, writes, and lowers the flag. A reader in another domain reads
 only while it does not see the flag, through a two-stage ``sync_cell``.
+
+The RX filter in ``cm_cn`` takes two line cycles a channel, so the RX Cm/Cn
+entry of a channel is written one cycle after its RX count entry. The shared
+flag ``rx_count_sweep`` falls with the last RX Cm/Cn write, one cycle after
+the last RX count write.
+
+Per-channel tables
+------------------
+
+Per-channel state that is written from one shared data bus sits in
+clock-gated entries, one ``clock_gate`` for each entry. The gate opens for a
+write of that entry or for the domain's reset, and the D input is the shared
+write data with the reset (and any clear of that channel) folded in, so
+every flop still has its synchronous reset. The entries are read through
+one-hot AND-OR selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Entry
+     - Bits
+     - Written
+   * - ``cm_cn``
+     - next Cm, carried fraction, nonzero flag
+     - 27
+     - at the announce visit, or cleared while TX_EN is low
+   * - ``cm_cn``
+     - bytes owed
+     - 19
+     - at every visit of an enabled channel
+   * - ``cm_cn``
+     - TX Cn
+     - 26
+     - by the count pass, or loaded with ``CH_NOMINAL``
+   * - ``cm_cn``
+     - RX Cn and live flag
+     - 27
+     - by the RX filter
+   * - ``tx_ingress``
+     - word pointer, its Gray copy ``wp_gray`` and word count
+     - 29
+     - two cycles after each accepted word, with the macro write
+
+A few one-bit flags stand in for clears that would otherwise need a write of
+their own. A resume zeroes the carried fraction and TX_EN low zeroes the bytes
+owed through a flag that the read masks, until the next write of the entry.
+In ``tx_ingress`` the sweep of a channel marks its count as restarted, and
+the next write starts the count from 0.
+
+Crossings out of ``cm_cn``
+--------------------------
+
+``tx_hold`` (a draining channel whose announced bytes are covered) goes to
+the hold synchroniser in ``tx_ingress``, and ``tx_drained`` to the status
+synchroniser in ``ahb_regs``. Both leave ``cm_cn`` from a flop of their own,
+with no logic between that flop and the ``sync_cell``, so neither can glitch
+into the other domain. This adds one line cycle to both. The drain still
+holds, because a channel is marked drained only after two visits in a row
+(C line cycles apart) find it empty, which is longer than the flag's way to
+the client and the last words' way back through the ingress pointers.

@@ -12,6 +12,7 @@ module cm_cn #(
   input  logic                        s_clk,
   input  logic                        s_rst,
   input  logic                        s_l_ready,
+  input  logic                        test_enable,
 
   // line copies of the channel settings
   input  logic [CHANNELS-1:0]         tx_en,
@@ -95,7 +96,11 @@ module cm_cn #(
   // per-channel TX state
   logic [CHANNELS-1:0][25:0] cn;
   logic [CHANNELS-1:0][7:0]  fraction;
+  logic [CHANNELS-1:0]       fraction_zero;
+  logic [CHANNELS-1:0]       cm_live;
+  logic [CHANNELS-1:0]       chan_cm_zero;
   logic [CHANNELS-1:0][18:0] owed;
+  logic [CHANNELS-1:0]       owed_zero;
   logic [CHANNELS-1:0][10:0] sent;
   logic [CHANNELS-1:0]       hold;
   logic [CHANNELS-1:0]       drained;
@@ -104,8 +109,17 @@ module cm_cn #(
   logic [CHANNELS-1:0]       underflow_period;
   logic [CHANNELS-1:0]       underflow_last;
 
-  assign tx_hold = hold & drain;
-  assign tx_drained = drained & (drain | ~tx_en);
+  // Both go straight into synchronisers of other domains, so they leave
+  // from flops to avoid glitches on the crossing.
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      tx_hold <= '0;
+      tx_drained <= '0;
+    end else begin
+      tx_hold <= hold & drain;
+      tx_drained <= drained & (drain | ~tx_en);
+    end
+  end
 
   // The table flag rises at the period start and the announce round starts 32
   // cycles later, so each entry is written as its Cm is set.
@@ -115,6 +129,8 @@ module cm_cn #(
   logic       announce_round;
   logic [4:0] scan_chan;
   logic       scan_last;
+
+  logic [CHANNELS-1:0] visit_hot;
 
   assign scan_last = 32'(scan_chan) == CHANNELS - 1;
 
@@ -129,6 +145,7 @@ module cm_cn #(
       announce_count <= '0;
       announce_round <= 1'b0;
       scan_chan <= '0;
+      visit_hot <= CHANNELS'(1);
     end else begin
       if (tx_pstart_q) begin
         announce_wait <= 1'b1;
@@ -142,12 +159,15 @@ module cm_cn #(
       if (announce_start) begin
         announce_round <= 1'b1;
         scan_chan <= '0;
+        visit_hot <= CHANNELS'(1);
       end else begin
         if (scan_last) begin
           announce_round <= 1'b0;
           scan_chan <= '0;
+          visit_hot <= CHANNELS'(1);
         end else begin
           scan_chan <= scan_chan + 5'd1;
+          visit_hot <= visit_hot << 1;
         end
       end
     end
@@ -160,11 +180,49 @@ module cm_cn #(
   logic [12:0] visit_fill;
   logic [19:0] visit_owed;
 
-  assign fraction_sum = {1'b0, cn[scan_chan][7:0]} + {1'b0, fraction[scan_chan]};
-  assign whole = {1'b0, cn[scan_chan][25:8]} + {18'b0, fraction_sum[8]};
-  assign region_bytes = 13'(13'd32 << size_log2[scan_chan]);
-  assign visit_fill = tx_limit[scan_chan] - tx_chan_offset[scan_chan];
-  assign visit_owed = {1'b0, owed[scan_chan]} - {9'b0, sent[scan_chan]};
+  // The scan reads one entry of every table through one-hot AND-OR selects.
+  localparam int SCAN_BITS = 119;
+
+  logic [CHANNELS-1:0][SCAN_BITS-1:0] scan_entry;
+  logic [SCAN_BITS-1:0]               scan_read;
+  logic [25:0]                        scan_cn;
+  logic [7:0]                         scan_fraction;
+  logic                               scan_fraction_zero;
+  logic                               scan_cm_live;
+  logic                               scan_chan_cm_zero;
+  logic [2:0]                         scan_size_log2;
+  logic [12:0]                        scan_limit;
+  logic [12:0]                        scan_offset;
+  logic                               scan_owed_zero;
+  logic [18:0]                        scan_owed;
+  logic [10:0]                        scan_sent;
+  logic [18:0]                        scan_p;
+  logic                               scan_enabled;
+  logic                               scan_drain;
+  logic                               scan_underflow;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_scan_entry
+    assign scan_entry[c] = {cn[c], fraction[c], fraction_zero[c], cm_live[c], chan_cm_zero[c],
+                            size_log2[c], tx_limit[c], tx_chan_offset[c], owed_zero[c], owed[c], sent[c],
+                            tx_chan_p[c], tx_en[c], drain[c], underflow_last[c]};
+  end
+
+  always_comb begin
+    scan_read = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      scan_read = scan_read | (scan_entry[c] & {SCAN_BITS{visit_hot[c]}});
+    end
+  end
+
+  assign {scan_cn, scan_fraction, scan_fraction_zero, scan_cm_live, scan_chan_cm_zero,
+          scan_size_log2, scan_limit, scan_offset, scan_owed_zero, scan_owed, scan_sent,
+          scan_p, scan_enabled, scan_drain, scan_underflow} = scan_read;
+
+  assign fraction_sum = {1'b0, scan_cn[7:0]} + {1'b0, scan_fraction_zero ? 8'd0 : scan_fraction};
+  assign whole = {1'b0, scan_cn[25:8]} + {18'b0, fraction_sum[8]};
+  assign region_bytes = 13'(13'd32 << scan_size_log2);
+  assign visit_fill = scan_limit - scan_offset;
+  assign visit_owed = {1'b0, scan_owed_zero ? 19'd0 : scan_owed} - {9'b0, scan_sent};
 
   logic        v2_valid;
   logic        v2_announce;
@@ -210,12 +268,12 @@ module cm_cn #(
       v2_minus <= visit_fill < {2'b0, region_bytes[12:2]};
       v2_fill <= visit_fill;
       v2_owed <= visit_owed[19] ? 19'd0 : visit_owed[18:0];
-      v2_p <= tx_chan_p[scan_chan];
-      v2_enabled <= tx_en[scan_chan];
-      v2_drain <= drain[scan_chan];
-      v2_idle <= tx_next_cm[scan_chan] == '0 && tx_chan_cm[scan_chan] == '0;
-      v2_underflow <= underflow_last[scan_chan];
-      v2_cn <= cn[scan_chan];
+      v2_p <= scan_p;
+      v2_enabled <= scan_enabled;
+      v2_drain <= scan_drain;
+      v2_idle <= !scan_cm_live && scan_chan_cm_zero;
+      v2_underflow <= scan_underflow;
+      v2_cn <= scan_cn;
     end
   end
 
@@ -353,6 +411,7 @@ module cm_cn #(
   logic        b2_valid;
   logic [4:0]  b2_chan;
   logic [26:0] b2_diff;
+  logic [25:0] b2_nominal;
   logic [25:0] b2_low;
   logic [25:0] b2_high;
   logic [25:0] b2_cn;
@@ -367,27 +426,41 @@ module cm_cn #(
     end
   end
 
+  logic [25:0] count_cn;
+  logic [25:0] count_nominal;
+
+  always_comb begin
+    count_cn = '0;
+    count_nominal = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (b1_chan == 5'(c)) begin
+        count_cn = count_cn | cn[c];
+        count_nominal = count_nominal | nominal[c];
+      end
+    end
+  end
+
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
       b2_valid <= 1'b0;
       b2_chan <= '0;
       b2_diff <= '0;
-      b2_low <= '0;
-      b2_high <= '0;
+      b2_nominal <= '0;
       b2_cn <= '0;
     end else begin
       b2_valid <= b1_valid;
       b2_chan <= b1_chan;
-      b2_diff <= {1'b0, tx_count_rdata[17:0], 8'b0} - {1'b0, cn[b1_chan]};
-      b2_low <= nominal[b1_chan] - {10'b0, nominal[b1_chan][25:10]};
-      b2_high <= nominal[b1_chan] + {10'b0, nominal[b1_chan][25:10]};
-      b2_cn <= cn[b1_chan];
+      b2_diff <= {1'b0, tx_count_rdata[17:0], 8'b0} - {1'b0, count_cn};
+      b2_nominal <= count_nominal;
+      b2_cn <= count_cn;
     end
   end
 
   logic [26:0] filtered;
   logic [25:0] cn_update;
 
+  assign b2_low = b2_nominal - {10'b0, b2_nominal[25:10]};
+  assign b2_high = b2_nominal + {10'b0, b2_nominal[25:10]};
   assign filtered = {1'b0, b2_cn} + {{4{b2_diff[26]}}, b2_diff[26:4]};
 
   always_comb begin
@@ -400,29 +473,58 @@ module cm_cn #(
     end
   end
 
-  // per-channel registers
+  // shared write data of the per-channel tables
+  logic [26:0] cm_write;
+  logic [18:0] owed_write;
+  logic [25:0] cn_write;
+  logic [1:0]  block_on;
+  logic [5:0]  block_both;
+
+  assign cm_write = l_rst ? 27'd0 : {announce_cm, v2_drain ? 8'd0 : v2_fraction, announce_cm != '0};
+  assign owed_write = l_rst ? 19'd0 : v2_owed + (v2_announce ? {1'b0, announce_cm} : 19'd0);
+  assign cn_write = l_rst ? 26'd0 : cn_update;
+  assign block_on = {2{tx_blk_valid}} & tx_blk_used;
+  assign block_both = {1'b0, tx_blk_count[0]} + {1'b0, tx_blk_count[1]};
+
+  // Each table entry has its own clock gate, and its D input is the shared
+  // write data with the clears of that channel folded in.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
     logic       visit;
     logic       finish;
     logic       resume;
+    logic       clear;
+    logic       load_nominal;
+    logic       cm_enable;
+    logic       owed_enable;
+    logic       cn_enable;
+    logic       cm_clk;
+    logic       owed_clk;
+    logic       cn_clk;
+    logic [1:0] block_hit;
     logic [5:0] sent_now;
 
-    assign visit = scan_chan == 5'(c);
+    assign visit = visit_hot[c];
     assign finish = v2_valid && v2_chan == 5'(c);
     assign resume = drain_before[c] && !drain[c];
+    assign clear = l_rst || !tx_en[c];
+    assign load_nominal = !tx_en[c] || resume;
+    assign chan_cm_zero[c] = tx_chan_cm[c] == '0;
+
+    // sent positions between visits
+    assign block_hit[0] = block_on[0] && tx_blk_chan[0] == 5'(c);
+    assign block_hit[1] = block_on[1] && tx_blk_chan[1] == 5'(c);
 
     always_comb begin
-      sent_now = '0;
-      for (int k = 0; k < 2; k++) begin
-        if (tx_blk_valid && tx_blk_used[k] && tx_blk_chan[k] == 5'(c)) begin
-          sent_now = sent_now + {1'b0, tx_blk_count[k]};
-        end
-      end
+      case (block_hit)
+        2'b01:   sent_now = {1'b0, tx_blk_count[0]};
+        2'b10:   sent_now = {1'b0, tx_blk_count[1]};
+        2'b11:   sent_now = block_both;
+        default: sent_now = '0;
+      endcase
     end
 
-    // Positions sent collect here between visits and come off owed at a visit.
     always_ff @(posedge l_clk) begin
-      if (l_rst || !tx_en[c]) begin
+      if (clear) begin
         sent[c] <= '0;
       end else if (visit) begin
         sent[c] <= {5'b0, sent_now};
@@ -431,37 +533,63 @@ module cm_cn #(
       end
     end
 
-    always_ff @(posedge l_clk) begin
-      if (l_rst || !tx_en[c]) begin
-        owed[c] <= '0;
-      end else if (finish) begin
-        owed[c] <= v2_owed + (v2_announce ? {1'b0, announce_cm} : 19'd0);
-      end
+    // next Cm, carried fraction and a nonzero flag
+    assign cm_enable = clear || (finish && v2_announce && !resume);
+
+    clock_gate u_cm_gate (
+      .clk         (l_clk),
+      .enable      (cm_enable),
+      .test_enable (test_enable),
+      .gclk        (cm_clk)
+    );
+
+    always_ff @(posedge cm_clk) begin
+      {tx_next_cm[c], fraction[c], cm_live[c]} <= tx_en[c] ? cm_write : 27'd0;
     end
 
+    // A resume zeroes the fraction through this flag until the next write.
     always_ff @(posedge l_clk) begin
-      if (l_rst) begin
-        tx_next_cm[c] <= '0;
-        fraction[c] <= '0;
-      end else if (!tx_en[c]) begin
-        tx_next_cm[c] <= '0;
-        fraction[c] <= '0;
+      if (clear || cm_enable) begin
+        fraction_zero[c] <= 1'b0;
       end else if (resume) begin
-        fraction[c] <= '0;
-      end else if (finish && v2_announce) begin
-        tx_next_cm[c] <= announce_cm;
-        fraction[c] <= v2_drain ? 8'd0 : v2_fraction;
+        fraction_zero[c] <= 1'b1;
       end
     end
 
+    // bytes owed, read as 0 while the flag is set
+    assign owed_enable = l_rst || (finish && tx_en[c]);
+
     always_ff @(posedge l_clk) begin
-      if (l_rst) begin
-        cn[c] <= '0;
-      end else if (!tx_en[c] || resume) begin
-        cn[c] <= nominal[c];
-      end else if (b2_valid && b2_chan == 5'(c)) begin
-        cn[c] <= cn_update;
+      if (clear) begin
+        owed_zero[c] <= 1'b1;
+      end else if (finish) begin
+        owed_zero[c] <= 1'b0;
       end
+    end
+
+    clock_gate u_owed_gate (
+      .clk         (l_clk),
+      .enable      (owed_enable),
+      .test_enable (test_enable),
+      .gclk        (owed_clk)
+    );
+
+    always_ff @(posedge owed_clk) begin
+      owed[c] <= owed_write;
+    end
+
+    // filtered Cn
+    assign cn_enable = l_rst || load_nominal || (b2_valid && b2_chan == 5'(c));
+
+    clock_gate u_cn_gate (
+      .clk         (l_clk),
+      .enable      (cn_enable),
+      .test_enable (test_enable),
+      .gclk        (cn_clk)
+    );
+
+    always_ff @(posedge cn_clk) begin
+      cn[c] <= (load_nominal && !l_rst) ? nominal[c] : cn_write;
     end
 
     always_ff @(posedge l_clk) begin
@@ -540,61 +668,106 @@ module cm_cn #(
       end else if (rx_active) begin
         rx_active <= (32'(rx_chan) != CHANNELS - 1);
         rx_chan <= rx_chan + 5'd1;
-      end else if (rx_count_wen) begin
+      end else if (rx_cmcn_wen && !rx_count_wen) begin
         rx_count_sweep <= 1'b0;
       end
     end
   end
 
-  // RX Cn filter
+  // RX Cn filter, in two cycles. The count table entry is written in the
+  // first and the Cm/Cn entry in the second, which also reads its Cm back
+  // from the count table's write data.
   logic [CHANNELS-1:0][25:0] rx_cn;
   logic [CHANNELS-1:0]       rx_live;
   logic [17:0]               rx_cm_now;
-  logic [26:0]               rx_diff;
-  logic [26:0]               rx_filtered;
-  logic [25:0]               rx_cn_new;
+  logic [25:0]               rx_cn_now;
+  logic                      rx_live_now;
+  logic [7:0]                rx_errors_now;
+  logic [17:0]               rx_bytes_now;
 
-  assign rx_cm_now = rx_chan_cm[rx_chan];
-  assign rx_diff = {1'b0, rx_cm_now, 8'b0} - {1'b0, rx_cn[rx_chan]};
-  assign rx_filtered = {1'b0, rx_cn[rx_chan]} + {{3{rx_diff[26]}}, rx_diff[26:3]};
-
-  // The filter also runs on a Cm of 0 and while RX_EN is low, so Cn decays
-  // towards 0 and restarts from Cm x 256 only when Cm leaves 0.
   always_comb begin
-    if (!rx_live[rx_chan] && rx_cm_now != '0) begin
-      rx_cn_new = {rx_cm_now, 8'b0};
-    end else begin
-      rx_cn_new = rx_filtered[25:0];
-    end
-  end
-
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_rx_chan
-    always_ff @(posedge l_clk) begin
-      if (l_rst) begin
-        rx_cn[c] <= '0;
-        rx_live[c] <= 1'b0;
-      end else if (rx_active && rx_chan == 5'(c)) begin
-        rx_cn[c] <= rx_cn_new;
-        rx_live[c] <= rx_cm_now != '0;
+    rx_cm_now = '0;
+    rx_cn_now = '0;
+    rx_live_now = 1'b0;
+    rx_errors_now = '0;
+    rx_bytes_now = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rx_chan == 5'(c)) begin
+        rx_cm_now = rx_cm_now | rx_chan_cm[c];
+        rx_cn_now = rx_cn_now | rx_cn[c];
+        rx_live_now = rx_live_now | rx_live[c];
+        rx_errors_now = rx_errors_now | rx_jc_error_count[c];
+        rx_bytes_now = rx_bytes_now | rx_period_bytes[c];
       end
     end
   end
+
+  logic [25:0] rx_cn_read;
+  logic        rx_live_read;
 
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
       rx_count_wen <= 1'b0;
       rx_count_waddr <= '0;
       rx_count_wdata <= '0;
+      rx_cn_read <= '0;
+      rx_live_read <= 1'b0;
+    end else begin
+      rx_count_wen <= rx_active;
+      rx_count_waddr <= rx_chan;
+      rx_count_wdata <= {2'b0, rx_cm_now, rx_errors_now, rx_bytes_now};
+      rx_cn_read <= rx_cn_now;
+      rx_live_read <= rx_live_now;
+    end
+  end
+
+  logic [17:0] rx_cm_read;
+  logic [26:0] rx_diff;
+  logic [26:0] rx_filtered;
+  logic [25:0] rx_cn_new;
+
+  assign rx_cm_read = rx_count_wdata[43:26];
+  assign rx_diff = {1'b0, rx_cm_read, 8'b0} - {1'b0, rx_cn_read};
+  assign rx_filtered = {1'b0, rx_cn_read} + {{3{rx_diff[26]}}, rx_diff[26:3]};
+
+  // The filter also runs on a Cm of 0 and while RX_EN is low, so Cn decays
+  // towards 0 and restarts from Cm x 256 only when Cm leaves 0.
+  always_comb begin
+    if (!rx_live_read && rx_cm_read != '0) begin
+      rx_cn_new = {rx_cm_read, 8'b0};
+    end else begin
+      rx_cn_new = rx_filtered[25:0];
+    end
+  end
+
+  logic [26:0] rx_write;
+
+  assign rx_write = l_rst ? 27'd0 : {rx_cn_new, rx_cm_read != '0};
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_rx_chan
+    logic rx_clk;
+
+    clock_gate u_rx_gate (
+      .clk         (l_clk),
+      .enable      (l_rst || (rx_count_wen && rx_count_waddr == 5'(c))),
+      .test_enable (test_enable),
+      .gclk        (rx_clk)
+    );
+
+    always_ff @(posedge rx_clk) begin
+      {rx_cn[c], rx_live[c]} <= rx_write;
+    end
+  end
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
       rx_cmcn_wen <= 1'b0;
       rx_cmcn_waddr <= '0;
       rx_cmcn_wdata <= '0;
     end else begin
-      rx_count_wen <= rx_active;
-      rx_count_waddr <= rx_chan;
-      rx_count_wdata <= {2'b0, rx_cm_now, rx_jc_error_count[rx_chan], rx_period_bytes[rx_chan]};
-      rx_cmcn_wen <= rx_active;
-      rx_cmcn_waddr <= rx_chan;
-      rx_cmcn_wdata <= {2'b0, rx_cn_new, rx_cm_now};
+      rx_cmcn_wen <= rx_count_wen;
+      rx_cmcn_waddr <= rx_count_waddr;
+      rx_cmcn_wdata <= {2'b0, rx_cn_new, rx_cm_read};
     end
   end
 

@@ -9,6 +9,7 @@ module tx_ingress #(
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       s_l_ready,
+  input  logic                       test_enable,
 
   // client port
   input  logic                       cl_in_tvalid,
@@ -79,6 +80,7 @@ module tx_ingress #(
   end
 
   // acceptance against the flags the client saw
+  logic [CHANNELS-1:0] tag;
   logic [CHANNELS-1:0] accept;
   logic [CHANNELS-1:0] drop;
   logic                transfer;
@@ -86,8 +88,9 @@ module tx_ingress #(
   assign transfer = cl_in_tvalid && cl_in_tready;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_accept
-    assign accept[c] = transfer && cl_in_tdest == 5'(c) && cl_in_space[c];
-    assign drop[c] = transfer && cl_in_tdest == 5'(c) && !cl_in_space[c];
+    assign tag[c] = cl_in_tdest == 5'(c);
+    assign accept[c] = transfer && tag[c] && cl_in_space[c];
+    assign drop[c] = transfer && tag[c] && !cl_in_space[c];
   end
 
   always_ff @(posedge clk) begin
@@ -98,62 +101,179 @@ module tx_ingress #(
     end
   end
 
-  // accept pointers and space flags
-  logic [CHANNELS-1:0][7:0] wp;
-  logic [CHANNELS-1:0]      room_now;
-  logic [CHANNELS-1:0]      room_after;
+  // Each channel keeps its word pointers and its word count for the period
+  // in one clock-gated entry, which an accepted word reaches two cycles
+  // later. The space flag counts the words on their way, so it still falls in
+  // the cycle after the word that fills the region.
+  logic [CHANNELS-1:0][7:0]  wp;
+  logic [CHANNELS-1:0][12:0] word_count;
+  logic [CHANNELS-1:0]       count_restart;
+  logic [CHANNELS-1:0]       accept_q;
+  logic [CHANNELS-1:0]       entry_hot;
+
+  // The channel tag is also kept without the acceptance terms, so the loads
+  // of the read selects spread over three registers. The copies differ only
+  // for a word that is not accepted, whose slot is never written.
+  logic [CHANNELS-1:0]       tag_q;
+  logic [CHANNELS-1:0]       transfer_tag_q;
+  logic [CHANNELS-1:0]       sweep_hot;
+  logic                      sweep_write;
+  logic [4:0]                sweep_chan;
+  logic                      sweep_pending;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_space
     logic [7:0] rp_binary;
     logic [8:0] region_words;
     logic [7:0] fill;
+    logic       room_now;
+    logic       room_after;
 
     for (genvar i = 0; i < 8; i++) begin : g_bit
       assign rp_binary[i] = ^rp_sync[c][7:i];
     end
 
     assign region_words = 9'd1 << size_log2[c];
-    assign fill = wp[c] - rp_binary;
-    assign room_now[c] = {1'b0, fill} < region_words;
-    assign room_after[c] = {1'b0, fill} + 9'd1 < region_words;
+    assign fill = wp[c] - rp_binary + {7'b0, accept_q[c]} + {7'b0, entry_hot[c]};
+    assign room_now = {1'b0, fill} < region_words;
+    assign room_after = {1'b0, fill} + 9'd1 < region_words;
 
     always_ff @(posedge clk) begin
       if (clear) begin
-        wp[c] <= '0;
         cl_in_space[c] <= 1'b0;
       end else begin
-        if (accept[c]) begin
-          wp[c] <= wp[c] + 8'd1;
-        end
-        cl_in_space[c] <= tx_en[c] && !hold_sync[c] && (accept[c] ? room_after[c] : room_now[c]);
+        cl_in_space[c] <= tx_en[c] && !hold_sync[c] && (accept[c] ? room_after : room_now);
       end
     end
   end
 
   // write slot, one cycle after acceptance
   logic         in_valid;
-  logic [4:0]   in_chan;
   logic [255:0] in_data;
+  logic [4:0]   in_chan;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       in_valid <= 1'b0;
+      accept_q <= '0;
+      tag_q <= '0;
+      transfer_tag_q <= '0;
       in_chan <= '0;
       in_data <= '0;
     end else begin
-      in_valid <= |accept;
+      in_valid <= accept != '0;
+      accept_q <= accept;
+      tag_q <= tag;
+      transfer_tag_q <= tag & {CHANNELS{transfer}};
       in_chan <= cl_in_tdest;
       in_data <= cl_in_tdata;
     end
   end
 
-  logic [7:0] slot_pointer;
+  // entry of the slot, or the write still on its way to it
+  logic [7:0]  entry_pointer;
+  logic [12:0] entry_count;
+  logic [7:0]  read_pointer;
+  logic [12:0] read_count;
+  logic        read_restart;
+  logic [6:0]  slot_base;
+  logic [2:0]  slot_size_log2;
+  logic        slot_bypass;
+  logic [4:0]  write_chan;
+  logic [7:0]  slot_pointer;
+  logic [12:0] slot_count;
+
+  always_comb begin
+    read_pointer = '0;
+    read_count = '0;
+    read_restart = 1'b0;
+    slot_base = '0;
+    slot_size_log2 = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (tag_q[c]) begin
+        read_pointer = read_pointer | wp[c];
+        slot_base = slot_base | base[c];
+        slot_size_log2 = slot_size_log2 | size_log2[c];
+      end
+      if (transfer_tag_q[c]) begin
+        read_count = read_count | word_count[c];
+        read_restart = read_restart | count_restart[c];
+      end
+    end
+  end
+
+  assign slot_bypass = in_valid && fifo_wen && in_chan == write_chan;
+  assign sweep_pending = sweep_write && in_valid && sweep_chan == in_chan;
+  assign slot_pointer = slot_bypass ? entry_pointer : read_pointer;
+  assign slot_count = slot_bypass ? entry_count : (read_restart ? 13'd0 : read_count);
+
+  // The count steps in the second cycle, out of the read path. A word swept
+  // in the same cycle belongs to the period that ends, so the channel starts
+  // the new one from 0.
+  logic [12:0] entry_base;
+  logic        entry_zero;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      entry_hot <= '0;
+      entry_pointer <= '0;
+      entry_base <= '0;
+      entry_zero <= 1'b0;
+    end else begin
+      entry_hot <= accept_q;
+      entry_pointer <= slot_pointer + 8'd1;
+      entry_base <= slot_count;
+      entry_zero <= sweep_pending;
+    end
+  end
+
+  always_comb begin
+    if (entry_zero) begin
+      entry_count = '0;
+    end else if (entry_base == '1) begin
+      entry_count = entry_base;
+    end else begin
+      entry_count = entry_base + 13'd1;
+    end
+  end
+
+  // The published Gray pointer rides in the same entry. It steps with the
+  // macro write, never at acceptance, so the line cannot read a word before
+  // it is in the macro.
+  logic        entry_swept;
+  logic [28:0] entry_write;
+
+  assign entry_swept = sweep_write && fifo_wen && sweep_chan == write_chan;
+  assign entry_write = clear ? 29'd0 : {entry_pointer ^ {1'b0, entry_pointer[7:1]}, entry_pointer,
+                                        entry_swept ? 13'd0 : entry_count};
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (clear || entry_hot[c]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      {wp_gray[c], wp[c], word_count[c]} <= entry_write;
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        count_restart[c] <= 1'b0;
+      end else if (sweep_hot[c]) begin
+        count_restart[c] <= 1'b1;
+      end else if (entry_hot[c]) begin
+        count_restart[c] <= 1'b0;
+      end
+    end
+  end
+
   logic [6:0] slot_mask;
 
-  assign slot_pointer = wp[in_chan] - 8'd1;
-  assign slot_mask = 7'((8'd1 << size_log2[in_chan]) - 8'd1);
-
-  logic [4:0] write_chan;
+  assign slot_mask = 7'((8'd1 << slot_size_log2) - 8'd1);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -163,40 +283,16 @@ module tx_ingress #(
       write_chan <= '0;
     end else begin
       fifo_wen <= in_valid;
-      fifo_waddr <= base[in_chan] + (slot_pointer[6:0] & slot_mask);
+      fifo_waddr <= slot_base + (slot_pointer[6:0] & slot_mask);
       fifo_wdata <= in_data;
       write_chan <= in_chan;
     end
   end
 
-  // Published pointers step at the macro write, never at acceptance, so the line
-  // cannot read a word before it is in the macro.
-  logic [7:0] published;
-  logic [7:0] published_next;
-
-  for (genvar i = 0; i < 8; i++) begin : g_published
-    assign published[i] = ^wp_gray[write_chan][7:i];
-  end
-
-  assign published_next = published + 8'd1;
-
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_wp_gray
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        wp_gray[c] <= '0;
-      end else if (fifo_wen && write_chan == 5'(c)) begin
-        wp_gray[c] <= published_next ^ {1'b0, published_next[7:1]};
-      end
-    end
-  end
-
   // words per channel and period
-  logic [CHANNELS-1:0][12:0] word_count;
-  logic                      toggle_seen;
-  logic                      sweep_waiting;
-  logic [4:0]                sweep_wait;
-  logic                      sweep_write;
-  logic [4:0]                sweep_chan;
+  logic       toggle_seen;
+  logic       sweep_waiting;
+  logic [4:0] sweep_wait;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -206,6 +302,7 @@ module tx_ingress #(
       sweep_wait <= '0;
       sweep_write <= 1'b0;
       sweep_chan <= '0;
+      sweep_hot <= '0;
     end else begin
       toggle_seen <= toggle_sync;
       if (toggle_sync != toggle_seen && !count_sweep) begin
@@ -218,12 +315,15 @@ module tx_ingress #(
           sweep_waiting <= 1'b0;
           sweep_write <= 1'b1;
           sweep_chan <= '0;
+          sweep_hot <= CHANNELS'(1);
         end
       end else if (sweep_write) begin
         if (32'(sweep_chan) == CHANNELS - 1) begin
           sweep_write <= 1'b0;
+          sweep_hot <= '0;
         end else begin
           sweep_chan <= sweep_chan + 5'd1;
+          sweep_hot <= sweep_hot << 1;
         end
       end else if (count_sweep && !count_wen) begin
         count_sweep <= 1'b0;
@@ -231,19 +331,21 @@ module tx_ingress #(
     end
   end
 
-  // A channel's count restarts when its entry is written, so no word is lost
-  // between periods.
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_count
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        word_count[c] <= '0;
-      end else if (sweep_write && sweep_chan == 5'(c)) begin
-        word_count[c] <= {12'b0, accept[c]};
-      end else if (accept[c] && word_count[c] != '1) begin
-        word_count[c] <= word_count[c] + 13'd1;
+  // The swept count also takes the two words that have not reached their
+  // entry yet.
+  logic [12:0] sweep_entry;
+  logic [12:0] sweep_count;
+
+  always_comb begin
+    sweep_entry = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (sweep_hot[c] && !count_restart[c]) begin
+        sweep_entry = sweep_entry | word_count[c];
       end
     end
   end
+
+  assign sweep_count = entry_swept ? entry_count : sweep_entry;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -253,7 +355,7 @@ module tx_ingress #(
     end else begin
       count_wen <= sweep_write;
       count_waddr <= sweep_chan;
-      count_wdata <= {28'b0, word_count[sweep_chan], 5'b0};
+      count_wdata <= {28'b0, (sweep_pending && sweep_count != '1) ? sweep_count + 13'd1 : sweep_count, 5'b0};
     end
   end
 
