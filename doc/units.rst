@@ -136,7 +136,8 @@ Unit boundaries
      - ``cl_in_*``, ingress macros' write ports, TX count table write port
    * - ``rx_egress``
      - client
-     - egress macros' read ports, ``cl_out_*``
+     - egress macros' read ports, row map, ``cl_out_*``, ``scan_en`` as the
+       test enable of its clock gates
    * - ``cm_cn``
      - line, client
      - TX Cm per period for the schedule and ``jc_io``; TX Cm/Cn table write;

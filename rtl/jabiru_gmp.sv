@@ -465,6 +465,7 @@ module jabiru_gmp #(
   rx_egress #(.CHANNELS(C)) u_rx_egress (
     .s_clk           (s_clk),
     .s_rst           (s_rst),
+    .test_enable     (scan_en),
     .cl_base         (cl_base),
     .cl_size_log2    (cl_size_log2),
     .rx_line_flush   (rx_line_flush),

@@ -3,12 +3,14 @@
 // cycle. A word is read from both macro rows at once, each column is taken from
 // the row that the row map names, and the result goes out on cl_out through an
 // output register and a four-word buffer, which cover the pipeline so that
-// cl_out_tready never has to reach the arbiter.
+// cl_out_tready never has to reach the arbiter. The buffer words and the
+// output register load through clock gates.
 module rx_egress #(
   parameter int CHANNELS = 32
 ) (
   input  logic                     s_clk,
   input  logic                     s_rst,
+  input  logic                     test_enable,
 
   // client copies of the channel settings
   input  logic [CHANNELS-1:0][6:0] cl_base,
@@ -102,26 +104,33 @@ module rx_egress #(
 
   assign clear = s_rst | line_flush;
 
-  // write pointers in binary
-  logic [CHANNELS-1:0][7:0] wp_word;
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int i = 0; i < 8; i++) begin
-        wp_word[c][i] = ^(wp_gray_sync[c] >> i);
-      end
-    end
-  end
-
-  // fill flags
+  // Fill flags, compared as Gray codes. The codes of rp and rp + 1 differ
+  // only in the bit of the lowest zero of rp (bit 7 for 127 and 255), so one
+  // word in the region leaves exactly that bit set in wp ^ rp.
   logic [CHANNELS-1:0][7:0] read_pointer;
+  logic [CHANNELS-1:0][7:0] read_next;
+  logic [CHANNELS-1:0][7:0] read_gray;
+  logic [CHANNELS-1:0][7:0] pointer_difference;
+  logic [CHANNELS-1:0][7:0] next_step;
+  logic                     trailing_ones;
+  logic [CHANNELS-1:0]      caught_up;
+  logic [CHANNELS-1:0]      one_behind;
   logic [CHANNELS-1:0]      fill_one;
   logic [CHANNELS-1:0]      fill_two;
-  logic [CHANNELS-1:0][7:0] fill_words;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      fill_words[c] = wp_word[c] - read_pointer[c];
+      read_next[c] = read_pointer[c] + 8'd1;
+      read_gray[c] = read_pointer[c] ^ (read_pointer[c] >> 1);
+      pointer_difference[c] = wp_gray_sync[c] ^ read_gray[c];
+      trailing_ones = 1'b1;
+      for (int i = 0; i < 7; i++) begin
+        next_step[c][i] = trailing_ones & ~read_pointer[c][i];
+        trailing_ones = trailing_ones & read_pointer[c][i];
+      end
+      next_step[c][7] = trailing_ones;
+      caught_up[c] = pointer_difference[c] == 8'd0;
+      one_behind[c] = pointer_difference[c] == next_step[c];
     end
   end
 
@@ -133,8 +142,8 @@ module rx_egress #(
       fill_two <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        fill_one[c] <= fill_words[c] != 8'd0;
-        fill_two[c] <= fill_words[c] > 8'd1;
+        fill_one[c] <= !caught_up[c];
+        fill_two[c] <= !caught_up[c] && !one_behind[c];
       end
     end
   end
@@ -145,15 +154,20 @@ module rx_egress #(
   logic [CHANNELS-1:0] b_grant;
   logic [CHANNELS-1:0] eligible;
   logic [CHANNELS-1:0] above_last;
-  logic [CHANNELS-1:0] candidates;
+  logic [CHANNELS-1:0] masked;
+  logic [CHANNELS-1:0] masked_below;
+  logic [CHANNELS-1:0] eligible_below;
   logic [CHANNELS-1:0] grant;
+  logic [CHANNELS-1:0] grant_above;
   logic                issue;
   logic [4:0]          grant_chan;
   logic [7:0]          grant_word;
-  logic [CHANNELS-1:0] last_grant;
 
   assign credit_free = outstanding < 3'(CREDITS);
 
+  // A grant during a line flush is harmless, because clear holds every
+  // register that it would load, so line_flush stays out of this path. Both
+  // priority searches run side by side, and the credit check comes last.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (b_grant[c]) begin
@@ -162,17 +176,25 @@ module rx_egress #(
         eligible[c] = fill_one[c];
       end
     end
-    above_last = ~((last_grant << 1) - 1'b1);
-    eligible = eligible & {CHANNELS{credit_free & ~line_flush}};
-    if ((eligible & above_last) != '0) begin
-      candidates = eligible & above_last;
-    end else begin
-      candidates = eligible;
+    masked = eligible & above_last;
+    masked_below[0] = 1'b0;
+    eligible_below[0] = 1'b0;
+    for (int c = 1; c < CHANNELS; c++) begin
+      masked_below[c] = masked_below[c - 1] | masked[c - 1];
+      eligible_below[c] = eligible_below[c - 1] | eligible[c - 1];
     end
-    grant = candidates & (~candidates + 1'b1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (masked != '0) begin
+        grant[c] = credit_free & masked[c] & ~masked_below[c];
+        grant_above[c] = masked_below[c];
+      end else begin
+        grant[c] = credit_free & eligible[c] & ~eligible_below[c];
+        grant_above[c] = eligible_below[c];
+      end
+    end
   end
 
-  assign issue = grant != '0;
+  assign issue = credit_free && eligible != '0;
 
   always_comb begin
     grant_chan = '0;
@@ -185,11 +207,12 @@ module rx_egress #(
     end
   end
 
+  // channels above the last grant
   always_ff @(posedge s_clk) begin
     if (clear) begin
-      last_grant <= '0;
+      above_last <= '0;
     end else if (issue) begin
-      last_grant <= grant;
+      above_last <= grant_above;
     end
   end
 
@@ -201,9 +224,9 @@ module rx_egress #(
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (grant[c]) begin
-          read_pointer[c] <= read_pointer[c] + 8'd1;
+          read_pointer[c] <= read_next[c];
         end
-        rx_rp_gray[c] <= read_pointer[c] ^ (read_pointer[c] >> 1);
+        rx_rp_gray[c] <= read_gray[c];
       end
     end
   end
@@ -211,20 +234,23 @@ module rx_egress #(
   // final-word records
   logic [CHANNELS-1:0] toggle_seen;
   logic [CHANNELS-1:0] final_pending;
+  logic [CHANNELS-1:0] at_final;
   logic [CHANNELS-1:0] record_open;
+  logic                grant_final;
   logic                b_valid;
   logic [4:0]          b_chan;
   logic [7:0]          b_word;
+  logic                b_final;
   logic                b_last;
 
   // A record is dropped when its last word has already been issued, which
   // can only happen to a stream that ended on a word boundary.
   always_comb begin
+    grant_final = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
-      record_open[c] = read_pointer[c] != rx_final_word[c];
-      if (grant[c] && read_pointer[c] + 8'd1 == rx_final_word[c]) begin
-        record_open[c] = 1'b0;
-      end
+      at_final[c] = read_next[c] == rx_final_word[c];
+      record_open[c] = read_pointer[c] != rx_final_word[c] && !(grant[c] && at_final[c]);
+      grant_final = grant_final | (grant[c] && at_final[c]);
     end
   end
 
@@ -239,69 +265,85 @@ module rx_egress #(
         if (toggle_sync[c] != toggle_seen[c]) begin
           toggle_seen[c] <= toggle_sync[c];
           final_pending[c] <= record_open[c];
-        end else if (b_valid && b_last && b_chan == 5'(c)) begin
+        end else if (b_grant[c] && b_last) begin
           final_pending[c] <= 1'b0;
         end
       end
     end
   end
 
-  // stage B: address and final word
-  logic [6:0]  b_base;
-  logic [2:0]  b_size_log2;
-  logic [6:0]  b_mask;
-  logic [6:0]  b_addr;
-  logic [4:0]  b_len;
-  logic [31:0] b_keep;
-
+  // Stage B: address and final word. Whether the granted word is the last
+  // of a record was found at the grant, from the same compare as above.
   always_ff @(posedge s_clk) begin
     if (clear) begin
       b_valid <= 1'b0;
       b_grant <= '0;
       b_chan <= '0;
       b_word <= '0;
+      b_final <= 1'b0;
     end else begin
       b_valid <= issue;
       b_grant <= grant;
       b_chan <= grant_chan;
       b_word <= grant_word;
+      b_final <= grant_final;
     end
   end
 
-  assign b_base = cl_base[b_chan];
-  assign b_size_log2 = cl_size_log2[b_chan];
+  // The one-hot grant selects the channel's settings, because a 24-way mux
+  // on b_chan fans out too far for one cycle.
+  logic [6:0] b_base;
+  logic [2:0] b_size_log2;
+  logic       b_pending;
+  logic [4:0] b_len;
+  logic [6:0] b_mask;
+  logic [6:0] b_addr;
+
+  always_comb begin
+    b_base = '0;
+    b_size_log2 = '0;
+    b_pending = 1'b0;
+    b_len = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      b_base = b_base | (cl_base[c] & {7{b_grant[c]}});
+      b_size_log2 = b_size_log2 | (cl_size_log2[c] & {3{b_grant[c]}});
+      b_pending = b_pending | (final_pending[c] & b_grant[c]);
+      b_len = b_len | (rx_final_len[c] & {5{b_grant[c]}});
+    end
+  end
+
   assign b_mask = 7'((8'd1 << b_size_log2) - 8'd1);
   assign b_addr = b_base + (b_word[6:0] & b_mask);
-  assign b_last = final_pending[b_chan] && rx_final_word[b_chan] == b_word + 8'd1;
-  assign b_len = rx_final_len[b_chan];
-
-  // a length of 0 stands for a whole word
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      b_keep[i] = !b_last || b_len == 5'd0 || 5'(i) < b_len;
-    end
-  end
+  assign b_last = b_pending && b_final;
 
   // stage M: macro read
   logic        m_valid;
   logic [6:0]  m_addr;
+  logic [7:0]  m_addr_low;
+  logic [15:0] m_addr_high;
   logic [4:0]  m_chan;
   logic        m_last;
-  logic [31:0] m_keep;
+  logic [4:0]  m_len;
 
+  // The address is also held as two one-hot parts, which select the row
+  // map entry with a fanout of at most 16 each.
   always_ff @(posedge s_clk) begin
     if (clear) begin
       m_valid <= 1'b0;
       m_addr <= '0;
+      m_addr_low <= 8'd1;
+      m_addr_high <= 16'd1;
       m_chan <= '0;
       m_last <= 1'b0;
-      m_keep <= '0;
+      m_len <= '0;
     end else begin
       m_valid <= b_valid;
       m_addr <= b_addr;
+      m_addr_low <= 8'd1 << b_addr[2:0];
+      m_addr_high <= 16'd1 << b_addr[6:3];
       m_chan <= b_chan;
       m_last <= b_last;
-      m_keep <= b_keep;
+      m_len <= b_len;
     end
   end
 
@@ -313,54 +355,64 @@ module rx_egress #(
   end
 
   // stage R: column select by the row map
-  logic         r_valid;
-  logic [3:0]   r_rows;
-  logic [4:0]   r_chan;
-  logic         r_last;
-  logic [31:0]  r_keep;
-  logic [255:0] r_data;
+  typedef struct packed {
+    logic [255:0] data;
+    logic [4:0]   chan;
+    logic         last;
+    logic [4:0]   len;
+  } word_t;
+
+  logic       r_valid;
+  logic [3:0] map_rows;
+  logic [3:0] r_rows;
+  word_t      r_word;
+
+  always_comb begin
+    map_rows = '0;
+    for (int a = 0; a < 128; a++) begin
+      if (m_addr_high[a / 8] && m_addr_low[a % 8]) begin
+        map_rows = map_rows | rx_row_map[a];
+      end
+    end
+  end
 
   // The row map entry of a word is stable while the word is unread, because
-  // the line side writes it before the pointer that covers the word.
+  // the line side writes it no later than the pointer that covers the word.
   always_ff @(posedge s_clk) begin
     if (clear) begin
       r_valid <= 1'b0;
       r_rows <= '0;
-      r_chan <= '0;
-      r_last <= 1'b0;
-      r_keep <= '0;
+      r_word.chan <= '0;
+      r_word.last <= 1'b0;
+      r_word.len <= '0;
     end else begin
       r_valid <= m_valid;
-      r_rows <= rx_row_map[m_addr];
-      r_chan <= m_chan;
-      r_last <= m_last;
-      r_keep <= m_keep;
+      r_rows <= map_rows;
+      r_word.chan <= m_chan;
+      r_word.last <= m_last;
+      r_word.len <= m_len;
     end
   end
 
   always_comb begin
     for (int col = 0; col < 4; col++) begin
       if (r_rows[col]) begin
-        r_data[64*col +: 64] = eg_rdata[4 + col];
+        r_word.data[64*col +: 64] = eg_rdata[4 + col];
       end else begin
-        r_data[64*col +: 64] = eg_rdata[col];
+        r_word.data[64*col +: 64] = eg_rdata[col];
       end
     end
   end
 
   // output buffer
-  logic [BUFFER_DEPTH-1:0]         buffer_valid;
-  logic [BUFFER_DEPTH-1:0][255:0]  buffer_data;
-  logic [BUFFER_DEPTH-1:0][31:0]   buffer_keep;
-  logic [BUFFER_DEPTH-1:0][4:0]    buffer_chan;
-  logic [BUFFER_DEPTH-1:0]         buffer_last;
-  logic [1:0]                      buffer_head;
-  logic [1:0]                      buffer_tail;
-  logic                            buffer_empty;
-  logic                            out_free;
-  logic                            out_pop;
-  logic                            buffer_pop;
-  logic                            buffer_push;
+  logic [BUFFER_DEPTH-1:0] buffer_valid;
+  logic [1:0]              buffer_head;
+  logic [1:0]              buffer_tail;
+  logic                    buffer_empty;
+  logic                    out_free;
+  logic                    out_pop;
+  logic                    buffer_pop;
+  logic                    buffer_push;
 
   assign buffer_empty = buffer_valid == '0;
   assign out_free = !cl_out_tvalid || cl_out_tready;
@@ -368,47 +420,97 @@ module rx_egress #(
   assign buffer_pop = out_free && !buffer_empty;
   assign buffer_push = r_valid && !(out_free && buffer_empty);
 
+  logic [BUFFER_DEPTH-1:0] valid_next;
+  logic [1:0]              head_next;
+
+  always_comb begin
+    head_next = buffer_head + 2'(buffer_pop);
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      valid_next[i] = buffer_valid[i];
+      if (buffer_push && buffer_tail == 2'(i)) begin
+        valid_next[i] = 1'b1;
+      end else if (buffer_pop && buffer_head == 2'(i)) begin
+        valid_next[i] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge s_clk) begin
     if (clear) begin
       buffer_valid <= '0;
       buffer_head <= '0;
       buffer_tail <= '0;
     end else begin
-      if (buffer_pop) begin
-        buffer_head <= buffer_head + 2'd1;
-      end
+      buffer_valid <= valid_next;
+      buffer_head <= head_next;
       if (buffer_push) begin
         buffer_tail <= buffer_tail + 2'd1;
-      end
-      for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        if (buffer_push && buffer_tail == 2'(i)) begin
-          buffer_valid[i] <= 1'b1;
-        end else if (buffer_pop && buffer_head == 2'(i)) begin
-          buffer_valid[i] <= 1'b0;
-        end
       end
     end
   end
 
+  // The output register takes the buffer head, or stage R while the buffer
+  // is empty. That choice is made a cycle early from the next buffer state
+  // and held one-hot in a copy for each 32 bits of the word, with bit 4 for
+  // stage R, so that no select drives more than about 40 muxes. The keep
+  // attribute stops synthesis from merging the copies again.
+  localparam int PICK_COPIES = 9;
+
+  logic [BUFFER_DEPTH:0]                  pick_next;
+  logic [PICK_COPIES-1:0][BUFFER_DEPTH:0] pick;
+
+  always_comb begin
+    pick_next = '0;
+    if (clear || valid_next == '0) begin
+      pick_next[BUFFER_DEPTH] = 1'b1;
+    end else begin
+      pick_next[head_next] = 1'b1;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge s_clk) begin
     if (s_rst) begin
-      buffer_data <= '0;
-      buffer_keep <= '0;
-      buffer_chan <= '0;
-      buffer_last <= '0;
-    end else begin
-      for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        if (buffer_push && buffer_tail == 2'(i)) begin
-          buffer_data[i] <= r_data;
-          buffer_keep[i] <= r_keep;
-          buffer_chan[i] <= r_chan;
-          buffer_last[i] <= r_last;
-        end
+      for (int copy = 0; copy < PICK_COPIES; copy++) begin
+        pick[copy] <= (BUFFER_DEPTH + 1)'(1) << BUFFER_DEPTH;
       end
+    end else begin
+      for (int copy = 0; copy < PICK_COPIES; copy++) begin
+        pick[copy] <= pick_next;
+      end
+    end
+  end
+
+  // Every buffer word has its own clock gate, opened for its push and for
+  // reset. The reset is applied once, to the shared input word.
+  word_t                           buffer_input;
+  word_t [BUFFER_DEPTH-1:0]        buffer_word;
+  logic  [BUFFER_DEPTH-1:0]        buffer_load;
+  logic  [BUFFER_DEPTH-1:0]        buffer_clock;
+
+  assign buffer_input = s_rst ? '0 : r_word;
+
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer
+    assign buffer_load[i] = s_rst || (buffer_push && buffer_tail == 2'(i));
+
+    clock_gate u_gate (
+      .clk         (s_clk),
+      .enable      (buffer_load[i]),
+      .test_enable (test_enable),
+      .gclk        (buffer_clock[i])
+    );
+
+    always_ff @(posedge buffer_clock[i]) begin
+      buffer_word[i] <= buffer_input;
     end
   end
 
   // output register
+  word_t       out_word;
+  logic [31:0] out_keep;
+  logic        out_load;
+  logic        out_clock;
+
   always_ff @(posedge s_clk) begin
     if (clear) begin
       cl_out_tvalid <= 1'b0;
@@ -417,25 +519,50 @@ module rx_egress #(
     end
   end
 
-  always_ff @(posedge s_clk) begin
-    if (s_rst) begin
-      cl_out_tdata <= '0;
-      cl_out_tkeep <= '0;
-      cl_out_tdest <= '0;
-      cl_out_tlast <= 1'b0;
-    end else if (out_free) begin
-      if (!buffer_empty) begin
-        cl_out_tdata <= buffer_data[buffer_head];
-        cl_out_tkeep <= buffer_keep[buffer_head];
-        cl_out_tdest <= buffer_chan[buffer_head];
-        cl_out_tlast <= buffer_last[buffer_head];
-      end else if (r_valid) begin
-        cl_out_tdata <= r_data;
-        cl_out_tkeep <= r_keep;
-        cl_out_tdest <= r_chan;
-        cl_out_tlast <= r_last;
+  logic [PICK_COPIES*32-1:0] out_flat;
+
+  always_comb begin
+    for (int copy = 0; copy < PICK_COPIES; copy++) begin
+      out_flat[32*copy +: 32] = '0;
+      if (!s_rst) begin
+        for (int i = 0; i < BUFFER_DEPTH; i++) begin
+          if (pick[copy][i]) begin
+            out_flat[32*copy +: 32] = out_flat[32*copy +: 32] | 32'(buffer_word[i] >> (32*copy));
+          end
+        end
+        if (pick[copy][BUFFER_DEPTH]) begin
+          out_flat[32*copy +: 32] = out_flat[32*copy +: 32] | 32'(r_word >> (32*copy));
+        end
       end
     end
+  end
+
+  assign out_word = out_flat[$bits(word_t)-1:0];
+
+  // a length of 0 stands for a whole word
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      out_keep[i] = !out_word.last || out_word.len == 5'd0 || 5'(i) < out_word.len;
+    end
+    if (s_rst) begin
+      out_keep = '0;
+    end
+  end
+
+  assign out_load = s_rst || (out_free && (!buffer_empty || r_valid));
+
+  clock_gate u_out_gate (
+    .clk         (s_clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gclk        (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    cl_out_tdata <= out_word.data;
+    cl_out_tkeep <= out_keep;
+    cl_out_tdest <= out_word.chan;
+    cl_out_tlast <= out_word.last;
   end
 
   // words issued and not yet taken
@@ -456,12 +583,12 @@ module rx_egress #(
     for (int c = 0; c < CHANNELS; c++) begin
       in_flight[c] = b_grant[c];
       in_flight[c] = in_flight[c] | (m_valid && m_chan == 5'(c));
-      in_flight[c] = in_flight[c] | (r_valid && r_chan == 5'(c));
+      in_flight[c] = in_flight[c] | (r_valid && r_word.chan == 5'(c));
       in_flight[c] = in_flight[c] | (cl_out_tvalid && cl_out_tdest == 5'(c));
       for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        in_flight[c] = in_flight[c] | (buffer_valid[i] && buffer_chan[i] == 5'(c));
+        in_flight[c] = in_flight[c] | (buffer_valid[i] && buffer_word[i].chan == 5'(c));
       end
-      empty_now[c] = line_flush || (!held_sync[c] && wp_word[c] == read_pointer[c] && !in_flight[c]);
+      empty_now[c] = line_flush || (!held_sync[c] && caught_up[c] && !in_flight[c]);
     end
   end
 

@@ -89,30 +89,35 @@ module tx_pack #(
   logic [1:0][3:0]      read_en;
   logic [1:0][3:0][6:0] read_addr;
 
+  // Columns below the first chunk's column already hold the next word, so
+  // each block needs only two addresses.
   for (genvar k = 0; k < 2; k++) begin : g_address
-    logic [9:0] first_chunk;
+    logic [1:0] first_column;
+    logic [6:0] word;
     logic [6:0] region_base;
     logic [6:0] region_mask;
+    logic [6:0] word_addr;
+    logic [6:0] next_addr;
 
-    assign first_chunk = blk_offset[k][12:3];
+    assign first_column = blk_offset[k][4:3];
+    assign word = blk_offset[k][11:5];
     assign region_base = base[blk_chan[k]];
     assign region_mask = 7'((8'd1 << size_log2[blk_chan[k]]) - 8'd1);
+    assign word_addr = region_base + (word & region_mask);
+    assign next_addr = region_base + ((word + 7'd1) & region_mask);
 
     for (genvar col = 0; col < 4; col++) begin : g_column
       logic [1:0] index;
-      logic [9:0] chunk;
 
-      assign index = 2'(col) - first_chunk[1:0];
-      assign chunk = first_chunk + {8'b0, index};
+      assign index = 2'(col) - first_column;
       assign read_en[k][col] = blk_valid && blk_used[k] && blk_bytes[k] != 5'd0 && index != 2'd3;
-      assign read_addr[k][col] = region_base + (chunk[8:2] & region_mask);
+      assign read_addr[k][col] = 2'(col) < first_column ? next_addr : word_addr;
     end
   end
 
   logic            r5_valid;
   logic [1:0]      r5_used;
-  logic [1:0][1:0] r5_first_column;
-  logic [1:0][2:0] r5_shift;
+  logic [1:0][4:0] r5_offset;
   logic [1:0][4:0] r5_bytes;
 
   always_ff @(posedge clk) begin
@@ -121,94 +126,161 @@ module tx_pack #(
       fifo_raddr <= '0;
       r5_valid <= 1'b0;
       r5_used <= '0;
-      r5_first_column <= '0;
-      r5_shift <= '0;
+      r5_offset <= '0;
       r5_bytes <= '0;
     end else begin
       fifo_ren <= read_en;
       fifo_raddr <= read_addr;
       r5_valid <= blk_valid;
       r5_used <= blk_used;
-      r5_first_column[0] <= blk_offset[0][4:3];
-      r5_first_column[1] <= blk_offset[1][4:3];
-      r5_shift[0] <= blk_offset[0][2:0];
-      r5_shift[1] <= blk_offset[1][2:0];
+      r5_offset[0] <= blk_offset[0][4:0];
+      r5_offset[1] <= blk_offset[1][4:0];
       r5_bytes[0] <= l_s_ready ? blk_bytes[0] : 5'd0;
       r5_bytes[1] <= l_s_ready ? blk_bytes[1] : 5'd0;
     end
   end
 
-  logic            r6_valid;
-  logic [1:0][1:0] r6_first_column;
-  logic [1:0][2:0] r6_shift;
-  logic [1:0][4:0] r6_bytes;
+  // Every bit of a byte rotates alike, so each of the eight bit slices gets
+  // its own copy of the offset, which then drives about 30 muxes. The keep
+  // attribute stops synthesis from merging the copies again.
+  logic                 r6_valid;
+  logic [1:0][7:0][4:0] r6_offset;
+  logic [1:0][15:0]     r6_present;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r6_offset <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          r6_offset[k][bit_index] <= r5_offset[k];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       r6_valid <= 1'b0;
-      r6_first_column <= '0;
-      r6_shift <= '0;
-      r6_bytes <= '0;
+      r6_present <= '0;
     end else begin
       r6_valid <= r5_valid;
-      r6_first_column <= r5_first_column;
-      r6_shift <= r5_shift;
-      r6_bytes[0] <= r5_used[0] ? r5_bytes[0] : 5'd0;
-      r6_bytes[1] <= r5_used[1] ? r5_bytes[1] : 5'd0;
+      for (int k = 0; k < 2; k++) begin
+        for (int w = 0; w < 16; w++) begin
+          r6_present[k][w] <= r5_used[k] && 5'(w) < r5_bytes[k];
+        end
+      end
     end
   end
 
-  // byte window and lane indices, cycle n + 6
+  // byte window, cycle n + 6
   logic [1:0][15:0][7:0] window;
-  logic [1:0][15:0][3:0] lane_index;
 
+  // The four columns hold the 32 bytes of a word in a ring, so the window is
+  // the ring rotated by the offset's low five bits. We rotate by 16, 8, 4, 2
+  // and 1 in turn and keep only the bytes that a later step still needs.
   for (genvar k = 0; k < 2; k++) begin : g_window
-    logic [23:0][7:0] chunks;
+    logic [31:0][7:0] ring;
 
-    for (genvar i = 0; i < 3; i++) begin : g_chunk
-      logic [1:0] column;
+    assign ring = fifo_rdata[k];
 
-      assign column = r6_first_column[k] + 2'(i);
-      assign chunks[8 * i +: 8] = fifo_rdata[k][column];
-    end
+    for (genvar b = 0; b < 8; b++) begin : g_slice
+      logic [4:0]  offset;
+      logic [30:0] by16;
+      logic [22:0] by8;
+      logic [18:0] by4;
+      logic [16:0] by2;
+      logic [15:0] by1;
 
-    for (genvar w = 0; w < 16; w++) begin : g_byte
-      assign window[k][w] = (5'(w) < r6_bytes[k]) ? chunks[5'(w) + {2'b0, r6_shift[k]}] : 8'h00;
-    end
+      assign offset = r6_offset[k][b];
 
-    always_comb begin
-      lane_index[k][0] = '0;
-      for (int lane = 1; lane < 16; lane++) begin
-        lane_index[k][lane] = lane_index[k][lane - 1] + {3'b0, blk_marks[k][lane - 1]};
+      for (genvar i = 0; i < 31; i++) begin : g_by16
+        assign by16[i] = offset[4] ? ring[(i + 16) % 32][b] : ring[i][b];
       end
+
+      for (genvar i = 0; i < 23; i++) begin : g_by8
+        assign by8[i] = offset[3] ? by16[i + 8] : by16[i];
+      end
+
+      for (genvar i = 0; i < 19; i++) begin : g_by4
+        assign by4[i] = offset[2] ? by8[i + 4] : by8[i];
+      end
+
+      for (genvar i = 0; i < 17; i++) begin : g_by2
+        assign by2[i] = offset[1] ? by4[i + 2] : by4[i];
+      end
+
+      for (genvar i = 0; i < 16; i++) begin : g_by1
+        assign by1[i] = offset[0] ? by2[i + 1] : by2[i];
+        assign window[k][i][b] = by1[i] & r6_present[k][i];
+      end
+    end
+  end
+
+  // Mark counts below lanes 4, 8 and 12 go with the window, so that stage 7
+  // only adds the marks inside a group of four lanes.
+  logic [1:0][3:1][3:0] group_base;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      group_base[k][1] = 4'($countones(blk_marks[k][3:0]));
+      group_base[k][2] = group_base[k][1] + 4'($countones(blk_marks[k][7:4]));
+      group_base[k][3] = group_base[k][2] + 4'($countones(blk_marks[k][11:8]));
     end
   end
 
   logic                  r7_valid;
   logic [1:0][15:0][7:0] r7_window;
-  logic [1:0][15:0][3:0] r7_index;
   logic [1:0][15:0]      r7_marks;
+  logic [1:0][3:1][3:0]  r7_group_base;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       r7_valid <= 1'b0;
       r7_window <= '0;
-      r7_index <= '0;
       r7_marks <= '0;
+      r7_group_base <= '0;
     end else begin
       r7_valid <= r6_valid;
       r7_window <= window;
-      r7_index <= lane_index;
       r7_marks <= blk_marks;
+      r7_group_base <= group_base;
     end
   end
 
   // expansion into the data lanes, cycle n + 7
-  logic [255:0] expanded;
+  logic [1:0][15:0][3:0] lane_index;
+  logic [255:0]          expanded;
 
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (lane % 4 == 0) begin
+          lane_index[k][lane] = lane < 4 ? 4'd0 : r7_group_base[k][lane / 4];
+        end else begin
+          lane_index[k][lane] = lane_index[k][lane - 1] + {3'b0, r7_marks[k][lane - 1]};
+        end
+      end
+    end
+  end
+
+  // Lane L has at most L marked lanes below it, so it only ever takes one of
+  // the window bytes 0 to L. Bounding the mux halves its size.
   for (genvar k = 0; k < 2; k++) begin : g_expand
     for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-      assign expanded[128 * k + 8 * lane +: 8] = r7_marks[k][lane] ? r7_window[k][r7_index[k][lane]] : 8'h00;
+      logic [7:0] value;
+
+      always_comb begin
+        value = 8'h00;
+        for (int i = 0; i <= lane; i++) begin
+          if (lane_index[k][lane] == 4'(i)) begin
+            value = r7_window[k][i];
+          end
+        end
+      end
+
+      assign expanded[128 * k + 8 * lane +: 8] = r7_marks[k][lane] ? value : 8'h00;
     end
   end
 
