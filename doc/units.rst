@@ -120,8 +120,9 @@ Unit boundaries
      - Talks to
    * - ``gmp_sched`` (TX and RX copies)
      - line
-     - calendar and channel settings in; per block: channel, data count,
-       accumulator and Cm/P for ``lane_marks``
+     - calendar and channel settings in, ``scan_en`` for the clock gates of
+       its tables; per block: channel, data count, accumulator and Cm/P for
+       ``lane_marks``. The RX copy takes P from the TX copy.
    * - ``lane_marks`` (four copies)
      - line
      - 16 data marks per block from a, Cm and P

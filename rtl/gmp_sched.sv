@@ -7,10 +7,12 @@
 // precomputed per channel in the background and swapped in at the period start.
 module gmp_sched #(
   parameter int CHANNELS = 32,
-  parameter bit LIMITED = 1'b1
+  parameter bit LIMITED = 1'b1,
+  parameter bit OWN_PERIOD = 1'b1
 ) (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            test_enable,
 
   // line copies of the settings
   input  logic                            rate_b,
@@ -25,6 +27,12 @@ module gmp_sched #(
   // end of the written stream in bytes, used only when LIMITED
   input  logic [CHANNELS-1:0][12:0]       limit,
   input  logic                            flush,
+
+  // P of every channel and the engine's P / 16, taken from the other copy
+  // when not OWN_PERIOD
+  input  logic [CHANNELS-1:0][18:0]       period_in,
+  input  logic [13:0]                     engine_q_in,
+  output logic [13:0]                     engine_q,
 
   // word strobe, straight from the port
   input  logic                            word_req,
@@ -53,20 +61,21 @@ module gmp_sched #(
 
   // Accumulators, steps and the period P are kept divided by 16. A block moves a
   // channel by 16 positions, so a = (16i x Cm) mod P is always a multiple of 16.
-  localparam int QW = 15;
+  // P / 16 = n x SLOT_BLOCKS is at most 80 x 204 = 16,320, so 14 bits hold it.
+  localparam int QW = 14;
 
   // per-channel tables
-  logic [QW-1:0] q_table [CHANNELS];
-  logic [17:0]   cm_table [CHANNELS];
-  logic [QW-1:0] rem_table [CHANNELS];
-  logic [4:0]    base_table [CHANNELS];
-  logic [QW-1:0] rem_next_table [CHANNELS];
-  logic [4:0]    base_next_table [CHANNELS];
-  logic [QW-1:0] accum_table [CHANNELS];
-  logic [12:0]   offset_table [CHANNELS];
+  logic [CHANNELS-1:0][QW-1:0] q_table;
+  logic [CHANNELS-1:0][17:0]   cm_table;
+  logic [CHANNELS-1:0][QW-1:0] rem_table;
+  logic [CHANNELS-1:0][4:0]    base_table;
+  logic [CHANNELS-1:0][QW-1:0] rem_next_table;
+  logic [CHANNELS-1:0][4:0]    base_next_table;
+  logic [CHANNELS-1:0][QW-1:0] accum_table;
+  logic [CHANNELS-1:0][12:0]   offset_table;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_chan_out
-    assign chan_p[c] = {q_table[c], 4'b0};
+    assign chan_p[c] = {1'b0, q_table[c], 4'b0};
     assign chan_cm[c] = cm_table[c];
     assign chan_offset[c] = offset_table[c];
   end
@@ -85,31 +94,100 @@ module gmp_sched #(
     end
   end
 
-  // calendar lookahead
-  logic [6:0]      entry_next;
-  logic [1:0]      look_used;
-  logic [1:0][4:0] look_chan;
-  logic [6:0]      entry_last;
-  logic [6:0]      entry_word;
-  logic [6:0]      entry_after;
-  logic [6:0]      entry_fetch;
+  // Calendar lookahead. A word always starts on an even entry, so we count in
+  // words and read entry 2w for block 0 and entry 2w + 1 for block 1. The word
+  // to look up next is kept one-hot and stepped straight from the port strobe,
+  // so the lookup is an AND-OR from a clock edge. At rate A every word from 19
+  // on steps to word 0.
+  logic [39:0] pair_fetch;
+  logic [39:0] pair_step;
+  logic        pstart_now;
 
-  assign entry_last = rate_b ? 7'd78 : 7'd38;
-  assign entry_word = in_pstart ? 7'd0 : entry_next;
-  assign entry_after = (entry_word >= entry_last) ? 7'd0 : entry_word + 7'd2;
-  assign entry_fetch = in_req ? entry_after : entry_next;
+  assign pstart_now = word_req && word_pstart;
+
+  always_comb begin
+    pair_step = '0;
+    if (rate_b) begin
+      pair_step[0] = pair_fetch[39];
+      pair_step[39:1] = pair_fetch[38:0];
+    end else begin
+      pair_step[0] = |pair_fetch[39:19];
+      pair_step[19:1] = pair_fetch[18:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_next <= '0;
+      pair_fetch <= 40'd1;
+    end else if (pstart_now) begin
+      pair_fetch <= 40'd2;
+    end else if (word_req) begin
+      pair_fetch <= pair_step;
+    end
+  end
+
+  logic [39:0]      even_used;
+  logic [39:0]      odd_used;
+  logic [39:0][4:0] even_chan;
+  logic [39:0][4:0] odd_chan;
+  logic [1:0]       pair_used;
+  logic [1:0][4:0]  pair_chan;
+
+  for (genvar w = 0; w < 40; w++) begin : g_pair
+    assign even_used[w] = cal_used[2 * w];
+    assign odd_used[w] = cal_used[2 * w + 1];
+    assign even_chan[w] = cal_chan[2 * w];
+    assign odd_chan[w] = cal_chan[2 * w + 1];
+  end
+
+  // A period start at the port puts entries 0 and 1 in place for the next
+  // cycle. The channel is also kept one-hot for the table reads of stage 2:
+  // look_sel for q, a and the enables, and look_live for the Cm, rem and base
+  // in force. The first word of a period takes those three from the
+  // next-period registers instead, so look_live is clear then and look_first
+  // is set for each used block.
+  logic [1:0]                look_used;
+  logic [1:0][4:0]           look_chan;
+  logic [1:0][CHANNELS-1:0]  look_sel;
+  logic [1:0][CHANNELS-1:0]  look_live;
+  logic [1:0]                look_first;
+  logic [1:0]                fetch_used;
+  logic [1:0][4:0]           fetch_chan;
+
+  always_comb begin
+    pair_used = '0;
+    pair_chan = '0;
+    for (int w = 0; w < 40; w++) begin
+      pair_used[0] |= even_used[w] & pair_fetch[w];
+      pair_used[1] |= odd_used[w] & pair_fetch[w];
+      pair_chan[0] |= even_chan[w] & {5{pair_fetch[w]}};
+      pair_chan[1] |= odd_chan[w] & {5{pair_fetch[w]}};
+    end
+  end
+
+  assign fetch_used[0] = pstart_now ? cal_used[0] : pair_used[0];
+  assign fetch_used[1] = pstart_now ? cal_used[1] : pair_used[1];
+  assign fetch_chan[0] = pstart_now ? cal_chan[0] : pair_chan[0];
+  assign fetch_chan[1] = pstart_now ? cal_chan[1] : pair_chan[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       look_used <= '0;
       look_chan <= '0;
+      look_sel <= '0;
+      look_live <= '0;
+      look_first <= '0;
     end else begin
-      entry_next <= entry_fetch;
-      look_used[0] <= cal_used[entry_fetch];
-      look_used[1] <= cal_used[entry_fetch + 7'd1];
-      look_chan[0] <= cal_chan[entry_fetch];
-      look_chan[1] <= cal_chan[entry_fetch + 7'd1];
+      look_used <= fetch_used;
+      look_chan <= fetch_chan;
+      look_first[0] <= pstart_now && cal_used[0];
+      look_first[1] <= pstart_now && cal_used[1];
+      for (int k = 0; k < 2; k++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          look_sel[k][c] <= fetch_chan[k] == 5'(c);
+          look_live[k][c] <= !pstart_now && fetch_chan[k] == 5'(c);
+        end
+      end
     end
   end
 
@@ -152,27 +230,48 @@ module gmp_sched #(
     end
   end
 
+  // Next-period values of the channels in entries 0 and 1, taken from the
+  // background engine as it writes them. The first word of a period reads
+  // these instead of the next-period tables, which saves two read ports.
+  logic [1:0][17:0]   first_cm;
+  logic [1:0][QW-1:0] first_rem;
+  logic [1:0][4:0]    first_base;
+
   // stage 2: word entries and state read
-  logic [1:0]        word_on;
-  logic [1:0][4:0]   word_chan;
-  logic              word_double;
+  logic [1:0]         word_on;
+  logic [1:0][4:0]    word_chan;
+  logic               word_double;
   logic [1:0][QW-1:0] q_read;
-  logic [1:0][17:0]  cm_read;
+  logic [1:0][17:0]   cm_read;
   logic [1:0][QW-1:0] rem_read;
-  logic [1:0][4:0]   base_read;
+  logic [1:0][4:0]    base_read;
   logic [1:0][QW-1:0] accum_read;
 
   for (genvar k = 0; k < 2; k++) begin : g_read
-    logic used;
+    logic [17:0]   cm_live;
+    logic [QW-1:0] rem_live;
+    logic [4:0]    base_live;
 
-    assign used = in_pstart ? cal_used[k] : look_used[k];
-    assign word_chan[k] = in_pstart ? cal_chan[k] : look_chan[k];
-    assign word_on[k] = in_req && used && (32'(word_chan[k]) < CHANNELS) && chan_en[word_chan[k]];
-    assign q_read[k] = q_table[word_chan[k]];
-    assign cm_read[k] = in_pstart ? cm_next[word_chan[k]] : cm_table[word_chan[k]];
-    assign rem_read[k] = in_pstart ? rem_next_table[word_chan[k]] : rem_table[word_chan[k]];
-    assign base_read[k] = in_pstart ? base_next_table[word_chan[k]] : base_table[word_chan[k]];
-    assign accum_read[k] = accum_table[word_chan[k]];
+    always_comb begin
+      q_read[k] = '0;
+      cm_live = '0;
+      rem_live = '0;
+      base_live = '0;
+      accum_read[k] = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        q_read[k] |= q_table[c] & {QW{look_sel[k][c]}};
+        cm_live |= cm_table[c] & {18{look_live[k][c]}};
+        rem_live |= rem_table[c] & {QW{look_live[k][c]}};
+        base_live |= base_table[c] & {5{look_live[k][c]}};
+        accum_read[k] |= accum_table[c] & {QW{look_sel[k][c]}};
+      end
+    end
+
+    assign word_chan[k] = look_chan[k];
+    assign word_on[k] = in_req && look_used[k] && |(look_sel[k] & chan_en);
+    assign cm_read[k] = cm_live | (first_cm[k] & {18{look_first[k]}});
+    assign rem_read[k] = rem_live | (first_rem[k] & {QW{look_first[k]}});
+    assign base_read[k] = base_live | (first_base[k] & {5{look_first[k]}});
   end
 
   assign word_double = word_on[0] && word_on[1] && (word_chan[0] == word_chan[1]);
@@ -207,6 +306,7 @@ module gmp_sched #(
   logic                 s2_pstart;
   logic [1:0]           s2_on;
   logic [1:0][4:0]      s2_chan;
+  logic [1:0][CHANNELS-1:0] s2_sel;
   logic                 s2_double;
   logic [1:0]           s2_write;
   logic [1:0][QW-1:0]   s2_step;
@@ -216,25 +316,56 @@ module gmp_sched #(
   logic [1:0][1:0]      s2_hit;
   logic [1:0]           s2_clear;
   logic [1:0][17:0]     s2_cm;
+  logic [1:0][19:0]     s2_cm_thrice;
   logic [1:0][18:0]     s2_p;
+  logic [1:0][20:0]     s2_p_thrice;
   logic [CHANNELS-1:0]  s2_stop;
 
+  logic                 s3_pstart;
+  logic [1:0][4:0]      s3_chan;
+  logic [1:0]           s3_write;
   logic [1:0][QW-1:0]   s3_accum_next;
 
-  // bypass of the accumulator that the word in stage 3 writes this cycle
-  logic [1:0][1:0] hit;
-  logic [1:0]      clear;
+  // Bypass of the accumulators that the words in stages 3 and 4 write. The
+  // table takes a new value from the stage 4 registers, one cycle after the
+  // loop, so the loop output drives no table entry. Every accumulator clears
+  // at a period start, except those that words of the new period wrote.
+  logic [1:0][1:0]    hit;
+  logic [1:0][1:0]    hit_late;
+  logic [1:0]         clear;
+  logic [1:0][QW-1:0] accum_word;
 
   for (genvar k = 0; k < 2; k++) begin : g_hit
+    logic hit_any;
+    logic hit_late_any;
+
     assign hit[k][0] = s2_write[0] && (s2_chan[0] == word_chan[k]);
     assign hit[k][1] = s2_write[1] && (s2_chan[1] == word_chan[k]);
-    assign clear[k] = in_pstart || (s2_pstart && !hit[k][0] && !hit[k][1]);
+    assign hit_late[k][0] = s3_write[0] && (s3_chan[0] == word_chan[k]);
+    assign hit_late[k][1] = s3_write[1] && (s3_chan[1] == word_chan[k]);
+    assign hit_any = hit[k][0] || hit[k][1];
+    assign hit_late_any = hit_late[k][0] || hit_late[k][1];
+    assign clear[k] = in_pstart || (s2_pstart && !hit_any) || (s3_pstart && !hit_any && !hit_late_any);
+
+    always_comb begin
+      if (hit_late[k][0]) begin
+        accum_word[k] = s3_accum_next[0];
+      end else if (hit_late[k][1]) begin
+        accum_word[k] = s3_accum_next[1];
+      end else begin
+        accum_word[k] = accum_read[k];
+      end
+    end
   end
 
+  // A channel stops when its Cm drops to 0 at a period start.
+  logic [CHANNELS-1:0] next_on;
+  logic [CHANNELS-1:0] live_on;
   logic [CHANNELS-1:0] stop_now;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_stop
-    assign stop_now[c] = in_pstart && (cm_table[c] != 18'd0) && (cm_next[c] == 18'd0);
+    assign next_on[c] = cm_next[c] != 18'd0;
+    assign stop_now[c] = in_pstart && live_on[c] && !next_on[c];
   end
 
   always_ff @(posedge clk) begin
@@ -243,6 +374,7 @@ module gmp_sched #(
       s2_pstart <= 1'b0;
       s2_on <= '0;
       s2_chan <= '0;
+      s2_sel <= '0;
       s2_double <= 1'b0;
       s2_write <= '0;
       s2_step <= '0;
@@ -252,13 +384,16 @@ module gmp_sched #(
       s2_hit <= '0;
       s2_clear <= '0;
       s2_cm <= '0;
+      s2_cm_thrice <= '0;
       s2_p <= '0;
+      s2_p_thrice <= '0;
       s2_stop <= '0;
     end else begin
       s2_valid <= in_req;
       s2_pstart <= in_pstart;
       s2_on <= word_on;
       s2_chan <= word_chan;
+      s2_sel <= look_sel;
       s2_double <= word_double;
       s2_write[0] <= word_on[0] && !word_double;
       s2_write[1] <= word_on[1];
@@ -274,13 +409,15 @@ module gmp_sched #(
         s2_step_less_q[1] <= no_period[1] ? '1 : {2'b0, rem_read[1]} - {2'b0, q_read[1]};
         s2_base[1] <= {1'b0, base_read[1]};
       end
-      s2_accum <= accum_read;
+      s2_accum <= accum_word;
       s2_hit <= hit;
       s2_clear <= clear;
-      s2_cm[0] <= word_on[0] ? cm_read[0] : 18'd0;
-      s2_cm[1] <= word_on[1] ? cm_read[1] : 18'd0;
-      s2_p[0] <= {q_read[0], 4'b0};
-      s2_p[1] <= {q_read[1], 4'b0};
+      for (int k = 0; k < 2; k++) begin
+        s2_cm[k] <= word_on[k] ? cm_read[k] : 18'd0;
+        s2_cm_thrice[k] <= word_on[k] ? {1'b0, cm_read[k], 1'b0} + {2'b0, cm_read[k]} : 20'd0;
+        s2_p[k] <= {1'b0, q_read[k], 4'b0};
+        s2_p_thrice[k] <= {1'b0, q_read[k], 5'b0} + {2'b0, q_read[k], 4'b0};
+      end
       s2_stop <= stop_now;
     end
   end
@@ -312,18 +449,29 @@ module gmp_sched #(
     assign accum_next[k] = wrap[k] ? diff[QW-1:0] : sum[QW-1:0];
   end
 
+  // Block counts. Everything but the final choice is worked out from the
+  // stage 2 registers, beside the loop, so the wraps only steer multiplexers.
+  logic [4:0] base_gap;
   logic [4:0] count_first;
   logic [5:0] count_second;
+  logic [4:0] count_double;
 
-  assign count_first = s2_base[0][4:0] + {4'b0, wrap[0]};
-  assign count_second = s2_base[1] + {5'b0, wrap[1]};
+  assign base_gap = s2_base[1][4:0] - s2_base[0][4:0];
+  assign count_first = wrap[0] ? s2_base[0][4:0] + 5'd1 : s2_base[0][4:0];
+  assign count_second = wrap[1] ? s2_base[1] + 6'd1 : s2_base[1];
+
+  always_comb begin
+    case ({wrap[1], wrap[0]})
+      2'b10: count_double = base_gap + 5'd1;
+      2'b01: count_double = base_gap - 5'd1;
+      default: count_double = base_gap;
+    endcase
+  end
 
   logic                 s3_valid;
-  logic                 s3_pstart;
   logic [1:0]           s3_on;
-  logic [1:0][4:0]      s3_chan;
+  logic [1:0][CHANNELS-1:0] s3_sel;
   logic                 s3_double;
-  logic [1:0]           s3_write;
   logic [1:0][4:0]      s3_count;
   logic [5:0]           s3_span;
   logic [1:0][12:0]     s3_offset;
@@ -333,6 +481,20 @@ module gmp_sched #(
   logic [CHANNELS-1:0]  s3_stop;
 
   logic [1:0][12:0]     s4_end;
+
+  logic [1:0][12:0] offset_read;
+  logic [1:0][12:0] limit_read;
+
+  always_comb begin
+    offset_read = '0;
+    limit_read = '0;
+    for (int k = 0; k < 2; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        offset_read[k] |= offset_table[c] & {13{s2_sel[k][c]}};
+        limit_read[k] |= limit[c] & {13{s2_sel[k][c]}};
+      end
+    end
+  end
 
   // bypass of the offset that the word in stage 4 writes this cycle
   logic [1:0][1:0] offset_hit;
@@ -348,6 +510,7 @@ module gmp_sched #(
       s3_pstart <= 1'b0;
       s3_on <= '0;
       s3_chan <= '0;
+      s3_sel <= '0;
       s3_double <= 1'b0;
       s3_write <= '0;
       s3_count <= '0;
@@ -363,42 +526,62 @@ module gmp_sched #(
       s3_pstart <= s2_pstart;
       s3_on <= s2_on;
       s3_chan <= s2_chan;
+      s3_sel <= s2_sel;
       s3_double <= s2_double;
       s3_write <= s2_write;
       s3_count[0] <= s2_on[0] ? count_first : 5'd0;
       if (!s2_on[1]) begin
         s3_count[1] <= 5'd0;
       end else if (s2_double) begin
-        s3_count[1] <= count_second[4:0] - count_first;
+        s3_count[1] <= count_double;
       end else begin
         s3_count[1] <= count_second[4:0];
       end
       s3_span <= s2_double ? count_second : {1'b0, count_second[4:0]};
-      s3_offset[0] <= offset_table[s2_chan[0]];
-      s3_offset[1] <= offset_table[s2_chan[1]];
-      s3_limit[0] <= limit[s2_chan[0]];
-      s3_limit[1] <= limit[s2_chan[1]];
+      s3_offset <= offset_read;
+      s3_limit <= limit_read;
       s3_hit <= offset_hit;
       s3_accum_next <= accum_next;
-      mark_a[0] <= {accum_in[0], 4'b0};
-      mark_a[1] <= s2_double ? {accum_next[0], 4'b0} : {accum_in[1], 4'b0};
+      mark_a[0] <= {1'b0, accum_in[0], 4'b0};
+      mark_a[1] <= s2_double ? {1'b0, accum_next[0], 4'b0} : {1'b0, accum_in[1], 4'b0};
       s3_stop <= s2_stop;
     end
   end
 
-  // accumulator table
+  // Accumulator table, written from stage 4. Every entry has its own clock
+  // gate, so a flop needs no hold path. The two write ports never name the
+  // same channel.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_accum
-    always_ff @(posedge clk) begin
+    logic          write_first;
+    logic          write_second;
+    logic          load;
+    logic          accum_clk;
+    logic [QW-1:0] accum_entry;
+
+    assign write_first = s3_write[0] && s3_sel[0][c];
+    assign write_second = s3_write[1] && s3_sel[1][c];
+    assign load = rst || !chan_en[c] || write_first || write_second || s3_pstart;
+
+    clock_gate u_accum_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gclk        (accum_clk)
+    );
+
+    always_ff @(posedge accum_clk) begin
       if (rst || !chan_en[c]) begin
-        accum_table[c] <= '0;
-      end else if (s2_write[0] && s2_chan[0] == 5'(c)) begin
-        accum_table[c] <= accum_next[0];
-      end else if (s2_write[1] && s2_chan[1] == 5'(c)) begin
-        accum_table[c] <= accum_next[1];
-      end else if (s2_pstart) begin
-        accum_table[c] <= '0;
+        accum_entry <= '0;
+      end else if (write_first) begin
+        accum_entry <= s3_accum_next[0];
+      end else if (write_second) begin
+        accum_entry <= s3_accum_next[1];
+      end else begin
+        accum_entry <= '0;
       end
     end
+
+    assign accum_table[c] = accum_entry;
   end
 
   // stage 4: stream offsets
@@ -431,10 +614,11 @@ module gmp_sched #(
       assign span = s3_span;
     end
 
+    // A short block ends at the limit, or at 0 in a flush.
     assign room = s3_limit[k] - offset_in[k];
     assign full_end = offset_in[k] + {7'b0, span};
     assign short = LIMITED && (flush || (room < {7'b0, span}));
-    assign block_end[k] = short ? offset_in[k] + (flush ? 13'd0 : room) : full_end;
+    assign block_end[k] = short ? (flush ? 13'd0 : s3_limit[k]) : full_end;
   end
 
   assign block_start[0] = offset_in[0];
@@ -465,17 +649,36 @@ module gmp_sched #(
     end
   end
 
-  // offset table
+  // offset table, one clock gate per entry
   for (genvar c = 0; c < CHANNELS; c++) begin : g_offset_table
-    always_ff @(posedge clk) begin
+    logic        write_first;
+    logic        write_second;
+    logic        load;
+    logic        offset_clk;
+    logic [12:0] offset_entry;
+
+    assign write_first = s3_write[0] && s3_sel[0][c];
+    assign write_second = s3_write[1] && s3_sel[1][c];
+    assign load = rst || flush || write_first || write_second;
+
+    clock_gate u_offset_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gclk        (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
       if (rst || flush) begin
-        offset_table[c] <= '0;
-      end else if (s3_write[0] && s3_chan[0] == 5'(c)) begin
-        offset_table[c] <= block_end[0];
-      end else if (s3_write[1] && s3_chan[1] == 5'(c)) begin
-        offset_table[c] <= block_end[1];
+        offset_entry <= '0;
+      end else if (write_first) begin
+        offset_entry <= block_end[0];
+      end else begin
+        offset_entry <= block_end[1];
       end
     end
+
+    assign offset_table[c] = offset_entry;
   end
 
   // lane marks
@@ -483,26 +686,48 @@ module gmp_sched #(
     lane_marks u_lane_marks (
       .clk   (clk),
       .rst   (rst),
-      .cm    (s2_cm[k]),
-      .p     (s2_p[k]),
+      .cm        (s2_cm[k]),
+      .cm_thrice (s2_cm_thrice[k]),
+      .p         (s2_p[k]),
+      .p_thrice  (s2_p_thrice[k]),
       .a     (mark_a[k]),
       .marks (blk_marks[k])
     );
   end
 
-  // period swap
+  // period swap, one clock gate per entry
   for (genvar c = 0; c < CHANNELS; c++) begin : g_swap
-    always_ff @(posedge clk) begin
+    logic          swap_clk;
+    logic [17:0]   cm_entry;
+    logic          on_entry;
+    logic [QW-1:0] rem_entry;
+    logic [4:0]    base_entry;
+
+    clock_gate u_swap_gate (
+      .clk         (clk),
+      .enable      (rst || in_pstart),
+      .test_enable (test_enable),
+      .gclk        (swap_clk)
+    );
+
+    always_ff @(posedge swap_clk) begin
       if (rst) begin
-        cm_table[c] <= '0;
-        rem_table[c] <= '0;
-        base_table[c] <= '0;
-      end else if (in_pstart) begin
-        cm_table[c] <= cm_next[c];
-        rem_table[c] <= rem_next_table[c];
-        base_table[c] <= base_next_table[c];
+        cm_entry <= '0;
+        on_entry <= 1'b0;
+        rem_entry <= '0;
+        base_entry <= '0;
+      end else begin
+        cm_entry <= cm_next[c];
+        on_entry <= next_on[c];
+        rem_entry <= rem_next_table[c];
+        base_entry <= base_next_table[c];
       end
     end
+
+    assign cm_table[c] = cm_entry;
+    assign live_on[c] = on_entry;
+    assign rem_table[c] = rem_entry;
+    assign base_table[c] = base_entry;
   end
 
   // Background engine: one channel a cycle, P from the calendar, then
@@ -519,98 +744,101 @@ module gmp_sched #(
     end
   end
 
-  // entries of the channel, counted in groups of eight
-  logic [9:0][3:0] group_count;
-
-  for (genvar g = 0; g < 10; g++) begin : g_group
-    always_comb begin
-      group_count[g] = '0;
-      for (int e = 8 * g; e < 8 * g + 8; e++) begin
-        if (cal_used[e] && cal_chan[e] == engine_chan && (e < 40 || rate_b)) begin
-          group_count[g] = group_count[g] + 4'd1;
-        end
-      end
-    end
-  end
-
-  logic [9:0][3:0] e1_group;
-  logic [17:0]     e1_cm;
-  logic [4:0]      e1_chan;
+  logic [4:0] e1_chan;
+  logic [4:0] e2_chan;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      e1_group <= '0;
-      e1_cm <= '0;
       e1_chan <= '0;
-    end else begin
-      e1_group <= group_count;
-      e1_cm <= cm_next[engine_chan];
-      e1_chan <= engine_chan;
-    end
-  end
-
-  logic [6:0] entry_count;
-
-  always_comb begin
-    entry_count = '0;
-    for (int g = 0; g < 10; g++) begin
-      entry_count = entry_count + {3'b0, e1_group[g]};
-    end
-  end
-
-  logic [6:0]  e2_entries;
-  logic [17:0] e2_cm;
-  logic [4:0]  e2_chan;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      e2_entries <= '0;
-      e2_cm <= '0;
       e2_chan <= '0;
     end else begin
-      e2_entries <= entry_count;
-      e2_cm <= e1_cm;
+      e1_chan <= engine_chan;
       e2_chan <= e1_chan;
     end
   end
 
+  // P / 16 of the channel. Both copies run the engine in step from the same
+  // reset, so a copy without OWN_PERIOD takes the other copy's value in the
+  // same cycle.
   logic [QW-1:0] e3_q;
-  logic [17:0]   e3_cm;
-  logic [4:0]    e3_chan;
+
+  if (OWN_PERIOD) begin : g_period
+    logic [9:0][3:0] group_count;
+    logic [9:0][3:0] e1_group;
+    logic [6:0]      entry_count;
+    logic [6:0]      e2_entries;
+
+    // entries of the channel, counted in groups of eight
+    for (genvar g = 0; g < 10; g++) begin : g_group
+      always_comb begin
+        group_count[g] = '0;
+        for (int e = 8 * g; e < 8 * g + 8; e++) begin
+          if (cal_used[e] && cal_chan[e] == engine_chan && (e < 40 || rate_b)) begin
+            group_count[g] = group_count[g] + 4'd1;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      entry_count = '0;
+      for (int g = 0; g < 10; g++) begin
+        entry_count = entry_count + {3'b0, e1_group[g]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        e1_group <= '0;
+        e2_entries <= '0;
+        e3_q <= '0;
+      end else begin
+        e1_group <= group_count;
+        e2_entries <= entry_count;
+        e3_q <= QW'({7'b0, e2_entries} * {6'b0, slot_blocks});
+      end
+    end
+  end else begin : g_shared_period
+    assign e3_q = engine_q_in;
+  end
+
+  assign engine_q = e3_q;
+
+  logic [17:0] e3_cm;
+  logic [4:0]  e3_chan;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      e3_q <= '0;
       e3_cm <= '0;
       e3_chan <= '0;
     end else begin
-      e3_q <= QW'({8'b0, e2_entries} * {7'b0, slot_blocks});
-      e3_cm <= e2_cm;
+      e3_cm <= cm_next[e2_chan];
       e3_chan <= e2_chan;
     end
   end
 
   // Division, two quotient bits a cycle. A Cm of P or more counts as P.
-  logic [19:0] e3_sixteen;
-  logic [19:0] e3_eight;
-  logic [19:0] e3_four;
+  logic [18:0] e3_sixteen;
+  logic [18:0] e3_eight;
+  logic [18:0] e3_four;
   logic        e3_clamp;
-  logic [19:0] e3_rest_a;
+  logic [18:0] e3_rest_a;
   logic        e3_bit3;
-  logic [19:0] e3_rest_b;
+  logic [18:0] e3_rest_b;
   logic        e3_bit2;
 
   assign e3_sixteen = {1'b0, e3_q, 4'b0};
   assign e3_eight = {2'b0, e3_q, 3'b0};
   assign e3_four = {3'b0, e3_q, 2'b0};
-  assign e3_clamp = {2'b0, e3_cm} >= e3_sixteen;
-  assign e3_bit3 = {2'b0, e3_cm} >= e3_eight;
-  assign e3_rest_a = e3_bit3 ? {2'b0, e3_cm} - e3_eight : {2'b0, e3_cm};
+  assign e3_clamp = {1'b0, e3_cm} >= e3_sixteen;
+  assign e3_bit3 = {1'b0, e3_cm} >= e3_eight;
+  assign e3_rest_a = e3_bit3 ? {1'b0, e3_cm} - e3_eight : {1'b0, e3_cm};
   assign e3_bit2 = e3_rest_a >= e3_four;
   assign e3_rest_b = e3_bit2 ? e3_rest_a - e3_four : e3_rest_a;
 
   logic [QW-1:0] e4_q;
-  logic [16:0]   e4_rest;
+  logic [17:0]   e4_cm;
+  logic [15:0]   e4_rest;
   logic [1:0]    e4_high;
   logic          e4_clamp;
   logic [4:0]    e4_chan;
@@ -618,25 +846,27 @@ module gmp_sched #(
   always_ff @(posedge clk) begin
     if (rst) begin
       e4_q <= '0;
+      e4_cm <= '0;
       e4_rest <= '0;
       e4_high <= '0;
       e4_clamp <= 1'b0;
       e4_chan <= '0;
     end else begin
       e4_q <= e3_q;
-      e4_rest <= e3_rest_b[16:0];
+      e4_cm <= e3_cm;
+      e4_rest <= e3_rest_b[15:0];
       e4_high <= {e3_bit3, e3_bit2};
       e4_clamp <= e3_clamp;
       e4_chan <= e3_chan;
     end
   end
 
-  logic [16:0] e4_two;
-  logic        e4_bit1;
-  logic [16:0] e4_rest_a;
-  logic        e4_bit0;
-  logic [16:0] e4_rest_b;
-  logic [4:0]  e4_base;
+  logic [15:0]   e4_two;
+  logic          e4_bit1;
+  logic [15:0]   e4_rest_a;
+  logic          e4_bit0;
+  logic [15:0]   e4_rest_b;
+  logic [4:0]    e4_base;
   logic [QW-1:0] e4_rem;
 
   assign e4_two = {1'b0, e4_q, 1'b0};
@@ -650,18 +880,100 @@ module gmp_sched #(
   assign e4_base = (e4_q == '0) ? 5'd0 : e4_clamp ? 5'd16 : {1'b0, e4_high, e4_bit1, e4_bit0};
   assign e4_rem = e4_clamp ? '0 : e4_rest_b[QW-1:0];
 
+  // The result is registered once more before it fans out to every entry.
+  logic [QW-1:0] e5_q;
+  logic [17:0]   e5_cm;
+  logic [QW-1:0] e5_rem;
+  logic [4:0]    e5_base;
+  logic [4:0]    e5_chan;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e5_q <= '0;
+      e5_cm <= '0;
+      e5_rem <= '0;
+      e5_base <= '0;
+      e5_chan <= '0;
+    end else begin
+      e5_q <= e4_q;
+      e5_cm <= e4_cm;
+      e5_rem <= e4_rem;
+      e5_base <= e4_base;
+      e5_chan <= e4_chan;
+    end
+  end
+
+  // next-period tables, one clock gate per entry
   for (genvar c = 0; c < CHANNELS; c++) begin : g_next
-    always_ff @(posedge clk) begin
+    logic          next_clk;
+    logic [QW-1:0] rem_entry;
+    logic [4:0]    base_entry;
+
+    clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (rst || e5_chan == 5'(c)),
+      .test_enable (test_enable),
+      .gclk        (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
       if (rst) begin
-        q_table[c] <= '0;
-        rem_next_table[c] <= '0;
-        base_next_table[c] <= '0;
-      end else if (e4_chan == 5'(c)) begin
-        q_table[c] <= e4_q;
-        rem_next_table[c] <= e4_rem;
-        base_next_table[c] <= e4_base;
+        rem_entry <= '0;
+        base_entry <= '0;
+      end else begin
+        rem_entry <= e5_rem;
+        base_entry <= e5_base;
       end
     end
+
+    assign rem_next_table[c] = rem_entry;
+    assign base_next_table[c] = base_entry;
+
+    if (OWN_PERIOD) begin : g_own
+      logic [QW-1:0] q_entry;
+
+      always_ff @(posedge next_clk) begin
+        if (rst) begin
+          q_entry <= '0;
+        end else begin
+          q_entry <= e5_q;
+        end
+      end
+
+      assign q_table[c] = q_entry;
+    end else begin : g_shared
+      assign q_table[c] = period_in[c][QW+3:4];
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_first
+    logic          first_clk;
+    logic [17:0]   cm_entry;
+    logic [QW-1:0] rem_entry;
+    logic [4:0]    base_entry;
+
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (rst || e5_chan == cal_chan[k]),
+      .test_enable (test_enable),
+      .gclk        (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      if (rst) begin
+        cm_entry <= '0;
+        rem_entry <= '0;
+        base_entry <= '0;
+      end else begin
+        cm_entry <= e5_cm;
+        rem_entry <= e5_rem;
+        base_entry <= e5_base;
+      end
+    end
+
+    assign first_cm[k] = cm_entry;
+    assign first_rem[k] = rem_entry;
+    assign first_base[k] = base_entry;
   end
 
 endmodule

@@ -247,10 +247,12 @@ module jabiru_gmp #(
   logic [1:0][12:0]       tx_blk_offset;
   logic [C-1:0]           tx_chan_stop;
   logic [1:0][15:0]       tx_blk_marks;
+  logic [13:0]            tx_engine_q;
 
   gmp_sched #(.CHANNELS(C), .LIMITED(1'b1)) u_tx_sched (
     .clk              (lclk),
     .rst              (l_rst),
+    .test_enable      (scan_en),
     .rate_b           (ln_rate_b),
     .slot_blocks      (ln_slot_blocks),
     .cal_used         (ln_cal_used),
@@ -259,6 +261,9 @@ module jabiru_gmp #(
     .cm_next          (tx_next_cm),
     .limit            (tx_limit),
     .flush            (!l_s_ready),
+    .period_in        ('0),
+    .engine_q_in      ('0),
+    .engine_q         (tx_engine_q),
     .word_req         (ln_tx_req),
     .word_pstart      (ln_tx_pstart),
     .chan_p           (tx_chan_p),
@@ -374,7 +379,8 @@ module jabiru_gmp #(
     .rx_jc_error_count (rx_jc_error_count)
   );
 
-  // receive schedule
+  // Receive schedule. It takes P from the transmit copy, which walks the same
+  // calendar.
   logic [C-1:0][18:0]     rx_chan_p;
   logic [C-1:0][17:0]     rx_chan_cm;
   logic [C-1:0][12:0]     rx_chan_offset;
@@ -388,9 +394,10 @@ module jabiru_gmp #(
   logic [C-1:0]           rx_chan_stop;
   logic [1:0][15:0]       rx_blk_marks;
 
-  gmp_sched #(.CHANNELS(C), .LIMITED(1'b0)) u_rx_sched (
+  gmp_sched #(.CHANNELS(C), .LIMITED(1'b0), .OWN_PERIOD(1'b0)) u_rx_sched (
     .clk              (lclk),
     .rst              (l_rst),
+    .test_enable      (scan_en),
     .rate_b           (ln_rate_b),
     .slot_blocks      (ln_slot_blocks),
     .cal_used         (ln_cal_used),
@@ -399,6 +406,9 @@ module jabiru_gmp #(
     .cm_next          (rx_cm_next),
     .limit            ('0),
     .flush            (1'b0),
+    .period_in        (tx_chan_p),
+    .engine_q_in      (tx_engine_q),
+    .engine_q         (),
     .word_req         (ln_rx_valid),
     .word_pstart      (ln_rx_pstart),
     .chan_p           (rx_chan_p),

@@ -1,24 +1,25 @@
 // Data marks of the 16 lanes of one block, from its accumulator, Cm and P.
 // Lane k - 1 carries data when ((a + k x Cm) mod P) < Cm, k = 1 to 16. We take
-// k = 4u + v: the first levels reduce 4 x Cm and 8 x Cm and build
+// k = 4u + v: the first levels reduce v x Cm and 8 x Cm and build
 // x_u = (a + 4u x Cm) mod P, the last level tests each x_u against the circular
-// interval of x for which (x + v x Cm) mod P < Cm. cm and p are given in cycle t,
-// a in cycle t + 1, and the marks appear in cycle t + 4.
+// interval of x for which (x + v x Cm) mod P < Cm. cm and p (with their triples,
+// which the scheduler forms a cycle earlier) are given in cycle t, a in cycle
+// t + 1, and the marks appear in cycle t + 4.
 module lane_marks (
   input  logic        clk,
   input  logic        rst,
   input  logic [17:0] cm,
+  input  logic [19:0] cm_thrice,
   input  logic [18:0] p,
+  input  logic [20:0] p_thrice,
   input  logic [18:0] a,
   output logic [15:0] marks
 );
 
   // first multiples, for cm < p
   logic [19:0] cm_twice;
-  logic [20:0] cm_thrice;
   logic [20:0] cm_four;
   logic [19:0] p_twice;
-  logic [20:0] p_thrice;
   logic [21:0] twice_less_p;
   logic [21:0] thrice_less_p;
   logic [21:0] thrice_less_2p;
@@ -29,19 +30,22 @@ module lane_marks (
   logic [18:0] mult_two;
   logic [18:0] mult_three;
   logic [18:0] mult_four;
+  logic [21:0] cm_less_p;
+  logic [21:0] four_less_4p;
+  logic [20:0] four_gap;
   logic        all_data;
 
   assign cm_twice = {1'b0, cm, 1'b0};
-  assign cm_thrice = {2'b0, cm_twice[18:0]} + {3'b0, cm};
   assign cm_four = {1'b0, cm, 2'b0};
   assign p_twice = {p, 1'b0};
-  assign p_thrice = {1'b0, p_twice} + {2'b0, p};
   assign twice_less_p = {2'b0, cm_twice} - {3'b0, p};
-  assign thrice_less_p = {1'b0, cm_thrice} - {3'b0, p};
-  assign thrice_less_2p = {1'b0, cm_thrice} - {2'b0, p_twice};
+  assign thrice_less_p = {2'b0, cm_thrice} - {3'b0, p};
+  assign thrice_less_2p = {2'b0, cm_thrice} - {2'b0, p_twice};
   assign four_less_p = {1'b0, cm_four} - {3'b0, p};
   assign four_less_2p = {1'b0, cm_four} - {2'b0, p_twice};
   assign four_less_3p = {1'b0, cm_four} - {1'b0, p_thrice};
+  assign cm_less_p = {4'b0, cm} - {3'b0, p};
+  assign four_less_4p = {cm_less_p[19:0], 2'b0};
 
   assign mult_one = {1'b0, cm};
   assign mult_two = twice_less_p[21] ? cm_twice[18:0] : twice_less_p[18:0];
@@ -56,15 +60,21 @@ module lane_marks (
     end
   end
 
+  // 4 x Cm mod P, and the same less P (negative) for the sums of the next
+  // levels, so that each of them is a plain two-operand add
   always_comb begin
     if (!four_less_3p[21]) begin
       mult_four = four_less_3p[18:0];
+      four_gap = four_less_4p[20:0];
     end else if (!four_less_2p[21]) begin
       mult_four = four_less_2p[18:0];
+      four_gap = four_less_3p[20:0];
     end else if (!four_less_p[21]) begin
       mult_four = four_less_p[18:0];
+      four_gap = four_less_2p[20:0];
     end else begin
       mult_four = cm_four[18:0];
+      four_gap = four_less_p[20:0];
     end
   end
 
@@ -72,56 +82,56 @@ module lane_marks (
   assign all_data = (cm != 18'd0) && ({1'b0, cm} >= p);
 
   logic [3:0][18:0] mult_a;
+  logic [20:0]      gap_a;
   logic [18:0]      p_a;
-  logic [17:0]      cm_a;
   logic             all_data_a;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mult_a <= '0;
+      gap_a <= '0;
       p_a <= '0;
-      cm_a <= '0;
       all_data_a <= 1'b0;
     end else begin
       mult_a[0] <= mult_one;
       mult_a[1] <= mult_two;
       mult_a[2] <= mult_three;
       mult_a[3] <= mult_four;
+      gap_a <= four_gap;
       p_a <= p;
-      cm_a <= cm;
       all_data_a <= all_data;
     end
   end
 
-  // x1, 8 x Cm mod P and the interval bounds
-  logic [19:0] x1_sum;
-  logic [20:0] x1_less_p;
-  logic [19:0] eight_sum;
-  logic [20:0] eight_less_p;
+  // x1, 8 x Cm mod P and the interval starts
+  logic [19:0]      x1_sum;
+  logic [20:0]      x1_less_p;
+  logic [19:0]      eight_sum;
+  logic [20:0]      eight_less_p;
+  logic [20:0]      eight_gap;
   logic [3:0][18:0] start_b;
-  logic [3:0][18:0] stop_b;
+  logic [3:0]       wraps_b;
 
   assign x1_sum = {1'b0, a} + {1'b0, mult_a[3]};
-  assign x1_less_p = {1'b0, x1_sum} - {2'b0, p_a};
+  assign x1_less_p = {2'b0, a} + gap_a;
   assign eight_sum = {mult_a[3], 1'b0};
   assign eight_less_p = {1'b0, eight_sum} - {2'b0, p_a};
+  assign eight_gap = eight_less_p[20] ? eight_less_p : {gap_a[19:0], 1'b0};
 
-  // Lane v of a group marks data when x lies in [start, stop) taken around P,
-  // with start = -v x Cm mod P and stop = (Cm - v x Cm) mod P.
+  // Lane v of a group marks data when x lies in [start_v, start_(v-1)) taken
+  // around P, with start_v = -v x Cm mod P and start_0 = 0. The interval
+  // wraps through 0 exactly when 0 < v x Cm mod P <= Cm.
   for (genvar v = 0; v < 4; v++) begin : g_bounds
-    logic [19:0] stop_diff;
-
     assign start_b[v] = (mult_a[v] == 19'd0) ? 19'd0 : p_a - mult_a[v];
-    assign stop_diff = {2'b0, cm_a} - {1'b0, mult_a[v]};
-    assign stop_b[v] = stop_diff[19] ? stop_diff[18:0] + p_a : stop_diff[18:0];
+    assign wraps_b[v] = (mult_a[v] != 19'd0) && (mult_a[v] <= mult_a[0]);
   end
 
   logic [18:0]      x0_b;
   logic [18:0]      x1_b;
   logic [18:0]      mult8_b;
-  logic [18:0]      p_b;
+  logic [20:0]      gap8_b;
   logic [3:0][18:0] start_r;
-  logic [3:0][18:0] stop_r;
+  logic [3:0]       wraps_r;
   logic             all_data_b;
 
   always_ff @(posedge clk) begin
@@ -129,17 +139,17 @@ module lane_marks (
       x0_b <= '0;
       x1_b <= '0;
       mult8_b <= '0;
-      p_b <= '0;
+      gap8_b <= '0;
       start_r <= '0;
-      stop_r <= '0;
+      wraps_r <= '0;
       all_data_b <= 1'b0;
     end else begin
       x0_b <= a;
       x1_b <= x1_less_p[20] ? x1_sum[18:0] : x1_less_p[18:0];
       mult8_b <= eight_less_p[20] ? eight_sum[18:0] : eight_less_p[18:0];
-      p_b <= p_a;
+      gap8_b <= eight_gap;
       start_r <= start_b;
-      stop_r <= stop_b;
+      wraps_r <= wraps_b;
       all_data_b <= all_data_a;
     end
   end
@@ -149,20 +159,14 @@ module lane_marks (
   logic [20:0] x2_less_p;
   logic [19:0] x3_sum;
   logic [20:0] x3_less_p;
-  logic [3:0]  wraps;
 
   assign x2_sum = {1'b0, x0_b} + {1'b0, mult8_b};
-  assign x2_less_p = {1'b0, x2_sum} - {2'b0, p_b};
+  assign x2_less_p = {2'b0, x0_b} + gap8_b;
   assign x3_sum = {1'b0, x1_b} + {1'b0, mult8_b};
-  assign x3_less_p = {1'b0, x3_sum} - {2'b0, p_b};
-
-  for (genvar v = 0; v < 4; v++) begin : g_wraps
-    assign wraps[v] = start_r[v] > stop_r[v];
-  end
+  assign x3_less_p = {2'b0, x1_b} + gap8_b;
 
   logic [3:0][18:0] x_c;
   logic [3:0][18:0] start_c;
-  logic [3:0][18:0] stop_c;
   logic [3:0]       wraps_c;
   logic             all_data_c;
 
@@ -170,7 +174,6 @@ module lane_marks (
     if (rst) begin
       x_c <= '0;
       start_c <= '0;
-      stop_c <= '0;
       wraps_c <= '0;
       all_data_c <= 1'b0;
     end else begin
@@ -179,23 +182,28 @@ module lane_marks (
       x_c[2] <= x2_less_p[20] ? x2_sum[18:0] : x2_less_p[18:0];
       x_c[3] <= x3_less_p[20] ? x3_sum[18:0] : x3_less_p[18:0];
       start_c <= start_r;
-      stop_c <= stop_r;
-      wraps_c <= wraps;
+      wraps_c <= wraps_r;
       all_data_c <= all_data_b;
     end
   end
 
-  // interval tests
+  // Interval tests. One compare per lane is enough, because the end of a
+  // lane's interval is the start of the one before it.
   logic [15:0] marks_d;
 
   for (genvar u = 0; u < 4; u++) begin : g_group
-    for (genvar v = 0; v < 4; v++) begin : g_lane
-      logic above_start;
-      logic below_stop;
+    logic [3:0] above;
 
-      assign above_start = x_c[u] >= start_c[v];
-      assign below_stop = x_c[u] < stop_c[v];
-      assign marks_d[4 * u + v] = all_data_c | (wraps_c[v] ? (above_start | below_stop) : (above_start & below_stop));
+    for (genvar v = 0; v < 4; v++) begin : g_lane
+      logic below;
+
+      assign above[v] = x_c[u] >= start_c[v];
+      if (v == 0) begin : g_first
+        assign below = 1'b0;
+      end else begin : g_next
+        assign below = !above[v - 1];
+      end
+      assign marks_d[4 * u + v] = all_data_c | (wraps_c[v] ? (above[v] | below) : (above[v] & below));
     end
   end
 
