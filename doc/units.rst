@@ -27,8 +27,10 @@ Domains and their clocks
 
 Every register has a synchronous reset from its domain's ``reset_sync``.
 Only the synchroniser stages inside ``sync_cell`` and ``reset_sync`` go
-without. ``l_s_ready`` (line domain) and ``s_l_ready`` (client domain) are
-high while the other domain is out of reset, through ``sync_cell``.
+without. A register on a ``clock_gate`` takes its reset through the data
+input, because the gate opens while the reset is high and the data is then 0.
+``l_s_ready`` (line domain) and ``s_l_ready`` (client domain) are high while
+the other domain is out of reset, through ``sync_cell``.
 
 Wrappers
 --------
@@ -97,16 +99,17 @@ Egress FIFO pointers
 The mirror arrangement: ``rx_extract`` (line) keeps a write pointer per
 channel in 8-byte chunks and a tail of at most 7 bytes, and ``rx_egress``
 (client) keeps a read pointer per channel in words. Only the word part of the
-write pointer crosses, as an 8-bit Gray code one cycle after the macro write,
-because the chunk pointer can move by four in one cycle while the word pointer
-moves by at most one. The row map (128 x 4 bits, flops in the line domain)
-tells the reader which row holds each chunk. It is written before the word
-pointer that covers it crosses, so the reader never uses an entry that is
-still changing.
+write pointer crosses, as an 8-bit Gray code, because the chunk pointer can
+move by four in one cycle while the word pointer moves by at most one. The
+row map (128 x 4 bits, flops in the line domain) tells the reader which row
+holds each chunk. It is written from the macro write registers, in the cycle
+in which the macro takes the chunk, and the word pointer that covers the chunk
+is published two line cycles later, so the reader never uses an entry that
+is still changing.
 
 A channel's final word (its tail and any partial word, sent when a received
 Cm of 0 takes effect) is described by a record of end word and length, held in
-line flops and announced by a toggle five line cycles before the rounded-up
+line flops and announced by a toggle four line cycles before the rounded-up
 word pointer is published.
 
 Unit boundaries

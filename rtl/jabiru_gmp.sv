@@ -437,6 +437,7 @@ module jabiru_gmp #(
   rx_extract #(.CHANNELS(C)) u_rx_extract (
     .lclk            (lclk),
     .l_rst           (l_rst),
+    .test_enable     (scan_en),
     .ln_base         (ln_base),
     .ln_size_log2    (ln_size_log2),
     .ln_rx_data      (ln_rx_data),

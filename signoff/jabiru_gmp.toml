@@ -46,8 +46,8 @@ reason = "the chains are swapped in and stitched by flow/scan_insert.tcl after g
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_ingress.wp_gray", "u_tx_pack.rp_gray", "u_rx_extract.rx_wp_gray", "u_rx_extract.published_word", "u_rx_egress.rx_rp_gray"]
-reason = "FIFO pointers cross as Gray codes. Synthesis merges the top bit of the RX write pointer's Gray register with the binary published_word, so that register is named too."
+from = ["u_tx_ingress.wp_gray", "u_tx_pack.rp_gray", "u_rx_extract.rx_wp_gray", "u_rx_egress.rx_rp_gray"]
+reason = "FIFO pointers cross as Gray codes."
 
 [[crossing]]
 scheme = "synchroniser"
