@@ -102,10 +102,17 @@ signoff_rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES)
 
 signoff_early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)
 
+# The whole sign-off, then the project's own checks on the final layout. Every
+# step runs, and the target fails at the end if any of them failed.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DATABASE=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 ci: signoff_rtl place signoff_early check_floorplan
 

@@ -1,10 +1,13 @@
 include = "signoff/jabiru_gmp.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/jabiru_gmp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/jabiru_gmp/base/6_final.odb"
-gds = "build/flow/results/asap7/jabiru_gmp/base/6_final.gds"
+synth = "build/flow/results/asap7/jabiru_gmp/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/jabiru_gmp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/jabiru_gmp/$variant/6_final.gds"
 
 # Modes
 
