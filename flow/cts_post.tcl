@@ -10,28 +10,29 @@ proc clock_root {net} {
       return $net
     }
     set inst [$driver getInst]
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
       return $net
     }
     set net [[$inst findITerm A] getNet]
   }
 }
 
-# Leaf nets of each tree: driven by a tree buffer, loading no tree buffer
+# Leaf nets of each tree: driven by a tree buffer, clocking a register
+# directly, so that a register file there sees the registers' latency
 set leaves [dict create]
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
+  if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
-  set inner 0
+  set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
-      set inner 1
-      break
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [$master getName]]} {
+      incr registers
     }
   }
-  if {$inner} {
+  if {$registers == 0} {
     continue
   }
   lassign [$inst getLocation] x y
