@@ -18,6 +18,22 @@ module jc_crc8 (
     return remainder;
   endfunction
 
-  assign crc = crc_of({chan, cm});
+  // One XOR tree per CRC bit over a constant mask. The bit-serial form maps
+  // to a long chain of XORs.
+  logic [22:0] entry;
+
+  assign entry = {chan, cm};
+
+  for (genvar b = 0; b < 8; b++) begin : g_bit
+    logic [22:0] taps;
+
+    for (genvar i = 0; i < 23; i++) begin : g_tap
+      localparam logic [7:0] COLUMN = crc_of(23'(1) << i);
+
+      assign taps[i] = COLUMN[b];
+    end
+
+    assign crc[b] = ^(entry & taps);
+  end
 
 endmodule

@@ -194,9 +194,7 @@ module jc_io #(
   always_comb begin
     entry_count = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (rx_entry_chan == 5'(c)) begin
-        entry_count = rx_jc_error_count[c];
-      end
+      entry_count = entry_count | (rx_jc_error_count[c] & {8{rx_entry_chan == 5'(c)}});
     end
   end
 

@@ -136,10 +136,12 @@ module rx_extract #(
   logic [1:0]      forward_open;
 
   // stage S: region limits and channel state read
-  logic [1:0][7:0] rp_gray_read;
+  // Each read pointer is decoded to binary before the channel select, so
+  // only the add is left behind the select.
+  logic [CHANNELS-1:0][7:0] rp_binary;
+  logic [1:0][7:0] rp_word;
   logic [1:0][2:0] size_read;
   logic [1:0][6:0] base_read;
-  logic [1:0][7:0] rp_word;
   logic [1:0][7:0] limit_word;
   logic [1:0][2:0] tail_len_read;
   logic [1:0][9:0] pointer_read;
@@ -151,8 +153,13 @@ module rx_extract #(
   assign blk_same = blk_used[0] && blk_used[1] && blk_chan[0] == blk_chan[1];
 
   always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 8; i++) begin
+        rp_binary[c][i] = ^(rp_gray_sync[c] >> i);
+      end
+    end
     for (int k = 0; k < 2; k++) begin
-      rp_gray_read[k] = '0;
+      rp_word[k] = '0;
       size_read[k] = '0;
       base_read[k] = '0;
       tail_len_read[k] = '0;
@@ -162,7 +169,7 @@ module rx_extract #(
       flush_read[k] = 1'b0;
       for (int c = 0; c < CHANNELS; c++) begin
         if (blk_chan[k] == 5'(c)) begin
-          rp_gray_read[k] = rp_gray_read[k] | rp_gray_sync[c];
+          rp_word[k] = rp_word[k] | rp_binary[c];
           size_read[k] = size_read[k] | ln_size_log2[c];
           base_read[k] = base_read[k] | ln_base[c];
           tail_len_read[k] = tail_len_read[k] | tail_len[c];
@@ -178,9 +185,6 @@ module rx_extract #(
           pointer_read[k] = forward_pointer[j];
           open_read[k] = forward_open[j];
         end
-      end
-      for (int i = 0; i < 8; i++) begin
-        rp_word[k][i] = ^(rp_gray_read[k] >> i);
       end
       limit_word[k] = rp_word[k] + (8'd1 << size_read[k]);
     end
@@ -448,13 +452,20 @@ module rx_extract #(
     end
   end
 
-  // overflow
+  // Overflow is kept per slot in stage C and only then decoded to the
+  // channels, to keep the stage P loop off the wide fanout.
+  logic [1:0] c_overflow;
+
   always_ff @(posedge lclk) begin
     if (l_rst) begin
+      c_overflow <= '0;
       rx_overflow_evt <= '0;
     end else begin
+      for (int k = 0; k < 2; k++) begin
+        c_overflow[k] <= slot_active[k] && !slot_fits[k];
+      end
       for (int c = 0; c < CHANNELS; c++) begin
-        rx_overflow_evt[c] <= (slot_hit[0][c] && !slot_fits[0]) || (slot_hit[1][c] && !slot_fits[1]);
+        rx_overflow_evt[c] <= (c_overflow[0] && c_slot[0].chan == 5'(c)) || (c_overflow[1] && c_slot[1].chan == 5'(c));
       end
     end
   end
@@ -639,7 +650,8 @@ module rx_extract #(
   logic [31:0][5:0][7:0]      lane_data;
   logic [31:0][5:0][4:0]      lane_zeros;
   logic [31:0][5:0]           lane_valid;
-  logic [255:0]               compact;
+  logic [31:0][7:0]           compact;
+  logic [31:16]               compact_move;
 
   always_comb begin
     // unmarked lanes up to each lane
@@ -678,8 +690,8 @@ module rx_extract #(
       end
     end
 
-    // shift levels
-    for (int s = 0; s < 5; s++) begin
+    // shift levels, the last one in stage M
+    for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < 32; i++) begin
         lane_data[i][s+1] = lane_data[i][s];
         lane_zeros[i][s+1] = lane_zeros[i][s];
@@ -694,21 +706,43 @@ module rx_extract #(
       end
     end
     for (int i = 0; i < 32; i++) begin
-      compact[8*i +: 8] = lane_data[i][5];
+      compact[i] = lane_data[i][4];
+    end
+    for (int i = 16; i < 32; i++) begin
+      compact_move[i] = lane_valid[i][4] && lane_zeros[i][4][4];
     end
   end
 
   // stage M: placement behind the tail, tail merge, columns
-  slot_t [1:0]  m_slot;
-  logic [255:0] m_compact;
+  // The compaction's 16-lane move is done here, which leaves stage C with the
+  // lane counts and four shift levels.
+  slot_t [1:0]      m_slot;
+  logic [31:0][7:0] m_lanes;
+  logic [31:16]     m_move;
+  logic [255:0]     m_compact;
 
   always_ff @(posedge lclk) begin
     if (clear) begin
       m_slot <= '0;
-      m_compact <= '0;
+      m_lanes <= '0;
+      m_move <= '0;
     end else begin
       m_slot <= c_slot;
-      m_compact <= compact;
+      m_lanes <= compact;
+      m_move <= compact_move;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      if (m_move[i + 16]) begin
+        m_compact[8*i +: 8] = m_lanes[i + 16];
+      end else begin
+        m_compact[8*i +: 8] = m_lanes[i];
+      end
+    end
+    for (int i = 16; i < 32; i++) begin
+      m_compact[8*i +: 8] = m_lanes[i];
     end
   end
 

@@ -84,8 +84,10 @@ module tx_ingress #(
   logic [CHANNELS-1:0] accept;
   logic [CHANNELS-1:0] drop;
   logic                transfer;
+  logic                tag_space;
 
   assign transfer = cl_in_tvalid && cl_in_tready;
+  assign tag_space = |(tag & cl_in_space);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_accept
     assign tag[c] = cl_in_tdest == 5'(c);
@@ -121,12 +123,15 @@ module tx_ingress #(
   logic [4:0]                sweep_chan;
   logic                      sweep_pending;
 
+  // The client port arrives half a cycle late, so the room test is finished
+  // from registers alone and the port only masks it in the last gates. A
+  // channel with one word of room closes when that word is accepted.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_space
     logic [7:0] rp_binary;
     logic [8:0] region_words;
     logic [7:0] fill;
     logic       room_now;
-    logic       room_after;
+    logic       room_last;
 
     for (genvar i = 0; i < 8; i++) begin : g_bit
       assign rp_binary[i] = ^rp_sync[c][7:i];
@@ -134,14 +139,14 @@ module tx_ingress #(
 
     assign region_words = 9'd1 << size_log2[c];
     assign fill = wp[c] - rp_binary + {7'b0, accept_q[c]} + {7'b0, entry_hot[c]};
-    assign room_now = {1'b0, fill} < region_words;
-    assign room_after = {1'b0, fill} + 9'd1 < region_words;
+    assign room_now = tx_en[c] && !hold_sync[c] && {1'b0, fill} < region_words;
+    assign room_last = cl_in_tready && cl_in_space[c] && {1'b0, fill} + 9'd1 == region_words;
 
     always_ff @(posedge clk) begin
       if (clear) begin
         cl_in_space[c] <= 1'b0;
       end else begin
-        cl_in_space[c] <= tx_en[c] && !hold_sync[c] && (accept[c] ? room_after : room_now);
+        cl_in_space[c] <= room_now && !(cl_in_tvalid && tag[c] && room_last);
       end
     end
   end
@@ -160,7 +165,7 @@ module tx_ingress #(
       in_chan <= '0;
       in_data <= '0;
     end else begin
-      in_valid <= accept != '0;
+      in_valid <= cl_in_tvalid && cl_in_tready && tag_space;
       accept_q <= accept;
       tag_q <= tag;
       transfer_tag_q <= tag & {CHANNELS{transfer}};
