@@ -135,7 +135,8 @@ Unit boundaries
    * - ``gmp_sched`` (TX and RX copies)
      - line
      - calendar and channel settings in, ``scan_en`` for the clock gates of
-       its tables; per block: channel, data count, accumulator and Cm/P for
+       its tables; per block: channel (also a cycle ahead, for the region
+       lookup in ``tx_pack``), data count, accumulator and Cm/P for
        ``lane_marks``. The RX copy takes P from the TX copy.
    * - ``lane_marks`` (four copies)
      - line

@@ -43,6 +43,9 @@ module gmp_sched #(
   output logic [CHANNELS-1:0][17:0]       chan_cm,
   output logic [CHANNELS-1:0][12:0]       chan_offset,
 
+  // block channels a cycle ahead, in cycle n + 3
+  output logic [1:0][4:0]                 blk_chan_ahead,
+
   // per word, in cycle n + 4 for a strobe in cycle n
   output logic                            blk_valid,
   output logic                            blk_pstart,
@@ -84,6 +87,7 @@ module gmp_sched #(
   logic in_req;
   logic in_pstart;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       in_req <= 1'b0;
@@ -94,16 +98,56 @@ module gmp_sched #(
     end
   end
 
+  // Copies of the input register for the lookahead and for the stage 2
+  // selects of each block, which would otherwise put about 250 loads on
+  // in_pstart. They are kept as separate one-bit flops, because synthesis
+  // trims repeated bits of a vector and merges equal flops without keep.
+  logic            look_req;
+  logic            look_pstart;
+  logic            pstart_read0;
+  logic            pstart_read1;
+  logic            pstart_rest0;
+  logic            pstart_rest1;
+  logic            pstart_sel0;
+  logic            pstart_sel1;
+  logic [1:0][1:0] read_pstart;
+  logic [1:0]      sel_pstart;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_req <= 1'b0;
+      look_pstart <= 1'b0;
+      pstart_read0 <= 1'b0;
+      pstart_read1 <= 1'b0;
+      pstart_rest0 <= 1'b0;
+      pstart_rest1 <= 1'b0;
+      pstart_sel0 <= 1'b0;
+      pstart_sel1 <= 1'b0;
+    end else begin
+      look_req <= word_req;
+      look_pstart <= word_req & word_pstart;
+      pstart_read0 <= word_req & word_pstart;
+      pstart_read1 <= word_req & word_pstart;
+      pstart_rest0 <= word_req & word_pstart;
+      pstart_rest1 <= word_req & word_pstart;
+      pstart_sel0 <= word_req & word_pstart;
+      pstart_sel1 <= word_req & word_pstart;
+    end
+  end
+
+  assign read_pstart[0] = {pstart_rest0, pstart_read0};
+  assign read_pstart[1] = {pstart_rest1, pstart_read1};
+  assign sel_pstart = {pstart_sel1, pstart_sel0};
+
   // Calendar lookahead. A word always starts on an even entry, so we count in
   // words and read entry 2w for block 0 and entry 2w + 1 for block 1. The word
-  // to look up next is kept one-hot and stepped straight from the port strobe,
-  // so the lookup is an AND-OR from a clock edge. At rate A every word from 19
-  // on steps to word 0.
+  // in look_* is the one that the next strobe takes unless it starts a period,
+  // and it is stepped from the input register, so the port strobe only reaches
+  // flops. At rate A every word from 19 on steps to word 0.
   logic [39:0] pair_fetch;
   logic [39:0] pair_step;
-  logic        pstart_now;
-
-  assign pstart_now = word_req && word_pstart;
+  logic [39:0] pair_next;
 
   always_comb begin
     pair_step = '0;
@@ -116,13 +160,21 @@ module gmp_sched #(
     end
   end
 
+  always_comb begin
+    if (look_req && look_pstart) begin
+      pair_next = 40'd2;
+    end else if (look_req) begin
+      pair_next = pair_step;
+    end else begin
+      pair_next = pair_fetch;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_fetch <= 40'd1;
-    end else if (pstart_now) begin
-      pair_fetch <= 40'd2;
-    end else if (word_req) begin
-      pair_fetch <= pair_step;
+    end else begin
+      pair_fetch <= pair_next;
     end
   end
 
@@ -130,8 +182,8 @@ module gmp_sched #(
   logic [39:0]      odd_used;
   logic [39:0][4:0] even_chan;
   logic [39:0][4:0] odd_chan;
-  logic [1:0]       pair_used;
-  logic [1:0][4:0]  pair_chan;
+  logic [1:0]       fetch_used;
+  logic [1:0][4:0]  fetch_chan;
 
   for (genvar w = 0; w < 40; w++) begin : g_pair
     assign even_used[w] = cal_used[2 * w];
@@ -140,54 +192,59 @@ module gmp_sched #(
     assign odd_chan[w] = cal_chan[2 * w + 1];
   end
 
-  // A period start at the port puts entries 0 and 1 in place for the next
-  // cycle. The channel is also kept one-hot for the table reads of stage 2:
-  // look_sel for q, a and the enables, and look_live for the Cm, rem and base
-  // in force. The first word of a period takes those three from the
-  // next-period registers instead, so look_live is clear then and look_first
-  // is set for each used block.
+  always_comb begin
+    fetch_used = '0;
+    fetch_chan = '0;
+    for (int w = 0; w < 40; w++) begin
+      fetch_used[0] |= even_used[w] & pair_next[w];
+      fetch_used[1] |= odd_used[w] & pair_next[w];
+      fetch_chan[0] |= even_chan[w] & {5{pair_next[w]}};
+      fetch_chan[1] |= odd_chan[w] & {5{pair_next[w]}};
+    end
+  end
+
+  // The channel is also kept one-hot for the table reads of stage 2, in two
+  // copies to share the fanout: look_sel for q, a, the enables and the stage 3
+  // selects, and look_live for the Cm, rem and base in force. A word that
+  // starts a period takes entries 0 and 1 instead, with P, Cm, rem and base
+  // from the first_* registers, and the registered strobe makes that choice
+  // in stage 2 rather than the port.
   logic [1:0]                look_used;
   logic [1:0][4:0]           look_chan;
   logic [1:0][CHANNELS-1:0]  look_sel;
   logic [1:0][CHANNELS-1:0]  look_live;
-  logic [1:0]                look_first;
-  logic [1:0]                fetch_used;
-  logic [1:0][4:0]           fetch_chan;
-
-  always_comb begin
-    pair_used = '0;
-    pair_chan = '0;
-    for (int w = 0; w < 40; w++) begin
-      pair_used[0] |= even_used[w] & pair_fetch[w];
-      pair_used[1] |= odd_used[w] & pair_fetch[w];
-      pair_chan[0] |= even_chan[w] & {5{pair_fetch[w]}};
-      pair_chan[1] |= odd_chan[w] & {5{pair_fetch[w]}};
-    end
-  end
-
-  assign fetch_used[0] = pstart_now ? cal_used[0] : pair_used[0];
-  assign fetch_used[1] = pstart_now ? cal_used[1] : pair_used[1];
-  assign fetch_chan[0] = pstart_now ? cal_chan[0] : pair_chan[0];
-  assign fetch_chan[1] = pstart_now ? cal_chan[1] : pair_chan[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       look_used <= '0;
       look_chan <= '0;
-      look_sel <= '0;
-      look_live <= '0;
-      look_first <= '0;
     end else begin
       look_used <= fetch_used;
       look_chan <= fetch_chan;
-      look_first[0] <= pstart_now && cal_used[0];
-      look_first[1] <= pstart_now && cal_used[1];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_sel <= '0;
+      look_live <= '0;
+    end else begin
       for (int k = 0; k < 2; k++) begin
         for (int c = 0; c < CHANNELS; c++) begin
           look_sel[k][c] <= fetch_chan[k] == 5'(c);
-          look_live[k][c] <= !pstart_now && fetch_chan[k] == 5'(c);
+          look_live[k][c] <= fetch_chan[k] == 5'(c);
         end
       end
+    end
+  end
+
+  // one-hot channels of entries 0 and 1
+  logic [1:0][CHANNELS-1:0] first_sel;
+
+  for (genvar k = 0; k < 2; k++) begin : g_first_sel
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
+      assign first_sel[k][c] = cal_chan[k] == 5'(c);
     end
   end
 
@@ -230,9 +287,10 @@ module gmp_sched #(
     end
   end
 
-  // Next-period values of the channels in entries 0 and 1, taken from the
-  // background engine as it writes them. The first word of a period reads
-  // these instead of the next-period tables, which saves two read ports.
+  // Next-period values and P of the channels in entries 0 and 1, taken from
+  // the background engine as it writes them. The first word of a period reads
+  // these instead of the tables, which saves two read ports.
+  logic [1:0][QW-1:0] first_q;
   logic [1:0][17:0]   first_cm;
   logic [1:0][QW-1:0] first_rem;
   logic [1:0][4:0]    first_base;
@@ -248,18 +306,21 @@ module gmp_sched #(
   logic [1:0][QW-1:0] accum_read;
 
   for (genvar k = 0; k < 2; k++) begin : g_read
+    logic [QW-1:0] q_live;
     logic [17:0]   cm_live;
     logic [QW-1:0] rem_live;
     logic [4:0]    base_live;
+    logic          first_on;
+    logic          look_on;
 
     always_comb begin
-      q_read[k] = '0;
+      q_live = '0;
       cm_live = '0;
       rem_live = '0;
       base_live = '0;
       accum_read[k] = '0;
       for (int c = 0; c < CHANNELS; c++) begin
-        q_read[k] |= q_table[c] & {QW{look_sel[k][c]}};
+        q_live |= q_table[c] & {QW{look_sel[k][c]}};
         cm_live |= cm_table[c] & {18{look_live[k][c]}};
         rem_live |= rem_table[c] & {QW{look_live[k][c]}};
         base_live |= base_table[c] & {5{look_live[k][c]}};
@@ -267,11 +328,15 @@ module gmp_sched #(
       end
     end
 
-    assign word_chan[k] = look_chan[k];
-    assign word_on[k] = in_req && look_used[k] && |(look_sel[k] & chan_en);
-    assign cm_read[k] = cm_live | (first_cm[k] & {18{look_first[k]}});
-    assign rem_read[k] = rem_live | (first_rem[k] & {QW{look_first[k]}});
-    assign base_read[k] = base_live | (first_base[k] & {5{look_first[k]}});
+    assign first_on = cal_used[k] && |(first_sel[k] & chan_en);
+    assign look_on = look_used[k] && |(look_sel[k] & chan_en);
+
+    assign q_read[k] = read_pstart[k][0] ? first_q[k] : q_live;
+    assign cm_read[k] = read_pstart[k][0] ? first_cm[k] : cm_live;
+    assign rem_read[k] = read_pstart[k][1] ? first_rem[k] : rem_live;
+    assign base_read[k] = read_pstart[k][1] ? first_base[k] : base_live;
+    assign word_chan[k] = read_pstart[k][1] ? cal_chan[k] : look_chan[k];
+    assign word_on[k] = in_req && (read_pstart[k][1] ? first_on : look_on);
   end
 
   assign word_double = word_on[0] && word_on[1] && (word_chan[0] == word_chan[1]);
@@ -284,6 +349,11 @@ module gmp_sched #(
   assign no_period[0] = q_read[0] == '0;
   assign no_period[1] = q_read[1] == '0;
 
+  logic [1:0][QW+1:0] rem_less_q;
+
+  assign rem_less_q[0] = {2'b0, rem_read[0]} - {2'b0, q_read[0]};
+  assign rem_less_q[1] = {2'b0, rem_read[1]} - {2'b0, q_read[1]};
+
   // A channel that owns both blocks steps by 32 x Cm mod P in block 1.
   logic [QW:0]   rem_twice;
   logic [QW+1:0] twice_less_q;
@@ -295,11 +365,11 @@ module gmp_sched #(
 
   assign rem_twice = {rem_read[0], 1'b0};
   assign twice_less_q = {1'b0, rem_twice} - {2'b0, q_read[0]};
-  assign twice_less_2q = {1'b0, rem_twice} - {1'b0, q_read[0], 1'b0};
+  assign twice_less_2q = {rem_less_q[0][QW:0], 1'b0};
   assign twice_wraps = !twice_less_q[QW+1];
   assign rem_double = twice_wraps ? twice_less_q[QW-1:0] : rem_twice[QW-1:0];
   assign rem_double_less_q = twice_wraps ? twice_less_2q : twice_less_q;
-  assign base_double = {base_read[0], 1'b0} + {5'b0, twice_wraps};
+  assign base_double = {base_read[0], twice_wraps};
 
   // stage 2 and 3 registers
   logic                 s2_valid;
@@ -325,6 +395,8 @@ module gmp_sched #(
   logic [1:0][4:0]      s3_chan;
   logic [1:0]           s3_write;
   logic [1:0][QW-1:0]   s3_accum_next;
+
+  assign blk_chan_ahead = s3_chan;
 
   // Bypass of the accumulators that the words in stages 3 and 4 write. The
   // table takes a new value from the stage 4 registers, one cycle after the
@@ -393,12 +465,14 @@ module gmp_sched #(
       s2_pstart <= in_pstart;
       s2_on <= word_on;
       s2_chan <= word_chan;
-      s2_sel <= look_sel;
+      for (int k = 0; k < 2; k++) begin
+        s2_sel[k] <= sel_pstart[k] ? first_sel[k] : look_sel[k];
+      end
       s2_double <= word_double;
       s2_write[0] <= word_on[0] && !word_double;
       s2_write[1] <= word_on[1];
       s2_step[0] <= rem_read[0];
-      s2_step_less_q[0] <= no_period[0] ? '1 : {2'b0, rem_read[0]} - {2'b0, q_read[0]};
+      s2_step_less_q[0] <= no_period[0] ? '1 : rem_less_q[0];
       s2_base[0] <= {1'b0, base_read[0]};
       if (word_double) begin
         s2_step[1] <= rem_double;
@@ -406,7 +480,7 @@ module gmp_sched #(
         s2_base[1] <= base_double;
       end else begin
         s2_step[1] <= rem_read[1];
-        s2_step_less_q[1] <= no_period[1] ? '1 : {2'b0, rem_read[1]} - {2'b0, q_read[1]};
+        s2_step_less_q[1] <= no_period[1] ? '1 : rem_less_q[1];
         s2_base[1] <= {1'b0, base_read[1]};
       end
       s2_accum <= accum_word;
@@ -449,31 +523,13 @@ module gmp_sched #(
     assign accum_next[k] = wrap[k] ? diff[QW-1:0] : sum[QW-1:0];
   end
 
-  // Block counts. Everything but the final choice is worked out from the
-  // stage 2 registers, beside the loop, so the wraps only steer multiplexers.
-  logic [4:0] base_gap;
-  logic [4:0] count_first;
-  logic [5:0] count_second;
-  logic [4:0] count_double;
-
-  assign base_gap = s2_base[1][4:0] - s2_base[0][4:0];
-  assign count_first = wrap[0] ? s2_base[0][4:0] + 5'd1 : s2_base[0][4:0];
-  assign count_second = wrap[1] ? s2_base[1] + 6'd1 : s2_base[1];
-
-  always_comb begin
-    case ({wrap[1], wrap[0]})
-      2'b10: count_double = base_gap + 5'd1;
-      2'b01: count_double = base_gap - 5'd1;
-      default: count_double = base_gap;
-    endcase
-  end
-
   logic                 s3_valid;
   logic [1:0]           s3_on;
   logic [1:0][CHANNELS-1:0] s3_sel;
   logic                 s3_double;
-  logic [1:0][4:0]      s3_count;
-  logic [5:0]           s3_span;
+  logic [1:0]           s3_wrap;
+  logic [1:0][5:0]      s3_base;
+  logic [1:0][5:0]      s3_base_plus;
   logic [1:0][12:0]     s3_offset;
   logic [1:0][12:0]     s3_limit;
   logic [1:0][1:0]      s3_hit;
@@ -513,8 +569,9 @@ module gmp_sched #(
       s3_sel <= '0;
       s3_double <= 1'b0;
       s3_write <= '0;
-      s3_count <= '0;
-      s3_span <= '0;
+      s3_wrap <= '0;
+      s3_base <= '0;
+      s3_base_plus <= '0;
       s3_offset <= '0;
       s3_limit <= '0;
       s3_hit <= '0;
@@ -529,15 +586,10 @@ module gmp_sched #(
       s3_sel <= s2_sel;
       s3_double <= s2_double;
       s3_write <= s2_write;
-      s3_count[0] <= s2_on[0] ? count_first : 5'd0;
-      if (!s2_on[1]) begin
-        s3_count[1] <= 5'd0;
-      end else if (s2_double) begin
-        s3_count[1] <= count_double;
-      end else begin
-        s3_count[1] <= count_second[4:0];
-      end
-      s3_span <= s2_double ? count_second : {1'b0, count_second[4:0]};
+      s3_wrap <= wrap;
+      s3_base <= s2_base;
+      s3_base_plus[0] <= s2_base[0] + 6'd1;
+      s3_base_plus[1] <= s2_base[1] + 6'd1;
       s3_offset <= offset_read;
       s3_limit <= limit_read;
       s3_hit <= offset_hit;
@@ -584,45 +636,104 @@ module gmp_sched #(
     assign accum_table[c] = accum_entry;
   end
 
-  // stage 4: stream offsets
+  // Stage 4: block counts and stream offsets. Stage 3 keeps the wraps and both
+  // candidate bases, so in the loop stage the wraps steer only the accumulator
+  // multiplexers.
+  logic [4:0]      count_first;
+  logic [5:0]      count_second;
+  logic [1:0][4:0] count;
+  logic [5:0]      span_second;
+
+  assign count_first = s3_wrap[0] ? s3_base_plus[0][4:0] : s3_base[0][4:0];
+  assign count_second = s3_wrap[1] ? s3_base_plus[1] : s3_base[1];
+  assign count[0] = s3_on[0] ? count_first : 5'd0;
+
+  always_comb begin
+    if (!s3_on[1]) begin
+      count[1] = 5'd0;
+    end else if (s3_double) begin
+      count[1] = count_second[4:0] - count_first;
+    end else begin
+      count[1] = count_second[4:0];
+    end
+  end
+
+  assign span_second = s3_double ? count_second : {1'b0, count_second[4:0]};
+
   logic [1:0][12:0] offset_in;
   logic [1:0][12:0] block_start;
   logic [1:0][12:0] block_end;
+  logic [1:0][12:0] table_end;
+  logic [1:0][5:0]  span;
+  logic [1:0][12:0] room;
+  logic [1:0]       short;
 
+  // A double word clamps block 1 over the span of both blocks.
+  assign span[0] = {1'b0, count[0]};
+  assign span[1] = span_second;
+
+  // A short block ends at the limit, or at 0 in a flush. The flush is applied
+  // after the sums rather than to their operands, and the offset table takes
+  // its ends before the flush, since a flush clears every entry anyway.
   for (genvar k = 0; k < 2; k++) begin : g_offset
-    logic [5:0]  span;
-    logic [12:0] room;
+    logic [12:0] offset_live;
     logic [12:0] full_end;
-    logic        short;
 
     always_comb begin
-      if (flush) begin
-        offset_in[k] = '0;
-      end else if (s3_hit[k][0]) begin
-        offset_in[k] = s4_end[0];
+      if (s3_hit[k][0]) begin
+        offset_live = s4_end[0];
       end else if (s3_hit[k][1]) begin
-        offset_in[k] = s4_end[1];
+        offset_live = s4_end[1];
       end else begin
-        offset_in[k] = s3_offset[k];
+        offset_live = s3_offset[k];
       end
     end
 
-    // A double word clamps block 1 over the span of both blocks.
-    if (k == 0) begin : g_span_first
-      assign span = {1'b0, s3_count[0]};
-    end else begin : g_span_second
-      assign span = s3_span;
-    end
+    assign room[k] = s3_limit[k] - offset_live;
+    assign full_end = offset_live + {7'b0, span[k]};
+    assign short[k] = LIMITED && (room[k] < {7'b0, span[k]});
+    assign offset_in[k] = flush ? 13'd0 : offset_live;
+    assign table_end[k] = short[k] ? s3_limit[k] : full_end;
 
-    // A short block ends at the limit, or at 0 in a flush.
-    assign room = s3_limit[k] - offset_in[k];
-    assign full_end = offset_in[k] + {7'b0, span};
-    assign short = LIMITED && (flush || (room < {7'b0, span}));
-    assign block_end[k] = short ? (flush ? 13'd0 : s3_limit[k]) : full_end;
+    always_comb begin
+      if (flush) begin
+        block_end[k] = LIMITED ? 13'd0 : {7'b0, span[k]};
+      end else begin
+        block_end[k] = table_end[k];
+      end
+    end
   end
 
   assign block_start[0] = offset_in[0];
   assign block_start[1] = s3_double ? block_end[0] : offset_in[1];
+
+  // Block bytes, taken from the room and the spans rather than from the block
+  // ends. Both blocks of a double word see the same offset and limit, and a
+  // short block 0 makes block 1 short too.
+  logic [1:0][4:0] bytes;
+  logic [4:0]      span_gap;
+
+  assign span_gap = 5'(span[1] - span[0]);
+
+  for (genvar k = 0; k < 2; k++) begin : g_bytes
+    always_comb begin
+      if (flush && LIMITED) begin
+        bytes[k] = 5'd0;
+      end else if (k == 1 && s3_double) begin
+        if (!short[1]) begin
+          bytes[k] = span_gap;
+        end else if (!short[0]) begin
+          bytes[k] = 5'(room[1] - {7'b0, span[0]});
+        end else begin
+          bytes[k] = 5'd0;
+        end
+      end else if (short[k]) begin
+        bytes[k] = room[k][4:0];
+      end else begin
+        bytes[k] = span[k][4:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -640,9 +751,9 @@ module gmp_sched #(
       blk_pstart <= s3_pstart;
       blk_used <= s3_on;
       blk_chan <= s3_chan;
-      blk_count <= s3_count;
-      blk_bytes[0] <= s3_on[0] ? 5'(block_end[0] - block_start[0]) : 5'd0;
-      blk_bytes[1] <= s3_on[1] ? 5'(block_end[1] - block_start[1]) : 5'd0;
+      blk_count <= count;
+      blk_bytes[0] <= s3_on[0] ? bytes[0] : 5'd0;
+      blk_bytes[1] <= s3_on[1] ? bytes[1] : 5'd0;
       blk_offset <= block_start;
       chan_stop <= s3_stop;
       s4_end <= block_end;
@@ -672,9 +783,9 @@ module gmp_sched #(
       if (rst || flush) begin
         offset_entry <= '0;
       end else if (write_first) begin
-        offset_entry <= block_end[0];
+        offset_entry <= table_end[0];
       end else begin
-        offset_entry <= block_end[1];
+        offset_entry <= table_end[1];
       end
     end
 
@@ -744,16 +855,23 @@ module gmp_sched #(
     end
   end
 
-  logic [4:0] e1_chan;
-  logic [4:0] e2_chan;
+  // The Cm read of stage e3 uses a one-hot copy of the channel, so no select
+  // bit drives all of the 24-way multiplexer.
+  logic [4:0]          e1_chan;
+  logic [4:0]          e2_chan;
+  logic [CHANNELS-1:0] e2_hot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       e1_chan <= '0;
       e2_chan <= '0;
+      e2_hot <= CHANNELS'(1);
     end else begin
       e1_chan <= engine_chan;
       e2_chan <= e1_chan;
+      for (int c = 0; c < CHANNELS; c++) begin
+        e2_hot[c] <= e1_chan == 5'(c);
+      end
     end
   end
 
@@ -805,14 +923,22 @@ module gmp_sched #(
   assign engine_q = e3_q;
 
   logic [17:0] e3_cm;
+  logic [17:0] e2_cm;
   logic [4:0]  e3_chan;
+
+  always_comb begin
+    e2_cm = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      e2_cm |= cm_next[c] & {18{e2_hot[c]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       e3_cm <= '0;
       e3_chan <= '0;
     end else begin
-      e3_cm <= cm_next[e2_chan];
+      e3_cm <= e2_cm;
       e3_chan <= e2_chan;
     end
   end
@@ -837,6 +963,7 @@ module gmp_sched #(
   assign e3_rest_b = e3_bit2 ? e3_rest_a - e3_four : e3_rest_a;
 
   logic [QW-1:0] e4_q;
+  logic [15:0]   e4_q_thrice;
   logic [17:0]   e4_cm;
   logic [15:0]   e4_rest;
   logic [1:0]    e4_high;
@@ -846,6 +973,7 @@ module gmp_sched #(
   always_ff @(posedge clk) begin
     if (rst) begin
       e4_q <= '0;
+      e4_q_thrice <= '0;
       e4_cm <= '0;
       e4_rest <= '0;
       e4_high <= '0;
@@ -853,6 +981,7 @@ module gmp_sched #(
       e4_chan <= '0;
     end else begin
       e4_q <= e3_q;
+      e4_q_thrice <= {1'b0, e3_q, 1'b0} + {2'b0, e3_q};
       e4_cm <= e3_cm;
       e4_rest <= e3_rest_b[15:0];
       e4_high <= {e3_bit3, e3_bit2};
@@ -861,19 +990,35 @@ module gmp_sched #(
     end
   end
 
-  logic [15:0]   e4_two;
+  // The last two quotient bits are found together, from the rest less q, 2q
+  // and 3q side by side, so only one subtraction lies before the result.
+  logic [16:0]   e4_less_one;
+  logic [16:0]   e4_less_two;
+  logic [16:0]   e4_less_three;
   logic          e4_bit1;
-  logic [15:0]   e4_rest_a;
   logic          e4_bit0;
   logic [15:0]   e4_rest_b;
   logic [4:0]    e4_base;
   logic [QW-1:0] e4_rem;
 
-  assign e4_two = {1'b0, e4_q, 1'b0};
-  assign e4_bit1 = e4_rest >= e4_two;
-  assign e4_rest_a = e4_bit1 ? e4_rest - e4_two : e4_rest;
-  assign e4_bit0 = e4_rest_a >= {2'b0, e4_q};
-  assign e4_rest_b = e4_bit0 ? e4_rest_a - {2'b0, e4_q} : e4_rest_a;
+  assign e4_less_one = {1'b0, e4_rest} - {3'b0, e4_q};
+  assign e4_less_two = {1'b0, e4_rest} - {2'b0, e4_q, 1'b0};
+  assign e4_less_three = {1'b0, e4_rest} - {1'b0, e4_q_thrice};
+  assign e4_bit1 = !e4_less_two[16];
+  assign e4_bit0 = !e4_less_three[16] || (!e4_less_one[16] && e4_less_two[16]);
+
+  always_comb begin
+    if (!e4_less_three[16]) begin
+      e4_rest_b = e4_less_three[15:0];
+    end else if (!e4_less_two[16]) begin
+      e4_rest_b = e4_less_two[15:0];
+    end else if (!e4_less_one[16]) begin
+      e4_rest_b = e4_less_one[15:0];
+    end else begin
+      e4_rest_b = e4_rest;
+    end
+  end
+
   // A channel with no calendar entry (q = 0) gets base 0. The first period
   // start can come before this engine has reached a newly placed channel,
   // and a base of 16 there would move its stream offset with Cm = 0.
@@ -948,6 +1093,7 @@ module gmp_sched #(
 
   for (genvar k = 0; k < 2; k++) begin : g_first
     logic          first_clk;
+    logic [QW-1:0] q_entry;
     logic [17:0]   cm_entry;
     logic [QW-1:0] rem_entry;
     logic [4:0]    base_entry;
@@ -961,16 +1107,19 @@ module gmp_sched #(
 
     always_ff @(posedge first_clk) begin
       if (rst) begin
+        q_entry <= '0;
         cm_entry <= '0;
         rem_entry <= '0;
         base_entry <= '0;
       end else begin
+        q_entry <= e5_q;
         cm_entry <= e5_cm;
         rem_entry <= e5_rem;
         base_entry <= e5_base;
       end
     end
 
+    assign first_q[k] = q_entry;
     assign first_cm[k] = cm_entry;
     assign first_rem[k] = rem_entry;
     assign first_base[k] = base_entry;

@@ -242,6 +242,7 @@ module jabiru_gmp #(
   logic                   tx_blk_valid;
   logic                   tx_blk_pstart;
   logic [1:0]             tx_blk_used;
+  logic [1:0][4:0]        tx_blk_chan_ahead;
   logic [1:0][4:0]        tx_blk_chan;
   logic [1:0][4:0]        tx_blk_count;
   logic [1:0][4:0]        tx_blk_bytes;
@@ -270,6 +271,7 @@ module jabiru_gmp #(
     .chan_p           (tx_chan_p),
     .chan_cm          (tx_chan_cm),
     .chan_offset      (tx_chan_offset),
+    .blk_chan_ahead   (tx_blk_chan_ahead),
     .blk_valid        (tx_blk_valid),
     .blk_pstart       (tx_blk_pstart),
     .blk_used         (tx_blk_used),
@@ -298,6 +300,7 @@ module jabiru_gmp #(
     .l_s_ready     (l_s_ready),
     .base          (ln_base),
     .size_log2     (ln_size_log2),
+    .blk_chan_ahead (tx_blk_chan_ahead),
     .blk_valid     (tx_blk_valid),
     .blk_used      (tx_blk_used),
     .blk_chan      (tx_blk_chan),
@@ -413,6 +416,7 @@ module jabiru_gmp #(
     .chan_p           (rx_chan_p),
     .chan_cm          (rx_chan_cm),
     .chan_offset      (rx_chan_offset),
+    .blk_chan_ahead   (),
     .blk_valid        (rx_blk_valid),
     .blk_pstart       (rx_blk_pstart),
     .blk_used         (rx_blk_used),

@@ -50,33 +50,34 @@ module lane_marks (
   assign mult_one = {1'b0, cm};
   assign mult_two = twice_less_p[21] ? cm_twice[18:0] : twice_less_p[18:0];
 
-  always_comb begin
-    if (!thrice_less_2p[21]) begin
-      mult_three = thrice_less_2p[18:0];
-    end else if (!thrice_less_p[21]) begin
-      mult_three = thrice_less_p[18:0];
-    end else begin
-      mult_three = cm_thrice[18:0];
-    end
-  end
+  // The differences are ordered (4 x Cm - 3P is negative whenever 4 x Cm - 2P
+  // is), so each choice is a one-hot AND-OR rather than a priority chain.
+  logic [2:0] three_pick;
+  logic [3:0] four_pick;
+
+  assign three_pick[2] = !thrice_less_2p[21];
+  assign three_pick[1] = thrice_less_2p[21] && !thrice_less_p[21];
+  assign three_pick[0] = thrice_less_p[21];
+
+  assign mult_three = (thrice_less_2p[18:0] & {19{three_pick[2]}})
+                    | (thrice_less_p[18:0] & {19{three_pick[1]}})
+                    | (cm_thrice[18:0] & {19{three_pick[0]}});
 
   // 4 x Cm mod P, and the same less P (negative) for the sums of the next
   // levels, so that each of them is a plain two-operand add
-  always_comb begin
-    if (!four_less_3p[21]) begin
-      mult_four = four_less_3p[18:0];
-      four_gap = four_less_4p[20:0];
-    end else if (!four_less_2p[21]) begin
-      mult_four = four_less_2p[18:0];
-      four_gap = four_less_3p[20:0];
-    end else if (!four_less_p[21]) begin
-      mult_four = four_less_p[18:0];
-      four_gap = four_less_2p[20:0];
-    end else begin
-      mult_four = cm_four[18:0];
-      four_gap = four_less_p[20:0];
-    end
-  end
+  assign four_pick[3] = !four_less_3p[21];
+  assign four_pick[2] = four_less_3p[21] && !four_less_2p[21];
+  assign four_pick[1] = four_less_2p[21] && !four_less_p[21];
+  assign four_pick[0] = four_less_p[21];
+
+  assign mult_four = (four_less_3p[18:0] & {19{four_pick[3]}})
+                   | (four_less_2p[18:0] & {19{four_pick[2]}})
+                   | (four_less_p[18:0] & {19{four_pick[1]}})
+                   | (cm_four[18:0] & {19{four_pick[0]}});
+  assign four_gap = (four_less_4p[20:0] & {21{four_pick[3]}})
+                  | (four_less_3p[20:0] & {21{four_pick[2]}})
+                  | (four_less_2p[20:0] & {21{four_pick[1]}})
+                  | (four_less_p[20:0] & {21{four_pick[0]}});
 
   // Cm = P makes every position data. A larger Cm is clamped the same way.
   assign all_data = (cm != 18'd0) && ({1'b0, cm} >= p);
@@ -165,7 +166,18 @@ module lane_marks (
   assign x3_sum = {1'b0, x1_b} + {1'b0, mult8_b};
   assign x3_less_p = {2'b0, x1_b} + gap8_b;
 
-  logic [3:0][18:0] x_c;
+  // x0 and x1 are ready here, so their interval tests are made a stage early.
+  // One compare per lane is enough, because the end of a lane's interval is
+  // the start of the one before it.
+  logic [1:0][3:0] above_b;
+
+  for (genvar v = 0; v < 4; v++) begin : g_early
+    assign above_b[0][v] = x0_b >= start_r[v];
+    assign above_b[1][v] = x1_b >= start_r[v];
+  end
+
+  logic [3:2][18:0] x_c;
+  logic [1:0][3:0]  above_c;
   logic [3:0][18:0] start_c;
   logic [3:0]       wraps_c;
   logic             all_data_c;
@@ -173,22 +185,21 @@ module lane_marks (
   always_ff @(posedge clk) begin
     if (rst) begin
       x_c <= '0;
+      above_c <= '0;
       start_c <= '0;
       wraps_c <= '0;
       all_data_c <= 1'b0;
     end else begin
-      x_c[0] <= x0_b;
-      x_c[1] <= x1_b;
       x_c[2] <= x2_less_p[20] ? x2_sum[18:0] : x2_less_p[18:0];
       x_c[3] <= x3_less_p[20] ? x3_sum[18:0] : x3_less_p[18:0];
+      above_c <= above_b;
       start_c <= start_r;
       wraps_c <= wraps_r;
       all_data_c <= all_data_b;
     end
   end
 
-  // Interval tests. One compare per lane is enough, because the end of a
-  // lane's interval is the start of the one before it.
+  // interval tests
   logic [15:0] marks_d;
 
   for (genvar u = 0; u < 4; u++) begin : g_group
@@ -197,7 +208,11 @@ module lane_marks (
     for (genvar v = 0; v < 4; v++) begin : g_lane
       logic below;
 
-      assign above[v] = x_c[u] >= start_c[v];
+      if (u < 2) begin : g_early_test
+        assign above[v] = above_c[u][v];
+      end else begin : g_late_test
+        assign above[v] = x_c[u] >= start_c[v];
+      end
       if (v == 0) begin : g_first
         assign below = 1'b0;
       end else begin : g_next

@@ -15,7 +15,9 @@ module tx_pack #(
   input  logic [CHANNELS-1:0][6:0]   base,
   input  logic [CHANNELS-1:0][2:0]   size_log2,
 
-  // schedule, block outputs in cycle n + 4 and marks in cycle n + 6
+  // schedule, block channels in cycle n + 3, block outputs in cycle n + 4
+  // and marks in cycle n + 6
+  input  logic [1:0][4:0]            blk_chan_ahead,
   input  logic                       blk_valid,
   input  logic [1:0]                 blk_used,
   input  logic [1:0][4:0]            blk_chan,
@@ -85,6 +87,23 @@ module tx_pack #(
     end
   end
 
+  // Region of each block, looked up a cycle ahead from the channel that
+  // blk_chan takes next, so the address stage only masks and adds.
+  logic [1:0][6:0] region_base;
+  logic [1:0][6:0] region_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      region_base <= '0;
+      region_mask <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        region_base[k] <= base[blk_chan_ahead[k]];
+        region_mask[k] <= 7'((8'd1 << size_log2[blk_chan_ahead[k]]) - 8'd1);
+      end
+    end
+  end
+
   // read addresses, cycle n + 4
   logic [1:0][3:0]      read_en;
   logic [1:0][3:0][6:0] read_addr;
@@ -94,17 +113,13 @@ module tx_pack #(
   for (genvar k = 0; k < 2; k++) begin : g_address
     logic [1:0] first_column;
     logic [6:0] word;
-    logic [6:0] region_base;
-    logic [6:0] region_mask;
     logic [6:0] word_addr;
     logic [6:0] next_addr;
 
     assign first_column = blk_offset[k][4:3];
     assign word = blk_offset[k][11:5];
-    assign region_base = base[blk_chan[k]];
-    assign region_mask = 7'((8'd1 << size_log2[blk_chan[k]]) - 8'd1);
-    assign word_addr = region_base + (word & region_mask);
-    assign next_addr = region_base + ((word + 7'd1) & region_mask);
+    assign word_addr = region_base[k] + (word & region_mask[k]);
+    assign next_addr = region_base[k] + ((word + 7'd1) & region_mask[k]);
 
     for (genvar col = 0; col < 4; col++) begin : g_column
       logic [1:0] index;
