@@ -1,9 +1,11 @@
 // Cm and Cn per channel and period, for both directions. On transmit, a scan
-// visits one channel a cycle: in the round that starts 32 cycles after a period
-// start it sets the next Cm from the filtered Cn and the region fill, and in
-// every round it tracks the bytes owed by a draining channel, closes its space
-// flag once they are covered, announces the rest and then 0. On receive, Cn
-// follows the received Cm and reaches cl_cn_* through the RX Cm/Cn table.
+// visits one channel a cycle and writes its entries back three cycles later:
+// in the round that starts 32 cycles after a period start it sets the next Cm
+// from the filtered Cn and the region fill, and in every round it tracks the
+// bytes owed by a draining channel, closes its space flag once they are
+// covered, announces the rest and then 0. The count pass rides one scan round
+// and filters Cn from the TX count table. On receive, Cn follows the received
+// Cm and reaches cl_cn_* through the RX Cm/Cn table.
 module cm_cn #(
   parameter int CHANNELS = 32
 ) (
@@ -128,16 +130,18 @@ module cm_cn #(
   logic       announce_start;
   logic       announce_round;
   logic [4:0] scan_chan;
+  logic [4:0] scan_next;
   logic       scan_last;
 
   logic [CHANNELS-1:0] visit_hot;
 
   assign scan_last = 32'(scan_chan) == CHANNELS - 1;
+  assign scan_next = scan_last ? 5'd0 : scan_chan + 5'd1;
 
-  // The round restarts the scan at channel 0. If channel 0 is being visited
-  // now, the start waits one cycle, because a visit in the next cycle would
-  // read its state before this visit has written it.
-  assign announce_start = announce_wait && announce_count == 5'd31 && scan_chan != '0;
+  // The round restarts the scan at channel 0. A visit writes its entries back
+  // at the end of its fourth cycle, so the start waits while channels 0 to 2
+  // are still in flight, or the new visit would read a stale entry.
+  assign announce_start = announce_wait && announce_count == 5'd31 && scan_chan > 5'd2;
 
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
@@ -173,19 +177,18 @@ module cm_cn #(
     end
   end
 
-  // scan visit, first cycle
-  logic [8:0]  fraction_sum;
-  logic [18:0] whole;
-  logic [12:0] region_bytes;
-  logic [12:0] visit_fill;
-  logic [19:0] visit_owed;
-
-  // The scan reads one entry of every table through one-hot AND-OR selects.
-  localparam int SCAN_BITS = 119;
+  // The scan reads one entry of every table through one-hot AND-OR selects,
+  // and the count pass takes its Cn and CH_NOMINAL from the same read.
+  localparam int SCAN_BITS = 145;
 
   logic [CHANNELS-1:0][SCAN_BITS-1:0] scan_entry;
   logic [SCAN_BITS-1:0]               scan_read;
+  logic [SCAN_BITS-1:0]               read_entry;
+  logic                               read_valid;
+  logic                               read_announce;
+  logic [4:0]                         read_chan;
   logic [25:0]                        scan_cn;
+  logic [25:0]                        scan_nominal;
   logic [7:0]                         scan_fraction;
   logic                               scan_fraction_zero;
   logic                               scan_cm_live;
@@ -202,7 +205,7 @@ module cm_cn #(
   logic                               scan_underflow;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_scan_entry
-    assign scan_entry[c] = {cn[c], fraction[c], fraction_zero[c], cm_live[c], chan_cm_zero[c],
+    assign scan_entry[c] = {cn[c], nominal[c], fraction[c], fraction_zero[c], cm_live[c], chan_cm_zero[c],
                             size_log2[c], tx_limit[c], tx_chan_offset[c], owed_zero[c], owed[c], sent[c],
                             tx_chan_p[c], tx_en[c], drain[c], underflow_last[c]};
   end
@@ -214,9 +217,30 @@ module cm_cn #(
     end
   end
 
-  assign {scan_cn, scan_fraction, scan_fraction_zero, scan_cm_live, scan_chan_cm_zero,
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      read_entry <= '0;
+      read_valid <= 1'b0;
+      read_announce <= 1'b0;
+      read_chan <= '0;
+    end else begin
+      read_entry <= scan_read;
+      read_valid <= 1'b1;
+      read_announce <= announce_round;
+      read_chan <= scan_chan;
+    end
+  end
+
+  assign {scan_cn, scan_nominal, scan_fraction, scan_fraction_zero, scan_cm_live, scan_chan_cm_zero,
           scan_size_log2, scan_limit, scan_offset, scan_owed_zero, scan_owed, scan_sent,
-          scan_p, scan_enabled, scan_drain, scan_underflow} = scan_read;
+          scan_p, scan_enabled, scan_drain, scan_underflow} = read_entry;
+
+  // scan visit, first sum
+  logic [8:0]  fraction_sum;
+  logic [18:0] whole;
+  logic [12:0] region_bytes;
+  logic [12:0] visit_fill;
+  logic [19:0] visit_owed;
 
   assign fraction_sum = {1'b0, scan_cn[7:0]} + {1'b0, scan_fraction_zero ? 8'd0 : scan_fraction};
   assign whole = {1'b0, scan_cn[25:8]} + {18'b0, fraction_sum[8]};
@@ -233,7 +257,7 @@ module cm_cn #(
   logic        v2_minus;
   logic [12:0] v2_fill;
   logic [18:0] v2_owed;
-  logic [18:0] v2_p;
+  logic [17:0] v2_ceiling;
   logic        v2_enabled;
   logic        v2_drain;
   logic        v2_idle;
@@ -252,23 +276,23 @@ module cm_cn #(
       v2_minus <= 1'b0;
       v2_fill <= '0;
       v2_owed <= '0;
-      v2_p <= '0;
+      v2_ceiling <= '0;
       v2_enabled <= 1'b0;
       v2_drain <= 1'b0;
       v2_idle <= 1'b0;
       v2_underflow <= 1'b0;
       v2_cn <= '0;
     end else begin
-      v2_valid <= 1'b1;
-      v2_announce <= announce_round;
-      v2_chan <= scan_chan;
+      v2_valid <= read_valid;
+      v2_announce <= read_announce;
+      v2_chan <= read_chan;
       v2_whole <= whole;
       v2_fraction <= fraction_sum[7:0];
       v2_plus <= visit_fill > region_bytes - {2'b0, region_bytes[12:2]};
       v2_minus <= visit_fill < {2'b0, region_bytes[12:2]};
       v2_fill <= visit_fill;
       v2_owed <= visit_owed[19] ? 19'd0 : visit_owed[18:0];
-      v2_p <= scan_p;
+      v2_ceiling <= (scan_p > 19'h3FFFF) ? 18'h3FFFF : scan_p[17:0];
       v2_enabled <= scan_enabled;
       v2_drain <= scan_drain;
       v2_idle <= !scan_cm_live && scan_chan_cm_zero;
@@ -277,7 +301,7 @@ module cm_cn #(
     end
   end
 
-  // scan visit, second cycle
+  // scan visit, announced Cm
   logic [18:0] cm_ceiling;
   logic [19:0] adjusted;
   logic [18:0] regular_cm;
@@ -287,7 +311,7 @@ module cm_cn #(
   logic        covered;
   logic        empty;
 
-  assign cm_ceiling = (v2_p > 19'h3FFFF) ? 19'h3FFFF : v2_p;
+  assign cm_ceiling = {1'b0, v2_ceiling};
   assign adjusted = {1'b0, v2_whole} + {19'b0, v2_plus} - {19'b0, v2_minus};
 
   always_comb begin
@@ -324,6 +348,48 @@ module cm_cn #(
     end
   end
 
+  // The bytes owed after this visit are selected alongside the Cm, from sums
+  // that do not wait for the clamps. Within the limits the drain Cm plus the
+  // bytes owed is just the fill.
+  logic [18:0] owed_ceiling;
+  logic [18:0] owed_adjusted;
+  logic [18:0] regular_owed;
+  logic [18:0] drain_owed;
+  logic [18:0] next_owed;
+
+  assign owed_ceiling = v2_owed + cm_ceiling;
+  assign owed_adjusted = v2_owed + v2_whole + {18'b0, v2_plus} - {18'b0, v2_minus};
+
+  always_comb begin
+    if (adjusted[19]) begin
+      regular_owed = v2_owed;
+    end else if (adjusted[18:0] > cm_ceiling) begin
+      regular_owed = owed_ceiling;
+    end else begin
+      regular_owed = owed_adjusted;
+    end
+  end
+
+  always_comb begin
+    if (leftover[19]) begin
+      drain_owed = v2_owed;
+    end else if (leftover[18:0] > cm_ceiling) begin
+      drain_owed = owed_ceiling;
+    end else begin
+      drain_owed = {6'b0, v2_fill};
+    end
+  end
+
+  always_comb begin
+    if (!v2_announce || !v2_enabled) begin
+      next_owed = v2_owed;
+    end else if (v2_drain) begin
+      next_owed = drain_owed;
+    end else begin
+      next_owed = regular_owed;
+    end
+  end
+
   assign covered = {6'b0, v2_fill} >= v2_owed;
   assign empty = v2_owed == '0 && v2_fill == '0 && v2_idle;
 
@@ -338,25 +404,65 @@ module cm_cn #(
     end
   end
 
+  logic        v3_valid;
+  logic        v3_announce;
+  logic [4:0]  v3_chan;
+  logic [18:0] v3_owed;
+  logic [7:0]  v3_fraction;
+  logic        v3_close;
+  logic        v3_empty;
+  logic [17:0] v3_cm;
+
+  (* keep *)
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
       tx_cmcn_wen <= 1'b0;
       tx_cmcn_waddr <= '0;
       tx_cmcn_wdata <= '0;
+      v3_valid <= 1'b0;
+      v3_owed <= '0;
+      v3_fraction <= '0;
+      v3_close <= 1'b0;
+      v3_empty <= 1'b0;
     end else begin
       tx_cmcn_wen <= v2_announce;
       tx_cmcn_waddr <= v2_chan;
       tx_cmcn_wdata <= {drained[v2_chan] && (v2_drain || !v2_enabled), v2_underflow, v2_cn, announce_cm};
+      v3_valid <= v2_valid;
+      v3_owed <= next_owed;
+      v3_fraction <= v2_drain ? 8'd0 : v2_fraction;
+      v3_close <= v2_drain && covered;
+      v3_empty <= empty;
+    end
+  end
+
+  // The entries take their own copy of the announced Cm and channel, so that
+  // the table write registers can sit at the macro. The keep attribute stops
+  // synthesis from merging the copies again.
+  (* keep *)
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      v3_announce <= 1'b0;
+      v3_chan <= '0;
+      v3_cm <= '0;
+    end else begin
+      v3_announce <= v2_announce;
+      v3_chan <= v2_chan;
+      v3_cm <= announce_cm;
     end
   end
 
   // count pass: after the client's sweep and our own table sweep
+  // The pass issues each count read one cycle ahead of the scan visit of that
+  // channel, so the count arrives with the channel's Cn in the read stage. It
+  // starts only when the scan is about to wrap, and never in the announce
+  // wait, because the round restart would break that order.
   logic       count_flag;
   logic       count_flag_before;
   logic       count_armed;
   logic       count_seen;
   logic       count_active;
-  logic [4:0] count_chan;
+  logic       count_begin;
 
   sync_cell #(.WIDTH(1), .STAGES(2)) u_count_flag_sync (
     .clk (l_clk),
@@ -364,13 +470,15 @@ module cm_cn #(
     .q   (count_flag)
   );
 
+  assign count_begin = count_armed && count_seen && !count_flag && !count_flag_before
+                       && !tx_cmcn_sweep && !announce_wait && scan_last;
+
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
       count_flag_before <= 1'b0;
       count_armed <= 1'b0;
       count_seen <= 1'b0;
       count_active <= 1'b0;
-      count_chan <= '0;
     end else begin
       count_flag_before <= count_flag;
       if (tx_pstart_q) begin
@@ -378,19 +486,15 @@ module cm_cn #(
         count_seen <= 1'b0;
         count_active <= 1'b0;
       end else if (count_active) begin
-        if (count_flag) begin
+        if (count_flag || 32'(scan_next) == CHANNELS - 1) begin
           count_active <= 1'b0;
-        end else begin
-          count_active <= (32'(count_chan) != CHANNELS - 1);
-          count_chan <= count_chan + 5'd1;
         end
       end else if (count_armed) begin
         if (count_flag) begin
           count_seen <= 1'b1;
-        end else if (count_seen && !count_flag_before && !tx_cmcn_sweep && !announce_wait) begin
+        end else if (count_begin) begin
           count_armed <= 1'b0;
           count_active <= 1'b1;
-          count_chan <= '0;
         end
       end
     end
@@ -401,75 +505,73 @@ module cm_cn #(
       tx_count_ren <= 1'b0;
       tx_count_raddr <= '0;
     end else begin
-      tx_count_ren <= count_active && !count_flag;
-      tx_count_raddr <= count_chan;
+      tx_count_ren <= (count_active && !count_flag) || count_begin;
+      tx_count_raddr <= scan_next;
     end
   end
 
+  // Cn filter
+  // The arithmetic shift of (count x 256 - Cn) by 4 equals count x 16 minus
+  // Cn / 16 rounded up, so we add three terms in one carry chain.
   logic        b1_valid;
-  logic [4:0]  b1_chan;
+  logic [26:0] count_filtered;
   logic        b2_valid;
+  logic        b2_drain;
   logic [4:0]  b2_chan;
-  logic [26:0] b2_diff;
-  logic [25:0] b2_nominal;
+  logic [26:0] b2_filtered;
   logic [25:0] b2_low;
   logic [25:0] b2_high;
-  logic [25:0] b2_cn;
+  logic [25:0] cn_update;
+  logic        b3_valid;
+  logic        b3_drain;
+  logic [4:0]  b3_chan;
+  logic [25:0] b3_cn;
+
+  assign count_filtered = {5'b0, tx_count_rdata[17:0], 4'b0} + {1'b0, scan_cn}
+                          - {5'b0, scan_cn[25:4]} - {26'b0, scan_cn[3:0] != '0};
 
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
       b1_valid <= 1'b0;
-      b1_chan <= '0;
+      b2_valid <= 1'b0;
+      b2_drain <= 1'b0;
+      b2_chan <= '0;
+      b2_filtered <= '0;
+      b2_low <= '0;
+      b2_high <= '0;
     end else begin
       b1_valid <= tx_count_ren;
-      b1_chan <= tx_count_raddr;
+      b2_valid <= b1_valid && scan_enabled;
+      b2_drain <= scan_drain;
+      b2_chan <= read_chan;
+      b2_filtered <= count_filtered;
+      b2_low <= scan_nominal - {10'b0, scan_nominal[25:10]};
+      b2_high <= scan_nominal + {10'b0, scan_nominal[25:10]};
     end
   end
-
-  logic [25:0] count_cn;
-  logic [25:0] count_nominal;
 
   always_comb begin
-    count_cn = '0;
-    count_nominal = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (b1_chan == 5'(c)) begin
-        count_cn = count_cn | cn[c];
-        count_nominal = count_nominal | nominal[c];
-      end
-    end
-  end
-
-  always_ff @(posedge l_clk) begin
-    if (l_rst) begin
-      b2_valid <= 1'b0;
-      b2_chan <= '0;
-      b2_diff <= '0;
-      b2_nominal <= '0;
-      b2_cn <= '0;
-    end else begin
-      b2_valid <= b1_valid;
-      b2_chan <= b1_chan;
-      b2_diff <= {1'b0, tx_count_rdata[17:0], 8'b0} - {1'b0, count_cn};
-      b2_nominal <= count_nominal;
-      b2_cn <= count_cn;
-    end
-  end
-
-  logic [26:0] filtered;
-  logic [25:0] cn_update;
-
-  assign b2_low = b2_nominal - {10'b0, b2_nominal[25:10]};
-  assign b2_high = b2_nominal + {10'b0, b2_nominal[25:10]};
-  assign filtered = {1'b0, b2_cn} + {{4{b2_diff[26]}}, b2_diff[26:4]};
-
-  always_comb begin
-    if (filtered[26] || filtered[25:0] < b2_low) begin
+    if (b2_filtered[26] || b2_filtered[25:0] < b2_low) begin
       cn_update = b2_low;
-    end else if (filtered[25:0] > b2_high) begin
+    end else if (b2_filtered[25:0] > b2_high) begin
       cn_update = b2_high;
     end else begin
-      cn_update = filtered[25:0];
+      cn_update = b2_filtered[25:0];
+    end
+  end
+
+  // The new Cn is registered once before it fans out to every entry.
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      b3_valid <= 1'b0;
+      b3_drain <= 1'b0;
+      b3_chan <= '0;
+      b3_cn <= '0;
+    end else begin
+      b3_valid <= b2_valid;
+      b3_drain <= b2_drain;
+      b3_chan <= b2_chan;
+      b3_cn <= cn_update;
     end
   end
 
@@ -480,9 +582,9 @@ module cm_cn #(
   logic [1:0]  block_on;
   logic [5:0]  block_both;
 
-  assign cm_write = l_rst ? 27'd0 : {announce_cm, v2_drain ? 8'd0 : v2_fraction, announce_cm != '0};
-  assign owed_write = l_rst ? 19'd0 : v2_owed + (v2_announce ? {1'b0, announce_cm} : 19'd0);
-  assign cn_write = l_rst ? 26'd0 : cn_update;
+  assign cm_write = l_rst ? 27'd0 : {v3_cm, v3_fraction, v3_cm != '0};
+  assign owed_write = l_rst ? 19'd0 : v3_owed;
+  assign cn_write = l_rst ? 26'd0 : b3_cn;
   assign block_on = {2{tx_blk_valid}} & tx_blk_used;
   assign block_both = {1'b0, tx_blk_count[0]} + {1'b0, tx_blk_count[1]};
 
@@ -497,6 +599,7 @@ module cm_cn #(
     logic       cm_enable;
     logic       owed_enable;
     logic       cn_enable;
+    logic       count_write;
     logic       cm_clk;
     logic       owed_clk;
     logic       cn_clk;
@@ -504,7 +607,7 @@ module cm_cn #(
     logic [5:0] sent_now;
 
     assign visit = visit_hot[c];
-    assign finish = v2_valid && v2_chan == 5'(c);
+    assign finish = v3_valid && v3_chan == 5'(c);
     assign resume = drain_before[c] && !drain[c];
     assign clear = l_rst || !tx_en[c];
     assign load_nominal = !tx_en[c] || resume;
@@ -534,7 +637,7 @@ module cm_cn #(
     end
 
     // next Cm, carried fraction and a nonzero flag
-    assign cm_enable = clear || (finish && v2_announce && !resume);
+    assign cm_enable = clear || (finish && v3_announce && !resume);
 
     clock_gate u_cm_gate (
       .clk         (l_clk),
@@ -579,7 +682,12 @@ module cm_cn #(
     end
 
     // filtered Cn
-    assign cn_enable = l_rst || load_nominal || (b2_valid && b2_chan == 5'(c));
+    // The filter result is three cycles old when it is written. We drop it
+    // for a channel that was disabled at the read, whose CH_NOMINAL may not
+    // have been loaded yet, and for one that has resumed since, which must
+    // keep the CH_NOMINAL that the resume loaded.
+    assign count_write = b3_valid && b3_chan == 5'(c) && (drain[c] || !b3_drain);
+    assign cn_enable = l_rst || load_nominal || count_write;
 
     clock_gate u_cn_gate (
       .clk         (l_clk),
@@ -601,12 +709,12 @@ module cm_cn #(
       end else begin
         drain_before[c] <= drain[c];
 
-        // Only a visit that saw the drain in its first cycle may close the
-        // space flag. One that saw it later has announced a regular Cm that
-        // its covered compare leaves out.
+        // Only a visit that read the drain bit may close the space flag. One
+        // that saw it later has announced a regular Cm that its covered
+        // compare leaves out.
         if (!drain[c]) begin
           hold[c] <= 1'b0;
-        end else if (finish && v2_drain && covered) begin
+        end else if (finish && v3_close) begin
           hold[c] <= 1'b1;
         end
         if (!tx_en[c]) begin
@@ -616,8 +724,8 @@ module cm_cn #(
           candidate[c] <= 1'b0;
           drained[c] <= 1'b0;
         end else if (finish) begin
-          candidate[c] <= hold[c] && empty;
-          drained[c] <= drained[c] || (candidate[c] && hold[c] && empty);
+          candidate[c] <= hold[c] && v3_empty;
+          drained[c] <= drained[c] || (candidate[c] && hold[c] && v3_empty);
         end
       end
     end
@@ -676,7 +784,8 @@ module cm_cn #(
 
   // RX Cn filter, in two cycles. The count table entry is written in the
   // first and the Cm/Cn entry in the second, which also reads its Cm back
-  // from the count table's write data.
+  // from the count table's write data. The channel's own Cn entry follows
+  // one cycle later from the Cm/Cn write data.
   logic [CHANNELS-1:0][25:0] rx_cn;
   logic [CHANNELS-1:0]       rx_live;
   logic [17:0]               rx_cm_now;
@@ -722,13 +831,14 @@ module cm_cn #(
   end
 
   logic [17:0] rx_cm_read;
-  logic [26:0] rx_diff;
   logic [26:0] rx_filtered;
   logic [25:0] rx_cn_new;
 
+  // As on transmit, the shift of (Cm x 256 - Cn) by 3 is Cm x 32 minus Cn / 8
+  // rounded up, which takes one carry chain.
   assign rx_cm_read = rx_count_wdata[43:26];
-  assign rx_diff = {1'b0, rx_cm_read, 8'b0} - {1'b0, rx_cn_read};
-  assign rx_filtered = {1'b0, rx_cn_read} + {{3{rx_diff[26]}}, rx_diff[26:3]};
+  assign rx_filtered = {4'b0, rx_cm_read, 5'b0} + {1'b0, rx_cn_read}
+                       - {4'b0, rx_cn_read[25:3]} - {26'b0, rx_cn_read[2:0] != '0};
 
   // The filter also runs on a Cm of 0 and while RX_EN is low, so Cn decays
   // towards 0 and restarts from Cm x 256 only when Cm leaves 0.
@@ -737,25 +847,6 @@ module cm_cn #(
       rx_cn_new = {rx_cm_read, 8'b0};
     end else begin
       rx_cn_new = rx_filtered[25:0];
-    end
-  end
-
-  logic [26:0] rx_write;
-
-  assign rx_write = l_rst ? 27'd0 : {rx_cn_new, rx_cm_read != '0};
-
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_rx_chan
-    logic rx_clk;
-
-    clock_gate u_rx_gate (
-      .clk         (l_clk),
-      .enable      (l_rst || (rx_count_wen && rx_count_waddr == 5'(c))),
-      .test_enable (test_enable),
-      .gclk        (rx_clk)
-    );
-
-    always_ff @(posedge rx_clk) begin
-      {rx_cn[c], rx_live[c]} <= rx_write;
     end
   end
 
@@ -768,6 +859,25 @@ module cm_cn #(
       rx_cmcn_wen <= rx_count_wen;
       rx_cmcn_waddr <= rx_count_waddr;
       rx_cmcn_wdata <= {2'b0, rx_cn_new, rx_cm_read};
+    end
+  end
+
+  logic [26:0] rx_write;
+
+  assign rx_write = l_rst ? 27'd0 : {rx_cmcn_wdata[43:18], rx_cmcn_wdata[17:0] != '0};
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_rx_chan
+    logic rx_clk;
+
+    clock_gate u_rx_gate (
+      .clk         (l_clk),
+      .enable      (l_rst || (rx_cmcn_wen && rx_cmcn_waddr == 5'(c))),
+      .test_enable (test_enable),
+      .gclk        (rx_clk)
+    );
+
+    always_ff @(posedge rx_clk) begin
+      {rx_cn[c], rx_live[c]} <= rx_write;
     end
   end
 
