@@ -206,8 +206,11 @@ module jabiru_gmp_tb;
   logic                ahb_hresp;
   logic                ahb_irq;
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // A second slave on the bus can hold hready low in its own data phase
+  logic other_phase = 1'b0;
+  logic other_ready = 1'b1;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
 
   jabiru_gmp dut (
     .lclk_a         (lclk_a),
@@ -330,6 +333,7 @@ module jabiru_gmp_tb;
   int written_cal_chan[MAX_ENTRIES];
   bit written_tx_en[CHANNELS];
   bit written_rx_en[CHANNELS];
+  int written_base[CHANNELS];
   int written_size_log2[CHANNELS];
   int written_nominal[CHANNELS];
 
@@ -350,7 +354,7 @@ module jabiru_gmp_tb;
 
   // Client ingress model
 
-  typedef enum int {STREAM_CHECKED, STREAM_RELOCK, STREAM_UNCHECKED} stream_state_t;
+  typedef enum int {STREAM_CHECKED, STREAM_RELOCK, STREAM_UNCHECKED, STREAM_GAPS} stream_state_t;
 
   bit     client_on[CHANNELS];
   longint accepted_words[CHANNELS];
@@ -365,6 +369,8 @@ module jabiru_gmp_tb;
   bit     client_force_active = 1'b0;
   bit     client_force_accepted = 1'b0;
   bit     client_after_srst = 1'b0;
+  bit     client_full_pending = 1'b0;
+  int     client_full_chan = 0;
 
   function automatic longint accepted_bytes(int c);
     return accepted_words[c] * WORD_BYTES;
@@ -409,6 +415,15 @@ module jabiru_gmp_tb;
         client_valid = 1'b1;
         client_chan = client_force_chan;
       end
+    end
+
+    // a word sent against a low space flag, which the block must drop
+    if (!client_valid && client_full_pending && !cl_in_space[client_full_chan]) begin
+      client_full_pending = 1'b0;
+      client_force_active = 1'b1;
+      client_force_accepted = 1'b0;
+      client_valid = 1'b1;
+      client_chan = client_full_chan;
     end
 
     if (!client_valid && !random_percent(client_idle_percent)) begin
@@ -503,6 +518,9 @@ module jabiru_gmp_tb;
   longint     framer_cycle = 0;
   longint     framer_word = 0;
   longint     framer_period_words = 160;
+  longint     framer_cut_words = 0;
+  longint     framer_extra_words = 0;
+  bit         late_period_ok = 1'b0;
   bit         framer_in_reset = 1'b0;
   tx_expect_t tx_expect[$];
   int         tx_periods = 0;
@@ -557,6 +575,7 @@ module jabiru_gmp_tb;
   bit         rx_latest_valid[CHANNELS];
   int         rx_cn[CHANNELS];
   bit         rx_in_period = 1'b0;
+  longint     rx_pstart_cycle = 0;
   // Arrays of queues misbehave in the simulator, so demapped bytes wait in a
   // ring per channel
   localparam int RX_RING = 8192;
@@ -575,6 +594,7 @@ module jabiru_gmp_tb;
   int         generator_chan = 0;
   int         generator_period = 0;
   int         generator_pattern = 0;
+  bit         generator_bad_burst = 1'b0;
   longint     generator_word = 0;
   longint     generator_index = 0;
 
@@ -582,6 +602,7 @@ module jabiru_gmp_tb;
   bit         e2e_on[CHANNELS];
   longint     e2e_index[CHANNELS];
   longint     egress_bytes[CHANNELS];
+  bit         cn_moved[CHANNELS];
   int         partial_words = 0;
   int         last_words = 0;
 
@@ -876,6 +897,7 @@ module jabiru_gmp_tb;
     end
     cn_period_expect();
     rx_schedule.start_period(rx_cm);
+    rx_pstart_cycle = framer_cycle;
     rx_in_period = 1'b1;
     rx_periods++;
   endfunction
@@ -899,7 +921,7 @@ module jabiru_gmp_tb;
           if (mask[lane])
             rx_push(chan, data[8 * (16 * half + lane) +: 8]);
     end
-    if (rx_schedule.period_overrun())
+    if (rx_schedule.period_overrun() && !late_period_ok)
       fail("bench: receive period longer than N x S blocks");
   endfunction
 
@@ -920,6 +942,27 @@ module jabiru_gmp_tb;
       rx_latest[entry.chan] = entry.cm;
       rx_latest_valid[entry.chan] = 1'b1;
     end
+  endfunction
+
+  // Bad JC entries of channels outside the calendar: a long run that
+  // saturates a count, and short runs with the same channel back to back or
+  // one entry apart
+  function automatic void push_bad_entry(int c);
+    jc_entry_t entry;
+    entry.chan = 5'(c);
+    entry.cm = 18'(1000 + c);
+    entry.crc = jc_crc(entry.chan, entry.cm) ^ 8'h80;
+    rx_jc_queue.push_back(entry);
+  endfunction
+
+  function automatic void push_bad_burst();
+    int order[9];
+    generator_bad_burst = 1'b0;
+    repeat (300)
+      push_bad_entry(11);
+    order = '{13, 13, 13, 14, 15, 14, 16, 17, 16};
+    foreach (order[i])
+      push_bad_entry(order[i]);
   endfunction
 
   // Receive words made by the bench alone, for one channel
@@ -967,6 +1010,8 @@ module jabiru_gmp_tb;
       entry.cm = 18'((generator_period + 1 < generator_cm.size()) ? generator_cm[generator_period + 1] : 0);
       entry.crc = jc_crc(entry.chan, entry.cm);
       rx_jc_queue.push_back(entry);
+      if (generator_bad_burst)
+        push_bad_burst();
     end
     generator_word++;
     if (generator_word == framer_period_words) begin
@@ -1013,7 +1058,13 @@ module jabiru_gmp_tb;
     ln_tx_pstart = e.pstart;
 
     framer_word++;
-    if (framer_word == framer_period_words) begin
+
+    // a test may end one period early or late
+    if (framer_word == framer_cut_words) begin
+      framer_cut_words = 0;
+      framer_word = 0;
+    end else if (framer_word == framer_period_words + framer_extra_words) begin
+      framer_extra_words = 0;
       framer_word = 0;
       if (framer_stop_at_end) begin
         framer_on = 1'b0;
@@ -1101,6 +1152,35 @@ module jabiru_gmp_tb;
     return keep != 0 && ((keep + 32'd1) & keep) == 0;
   endfunction
 
+  // A full egress region drops whole 8-byte chunks, so each chunk that does
+  // come out must be the next one of the demapped stream or a later one.
+  function automatic void egress_chunks(logic [255:0] data, logic [31:0] keep, int c);
+    for (int k = 0; k < 4 && keep[8 * k]; k++) begin
+      bit found;
+      found = 1'b0;
+      while (!found && rx_count[c] != 0) begin
+        logic [7:0] chunk[8];
+        int length;
+        length = (rx_count[c] < 8) ? rx_count[c] : 8;
+        found = 1'b1;
+        for (int i = 0; i < length; i++) begin
+          chunk[i] = rx_pop(c);
+          if (keep[8 * k + i] && chunk[i] != data[64 * k + 8 * i +: 8])
+            found = 1'b0;
+        end
+        for (int i = length; i < 8; i++)
+          if (keep[8 * k + i])
+            found = 1'b0;
+      end
+      if (!found) begin
+        fail($sformatf("channel %0d: egress chunk %016x is not a later chunk of the demapped stream", c,
+                       data[64 * k +: 64]));
+        rx_state[c] = STREAM_UNCHECKED;
+        return;
+      end
+    end
+  endfunction
+
   function automatic void egress_word(logic [255:0] data, logic [31:0] keep, int c, logic last);
     logic [7:0] value;
     logic [7:0] expected;
@@ -1116,6 +1196,10 @@ module jabiru_gmp_tb;
       last_words++;
     if (rx_state[c] == STREAM_UNCHECKED)
       return;
+    if (rx_state[c] == STREAM_GAPS) begin
+      egress_chunks(data, keep, c);
+      return;
+    end
     for (int i = 0; i < WORD_BYTES; i++) begin
       if (!keep[i])
         continue;
@@ -1224,6 +1308,7 @@ module jabiru_gmp_tb;
   // AHB-Lite master, single transfers, driven at the falling edge of hclk
 
   realtime ahb_ready_time = -1.0;
+  int      ahb_last_waits = 0;
   int      ahb_wait_max = 0;
   int      ahb_wait_limit = TABLE_WAIT_MAX;
 
@@ -1246,6 +1331,8 @@ module jabiru_gmp_tb;
   logic       drive_hwrite = 1'b0;
   logic [2:0] drive_hsize = 3'd2;
   logic [31:0] drive_hwdata = '0;
+  logic       drive_other_phase = 1'b0;
+  logic       drive_other_ready = 1'b1;
   event       drive_inputs;
 
   always @(drive_inputs) begin
@@ -1258,6 +1345,8 @@ module jabiru_gmp_tb;
     ahb_hwrite = drive_hwrite;
     ahb_hsize = drive_hsize;
     ahb_hwdata = drive_hwdata;
+    other_phase = drive_other_phase;
+    other_ready = drive_other_ready;
   end
 
   // Software and the test sequences. A class keeps them out of line, so
@@ -1405,6 +1494,7 @@ module jabiru_gmp_tb;
         end
         @(negedge hclk);
       end
+      ahb_last_waits = waits;
       if (waits > ahb_wait_max)
         ahb_wait_max = waits;
       if (waits > ahb_wait_limit)
@@ -1431,6 +1521,120 @@ module jabiru_gmp_tb;
       if ((data & mask) != expected)
         fail($sformatf("%s: register %03x reads %08x, expected %08x under mask %08x", what, address,
                        data, expected, mask));
+    endtask
+
+    // Transfers that are not ours. The address phase to another slave comes
+    // first, and ours waits behind that slave's data phase with hready low,
+    // while the other slave's write data would start an apply.
+    task automatic bus_foreign_checks();
+      logic [31:0] enable_value;
+      ahb_read(ADDR_IRQ_ENABLE, enable_value);
+
+      @(negedge hclk);
+      drive_hsel = 1'b0;
+      drive_haddr = ADDR_IRQ_ENABLE;
+      drive_htrans = 2'b10;
+      drive_hwrite = 1'b1;
+      drive_hsize = 3'd2;
+      -> drive_inputs;
+
+      @(negedge hclk);
+      drive_other_phase = 1'b1;
+      drive_other_ready = 1'b0;
+      drive_hwdata = 32'hFFFF_FFFF;
+      drive_hsel = 1'b1;
+      drive_haddr = ADDR_APPLY;
+      drive_htrans = 2'b10;
+      -> drive_inputs;
+      repeat (3) @(negedge hclk);
+      drive_other_ready = 1'b1;
+      -> drive_inputs;
+
+      @(negedge hclk);
+      drive_other_phase = 1'b0;
+      drive_hsel = 1'b0;
+      drive_htrans = 2'b00;
+      drive_hwdata = 32'h0;
+      -> drive_inputs;
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1)
+        fail("APPLY write behind a stalled slave waits");
+
+      // an IDLE transfer with hsel high
+      drive_hsel = 1'b1;
+      drive_haddr = ADDR_IRQ_ENABLE;
+      drive_htrans = 2'b00;
+      drive_hwrite = 1'b1;
+      -> drive_inputs;
+      @(negedge hclk);
+      drive_hsel = 1'b0;
+      drive_hwdata = 32'h1F;
+      -> drive_inputs;
+      @(negedge hclk);
+      drive_hwdata = 32'h0;
+      -> drive_inputs;
+      ahb_ready_time = -1.0;
+
+      ahb_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, enable_value, "IRQ_ENABLE after transfers to another slave");
+      ahb_expect(ADDR_STATUS, 32'h1, 32'h0, "APPLY_BUSY after an APPLY write of 0");
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1, 32'h0, "APPLY_DONE after an APPLY write of 0");
+      begin
+        logic [31:0] unused;
+        ahb_transfer(1'b0, ADDR_ID, '0, unused, 3'd1);
+        if (unused != 0)
+          fail($sformatf("halfword read of ID returns %08x", unused));
+      end
+    endtask
+
+    // Every settings register reads back what software wrote
+    task automatic registers_read_back();
+      logic [31:0] value;
+      value = '0;
+      value[0] = written_rate_b;
+      value[15:8] = 8'(written_slot_blocks);
+      ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, value, "CTRL read back");
+      for (int i = 0; i < 20; i++) begin
+        value = '0;
+        for (int k = 0; k < 4; k++) begin
+          value[8 * k + 7] = written_cal_used[4 * i + k];
+          value[8 * k +: 5] = 5'(written_cal_chan[4 * i + k]);
+        end
+        ahb_expect(addr_cal(i), 32'hFFFF_FFFF, value, $sformatf("CAL[%0d] read back", i));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        value = '0;
+        value[6:0] = 7'(written_base[c]);
+        value[10:8] = 3'(written_size_log2[c]);
+        value[16] = written_tx_en[c];
+        value[17] = written_rx_en[c];
+        ahb_expect(addr_ch_cfg(c), 32'hFFFF_FFFF, value, $sformatf("CH_CFG[%0d] read back", c));
+        ahb_expect(addr_ch_nominal(c), 32'hFFFF_FFFF, 32'(written_nominal[c]),
+                   $sformatf("CH_NOMINAL[%0d] read back", c));
+      end
+    endtask
+
+    // Settings written while APPLY_BUSY is high are ignored
+    task automatic busy_writes_ignored();
+      logic [31:0] value;
+      int polls;
+      ahb_write(ADDR_APPLY, 32'h1);
+      ahb_write(ADDR_CTRL, {16'd0, 8'(written_slot_blocks + 1), 7'd0, !written_rate_b});
+      ahb_write(addr_cal(0), ~32'h0);
+      ahb_write(addr_ch_cfg(0), 32'h0000_0733);
+      ahb_write(addr_ch_nominal(0), 32'h0123_4567);
+      ahb_write(ADDR_DRAIN, 32'h1);
+      ahb_read(ADDR_APPLY, value);
+      if (!value[0])
+        fail("APPLY reads idle right after the apply, so the busy writes were not checked");
+      polls = 0;
+      do begin
+        ahb_read(ADDR_STATUS, value);
+        polls++;
+      end while (value[0] && polls < 200);
+      ahb_write(ADDR_IRQ_STATUS, 32'h1);
+      mirror_apply();
+      ahb_expect(ADDR_DRAIN, 32'hFFFF_FFFF, 32'h0, "DRAIN written while APPLY_BUSY");
+      registers_read_back();
     endtask
 
     // Software sequences
@@ -1476,6 +1680,7 @@ module jabiru_gmp_tb;
       ahb_write(addr_ch_cfg(c), value);
       written_tx_en[c] = cfg_tx_en[c];
       written_rx_en[c] = cfg_rx_en[c];
+      written_base[c] = cfg_base[c];
       written_size_log2[c] = cfg_size_log2[c];
     endtask
 
@@ -1587,6 +1792,10 @@ module jabiru_gmp_tb;
       end while ((value & channels) != channels && $realtime < limit);
       if ((value & channels) != channels) begin
         fail($sformatf("DRAINED reads %08x waiting for %08x", value, channels));
+        for (int c = 0; c < CHANNELS; c++)
+          if (channels[c] && !value[c] && tx_state[c] == STREAM_CHECKED)
+            $display("channel %0d: %0d of %0d client bytes on the line, last Cm %0d", c,
+                     tx_next_index[c], accepted_bytes(c), announced[c]);
         return;
       end
       for (int c = 0; c < CHANNELS; c++) begin
@@ -1616,6 +1825,19 @@ module jabiru_gmp_tb;
         return;
       end
       wait_line_cycles(40);
+
+      // the TX table of a drained channel shows Cm 0 and its drained bit
+      if (framer_on && channels != 0) begin
+        int c;
+        c = 0;
+        while (c < CHANNELS - 1 && !(channels[c] && app_tx_en[c]))
+          c++;
+        wait_tx_periods(1);
+        wait_line_cycles(120);
+        ahb_expect(addr_tx_table_lo(c), 32'h3FFFF, 32'h0, $sformatf("TX_TABLE Cm of drained channel %0d", c));
+        ahb_expect(addr_tx_table_hi(c), 32'h3000, 32'h2000, $sformatf("TX_TABLE flags of drained channel %0d", c));
+      end
+
       for (int c = 0; c < CHANNELS; c++) begin
         if (!channels[c] || rx_state[c] != STREAM_CHECKED)
           continue;
@@ -1700,6 +1922,7 @@ module jabiru_gmp_tb;
           if (status[1] != rate_b)
             fail("STATUS.RATE_ACTIVE does not follow the new rate");
           start_framer(rate_b);
+          wait_line_cycles(64);
         end
         for (int c = 0; c < CHANNELS; c++) begin
           cfg_tx_en[c] = keep_tx[c];
@@ -1708,6 +1931,7 @@ module jabiru_gmp_tb;
             write_channel(c);
         end
       end
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h0, "PERIOD_ERROR once the new calendar runs");
       ahb_write(ADDR_IRQ_STATUS, 32'h1F);
       resume(next_channels);
       clients_on(next_channels);
@@ -1843,6 +2067,7 @@ module jabiru_gmp_tb;
     task automatic reapply_after_reset();
       write_settings();
       apply();
+      ahb_expect(ADDR_STATUS, 32'hC, 32'h0, "STATUS in-reset bits after the reset");
     endtask
 
     task automatic hclk_reset(real length);
@@ -1877,12 +2102,17 @@ module jabiru_gmp_tb;
     endtask
 
     task automatic line_reset(real length);
+      realtime release_time;
       for (int c = 0; c < CHANNELS; c++) begin
         relock_low[c] = accepted_words[c];
         rx_state[c] = STREAM_CHECKED;
       end
       set_resets(1'b0, srst_n, hrst_n);
-      #(length);
+      release_time = $realtime + length;
+      #(length / 2.0);
+      if (hrst_n)
+        ahb_expect(ADDR_STATUS, 32'hC, 32'h4, "LINE_IN_RESET while lrst_n is low");
+      #(release_time - $realtime);
       if (framer_rate_b)
         @(posedge lclk_b);
       else
@@ -1906,6 +2136,7 @@ module jabiru_gmp_tb;
 
     task automatic client_reset(real length, int force_chan);
       logic [31:0] value;
+      realtime release_time;
       bit [CHANNELS-1:0] all;
 
       srst_zero_window = 1'b0;
@@ -1927,7 +2158,11 @@ module jabiru_gmp_tb;
       client_force_accepted = 1'b0;
       @(negedge sclk);
       set_resets(lrst_n, 1'b0, hrst_n);
-      #(length);
+      release_time = $realtime + length;
+      #(length / 2.0);
+      if (hrst_n)
+        ahb_expect(ADDR_STATUS, 32'hC, 32'h8, "CLIENT_IN_RESET while srst_n is low");
+      #(release_time - $realtime);
       @(posedge sclk);
       #(0.05);
       set_resets(lrst_n, 1'b1, hrst_n);
@@ -2102,7 +2337,7 @@ module jabiru_gmp_tb;
       reconfigure(1'b0, none, 1'b0);
       stop_framer();
       e2e_on[5] = 1'b0;
-      generator_cm = '{0, 131090, 0};
+      generator_cm = '{0, 131090, 0, 1000, 0};
       generator_chan = 5;
       generator_pattern = 7;
       generator_period = 0;
@@ -2112,21 +2347,46 @@ module jabiru_gmp_tb;
       framer_density = 66;
       partial_words = 0;
       last_words = 0;
+      generator_bad_burst = 1'b1;
       framer_generate = 1'b1;
       framer_on = 1'b1;
       wait_rx_periods(2);
+
+      // the table holds the new period once its sweep has written it
+      wait_line_cycles(120);
       ahb_read(addr_rx_table_lo(5), value);
       ahb_expect(addr_rx_table_hi(5), 32'h3FFFF, 32'd131090, "received Cm in force with bit 17 set");
       wait_rx_periods(1);
       wait_line_cycles(3000);
-      framer_on = 1'b0;
-      framer_generate = 1'b0;
       if (rx_count[5] != 0)
         fail($sformatf("channel 5 keeps %0d bytes after a received Cm of 0", rx_count[5]));
       if (partial_words != 1 || last_words != 1)
         fail($sformatf("%0d partial and %0d last words after a Cm of 0, expected one of each",
                        partial_words, last_words));
       ahb_expect(ADDR_RX_EMPTY, 32'h1 << 5, 32'h1 << 5, "RX_EMPTY of channel 5");
+
+      // a second stop whose final word is one whole chunk
+      wait_rx_periods(2);
+      wait_line_cycles(3000);
+      framer_on = 1'b0;
+      framer_generate = 1'b0;
+      if (rx_count[5] != 0)
+        fail($sformatf("channel 5 keeps %0d bytes after its second Cm of 0", rx_count[5]));
+      if (partial_words != 2 || last_words != 2)
+        fail($sformatf("%0d partial and %0d last words after two stops, expected two of each",
+                       partial_words, last_words));
+
+      // error counts of the bad burst, the first one saturated
+      begin
+        int counts[7][2];
+        counts = '{'{11, 255}, '{13, 3}, '{14, 2}, '{15, 1}, '{16, 2}, '{17, 1}, '{12, 0}};
+        foreach (counts[i])
+          ahb_expect(addr_rx_table_lo(counts[i][0]), 32'h3FC_0000, 32'(counts[i][1]) << 18,
+                     $sformatf("RX JC error count of channel %0d after the bad burst", counts[i][0]));
+      end
+      ahb_expect(ADDR_JC_ERROR, 32'hFFFF_FFFF, 32'h3E800, "JC_ERROR after the bad burst");
+      ahb_write(ADDR_JC_ERROR, 32'hFFFF_FFFF);
+      ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_JC_ERROR);
       final_checks(32'h0);
     endtask
 
@@ -2178,6 +2438,16 @@ module jabiru_gmp_tb;
         if (uncovered == 0 && period > 4)
           break;
       end
+
+      // the full-rate channel overruns its egress region
+      rx_state[7] = STREAM_GAPS;
+      e2e_on[7] = 1'b0;
+      sink_ready_percent = 0;
+      wait_line_cycles(300);
+      sink_ready_percent = 100;
+      wait_line_cycles(400);
+      ahb_expect(ADDR_RX_OVERFLOW, 32'hFFFF_FFFF, 32'h80, "RX_OVERFLOW after a stall of the full-rate channel");
+      ahb_write(ADDR_RX_OVERFLOW, 32'h80);
       drain(32'h80, 1'b0);
 
       for (int size = 2; size <= 7; size++)
@@ -2207,6 +2477,13 @@ module jabiru_gmp_tb;
         end
         if (cm != 0 && (cm - cn / 256 < -1 || cm - cn / 256 > 2))
           fail($sformatf("TX_TABLE of channel %0d: Cm %0d does not belong with Cn %0d", c, cm, cn));
+        if (app_tx_en[c]) begin
+          if (cn < app_nominal[c] - app_nominal[c] / 1024 || cn > app_nominal[c] + app_nominal[c] / 1024)
+            fail($sformatf("TX_TABLE of channel %0d: Cn %0d outside the clamp around the nominal %0d", c,
+                           cn, app_nominal[c]));
+          if (cn != app_nominal[c])
+            cn_moved[c] = 1'b1;
+        end
         if (high[13:12] != 2'b00)
           fail($sformatf("TX_TABLE of channel %0d shows underflow or drained", c));
 
@@ -2222,6 +2499,31 @@ module jabiru_gmp_tb;
         if (low[25:18] != 0)
           fail($sformatf("RX_TABLE of channel %0d counts JC errors", c));
       end
+    endtask
+
+    // A LO read that starts inside a sweep ends after the sweep's last entry,
+    // and one that starts well clear of it does not wait for it
+    task automatic table_read_timing(bit rx);
+      int periods;
+      longint start;
+      logic [31:0] value;
+      string name;
+      name = rx ? "RX_TABLE_LO" : "TX_TABLE_LO";
+      periods = rx ? rx_periods : tx_periods;
+      while ((rx ? rx_periods : tx_periods) == periods)
+        wait_line_cycles(1);
+      start = rx ? rx_pstart_cycle : jc_pstart_cycle;
+      while (framer_cycle < start + 24)
+        wait_line_cycles(1);
+      ahb_read(rx ? addr_rx_table_lo(CHANNELS - 1) : addr_tx_table_lo(CHANNELS - 1), value);
+      if (framer_cycle < start + 32 + CHANNELS)
+        fail($sformatf("%s read during the sweep ended %0d line cycles after the period start", name,
+                       framer_cycle - start));
+      while (framer_cycle < start + 110)
+        wait_line_cycles(1);
+      ahb_read(rx ? addr_rx_table_lo(0) : addr_tx_table_lo(0), value);
+      if (ahb_last_waits > 3)
+        fail($sformatf("%s read between sweeps waited %0d cycles", name, ahb_last_waits));
     endtask
 
     function automatic bit tx_announced_lately(int c, int cm);
@@ -2254,13 +2556,31 @@ module jabiru_gmp_tb;
         ahb_transfer(1'b1, ADDR_IRQ_ENABLE, 32'h1F, unused, 3'd0);
       end
       ahb_expect(ADDR_IRQ_ENABLE, 32'h1F, 32'h0, "byte write ignored");
+      ahb_write(ADDR_IRQ_ENABLE, 32'h0000_0015);
+      bus_foreign_checks();
+
+      // no period has started, so no sweep holds a table read
+      begin
+        logic [31:0] unused;
+        ahb_read(addr_tx_table_lo(0), unused);
+        if (ahb_last_waits > 3)
+          fail($sformatf("TX_TABLE_LO read with the line idle waited %0d cycles", ahb_last_waits));
+        ahb_read(addr_rx_table_lo(0), unused);
+        if (ahb_last_waits > 3)
+          fail($sformatf("RX_TABLE_LO read with the line idle waited %0d cycles", ahb_last_waits));
+      end
 
       // Cm fractions of one half, so Cm alternates and a torn entry shows
       plan_uniform(1'b0, 8, CHANNELS, 2, 600);
       for (int c = 0; c < CHANNELS; c++)
         cfg_nominal[c] = int'(plan_positions(c) * 600 * 256 / 1000) / 256 * 256 + 128;
       bring_up(all);
+      ahb_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1E, "IRQ_ENABLE read back");
+      registers_read_back();
+      busy_writes_ignored();
       wait_tx_periods(3);
+      table_read_timing(1'b0);
+      table_read_timing(1'b1);
       framer_density = 100;
       target = rx_periods + 200;
       while (rx_periods < target) begin
@@ -2279,6 +2599,9 @@ module jabiru_gmp_tb;
         table_pass();
       end
       framer_density = 75;
+      for (int c = 0; c < CHANNELS; c++)
+        if (!cn_moved[c])
+          fail($sformatf("TX Cn of channel %0d never left its nominal value", c));
       drain(all, 1'b0);
       final_checks(32'h0);
       $display("longest table read wait %0d hclk cycles", ahb_wait_max);
@@ -2292,9 +2615,58 @@ module jabiru_gmp_tb;
       bring_up(all);
       sink_ready_percent = 60;
       client_idle_percent = 10;
-      wait_tx_periods(14);
+      wait_tx_periods(7);
+
+      // words into full regions are dropped, counted, and leave no trace
+      for (int k = 0; k < 3; k++) begin
+        client_full_chan = 5 + 7 * k;
+        client_full_pending = 1'b1;
+        wait_tx_periods(1);
+        if (client_full_pending || !client_force_accepted)
+          fail($sformatf("no word for a full region of channel %0d was sent", client_full_chan));
+        repeat (RELEASE_GRACE) @(negedge hclk);
+        ahb_expect(ADDR_OVERFLOW, 32'hFFFF_FFFF, 32'h1 << client_full_chan,
+                   "OVERFLOW after a word into a full region");
+        ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW, 32'h1 << IRQ_OVERFLOW, "IRQ_STATUS.OVERFLOW");
+        if (!ahb_irq)
+          fail("ahb_irq low with OVERFLOW pending and enabled");
+        ahb_write(ADDR_OVERFLOW, 32'h1 << client_full_chan);
+        ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW);
+        ahb_expect(ADDR_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "OVERFLOW after its clear");
+      end
+      wait_tx_periods(5);
       drain(all, 1'b0);
       sink_ready_percent = 100;
+      ahb_expect(ADDR_RX_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "RX_OVERFLOW with short stalls");
+      restart_scoreboard(all);
+      resume(all);
+      wait_tx_periods(2);
+
+      // A stall far past the egress regions drops chunks, and what comes out
+      // is checked chunk by chunk until the next drain and resume.
+      for (int c = 0; c < CHANNELS; c++) begin
+        rx_state[c] = STREAM_GAPS;
+        e2e_on[c] = 1'b0;
+      end
+      sink_ready_percent = 0;
+      wait_rx_periods(3);
+      sink_ready_percent = 100;
+      wait_line_cycles(400);
+      begin
+        logic [31:0] value;
+        ahb_read(ADDR_RX_OVERFLOW, value);
+        if (value == 0 || (value & ~all) != 0)
+          fail($sformatf("RX_OVERFLOW reads %08x after a long egress stall", value));
+        ahb_write(ADDR_RX_OVERFLOW, value & 32'h00FF_00FF);
+        ahb_expect(ADDR_RX_OVERFLOW, 32'hFFFF_FFFF, value & 32'hFF00_FF00, "RX_OVERFLOW after a partial clear");
+        ahb_write(ADDR_RX_OVERFLOW, 32'hFFFF_FFFF);
+      end
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1E, 32'h0, "IRQ_STATUS after egress overflow");
+      drain(all, 1'b0);
+      restart_scoreboard(all);
+      resume(all);
+      wait_tx_periods(3);
+      drain(all, 1'b0);
       final_checks(32'h0);
     endtask
 
@@ -2356,25 +2728,54 @@ module jabiru_gmp_tb;
       end
     endtask
 
+    // One period 20 words long and one 24 words short. Past N x S blocks the
+    // calendar and the positions run on, and the next start restarts both.
+    task automatic period_length_errors();
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h0, "PERIOD_ERROR with whole periods");
+      late_period_ok = 1'b1;
+      framer_extra_words = 20;
+      wait_tx_periods(3);
+      late_period_ok = 1'b0;
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h1 << IRQ_PERIOD_ERROR,
+                 "PERIOD_ERROR after a late period start");
+      ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR);
+      wait_tx_periods(1);
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h0, "PERIOD_ERROR once whole periods return");
+
+      framer_cut_words = framer_period_words - 24;
+      wait_tx_periods(3);
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h1 << IRQ_PERIOD_ERROR,
+                 "PERIOD_ERROR after an early period start");
+      ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR);
+      wait_tx_periods(2);
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h0, "PERIOD_ERROR once whole periods return");
+    endtask
+
     task automatic test_calendar();
       bit [CHANNELS-1:0] phase_channels;
       check_generated_cases();
       power_up(150.0);
 
-      // rate A: 1 slot, 2 slots across the calendar wrap, 2 slots in one word
+      // rate A: 1 slot, 2 slots across the calendar wrap, 2 slots in one
+      // word, and 3 slots in block 0 of a word and in the next two words
       plan_clear(1'b0, 8);
       plan_entry(7, 0);
       plan_entry(39, 1);
       plan_entry(0, 1);
       plan_entry(12, 2);
       plan_entry(13, 2);
+      plan_entry(20, 3);
+      plan_entry(22, 3);
+      plan_entry(25, 3);
       plan_channel(0, 0, 3);
       plan_channel(1, 8, 3);
       plan_channel(2, 16, 3);
+      plan_channel(3, 24, 3);
       plan_nominal(0, 900, 131);
       plan_nominal(1, 910, 17);
       plan_nominal(2, 870, 200);
-      phase_channels = 32'h7;
+      plan_nominal(3, 890, 66);
+      phase_channels = 32'hF;
       bring_up(phase_channels);
       wait_tx_periods(5);
 
@@ -2407,6 +2808,9 @@ module jabiru_gmp_tb;
       plan_nominal(CHANNELS - 1, 900, 201);
       reconfigure(1'b1, 1 << (CHANNELS - 1), 1'b0);
       wait_tx_periods(5);
+
+      // a drain after wrong period lengths must still cover every byte
+      period_length_errors();
       drain(1 << (CHANNELS - 1), 1'b0);
       final_checks(32'h0);
     endtask
@@ -2513,6 +2917,7 @@ module jabiru_gmp_tb;
       app_nominal[c] = 0;
       written_tx_en[c] = 1'b0;
       written_rx_en[c] = 1'b0;
+      written_base[c] = 0;
       written_size_log2[c] = 2;
       written_nominal[c] = 0;
     end
