@@ -153,6 +153,22 @@ The framer marks the first word of every period with ``ln_tx_pstart`` and
 ``IRQ_STATUS.PERIOD_ERROR``. The check starts afresh after an apply that
 changes the rate or SLOT_BLOCKS.
 
+After an early period start, the data positions of the old period that were
+cut off are not sent, and their client bytes stay in the region for the
+periods that follow. After a late one, the calendar and the positions run on
+past ``N x S`` blocks under the old Cm, so the extra data positions take the
+next client bytes. In both cases the bytes that a channel still owes are
+counted from the Cm of the new period, and a drain that starts after the
+error announces exactly the bytes left in the region. A drain already under
+way behaves as follows:
+
+* After an early start, the cut-off bytes are included in the next leftover
+  that the drain announces, so ``DRAINED`` can rise one period later.
+* After a late start that comes when ``cl_in_space[c]`` has already closed,
+  the extra positions have taken bytes that announced positions need. Up to
+  as many data positions later in the drain find the region empty and are
+  sent as underflows.
+
 A calendar entry names one channel or is unused. A channel with n entries has
 ``P = 16 x n x S`` byte positions per period, numbered j = 1 to P in line
 order. With Cm data bytes announced for the period, position j carries a data

@@ -258,6 +258,8 @@ one-hot AND-OR selects.
 A few one-bit flags stand in for clears that would otherwise need a write of
 their own. A resume zeroes the carried fraction and TX_EN low zeroes the bytes
 owed through a flag that the read masks, until the next write of the entry.
+The first block of a period sets a flag of its own, and the read then takes
+the channel's Cm in force in place of the bytes owed.
 In ``tx_ingress`` the sweep of a channel marks its count as restarted, and
 the next write starts the count from 0.
 

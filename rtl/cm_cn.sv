@@ -30,6 +30,7 @@ module cm_cn #(
   input  logic [CHANNELS-1:0][12:0]   tx_chan_offset,
   input  logic [CHANNELS-1:0][12:0]   tx_limit,
   input  logic                        tx_blk_valid,
+  input  logic                        tx_blk_pstart,
   input  logic [1:0]                  tx_blk_used,
   input  logic [1:0][4:0]             tx_blk_chan,
   input  logic [1:0][4:0]             tx_blk_count,
@@ -103,6 +104,8 @@ module cm_cn #(
   logic [CHANNELS-1:0]       chan_cm_zero;
   logic [CHANNELS-1:0][18:0] owed;
   logic [CHANNELS-1:0]       owed_zero;
+  logic [CHANNELS-1:0]       restart;
+  logic [CHANNELS-1:0][18:0] owed_base;
   logic [CHANNELS-1:0][10:0] sent;
   logic [CHANNELS-1:0]       hold;
   logic [CHANNELS-1:0]       drained;
@@ -179,7 +182,7 @@ module cm_cn #(
 
   // The scan reads one entry of every table through one-hot AND-OR selects,
   // and the count pass takes its Cn and CH_NOMINAL from the same read.
-  localparam int SCAN_BITS = 145;
+  localparam int SCAN_BITS = 144;
 
   logic [CHANNELS-1:0][SCAN_BITS-1:0] scan_entry;
   logic [SCAN_BITS-1:0]               scan_read;
@@ -196,7 +199,6 @@ module cm_cn #(
   logic [2:0]                         scan_size_log2;
   logic [12:0]                        scan_limit;
   logic [12:0]                        scan_offset;
-  logic                               scan_owed_zero;
   logic [18:0]                        scan_owed;
   logic [10:0]                        scan_sent;
   logic [18:0]                        scan_p;
@@ -206,7 +208,7 @@ module cm_cn #(
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_scan_entry
     assign scan_entry[c] = {cn[c], nominal[c], fraction[c], fraction_zero[c], cm_live[c], chan_cm_zero[c],
-                            size_log2[c], tx_limit[c], tx_chan_offset[c], owed_zero[c], owed[c], sent[c],
+                            size_log2[c], tx_limit[c], tx_chan_offset[c], owed_base[c], sent[c],
                             tx_chan_p[c], tx_en[c], drain[c], underflow_last[c]};
   end
 
@@ -232,7 +234,7 @@ module cm_cn #(
   end
 
   assign {scan_cn, scan_nominal, scan_fraction, scan_fraction_zero, scan_cm_live, scan_chan_cm_zero,
-          scan_size_log2, scan_limit, scan_offset, scan_owed_zero, scan_owed, scan_sent,
+          scan_size_log2, scan_limit, scan_offset, scan_owed, scan_sent,
           scan_p, scan_enabled, scan_drain, scan_underflow} = read_entry;
 
   // scan visit, first sum
@@ -246,7 +248,7 @@ module cm_cn #(
   assign whole = {1'b0, scan_cn[25:8]} + {18'b0, fraction_sum[8]};
   assign region_bytes = 13'(13'd32 << scan_size_log2);
   assign visit_fill = scan_limit - scan_offset;
-  assign visit_owed = {1'b0, scan_owed_zero ? 19'd0 : scan_owed} - {9'b0, scan_sent};
+  assign visit_owed = {1'b0, scan_owed} - {9'b0, scan_sent};
 
   logic        v2_valid;
   logic        v2_announce;
@@ -613,7 +615,7 @@ module cm_cn #(
     assign load_nominal = !tx_en[c] || resume;
     assign chan_cm_zero[c] = tx_chan_cm[c] == '0;
 
-    // sent positions between visits
+    // data positions sent between visits
     assign block_hit[0] = block_on[0] && tx_blk_chan[0] == 5'(c);
     assign block_hit[1] = block_on[1] && tx_blk_chan[1] == 5'(c);
 
@@ -626,13 +628,26 @@ module cm_cn #(
       endcase
     end
 
+    // The first block of every period restarts the count, and the next visit
+    // takes the Cm in force as the bytes owed. After an early or late period
+    // start the stored bytes owed are off by the positions cut off or added.
     always_ff @(posedge l_clk) begin
       if (clear) begin
         sent[c] <= '0;
-      end else if (visit) begin
+      end else if (visit || tx_blk_pstart) begin
         sent[c] <= {5'b0, sent_now};
       end else begin
         sent[c] <= sent[c] + {5'b0, sent_now};
+      end
+    end
+
+    always_ff @(posedge l_clk) begin
+      if (clear) begin
+        restart[c] <= 1'b0;
+      end else if (tx_blk_pstart) begin
+        restart[c] <= 1'b1;
+      end else if (visit) begin
+        restart[c] <= 1'b0;
       end
     end
 
@@ -679,6 +694,17 @@ module cm_cn #(
 
     always_ff @(posedge owed_clk) begin
       owed[c] <= owed_write;
+    end
+
+    // bytes owed as the scan reads them
+    always_comb begin
+      if (restart[c]) begin
+        owed_base[c] = {1'b0, tx_chan_cm[c]};
+      end else if (owed_zero[c]) begin
+        owed_base[c] = '0;
+      end else begin
+        owed_base[c] = owed[c];
+      end
     end
 
     // filtered Cn

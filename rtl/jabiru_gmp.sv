@@ -535,6 +535,7 @@ module jabiru_gmp #(
     .tx_chan_offset    (tx_chan_offset),
     .tx_limit          (tx_limit),
     .tx_blk_valid      (tx_blk_valid),
+    .tx_blk_pstart     (tx_blk_pstart),
     .tx_blk_used       (tx_blk_used),
     .tx_blk_chan       (tx_blk_chan),
     .tx_blk_count      (tx_blk_count),
