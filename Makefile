@@ -99,7 +99,7 @@ image: place
 SIGNOFF_CONFIG := signoff/jabiru_gmp.toml
 
 signoff_rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 signoff_early: place
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)

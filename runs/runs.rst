@@ -77,8 +77,31 @@ reached yet.
      - not run
      - not run
      - 30,923 synthesized
+   * - r07
+     - clock tree, baseline RTL, stopped in global routing
+     - 24
+     - 218,484
+     - -222.1 (after repair, propagated clocks)
+     - n/a
+     - n/a
+     - met (7,273 hold buffers)
+     - not reached
+     - not run
+     - n/a
+   * - r08
+     - detailed placement, area rework
+     - 24
+     - 138,062
+     - -218.3
+     - -120.2
+     - -224.9
+     - not run
+     - not run
+     - not run
+     - 24,015 synthesized
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
 on the placed and synthesized netlists*, and the testbench bring-up in *Bench
-bring-up*. Run r06 is in *Placement from a clean checkout*.
+bring-up*. Run r06 is in *Placement from a clean checkout*, r07 in *Clock tree
+trial on the baseline* and r08 in *Area rework and placement*.
