@@ -51,3 +51,38 @@ worst setup slack from -275.2 to -146.7 ps (``u_cm_cn.cn``), and inserted
 13,272 hold buffers, most on register file write data, where the late register
 file clock meets the macros' hold time. Hold stayed at -47.9 ps
 (``RSZ-0064``). The stage took 34 minutes.
+
+Global routing
+--------------
+
+The first global route held every clock net to M5 to M7, as the plan asked.
+That left M6 as the clock nets' only horizontal layer, and the congestion
+report showed the gated trees' first nets piling up under the notch corner::
+
+   violation type: Horizontal congestion
+     srcs: net:clknet_0_u_tx_sched.g_next\[8\].next_clk net:clknet_0_u_tx_sched.g_next\[23\].next_clk ...
+     comment: capacity:23 usage:206 overflow:183
+
+It was stopped after 30 rounds of rip-up. With clock nets on M2 to M7 like the
+signals (``flow/route_pre.tcl``), global routing finished in 11 minutes with
+no overflow, 1,565,791 um of wire and 45% use of M2 and M3. Repair at global
+route was skipped for this pass (``SKIP_INCREMENTAL_REPAIR=1``) to keep it
+short. Timing with global-route parasitics, slow corner, ``rate_a``::
+
+   worst slack max -198.26      u_cm_cn.scan_entry[1460]/D
+   worst slack min -57.27       u_cm_cn.tx_hold[13]/SI
+   tns max -396467.06
+   SCLK                -113.15  u_tx_ingress.cl_in_space[1]/D
+
+Detailed routing
+----------------
+
+Detailed routing on eight threads reached 30% of its first pass in 9 minutes
+with 16,549 violations, but its memory grew from 5.5 GB to 35.8 GB on the way,
+about 9 GB for every tenth of the design, which would not have fitted in the
+48 GB of the machine. It was stopped and started again on four threads. That
+run had not finished its first pass when these records were written, so this
+run has no routed database, GDS or sign-off result.
+
+What was not run: repair at global route, detailed routing to the end, the
+final stage, and the whole sign-off run.

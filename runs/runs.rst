@@ -99,9 +99,32 @@ reached yet.
      - not run
      - not run
      - 24,015 synthesized
+   * - r09
+     - global routing, detailed routing stopped (memory)
+     - 24
+     - 138,062
+     - -198.3 (global-route parasitics, propagated clocks)
+     - -113.2
+     - -396.5
+     - -57.3 (13,272 hold buffers)
+     - 0
+     - not reached
+     - n/a
+   * - r10
+     - detailed placement, RTL timing fixes
+     - 24
+     - 139,431
+     - -34.5
+     - -84.2
+     - -2.96
+     - not run
+     - not run
+     - not run
+     - 24,365 synthesized
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
 on the placed and synthesized netlists*, and the testbench bring-up in *Bench
 bring-up*. Run r06 is in *Placement from a clean checkout*, r07 in *Clock tree
-trial on the baseline* and r08 in *Area rework and placement*.
+trial on the baseline*, r08 in *Area rework and placement*, r09 in *First
+pass to GDS* and r10 in *Placed timing after the RTL fixes*.

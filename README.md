@@ -9,19 +9,23 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Placed jabiru_gmp, 24 channels (run r06): flops dark, other cells light, macros orange](doc/images/jabiru_gmp_placed.png)
+![Placed jabiru_gmp, 24 channels (run r10): flops dark, other cells light, macros orange](doc/images/jabiru_gmp_placed.png)
 
-The design is **not signed off**. The flow reaches detailed placement; clock
-trees, routing and a whole sign-off run have not been done, and the design is
-about four times its planned cell count.
+The design is **not signed off**. The RTL of commit `a00a0c1` is placed on
+the designed floorplan with LCLK_A inside the placement aim; the first pass
+of the earlier RTL through clock trees and global routing (run r09) has no
+routing overflow, but detailed routing, the GDS and a whole sign-off run are
+not done.
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/runs.rst`). The bench figures
-come from `signoff run --only design,bench` at commit `a2b8e98`; the
-placement figures from run r06, `.ci/run` in a clean clone of commit
-`9d7d727`. Timing at
-placement uses ideal clocks and estimated wires, so it is an estimate.
+Figures name the run that made them (see `runs/runs.rst`). The bench,
+coverage and mutant figures come from `signoff run --only
+lock,design,bench,coverage,mutants` at commit `a00a0c1`. Placement figures
+come from run r10 (flow variant `int2`, commit `a00a0c1`); timing there uses
+ideal clocks and wires estimated from placement, before timing repair, so it
+is an estimate. Clock and global-route figures come from run r09 (commit
+`94d720e`).
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
@@ -30,45 +34,53 @@ placement uses ideal clocks and estimated wires, so it is an estimate.
 | Mapper latency | at most 8 line cycles | 8 | bench `test=workload` | met |
 | Switched clock's shortest phase | 423 ps (45% of 941) | 471 ps | `line_clock_mux_tb +seed=1` | met |
 | Rate switch both ways, no byte lost or repeated | all channels | pass | bench `test=switch_ab`, `test=switch_ba` | met |
-| LCLK_A setup, SS with OCV | 0 ps | -250 ps (`u_rx_extract`) | r06, rate_a, placed | open |
-| LCLK_B setup | 0 ps | +266 ps | r06, rate_b, placed | met at placement |
-| SCLK setup | 0 ps | -222 ps (`u_tx_ingress`) | r06, placed | open |
-| HCLK setup | 0 ps | +376 ps | r06, placed | met at placement |
-| Hold at FF | 0 ps | not run | | open |
-| Clock skew per domain | 80 ps | no tree yet | | open |
-| Clock insertion, both rates | 350 ps | no tree yet | | open |
-| SLVT share | at most 32% | 6.0% | r06, `scripts/check_targets.tcl` | met at placement |
-| Starting utilization of the L | 52% | 50.4% placed (sized at 52% with scan and hold allowance) | r06, `scripts/check_floorplan.tcl` | met |
-| Signal routing | M1 to M7 | MAX_ROUTING_LAYER M7, no routing yet | r06 | open |
+| Coverage, lines and branches | 90% | 99.7% and 98.9% | `signoff --only coverage` | met |
+| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff --only mutants` | met, 6 survivors listed |
+| LCLK_A setup at placement, SS with OCV | about -47 ps (5%) | -34.5 ps (`u_tx_sched.s2_step`) | r10, rate_a | met |
+| LCLK_B setup at placement | about -80 ps (5%) | +315.9 ps | r10, rate_b | met |
+| SCLK setup at placement | about -55 ps (5%) | -84.2 ps (`u_rx_egress.b_word`) | r10 | open |
+| HCLK setup at placement | about -200 ps (5%) | +460 ps | r10 | met |
+| Setup after the tree, global-route parasitics | 0 ps | -198.3 ps (`u_cm_cn.scan_entry`) | r09, rate_a, older RTL | open |
+| Hold after the tree | 0 ps | -57.3 ps | r09, rate_a | open |
+| Clock skew per domain | 80 ps | LCLK 138, SCLK 245, HCLK 126 ps | r09, `scripts/check_clock_tree.tcl` | missed |
+| Clock insertion, both rates | 350 ps | 493 ps rate A, 630 ps rate B | r09 | missed |
+| SLVT share | at most 32% | 8.3% | r10, `scripts/check_targets.tcl` | met at placement |
+| Starting utilization of the L | 52% | 51.4% placed | r10, `scripts/check_floorplan.tcl` | met |
+| Signal routing | M1 to M7 | global route on M2 to M7, no overflow | r09 | met at global route |
 | Static IR drop per rail | 3% (block share 1.5%) | not run | | open |
-| Cell count | about 50,000 | 218,484 at 24 channels | r06 | missed |
-| Scan | 16 chains, one domain each | 16 chains, 27,136 flops (r06); all 27,040 of r04 shift in simulation | r06, r05 `make check-scan` | met |
-| No control output unknown after reset | four-state run | 12 of 12 outputs known | r05 `make check-xprop` | met |
+| Cell count | about 50,000 | 139,431 (117,077 without buffers) | r10 | missed |
+| Sign-off size ceiling | 150,000 logic cells | 124,710 | r08, `signoff --only size` | met |
+| Scan | 16 chains, one domain each | 16 chains, 26,749 scan flops | r10, `scripts/check_floorplan.tcl` | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the review
-table with a test for each finding (doc/design_review.rst), the reference model
-(model/), the RTL at full size, a self-checking testbench whose eleven runs
-pass, per-mode constraints that pass the early sign-off checks, and the flow
-through detailed placement on the designed L floorplan with scan inserted.
+table (doc/design_review.rst), the reference model (model/), the RTL at full
+size, the self-checking testbench (eleven runs and the clock switch bench,
+all passing, coverage and mutants at their bars), per-mode constraints that
+pass the early sign-off checks, and the flow through detailed placement on the
+designed L floorplan with scan inserted. The area rework (run r08) took the
+design from 218,484 to 138,062 cells, and the RTL timing work (run r10) took
+LCLK_A at placement from -249.9 ps to -34.5 ps.
 
 Open, each with its figure in `signoff/pending`:
 
-- Area. 218,484 cells at 24 channels against about 50,000 (run r06), and
-  187,250 logic cells against the synthesized ceiling of 150,000 (run r02;
-  run r01 says where the area goes).
-- Timing. LCLK_A misses by 250 ps and SCLK by 222 ps after placement, on RTL
-  paths in `rx_extract`, `cm_cn` and `tx_ingress` that need another pipeline
-  stage (runs r04 and r06). No timing repair or clock tree has been run.
-- Clock trees, routing, GDS, parasitics and every sign-off check that needs a
-  routed database.
-- Mutants: the first draw caught 23 of 30 (26 needed) and 15 of 20 in control
-  logic, and the survivors are not answered yet. Coverage has not been run.
-- Crossings: two status signals of `cm_cn` are gated before their
-  synchronisers and must be registered in the line domain first.
+- SCLK at placement: -84.2 ps in the egress reader's stage B against about
+  -55 ps (run r10).
+- Area: 139,431 cells against about 50,000. The flops (28,578) hardly moved in
+  the rework, so the next cut is architectural.
+- Clock trees: with 443 clock gates the gated registers arrive 70 to 90 ps
+  after the ungated ones, and register file pins hang bare on leaves, so skew
+  and insertion miss (run r09).
+- Detailed routing, GDS, parasitics and every sign-off check that needs a
+  routed database. Detailed routing of run r09 grew to 35.8 GB at 30% of its
+  first pass on eight threads and was stopped before it ran out of memory.
+- Six surviving mutants, listed in `runs/r10_placed_timing.rst`; four of
+  them look equivalent, and two need an interface statement or a new check.
 - Second-review case 2 (regions for 32 one-slot channels plus a fast channel)
   is not fixed in the design; doc/design_review.rst gives the reasoning.
+- The RTL is not frozen, because the SCLK paths and the clock tree results
+  still call for RTL changes.
 
 ## Building and testing
 
@@ -78,10 +90,12 @@ Icarus Verilog, OpenROAD and KLayout's Python module (`$PYTHON_EXE`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and bench checks, the flow through placement, the early sign-off run on the placed database, and the floorplan check. `.ci/run` calls it. |
-| `make synth`, `make floorplan`, `make place` | Flow stages; each rebuilds when the content of its inputs changes |
+| `make ci` | The test command: lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off run on the placed database, and the floorplan check. `.ci/run` calls it. |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each rebuilds when the content of its inputs changes |
 | `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure |
+| `scripts/check_clock_tree.tcl` | Skew and insertion per clock domain from the register clock pins |
+| `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
 | `make picture` | Redraws doc/images/jabiru_gmp_placed.png from the placed database |
-| `make signoff` | The whole flow to GDS and `signoff run`; the stages after placement are not in working order yet |
+| `make signoff` | The whole flow to GDS, `signoff run` and the own checks; not yet run to the end |
 
 `build/` holds every result and is never committed.
