@@ -115,8 +115,6 @@ module rx_egress #(
   logic                     trailing_ones;
   logic [CHANNELS-1:0]      caught_up;
   logic [CHANNELS-1:0]      one_behind;
-  logic [CHANNELS-1:0]      fill_one;
-  logic [CHANNELS-1:0]      fill_two;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -134,64 +132,53 @@ module rx_egress #(
     end
   end
 
-  // The flags see the read pointer before this cycle's issue. The arbiter
-  // makes up for that by asking two words of the channel it served last.
-  always_ff @(posedge s_clk) begin
-    if (clear) begin
-      fill_one <= '0;
-      fill_two <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        fill_one[c] <= !caught_up[c];
-        fill_two[c] <= !caught_up[c] && !one_behind[c];
-      end
-    end
-  end
-
   // round-robin arbiter
   logic [2:0]          outstanding;
   logic                credit_free;
-  logic [CHANNELS-1:0] b_grant;
   logic [CHANNELS-1:0] eligible;
+  logic [CHANNELS-1:0] eligible_next;
   logic [CHANNELS-1:0] above_last;
+  logic [CHANNELS-1:0] above_next;
   logic [CHANNELS-1:0] masked;
   logic [CHANNELS-1:0] masked_below;
   logic [CHANNELS-1:0] eligible_below;
+  logic [CHANNELS-1:0] first_masked;
+  logic [CHANNELS-1:0] first_eligible;
+  logic                any_masked;
+  logic [CHANNELS-1:0] winner;
   logic [CHANNELS-1:0] grant;
   logic [CHANNELS-1:0] grant_above;
   logic                issue;
   logic [4:0]          grant_chan;
   logic [7:0]          grant_word;
+  logic                grant_final;
+  logic [CHANNELS-1:0] at_final;
 
   assign credit_free = outstanding < 3'(CREDITS);
 
   // A grant during a line flush is harmless, because clear holds every
   // register that it would load, so line_flush stays out of this path. Both
-  // priority searches run side by side, and the credit check comes last.
+  // priority searches run side by side. The credit check only gates the
+  // grant, because the word, channel and final flag of stage B are unused
+  // without b_valid.
   always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (b_grant[c]) begin
-        eligible[c] = fill_two[c];
-      end else begin
-        eligible[c] = fill_one[c];
-      end
-    end
-    masked = eligible & above_last;
     masked_below[0] = 1'b0;
     eligible_below[0] = 1'b0;
     for (int c = 1; c < CHANNELS; c++) begin
       masked_below[c] = masked_below[c - 1] | masked[c - 1];
       eligible_below[c] = eligible_below[c - 1] | eligible[c - 1];
     end
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (masked != '0) begin
-        grant[c] = credit_free & masked[c] & ~masked_below[c];
-        grant_above[c] = masked_below[c];
-      end else begin
-        grant[c] = credit_free & eligible[c] & ~eligible_below[c];
-        grant_above[c] = eligible_below[c];
-      end
+    first_masked = masked & ~masked_below;
+    first_eligible = eligible & ~eligible_below;
+    any_masked = masked != '0;
+    if (any_masked) begin
+      winner = first_masked;
+      grant_above = masked_below;
+    end else begin
+      winner = first_eligible;
+      grant_above = eligible_below;
     end
+    grant = winner & {CHANNELS{credit_free}};
   end
 
   assign issue = credit_free && eligible != '0;
@@ -199,20 +186,41 @@ module rx_egress #(
   always_comb begin
     grant_chan = '0;
     grant_word = '0;
+    grant_final = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (grant[c]) begin
+      at_final[c] = read_next[c] == rx_final_word[c];
+      if (winner[c]) begin
         grant_chan = grant_chan | 5'(c);
         grant_word = grant_word | read_pointer[c];
+        grant_final = grant_final | at_final[c];
       end
     end
   end
 
-  // channels above the last grant
+  // The fill flags see the read pointer before this cycle's issue, so the
+  // channel granted now must hold two words to stay eligible. We register
+  // the eligible and masked sets themselves, which keeps the wide grant
+  // register out of the arbiter.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      eligible_next[c] = !caught_up[c] && !(grant[c] && one_behind[c]);
+    end
+    if (issue) begin
+      above_next = grant_above;
+    end else begin
+      above_next = above_last;
+    end
+  end
+
   always_ff @(posedge s_clk) begin
     if (clear) begin
+      eligible <= '0;
       above_last <= '0;
-    end else if (issue) begin
-      above_last <= grant_above;
+      masked <= '0;
+    end else begin
+      eligible <= eligible_next;
+      above_last <= above_next;
+      masked <= eligible_next & above_next;
     end
   end
 
@@ -234,10 +242,10 @@ module rx_egress #(
   // final-word records
   logic [CHANNELS-1:0] toggle_seen;
   logic [CHANNELS-1:0] final_pending;
-  logic [CHANNELS-1:0] at_final;
   logic [CHANNELS-1:0] record_open;
-  logic                grant_final;
   logic                b_valid;
+  logic [CHANNELS-1:0] b_grant;
+  logic [CHANNELS-1:0] b_select;
   logic [4:0]          b_chan;
   logic [7:0]          b_word;
   logic                b_final;
@@ -246,11 +254,8 @@ module rx_egress #(
   // A record is dropped when its last word has already been issued, which
   // can only happen to a stream that ended on a word boundary.
   always_comb begin
-    grant_final = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
-      at_final[c] = read_next[c] == rx_final_word[c];
       record_open[c] = read_pointer[c] != rx_final_word[c] && !(grant[c] && at_final[c]);
-      grant_final = grant_final | (grant[c] && at_final[c]);
     end
   end
 
@@ -277,16 +282,28 @@ module rx_egress #(
   always_ff @(posedge s_clk) begin
     if (clear) begin
       b_valid <= 1'b0;
-      b_grant <= '0;
       b_chan <= '0;
       b_word <= '0;
       b_final <= 1'b0;
     end else begin
       b_valid <= issue;
-      b_grant <= grant;
       b_chan <= grant_chan;
       b_word <= grant_word;
       b_final <= grant_final;
+    end
+  end
+
+  // The grant is held twice. b_select drives only the base and size selects
+  // of the address, so the adder does not wait on the loaded b_grant. The
+  // keep attribute stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge s_clk) begin
+    if (clear) begin
+      b_grant <= '0;
+      b_select <= '0;
+    end else begin
+      b_grant <= grant;
+      b_select <= grant;
     end
   end
 
@@ -305,8 +322,8 @@ module rx_egress #(
     b_pending = 1'b0;
     b_len = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      b_base = b_base | (cl_base[c] & {7{b_grant[c]}});
-      b_size_log2 = b_size_log2 | (cl_size_log2[c] & {3{b_grant[c]}});
+      b_base = b_base | (cl_base[c] & {7{b_select[c]}});
+      b_size_log2 = b_size_log2 | (cl_size_log2[c] & {3{b_select[c]}});
       b_pending = b_pending | (final_pending[c] & b_grant[c]);
       b_len = b_len | (rx_final_len[c] & {5{b_grant[c]}});
     end
