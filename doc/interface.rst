@@ -184,7 +184,9 @@ During period t the block sends, on the TX JC sideband, one entry for each
 channel 0 to ``CHANNELS - 1`` in ascending order, in consecutive cycles
 starting 64 cycles after the ``ln_tx_pstart`` request of period t. Each entry
 carries the Cm that the channel will use in period t + 1 (0 for a channel with
-no calendar entry). The framer inserts it into the overhead.
+no calendar entry). The framer inserts it into the overhead. While
+``ln_tx_jc_valid`` is low, in reset as well, ``ln_tx_jc_chan``,
+``ln_tx_jc_cm`` and ``ln_tx_jc_crc`` are zero.
 
 The CRC is CRC-8 with the polynomial x^8 + x^3 + x^2 + 1, initial value 0,
 computed most significant bit first over the 23 bits ``{chan[4:0], cm[17:0]}``.

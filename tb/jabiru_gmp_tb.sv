@@ -522,6 +522,7 @@ module jabiru_gmp_tb;
   longint     framer_extra_words = 0;
   bit         late_period_ok = 1'b0;
   bit         framer_in_reset = 1'b0;
+  int         framer_reset_cycles = 0;
   tx_expect_t tx_expect[$];
   int         tx_periods = 0;
   int         rx_periods = 0;
@@ -828,6 +829,16 @@ module jabiru_gmp_tb;
     int cm;
     jc_entry_t entry;
 
+    // Idle JC outputs are zero, in reset too. At power-up the line clock
+    // itself needs a few edges before the reset reaches the outputs.
+    if (lrst_n || framer_reset_cycles > 3) begin
+      if (!lrst_n && ln_tx_jc_valid)
+        fail("ln_tx_jc_valid high while lrst_n is low");
+      if (!ln_tx_jc_valid && (ln_tx_jc_chan != '0 || ln_tx_jc_cm != '0 || ln_tx_jc_crc != '0))
+        fail($sformatf("idle JC outputs not zero: channel %0d, Cm %0d, CRC %02x", ln_tx_jc_chan,
+                       ln_tx_jc_cm, ln_tx_jc_crc));
+    end
+
     if (framer_in_reset || !ln_tx_jc_valid)
       return;
     c = ln_tx_jc_chan;
@@ -1080,6 +1091,7 @@ module jabiru_gmp_tb;
     bit was_in_reset;
 
     framer_cycle++;
+    framer_reset_cycles = lrst_n ? 0 : framer_reset_cycles + 1;
     was_in_reset = framer_in_reset;
     if (!lrst_n)
       line_release_edges = 4;
@@ -2393,26 +2405,33 @@ module jabiru_gmp_tb;
     task automatic test_regions();
       bit [CHANNELS-1:0] phase_channels;
       int slots[5];
+      int chans[5];
       int entry;
       int uncovered;
 
       power_up(150.0);
+
+      // We put the 25-slot channel on 19, so that a channel high in the
+      // one-hot selects runs both ways with a P / 16 of 225 (bit 7 set).
       slots = '{1, 2, 4, 8, 25};
+      chans = '{0, 1, 2, 3, 19};
       plan_clear(1'b0, 9);
       entry = 0;
       for (int k = 0; k < 5; k++)
         for (int s = 0; s < slots[k]; s++) begin
-          plan_entry((entry * 13) % 40, k);
+          plan_entry((entry * 13) % 40, chans[k]);
           entry++;
         end
       plan_channel(0, 0, 2);
       plan_channel(1, 4, 3);
       plan_channel(2, 12, 4);
       plan_channel(3, 28, 5);
-      plan_channel(4, 60, 6);
-      for (int c = 0; c < 5; c++)
-        plan_nominal(c, 830 + 13 * c, 101);
-      phase_channels = 32'h1F;
+      plan_channel(19, 60, 6);
+      phase_channels = '0;
+      foreach (chans[k]) begin
+        plan_nominal(chans[k], 830 + 13 * k, 101);
+        phase_channels[chans[k]] = 1'b1;
+      end
       bring_up(phase_channels);
       for (int period = 0; period < 60; period++) begin
         wait_tx_periods(1);
@@ -2788,17 +2807,37 @@ module jabiru_gmp_tb;
       reconfigure(1'b0, 32'h10, 1'b0);
       wait_tx_periods(5);
 
-      // rate B: 1 slot at the end of the calendar and 8 consecutive slots
+      // rate B: 1 slot at the end of the calendar and 8 consecutive slots,
+      // and channel 15 enabled on transmit with no slot and no client
       plan_clear(1'b1, 8);
       plan_entry(79, 6);
       for (int e = 10; e < 18; e++)
-        plan_entry(e, 7);
+        plan_entry(e, CHANNELS - 1);
       plan_channel(6, 0, 3);
-      plan_channel(7, 8, 5);
+      plan_channel(CHANNELS - 1, 8, 5);
+      plan_channel(15, 40, 2);
+      cfg_rx_en[15] = 1'b0;
       plan_nominal(6, 920, 90);
-      plan_nominal(7, 905, 3);
-      reconfigure(1'b1, 32'hC0, 1'b0);
+      plan_nominal(CHANNELS - 1, 905, 3);
+      cfg_nominal[15] = 300 * 256 + 45;
+      reconfigure(1'b1, (1 << 6) | (1 << (CHANNELS - 1)), 1'b0);
       wait_tx_periods(5);
+
+      // Channel 15 counts 0 bytes a period while the others count hundreds,
+      // so its Cn sits exactly on the lower clamp.
+      begin
+        logic [31:0] low;
+        logic [31:0] high;
+        int cn;
+        int expected;
+        ahb_read(addr_tx_table_lo(15), low);
+        ahb_read(addr_tx_table_hi(15), high);
+        cn = {high[11:0], low[31:18]};
+        expected = app_nominal[15] - app_nominal[15] / 1024;
+        if (low[17:0] != 0 || cn != expected)
+          fail($sformatf("TX_TABLE of idle channel 15: Cm %0d Cn %0d, expected Cm 0 Cn %0d", low[17:0], cn,
+                         expected));
+      end
 
       // rate B: one channel on all 80 slots
       plan_clear(1'b1, 8);
