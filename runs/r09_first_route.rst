@@ -80,9 +80,14 @@ Detailed routing
 Detailed routing on eight threads reached 30% of its first pass in 9 minutes
 with 16,549 violations, but its memory grew from 5.5 GB to 35.8 GB on the way,
 about 9 GB for every tenth of the design, which would not have fitted in the
-48 GB of the machine. It was stopped and started again on four threads. That
-run had not finished its first pass when these records were written, so this
-run has no routed database, GDS or sign-off result.
+48 GB of the machine. It was stopped and started again on four threads, where
+the memory grew the same way (17.0 GB at 10% of the first pass, in 4 minutes),
+so the growth follows the routed share of the design rather than the thread
+count. That run was stopped as well, so this run has no routed database, GDS
+or sign-off result. The cause is not known yet. Finding it (the router's own
+memory figures per worker, a routing of one region, the clock nets now on M2
+and M3 next to 13,272 hold buffers) is the next step before any run can reach
+the GDS.
 
 What was not run: repair at global route, detailed routing to the end, the
 final stage, and the whole sign-off run.

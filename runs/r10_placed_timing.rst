@@ -94,3 +94,17 @@ in control logic. Six mutants survive::
 
 Not run on this RTL: the clock tree and routing stages, gate-level simulation,
 the crossings check, the scan shift and four-state simulations.
+
+The bench was extended afterwards (commit ``15f4777``) to answer them. Three
+now fail with the mutant on, each checked against the mutant's own netlist:
+the regions run puts the 25-slot channel on channel 19, so its P / 16 of 225
+has bit 7 set (``channel 19: egress byte 15 is 00, demapped 54``); every run
+checks that the JC fields are zero while ``ln_tx_jc_valid`` is low, which the
+interface now states (``idle JC outputs not zero: channel 0, Cm 0, CRC 02``);
+and the calendar run adds an idle transmit-only channel 15 whose Cn must sit
+on its lower clamp while channel 23's count is written (``Cn 76920, expected
+Cm 0 Cn 76770``). The other three change nothing at the ports: the inverted
+clock of one accumulator gate writes the same stage 4 data half a cycle early,
+which the stage 4 bypass covers; the one-stage sweep synchroniser only moves
+the bounded table-read wait; and ``count_restart`` set during a clear reads as
+the same zero count that the clear writes.

@@ -74,9 +74,8 @@ Open, each with its figure in `signoff/pending`:
   and insertion miss (run r09).
 - Detailed routing, GDS, parasitics and every sign-off check that needs a
   routed database. Detailed routing of run r09 grew to 35.8 GB at 30% of its
-  first pass on eight threads and was stopped before it ran out of memory.
-- Six surviving mutants, listed in `runs/r10_placed_timing.rst`; four of
-  them look equivalent, and two need an interface statement or a new check.
+  first pass on eight threads, and the same way on four, and was stopped
+  before it ran out of memory. The cause is not found yet.
 - Second-review case 2 (regions for 32 one-slot channels plus a fast channel)
   is not fixed in the design; doc/design_review.rst gives the reasoning.
 - The RTL is not frozen, because the SCLK paths and the clock tree results
