@@ -390,6 +390,7 @@ module jabiru_gmp #(
   logic                   rx_blk_pstart;
   logic [1:0]             rx_blk_used;
   logic [1:0][4:0]        rx_blk_chan;
+  logic [1:0][4:0]        rx_blk_chan_ahead;
   logic [1:0][4:0]        rx_blk_count;
   logic [1:0][4:0]        rx_blk_bytes;
   logic [1:0][12:0]       rx_blk_offset;
@@ -416,7 +417,7 @@ module jabiru_gmp #(
     .chan_p           (rx_chan_p),
     .chan_cm          (rx_chan_cm),
     .chan_offset      (rx_chan_offset),
-    .blk_chan_ahead   (),
+    .blk_chan_ahead   (rx_blk_chan_ahead),
     .blk_valid        (rx_blk_valid),
     .blk_pstart       (rx_blk_pstart),
     .blk_used         (rx_blk_used),
@@ -457,6 +458,7 @@ module jabiru_gmp #(
     .blk_pstart      (rx_blk_pstart),
     .blk_used        (rx_blk_used),
     .blk_chan        (rx_blk_chan),
+    .blk_chan_ahead  (rx_blk_chan_ahead),
     .blk_count       (rx_blk_count),
     .rx_flush        (rx_chan_stop),
     .blk_marks       (rx_blk_marks),

@@ -22,6 +22,7 @@ module rx_extract #(
   input  logic                      blk_pstart,
   input  logic [1:0]                blk_used,
   input  logic [1:0][4:0]           blk_chan,
+  input  logic [1:0][4:0]           blk_chan_ahead,
   input  logic [1:0][4:0]           blk_count,
   input  logic [CHANNELS-1:0]       rx_flush,
 
@@ -136,10 +137,44 @@ module rx_extract #(
   logic [1:0]      forward_open;
 
   // stage S: region limits and channel state read
-  // Each read pointer is decoded to binary before the channel select, so
-  // only the add is left behind the select.
+  // The read pointer and region size of each block's channel are selected a
+  // cycle ahead from the schedule's next block channels, so only the add is
+  // left in this stage. The pointer is then one line cycle older, which only
+  // makes the region look fuller for that cycle.
   logic [CHANNELS-1:0][7:0] rp_binary;
+  logic [1:0][7:0] rp_ahead;
+  logic [1:0][2:0] size_ahead;
   logic [1:0][7:0] rp_word;
+  logic [1:0][2:0] size_word;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 8; i++) begin
+        rp_binary[c][i] = ^(rp_gray_sync[c] >> i);
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      rp_ahead[k] = '0;
+      size_ahead[k] = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (blk_chan_ahead[k] == 5'(c)) begin
+          rp_ahead[k] = rp_ahead[k] | rp_binary[c];
+          size_ahead[k] = size_ahead[k] | ln_size_log2[c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lclk) begin
+    if (l_rst) begin
+      rp_word <= '0;
+      size_word <= '0;
+    end else begin
+      rp_word <= rp_ahead;
+      size_word <= size_ahead;
+    end
+  end
+
   logic [1:0][2:0] size_read;
   logic [1:0][6:0] base_read;
   logic [1:0][7:0] limit_word;
@@ -153,13 +188,7 @@ module rx_extract #(
   assign blk_same = blk_used[0] && blk_used[1] && blk_chan[0] == blk_chan[1];
 
   always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int i = 0; i < 8; i++) begin
-        rp_binary[c][i] = ^(rp_gray_sync[c] >> i);
-      end
-    end
     for (int k = 0; k < 2; k++) begin
-      rp_word[k] = '0;
       size_read[k] = '0;
       base_read[k] = '0;
       tail_len_read[k] = '0;
@@ -169,7 +198,6 @@ module rx_extract #(
       flush_read[k] = 1'b0;
       for (int c = 0; c < CHANNELS; c++) begin
         if (blk_chan[k] == 5'(c)) begin
-          rp_word[k] = rp_word[k] | rp_binary[c];
           size_read[k] = size_read[k] | ln_size_log2[c];
           base_read[k] = base_read[k] | ln_base[c];
           tail_len_read[k] = tail_len_read[k] | tail_len[c];
@@ -186,7 +214,7 @@ module rx_extract #(
           open_read[k] = forward_open[j];
         end
       end
-      limit_word[k] = rp_word[k] + (8'd1 << size_read[k]);
+      limit_word[k] = rp_word[k] + (8'd1 << size_word[k]);
     end
   end
 
