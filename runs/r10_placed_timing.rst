@@ -108,3 +108,10 @@ clock of one accumulator gate writes the same stage 4 data half a cycle early,
 which the stage 4 bypass covers; the one-stage sweep synchroniser only moves
 the bounded table-read wait; and ``count_restart`` set during a clear reads as
 the same zero count that the clear writes.
+
+The function checks at ``15f4777`` (rx_egress change and the new bench
+checks): bench 18 of 18, coverage 99.7% of lines and 98.9% of branches,
+mutants 28 of 30 and 18 of 20 in control logic. That draw has four survivors:
+the three above that change nothing at the ports, and ``rx_extract.sv:976``,
+``u_rx_extract.pub_slot[13]`` stuck at 1, where an idle publish slot sends a
+write pointer that was already sent. No test answers that one yet.
