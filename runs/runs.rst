@@ -132,11 +132,22 @@ reached yet.
      - not run
      - not run
      - 24,298 synthesized
+   * - r12
+     - detailed placement, region limit ahead
+     - 24
+     - 140,517
+     - -75.5
+     - +20.0
+     - -16.25
+     - not run
+     - not run
+     - not run
+     - 24,482 synthesized
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
 on the placed and synthesized netlists*, and the testbench bring-up in *Bench
 bring-up*. Run r06 is in *Placement from a clean checkout*, r07 in *Clock tree
 trial on the baseline*, r08 in *Area rework and placement*, r09 in *First
-pass to GDS*, r10 in *Placed timing after the RTL fixes* and r11 in *Egress
-reader stage B*.
+pass to GDS*, r10 in *Placed timing after the RTL fixes*, r11 in *Egress
+reader stage B* and r12 in *Region limit selected ahead*.
