@@ -66,7 +66,7 @@ offsets for fill and drain and the extra cycle has to be checked there.
 
 The early sign-off run (lock, placement, sdc, constrained and exceptions in
 all three modes), the floorplan check (8 of 8, 16 chains of 26,796 scan
-flops) and the target
-script (utilization 51.7%, SLVT 7.8%) pass on this database. The function
+flops) and the target script (utilization 51.7%, SLVT 7.8%) pass on this
+database. The function
 checks at this commit: bench 18 of 18, coverage 99.7% of lines and 98.9% of
 branches, mutants 28 of 30 and 18 of 20 in control logic.
