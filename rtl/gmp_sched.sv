@@ -675,23 +675,48 @@ module gmp_sched #(
   // A short block ends at the limit, or at 0 in a flush. The flush is applied
   // after the sums rather than to their operands, and the offset table takes
   // its ends before the flush, since a flush clears every entry anyway.
+  //
+  // The room and the end are formed for each of the three offsets that the
+  // word can see (either end that stage 4 wrote last cycle, or the table's
+  // value), all from flops, and the bypass then picks one. Selecting the
+  // offset ahead of the sums put the bypass select into the one-cycle loop.
   for (genvar k = 0; k < 2; k++) begin : g_offset
-    logic [12:0] offset_live;
-    logic [12:0] full_end;
+    logic [2:0][12:0] offset_choice;
+    logic [2:0][12:0] room_choice;
+    logic [2:0][12:0] end_choice;
+    logic [2:0]       short_choice;
+    logic [12:0]      offset_live;
+    logic [12:0]      full_end;
+
+    assign offset_choice[0] = s4_end[0];
+    assign offset_choice[1] = s4_end[1];
+    assign offset_choice[2] = s3_offset[k];
+
+    for (genvar j = 0; j < 3; j++) begin : g_choice
+      assign room_choice[j] = s3_limit[k] - offset_choice[j];
+      assign end_choice[j] = offset_choice[j] + {7'b0, span[k]};
+      assign short_choice[j] = LIMITED && (room_choice[j] < {7'b0, span[k]});
+    end
 
     always_comb begin
       if (s3_hit[k][0]) begin
-        offset_live = s4_end[0];
+        offset_live = offset_choice[0];
+        room[k] = room_choice[0];
+        full_end = end_choice[0];
+        short[k] = short_choice[0];
       end else if (s3_hit[k][1]) begin
-        offset_live = s4_end[1];
+        offset_live = offset_choice[1];
+        room[k] = room_choice[1];
+        full_end = end_choice[1];
+        short[k] = short_choice[1];
       end else begin
-        offset_live = s3_offset[k];
+        offset_live = offset_choice[2];
+        room[k] = room_choice[2];
+        full_end = end_choice[2];
+        short[k] = short_choice[2];
       end
     end
 
-    assign room[k] = s3_limit[k] - offset_live;
-    assign full_end = offset_live + {7'b0, span[k]};
-    assign short[k] = LIMITED && (room[k] < {7'b0, span[k]});
     assign offset_in[k] = flush ? 13'd0 : offset_live;
     assign table_end[k] = short[k] ? s3_limit[k] : full_end;
 
