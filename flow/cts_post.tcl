@@ -17,52 +17,108 @@ proc clock_root {net} {
   }
 }
 
-# Leaf nets of each tree: driven by a tree buffer, clocking a register
-# directly, so that a register file there sees the registers' latency
-set leaves [dict create]
+# Constraints again, so that the tree's arrivals can be read
+set ::clock_tree_built 1
+source $::env(JABIRU_SDC)
+estimate_parasitics -placement
+
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Tree nets of each root, with the arrival at their driver, and the arrivals
+# of the leaves that clock registers directly
+set taps [dict create]
+set leaf_arrivals [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [$master getName]]} {
-      incr registers
-    }
-  }
-  if {$registers == 0} {
+  set root [[clock_root $net] getName]
+  set arrival [driver_arrival $net]
+  if {![string is double -strict $arrival]} {
     continue
   }
   lassign [$inst getLocation] x y
-  dict lappend leaves [[clock_root $net] getName] [list $net $x $y]
-}
-
-# Macro clock pins onto the nearest leaf of their own tree
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best [$block findNet $net_name]
-  set best_distance inf
-  if {[dict exists $leaves $net_name]} {
-    foreach leaf [dict get $leaves $net_name] {
-      lassign $leaf net x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  dict lappend taps $root [list $net $x $y $arrival]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [$master getName]]} {
+      dict lappend leaf_arrivals $root $arrival
+      break
     }
   }
-  $iterm connect $best
-  puts "$inst_name/$pin on [$best getName]"
 }
 
-# Constraints again, with port budgets from the built tree
-set ::clock_tree_built 1
-source $::env(JABIRU_SDC)
+# Register file clock pins
+# Each pin gets a buffer of its own beside the macro, fed from the tree net
+# whose arrival puts the pin about 40 ps ahead of the median leaf. Hung bare on
+# a leaf, a pin came 120 to 210 ps after the registers that write it, and the
+# 50 ps hold of the register file inputs then took 13,000 hold buffers.
+set macro_lead 40.0
+set buffer_delay 30.0
+set wire_delay_per_um 0.3
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set serial 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set root_net [$block findNet $net_name]
+
+  if {![dict exists $taps $net_name]} {
+    $iterm connect $root_net
+    puts "$inst_name/$pin on $net_name (no tree)"
+    continue
+  }
+  set arrivals [lsort -real [dict get $leaf_arrivals $net_name]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set wanted [expr {$median - $macro_lead}]
+
+  set best ""
+  set best_cost inf
+  foreach tap [dict get $taps $net_name] {
+    lassign $tap net x y arrival
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set at_pin [expr {$arrival + $buffer_delay + $wire_delay_per_um * $distance}]
+    set cost [expr {abs($at_pin - $wanted)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_at $at_pin
+    }
+  }
+
+  set buffer_name "macro_clkbuf_$serial"
+  set buffer [odb::dbInst_create $block $macro_buffer $buffer_name]
+  set pin_net [odb::dbNet_create $block "macro_clknet_$serial"]
+  $pin_net setSigType CLOCK
+  incr serial
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set buffer_x [expr {max([$core xMin], $pin_x - int(4 * $dbu))}]
+  } else {
+    set buffer_x [expr {min([$core xMax] - int(2 * $dbu), $pin_x + int(4 * $dbu))}]
+  }
+  set buffer_y [expr {min(max([$core yMin], $pin_y), [$core yMax] - int(1 * $dbu))}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s from %s, leaf median %.1f ps, pin about %.1f ps" \
+    $inst_name $pin [$best getName] $median $best_at]
+}
+global_connect
+detailed_placement
+
+# Timing repair with the register files on the tree
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
