@@ -4,8 +4,8 @@ Jabiru-GMP runs
 Every run of the flow that decided something, newest last. Slack is at the
 slow corner (SS, 0.63 V, 100 C) in ``rate_a`` with 5% OCV and uncertainty,
 with ideal clocks and wires estimated from placement, before any timing
-repair. Overflow and DRC need global and detailed routing, which no run has
-reached yet.
+repair, unless the row says otherwise. DRC needs detailed routing, which no
+run has finished yet.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,17 @@ reached yet.
      - not run
      - not run
      - 24,482 synthesized
+   * - r13
+     - global routing with repair, detailed routing stopped (memory)
+     - 24
+     - 140,508
+     - -48.1 placed; -41.5 at global route
+     - +9.3 placed; +13.7 at global route
+     - -7.18 placed; -0.72 at global route
+     - -2.8 at global route (15,991 hold buffers)
+     - 0
+     - not reached
+     - 24,492 synthesized
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -150,4 +161,5 @@ on the placed and synthesized netlists*, and the testbench bring-up in *Bench
 bring-up*. Run r06 is in *Placement from a clean checkout*, r07 in *Clock tree
 trial on the baseline*, r08 in *Area rework and placement*, r09 in *First
 pass to GDS*, r10 in *Placed timing after the RTL fixes*, r11 in *Egress
-reader stage B* and r12 in *Region limit selected ahead*.
+reader stage B*, r12 in *Region limit selected ahead* and r13 in *Second
+pass through the tree and global routing*.
