@@ -17,6 +17,16 @@ set_case_analysis 0 [get_pins *u_line_clock_ao/C2]
 # LCLK_A to every line register, so the unused clock arc is disabled as well.
 set_disable_timing -from A1 -to Y [get_cells *u_line_clock_ao]
 
+# The rate select leaves its register on the switched tree and is caught half
+# a cycle later on the falling edge of the raw lclk_b pin, in the first stage
+# of the switch's own synchroniser. The switch is built to take the select at
+# any phase, and the clock switch bench changes it at random times against
+# both clocks and checks the output period and shortest phase after each one.
+# The path is therefore bounded by the shorter line period without clock
+# latency and cut for hold, as every crossing is.
+set_max_delay -ignore_clock_latency 941 -to [get_pins {u_line_clock_mux.sync_stage_b[0]*/D}]
+set_false_path -hold -to [get_pins {u_line_clock_mux.sync_stage_b[0]*/D}]
+
 # Test clock muxes
 # Every test clock mux passes its functional clock while test_mode is low. The
 # case is set on the AO22 pins, so test_mode stays a timed input elsewhere.

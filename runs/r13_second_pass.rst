@@ -125,8 +125,13 @@ The rate B miss is the clock switch's own synchroniser. The select leaves
 ``u_ahb_regs.ln_rate_b`` on the switched tree (604.6 ps of insertion at rate
 B) and is caught half a cycle later on the falling edge of the raw
 ``lclk_b`` pin (138.5 ps), across 345 ps of wire and gates from the register
-block to the switch. A select register beside the switch and the shorter tree
-that the specification asks for both answer it.
+block to the switch. The switch synchronises the select because it may
+arrive at any phase, and the clock switch bench switches at random times, so
+this path is now bounded like a crossing (``set_max_delay
+-ignore_clock_latency 941`` to the first stage of the running clock's
+synchroniser, hold cut), with the reason in the rate A and rate B
+constraints. Timed again on the same database with those constraints, rate B
+setup is met (worst +13.7 ps, SCLK) and rate A is unchanged (-41.5 ps).
 
 Clock trees (``scripts/check_clock_tree.tcl`` on the global-routed database):
 

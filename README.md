@@ -42,7 +42,7 @@ Both are estimates.
 | LCLK_B setup at placement | about -80 ps (5%) | +337.7 ps | r13, rate_b | met |
 | SCLK setup at placement | about -55 ps (5%) | +9.3 ps | r13 | met |
 | HCLK setup at placement | about -200 ps (5%) | +490.7 ps | r13 | met |
-| Setup after the tree, global-route parasitics | 0 ps | rate_a -41.5 ps (`u_rx_extract.g_tail`), rate_b -76.2 ps (clock switch select) | r13 | open |
+| Setup after the tree, global-route parasitics | 0 ps | rate_a -41.5 ps (`u_rx_extract.g_tail`), rate_b +13.7 ps | r13; rate_b timed with the clock switch select bounded as a crossing | open |
 | Hold after the tree, global-route parasitics | 0 ps | rate_a -2.8 ps, rate_b -12.9 ps | r13 | open |
 | Clock skew per domain | 80 ps | LCLK 123, SCLK 289, TCLK 296, HCLK 72 ps | r13, `scripts/check_clock_tree.tcl` | missed (HCLK met) |
 | Clock insertion, both rates | 350 ps | 492 ps rate A, 630 ps rate B | r13 | missed |
@@ -77,10 +77,11 @@ Open, each with its figure in `signoff/pending`:
   batches (run record r13). A run with swap on the cache disk is the next
   step.
 - Timing after the tree at global route (run r13): rate A setup -41.5 ps in
-  `u_rx_extract.g_tail`, rate B setup -76.2 ps where the clock switch's B
-  synchroniser catches the rate select half a cycle after it leaves
-  `u_ahb_regs.ln_rate_b` on the switched tree, and hold -2.8 ps (A) and
-  -12.9 ps (B).
+  `u_rx_extract.g_tail`, and hold -2.8 ps (A) and -12.9 ps (B). Rate B setup
+  was -76.2 ps where the clock switch's synchroniser catches the rate select
+  half a cycle after it leaves `u_ahb_regs.ln_rate_b` on the switched tree;
+  that path is now bounded like a crossing, with its reason in the
+  constraints, and rate B setup is met (+13.7 ps) on the same database.
 - Clock trees: skew and insertion miss on the line, SCLK and TCLK trees
   (HCLK passes). Gated registers arrive 70 to 90 ps after ungated ones, the
   tree stage pads latency, and delay buffers sit ahead of `lclk_b`. Register
