@@ -174,8 +174,17 @@ reports its regions' results in large batches, and the memory grows fastest
 inside a batch (about 1.4 GB per percent up to 20%) and slowly after one
 ends. We read this as each region's working data being held until its batch
 ends, with the heap not shrinking afterwards. This was not confirmed in the
-router's source. A second attempt on the same database runs with 40 GB of
-swap on the cache disk.
+router's source.
+
+A second attempt on the same database ran with 40 GB of swap enabled on the
+cache disk, and with the machine otherwise idle it moved faster (50% in 24
+minutes) along the same curve: 36.0 GB at 30%, 40.0 GB at 50%, 42.9 GB at
+70%. The kernel never moved a page to swap, so the router's resident memory
+reached 48.7 GB with 0.4 GB of the machine free, and the run was stopped
+there, 52 minutes in. Swap on this machine does not help, so the next step
+has to cut the router's own memory: fewer routing regions held at once (a
+smaller die area per batch is not a setting of the router), fewer layers or
+tracks in each region, or fewer cells and nets.
 
 Function checks at ``c62258b``: bench 18 of 18, coverage 99.7% of lines and
 98.9% of branches, mutants 28 of 30 and 18 of 20 in control logic (the same

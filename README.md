@@ -72,10 +72,11 @@ Open, each with its figure in `signoff/pending`:
 
 - Detailed routing, GDS, parasitics and every sign-off check that needs a
   routed database. Detailed routing of run r13 held 41.7 GB at 70% of its
-  first pass and was stopped at 46.1 GB of the machine's 48 GB. The memory
-  grows inside each batch of routed regions and is not returned between
-  batches (run record r13). A run with swap on the cache disk is the next
-  step.
+  first pass and was stopped at 46.1 GB of the machine's 48 GB. A second
+  attempt with 40 GB of swap reached 48.7 GB resident without the kernel
+  using any swap and was stopped as well. The memory grows inside each batch
+  of routed regions and is not returned between batches (run record r13), so
+  the router's own memory has to come down.
 - Timing after the tree at global route (run r13): rate A setup -41.5 ps in
   `u_rx_extract.g_tail`, and hold -2.8 ps (A) and -12.9 ps (B). Rate B setup
   was -76.2 ps where the clock switch's synchroniser catches the rate select
