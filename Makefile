@@ -16,7 +16,12 @@ REPORTS      := $(WORK_HOME)/reports/asap7/jabiru_gmp/$(FLOW_VARIANT)
 # scan twin, so synthesis must not use it.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The detailed router frees each batch of routed regions when the batch ends.
+# With glibc's allocator that memory stayed with the process, and the first
+# pass of run r13 outgrew the machine's 48 GB. jemalloc hands it back.
+JEMALLOC     ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+
+ORFS = LD_PRELOAD=$(JEMALLOC) taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk FLOW_DIR=flow WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
 	RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE)"
@@ -28,11 +33,11 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/p
                     flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/outline.tcl flow/place.tcl flow/scan_insert.tcl
 CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl
+ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl flow/route_steps.tcl
 FINAL_INPUTS     :=
 FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
+.PHONY: all synth floorplan place cts route final eco check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
 all: place
 
 # A stage's stamp changes only when the hash of its inputs changes, so a fresh
@@ -77,7 +82,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done
-	$(ORFS) do-final
+	$(ORFS) do-final do-gds
 	touch $@
 
 synth: $(STAMPS)/synth.done
@@ -86,6 +91,18 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
+
+# Timing ECO on the routed database of FLOW_VARIANT, written as a variant of
+# its own from which the final report and the GDS are made again
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/jabiru_gmp/$(ECO_VARIANT)
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_in.$$ext; done
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # Floorplan and scan targets on the placed design
 check_floorplan: place

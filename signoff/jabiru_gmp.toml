@@ -1,6 +1,9 @@
 include = "signoff/jabiru_gmp.limits.toml"
 design = "design.json"
 
+# about 170,000 placed instances: every tool gets four times its usual time
+patience = 4
+
 [vars]
 variant = "base"
 
