@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/p
 PLACE_INPUTS     := flow/place.mk flow/outline.tcl flow/place.tcl flow/scan_insert.tcl
 CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl flow/route_steps.tcl
-FINAL_INPUTS     :=
+FINAL_INPUTS     := flow/final_pre.tcl
 FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)
 
 .PHONY: all synth floorplan place cts route final eco check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
@@ -144,3 +144,8 @@ FORCE:
 picture: place
 	IMAGE_TXT=$(REPORTS)/3_place_cells.txt openroad -no_splash -exit -threads 1 -db $(RESULTS)/3_place.odb flow/layout_dump.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(REPORTS)/3_place_cells.txt doc/images/jabiru_gmp_placed.png
+
+# Routed layout picture from the final report's routing view, committed as
+# doc/images/jabiru_gmp_routed.png (white crosses are the router's markers)
+picture-routed: final
+	convert $(REPORTS)/final_routing.webp.png -resize 480x480 -colors 64 doc/images/jabiru_gmp_routed.png

@@ -196,9 +196,11 @@ if switch:
             if is_scan_flop(master) and pin == 'CLK':
                 probe = inst
                 break
-            if is_buffer(master) and pin == 'A':
+            # The final netlist leaves out pins with no net (clock tree
+            # buffers with an open output among them).
+            if is_buffer(master) and pin == 'A' and pins[inst].get('Y'):
                 frontier.append(pins[inst]['Y'])
-            elif master.startswith('ICG') and pin == 'CLK':
+            elif master.startswith('ICG') and pin == 'CLK' and pins[inst].get('GCLK'):
                 frontier.append(pins[inst]['GCLK'])
 
 # Enough cycles for the longest chain, or for a broken one to take in every untraced flop

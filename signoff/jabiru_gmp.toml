@@ -48,6 +48,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by flow/scan_insert.tcl after global placement"
 
+# Ports that the AHB-Lite slave does not need
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never answers with ERROR: other sizes and unmapped addresses read as 0 with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "HTRANS bit 1 alone tells a transfer (NONSEQ or SEQ) from IDLE and BUSY, and no register has a bit 29 or 30"
+
 # Clock-domain crossings
 
 [[crossing]]
@@ -62,8 +74,13 @@ reason = "request and acknowledge levels of the apply handshake into the line an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_egress.cl_rx_empty", "u_rx_extract.rx_held"]
+from = ["u_rx_egress.cl_rx_empty", "u_rx_extract.rx_held", "u_cm_cn.tx_hold", "u_cm_cn.tx_drained"]
 reason = "status levels that hold for many cycles of both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_ingress.wp"]
+reason = "the top bit of a binary write pointer equals the top bit of its Gray code, so synthesis merges the two flops and the Gray pointer's top bit crosses from the binary register"
 
 [[crossing]]
 scheme = "synchroniser"
