@@ -4,8 +4,9 @@ Jabiru-GMP runs
 Every run of the flow that decided something, newest last. Slack is at the
 slow corner (SS, 0.63 V, 100 C) in ``rate_a`` with 5% OCV and uncertainty,
 with ideal clocks and wires estimated from placement, before any timing
-repair, unless the row says otherwise. DRC needs detailed routing, which no
-run has finished yet.
+repair, unless the row says otherwise. Run r14 is the first with a routed
+database, and its figures come from the whole sign-off run. The area of r14 is
+the flow's figure for the routed cells.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +155,17 @@ run has finished yet.
      - 0
      - not reached
      - 24,492 synthesized
+   * - r14
+     - GDS and whole sign-off run, first routing pass only
+     - 24
+     - 140,508
+     - -51.5 routed (SS, sign-off)
+     - met routed
+     - -9.85 routed
+     - -11.7 rate A at FF; -177.0 scan shift
+     - 0
+     - 102,061 router violations; 4,488 LVS shorts
+     - 29,538 routed
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -161,5 +173,6 @@ on the placed and synthesized netlists*, and the testbench bring-up in *Bench
 bring-up*. Run r06 is in *Placement from a clean checkout*, r07 in *Clock tree
 trial on the baseline*, r08 in *Area rework and placement*, r09 in *First
 pass to GDS*, r10 in *Placed timing after the RTL fixes*, r11 in *Egress
-reader stage B*, r12 in *Region limit selected ahead* and r13 in *Second
-pass through the tree and global routing*.
+reader stage B*, r12 in *Region limit selected ahead*, r13 in *Second
+pass through the tree and global routing* and r14 in *First routed database
+and whole sign-off run*.

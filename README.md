@@ -9,105 +9,94 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Placed jabiru_gmp, 24 channels (run r13): flops dark, other cells light, macros orange](doc/images/jabiru_gmp_placed.png)
+![Routed jabiru_gmp, 24 channels (run r14, first routing pass only): white crosses are the router's open violations, macros in blue](doc/images/jabiru_gmp_routed.png)
 
-The design is **not signed off**. The RTL of commit `c62258b` is placed on
-the designed floorplan with every clock within about 5% of its period (run
-r13, LCLK_A at -48.1 ps), and the same run went through the clock trees and
-global routing with timing repair, with no overflow and rate A within 42 ps of
-closing. Detailed routing ran out of the machine's 48 GB in its first pass, so
-there is no GDS and no whole sign-off run, and the RTL is not frozen.
+The design is **not signed off**. The RTL is frozen at commit `c62258b`
+(24 channels). Run r14 routed it on the designed L floorplan, streamed the
+GDS and ran `signoff` whole in all three modes. The verdict is SIGNOFF FAIL:
+the router ran one pass only, so 102,061 of its violations and 4,488 shorts
+are still in the layout, rate A misses setup by 51.5 ps, and the scan shift
+mode was never given hold repair (-177 ps).
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/runs.rst`). The bench,
-coverage, mutant and gate-level figures come from `signoff run --only
-lock,design,bench,coverage,mutants,gatesim` at commit `c62258b`. Placement,
-clock tree and global-route figures come from run r13 (flow variant `int4`,
-RTL `c62258b`, clock tree hook `30116cc`). Timing at placement uses ideal
-clocks and wires estimated from placement, before timing repair; timing at
-global route uses propagated clocks and global-route parasitics after repair.
-Both are estimates.
+Figures name the run that made them (see `runs/runs.rst`). Sign-off figures
+come from the whole `signoff run` of run r14 (flow variant `int4`, RTL
+`c62258b`, clock tree hook `30116cc`, constraints of `23d4f46` in the flow and
+of `8d43e14` at sign-off, routing scripts of `717e8a1`), with parasitics
+extracted from the routed layout. The register files have typical views only,
+so every figure on a path through them is an estimate.
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
-| Throughput, rate A, each way | 272 Gb/s | 272 / 272 | bench `test=workload` | met |
-| Throughput, rate B, each way | 160 Gb/s | 160 / 160 | bench `test=workload` | met |
-| Mapper latency | at most 8 line cycles | 8 | bench `test=workload` | met |
+| Throughput, rate A, each way | 272 Gb/s | 272 / 272 | r14 sign-off, bench `test=workload` | met |
+| Throughput, rate B, each way | 160 Gb/s | 160 / 160 | r14 sign-off, bench | met |
+| Mapper latency | at most 8 line cycles | 8 | r14 sign-off, bench | met |
 | Switched clock's shortest phase | 423 ps (45% of 941) | 471 ps | `line_clock_mux_tb +seed=1` | met |
 | Rate switch both ways, no byte lost or repeated | all channels | pass | bench `test=switch_ab`, `test=switch_ba` | met |
-| Coverage, lines and branches | 90% | 99.7% and 98.9% | `signoff --only coverage` | met |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` | met, 4 survivors listed |
-| LCLK_A setup at placement, SS with OCV | about -47 ps (5%) | -48.1 ps (`u_rx_extract.eg_wdata`, line reset fanout, 5.1%) | r13, rate_a | met within about 5% |
-| LCLK_B setup at placement | about -80 ps (5%) | +337.7 ps | r13, rate_b | met |
-| SCLK setup at placement | about -55 ps (5%) | +9.3 ps | r13 | met |
-| HCLK setup at placement | about -200 ps (5%) | +490.7 ps | r13 | met |
-| Setup after the tree, global-route parasitics | 0 ps | rate_a -41.5 ps (`u_rx_extract.g_tail`), rate_b +13.7 ps | r13; rate_b timed with the clock switch select bounded as a crossing | open |
-| Hold after the tree, global-route parasitics | 0 ps | rate_a -2.8 ps, rate_b -12.9 ps | r13 | open |
-| Clock skew per domain | 80 ps | LCLK 123, SCLK 289, TCLK 296, HCLK 72 ps | r13, `scripts/check_clock_tree.tcl` | missed (HCLK met) |
-| Clock insertion, both rates | 350 ps | 492 ps rate A, 630 ps rate B | r13 | missed |
-| SLVT share | at most 32% | 8.4% | r13, `scripts/check_targets.tcl` | met at placement |
-| Starting utilization of the L | 52% | 51.4% placed | r13, `scripts/check_targets.tcl` | met |
-| Signal routing | M1 to M7 | global route on M2 to M7, no overflow | r13 | met at global route |
-| Static IR drop per rail | 3% (block share 1.5%) | not run | | open |
-| Cell count | about 50,000 | 140,508 after synthesis | r13 | missed |
-| Sign-off size ceiling | 150,000 logic cells | met (1.4049e5 cells) | `signoff --only size` at `c62258b` | met |
-| Scan | 16 chains, one domain each | 16 chains, 26,796 scan flops | r13, `scripts/check_floorplan.tcl` | met |
+| Coverage, lines and branches | 90% | 99.7% and 98.9% | r14 sign-off | met |
+| Mutants, all and control | 85% and 70% | 28 of 30, 18 of 20 | r14 sign-off | met, survivors listed |
+| Gate-level simulation, synthesized and final netlist | every run | 23 items pass | r14 sign-off | met |
+| Equivalence, final against synthesized, and against RTL | proved | pass | r14 sign-off | met |
+| Setup, SS, rate A | 0 ps | -51.5 ps (line reset fanout to `u_rx_extract.eg_wdata`), 786 endpoints, TNS -9.85 ns | r14 sign-off | missed |
+| Setup, rate B and scan shift | 0 ps | met | r14 sign-off | met |
+| Hold, FF, rate A and B | 0 ps | -11.7 ps (`u_tx_pack.fifo_raddr` to a register file), 19 and 27 endpoints | r14 sign-off | missed |
+| Hold, scan shift | 0 ps | -177.0 ps SS, 1,695 endpoints | r14 sign-off | missed |
+| Slew | Liberty's | 42 pins over at SS, worst 400 ps at `macro_clkbuf_11/A` (320 ps) | r14 sign-off | missed |
+| Clock slew and port register skew | 60 ps; sign-off's port skew | 81.8 ps on 25 register clock pins at TT; LCLK_A port skew 74.8 ps (47.1 ps) on 2 of 620 port registers | r14 sign-off | missed |
+| Clock skew per domain | 80 ps | LCLK 137, SCLK 132, HCLK 67 ps routed; TCLK 296 ps at global route (r13) | r14, `make check-targets` | missed (HCLK met) |
+| Clock insertion, both rates | 350 ps | 510 ps rate A, 655 ps rate B routed | r14, `make check-targets` | missed |
+| Detailed routing | no violation | 102,061 after the first pass; DRC deck: 17 of 20 rule groups fail in sampled windows; LVS: 4,488 shorts | r14 | missed |
+| Static IR drop per rail | 3% (block share 1.5%) | VDD 1.36%, VSS 1.31% (TT, workload power, fed over the M7 pins) | r14 sign-off | met |
+| SLVT share | at most 32% | 11.0% routed | r14, `make check-targets` | met |
+| Starting utilization of the L | 52% | 51.4% placed (56.1% routed, after repair and hold buffers) | r13, r14 | met |
+| Scan | 16 chains, one domain each | 16 chains, 26,796 scan flops, all flushed on the routed netlist | r14, `make check-scan` | met |
+| Four-state reset run | no control output X | 12 of 12 on the routed netlist | r14, `make check-xprop` | met |
+| Cell count | about 50,000 | 140,508 after synthesis, 163,809 nets routed | r13, r14 | missed |
+| Sign-off size ceiling | 1.5 times the plan | met | r14 sign-off | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the review
 table (doc/design_review.rst), the reference model (model/), the RTL at full
-size, the self-checking testbench (eleven runs and the clock switch bench,
-all passing, coverage and mutants at their bars, gate-level simulation of the
-synthesized netlist passing), per-mode constraints that pass the early
-sign-off checks, and the flow through placement, clock trees and global
-routing on the designed L floorplan with scan inserted. The area rework (run
-r08) took the design from 218,484 to 138,062 cells, and the RTL timing work
-(runs r10 to r13) took LCLK_A at placement from -249.9 ps to -48.1 ps and
-SCLK from -222.0 to +9.3 ps. Timing-only RTL changes are proven equivalent to
-the commit before them with `scripts/equiv_rtl.sh`.
+size (frozen), the self-checking testbench, coverage, mutants, gate-level
+simulation on the synthesized and the routed netlist, equivalence of the
+routed netlist to the synthesized one and to the RTL, per-mode constraints,
+and the flow from RTL to GDS on the designed L floorplan with scan inserted.
+
+RTL freeze is declared at `c62258b`: 24 channels, 140,508 cells after
+synthesis (28,625 flops), L outline 257.5 um by 259.2 um with the notch 0.403
+of the width by 0.450 of the height, 51.4% utilization of the L. From here an
+RTL change needs a reason from a report, a review or a failing test.
 
 Open, each with its figure in `signoff/pending`:
 
-- Detailed routing, GDS, parasitics and every sign-off check that needs a
-  routed database. Detailed routing of run r13 held 41.7 GB at 70% of its
-  first pass and was stopped at 46.1 GB of the machine's 48 GB. A second
-  attempt with 40 GB of swap reached 48.7 GB resident without the kernel
-  using any swap and was stopped as well. The memory grows inside each batch
-  of routed regions and is not returned between batches (run record r13), so
-  the router's own memory has to come down.
-- Timing after the tree at global route (run r13): rate A setup -41.5 ps in
-  `u_rx_extract.g_tail`, and hold -2.8 ps (A) and -12.9 ps (B). Rate B setup
-  was -76.2 ps where the clock switch's synchroniser catches the rate select
-  half a cycle after it leaves `u_ahb_regs.ln_rate_b` on the switched tree;
-  that path is now bounded like a crossing, with its reason in the
-  constraints, and rate B setup is met (+13.7 ps) on the same database.
-- Clock trees: skew and insertion miss on the line, SCLK and TCLK trees
-  (HCLK passes). Gated registers arrive 70 to 90 ps after ungated ones, the
-  tree stage pads latency, and delay buffers sit ahead of `lclk_b`. Register
-  file pins now have their own buffers, which cut hold at the tree from
-  -99.3 to -45.7 ps, but 15,991 hold buffers are still needed.
-- Area: 140,508 cells against about 50,000. The flops (28,625) hardly moved in
-  the rework, so the next cut is architectural.
-- Four surviving mutants: three change nothing at the ports (run record r10
-  says why), and `rx_extract.sv:1004` (`pub_slot[13]` stuck at 1) rewrites a
-  pointer that is already held. A bounded model check and a bench probe show
-  no change at the ports, and k-induction did not close (run record r13), so
-  it stays listed.
+- Detailed routing. The router keeps a whole batch of 1,024 windows in memory,
+  and with the stock windows the first pass needed more than the machine's
+  48 GB (three attempts, run records r13 and r14). With jemalloc and windows
+  of 5 gcells it fits (38 GB), but the repair passes after the first would
+  take hours, so run r14 stopped after the first pass and its violations,
+  shorts and DRC markers are in the layout.
+- Timing. Rate A setup (-51.5 ps, the line reset synchroniser's fanout), hold
+  at the register file inputs at FF (-11.7 ps), and hold in scan shift
+  (-177 ps), which the flow never repairs because it times rate A only. The
+  scripted ECO (`make eco`) is written and has not been run yet.
+- Clock trees: skew and insertion miss on the line, SCLK and TCLK trees, and
+  the register file clock buffers break the slew limit.
+- Area: 140,508 cells against about 50,000.
+- Four surviving mutants, one of them (`rx_extract.sv:1004`) with an
+  undecided induction proof (run record r13).
 - Second-review case 2 (regions for 32 one-slot channels plus a fast channel)
   is not fixed in the design; doc/design_review.rst gives the reasoning.
-- The RTL is not frozen, because the clock switch select and the clock tree
-  results still call for RTL changes.
 
-Figures in this file come from commit `c62258b` (RTL) and `30116cc` (flow) of
-run r13.
+Figures in this file come from run r14 at commit `717e8a1` of the routing
+scripts and `c62258b` of the RTL.
 
 ## Building and testing
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog, OpenROAD and KLayout's Python module (`$PYTHON_EXE`).
+Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (Debian's `libjemalloc2`), which the flow preloads into OpenROAD.
 
 | Command | What it does |
 |---|---|
@@ -117,7 +106,8 @@ Icarus Verilog, OpenROAD and KLayout's Python module (`$PYTHON_EXE`).
 | `scripts/check_clock_tree.tcl` | Skew and insertion per clock domain from the register clock pins |
 | `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
 | `scripts/equiv_rtl.sh REV MODULE [PARAM=VALUE ...]` | Sequential equivalence of one RTL module against its copy at commit REV, for timing changes that keep every register |
-| `make picture` | Redraws doc/images/jabiru_gmp_placed.png from the placed database |
-| `make signoff` | The whole flow to GDS, `signoff run` and the own checks; not yet run to the end |
+| `make picture`, `make picture-routed` | Redraw doc/images/jabiru_gmp_placed.png from the placed database, and doc/images/jabiru_gmp_routed.png from the final report's routing view (needs ImageMagick's `convert`) |
+| `make eco` | Timing ECO on the routed database of `FLOW_VARIANT`, written as the variant `FLOW_VARIANT_eco` (not yet run) |
+| `make signoff` | The whole flow to GDS, `signoff run` and the own checks; its stages were run in turn for run r14, not yet as one command |
 
 `build/` holds every result and is never committed.
