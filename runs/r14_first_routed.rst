@@ -156,3 +156,20 @@ What this run did not do
 B) against 80 and 350 ps, SCLK skew 132 ps, HCLK skew 67 ps. Its IR share item
 failed because the whole run had not yet written its report when the script
 read it (4 passed, 7 failed).
+   * - routing
+     - 38 of 41 items fail: 66,836 markers by the router's checker run afresh
+       (cut shorts on V2 467, corner spacing on M2 to M5 and more)
+   * - goals
+     - pass (throughput and mapper latency from the bench)
+
+The verdict line::
+
+   SIGNOFF FAIL jabiru_gmp (not signed off): 7 passed; failed: gatesim, equiv,
+   rtl, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc,
+   constrained, exceptions; open: structure, crossings, routing, drc, lvs,
+   slack, clocks, electrical, record
+
+Every check in the "failed" list failed only on its pending row, which still
+said that no routed database existed; their own items passed. The run took
+about 90 minutes on 8 jobs. Power on the workload was 166.6 mW, and the report
+counts 164,485 placed cells and 127,104 logic cells.

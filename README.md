@@ -14,9 +14,11 @@ L-shaped outline with 20 register-file macros.
 The design is **not signed off**. The RTL is frozen at commit `c62258b`
 (24 channels). Run r14 routed it on the designed L floorplan, streamed the
 GDS and ran `signoff` whole in all three modes. The verdict is SIGNOFF FAIL:
-the router ran one pass only, so 102,061 of its violations and 4,488 shorts
-are still in the layout, rate A misses setup by 51.5 ps, and the scan shift
-mode was never given hold repair (-177 ps).
+the router ran one pass only, so its violations (66,836 by sign-off's
+checker) and 4,488 shorts are still in the layout, rate A misses setup by
+51.5 ps, and the scan shift mode was never given hold repair (-177 ps). Most
+other checks failed only on pending rows that still said no routed database
+existed; those rows are gone now.
 
 ## Targets and results
 
@@ -46,7 +48,8 @@ so every figure on a path through them is an estimate.
 | Clock slew and port register skew | 60 ps; sign-off's port skew | 81.8 ps on 25 register clock pins at TT; LCLK_A port skew 74.8 ps (47.1 ps) on 2 of 620 port registers | r14 sign-off | missed |
 | Clock skew per domain | 80 ps | LCLK 137, SCLK 132, HCLK 67 ps routed; TCLK 296 ps at global route (r13) | r14, `make check-targets` | missed (HCLK met) |
 | Clock insertion, both rates | 350 ps | 510 ps rate A, 655 ps rate B routed | r14, `make check-targets` | missed |
-| Detailed routing | no violation | 102,061 after the first pass; DRC deck: 17 of 20 rule groups fail in sampled windows; LVS: 4,488 shorts | r14 | missed |
+| Detailed routing | no violation | 66,836 markers by sign-off's checker (102,061 in the router's own count after its first pass); DRC deck: 17 of 20 rule groups fail in sampled windows; LVS: 4,488 shorts | r14 sign-off | missed |
+| Power on the workload | none set | 166.6 mW | r14 sign-off | figure |
 | Static IR drop per rail | 3% (block share 1.5%) | VDD 1.36%, VSS 1.31% (TT, workload power, fed over the M7 pins) | r14 sign-off | met |
 | SLVT share | at most 32% | 11.0% routed | r14, `make check-targets` | met |
 | Starting utilization of the L | 52% | 51.4% placed (56.1% routed, after repair and hold buffers) | r13, r14 | met |
