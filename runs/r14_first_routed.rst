@@ -154,8 +154,11 @@ What this run did not do
 (judged at the floorplan, where it is 51.4%), SLVT share 11.0%, LCLK skew
 137 ps over 22,040 registers and insertion 510 ps (rate A) and 655 ps (rate
 B) against 80 and 350 ps, SCLK skew 132 ps, HCLK skew 67 ps. Its IR share item
-failed because the whole run had not yet written its report when the script
-read it (4 passed, 7 failed).
+failed the first time, because the whole run had not yet written its report
+(4 passed, 7 failed). Run again after the report was written, it read 1.36%
+against the 1.5% share (5 passed, 6 failed: skew and insertion). The early
+sign-off run on the placed database of r13 with the new configuration entries
+passes (lock, placement, exceptions, sdc, constrained).
    * - routing
      - 38 of 41 items fail: 66,836 markers by the router's checker run afresh
        (cut shorts on V2 467, corner spacing on M2 to M5 and more)

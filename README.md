@@ -50,7 +50,7 @@ so every figure on a path through them is an estimate.
 | Clock insertion, both rates | 350 ps | 510 ps rate A, 655 ps rate B routed | r14, `make check-targets` | missed |
 | Detailed routing | no violation | 66,836 markers by sign-off's checker (102,061 in the router's own count after its first pass); DRC deck: 17 of 20 rule groups fail in sampled windows; LVS: 4,488 shorts | r14 sign-off | missed |
 | Power on the workload | none set | 166.6 mW | r14 sign-off | figure |
-| Static IR drop per rail | 3% (block share 1.5%) | VDD 1.36%, VSS 1.31% (TT, workload power, fed over the M7 pins) | r14 sign-off | met |
+| Static IR drop per rail | 3% (block share 1.5%) | VDD 1.36%, VSS 1.31% (TT, workload power, fed over the M7 pins); share check 1.36% | r14 sign-off, `make check-targets` | met |
 | SLVT share | at most 32% | 11.0% routed | r14, `make check-targets` | met |
 | Starting utilization of the L | 52% | 51.4% placed (56.1% routed, after repair and hold buffers) | r13, r14 | met |
 | Scan | 16 chains, one domain each | 16 chains, 26,796 scan flops, all flushed on the routed netlist | r14, `make check-scan` | met |
