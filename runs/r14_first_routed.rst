@@ -53,7 +53,7 @@ less than one of 7, and the first pass then peaked at 38 GB.
 
 The second pass at 5 gcells (repair of violations only) took 7 minutes for
 its first 10% of windows, so the sixteen passes of the schedule would not have
-ended inside the session. The third attempt runs the first pass only
+ended in reasonable time. The third attempt runs the first pass only
 (``DETAILED_ROUTE_END_ITERATION=0``) and leaves its violations in the
 database for the sign-off run to count.
 
