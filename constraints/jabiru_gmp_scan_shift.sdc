@@ -21,3 +21,4 @@ set ahb_share 0.50
 set scan_clock TCLK
 
 source constraints/jabiru_gmp_common.tcl
+source constraints/jabiru_gmp_shift_hold.tcl
