@@ -5,7 +5,7 @@ FLOW_VARIANT ?= base
 NUM_CORES    ?= 8
 FLOW_CPUS    ?= 0-7
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
-FLOW_SDC     ?= constraints/jabiru_gmp_rate_a.sdc
+FLOW_SDC     ?= constraints/jabiru_gmp_flow.sdc
 
 WORK_HOME    := build/flow
 STAMPS       := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
@@ -33,11 +33,12 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/p
                     flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/outline.tcl flow/place.tcl flow/scan_insert.tcl
 CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl flow/route_steps.tcl
+GRT_INPUTS       := flow/route.mk flow/route_pre.tcl
+ROUTE_INPUTS     := flow/route.mk flow/route_steps.tcl
 FINAL_INPUTS     := flow/final_pre.tcl
 FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final eco check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
+.PHONY: all synth floorplan place cts grt route final eco check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
 all: place
 
 # A stage's stamp changes only when the hash of its inputs changes, so a fresh
@@ -56,6 +57,8 @@ $(STAMPS)/place.inputs: FORCE
 	$(call hash_inputs,$(PLACE_INPUTS))
 $(STAMPS)/cts.inputs: FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
+$(STAMPS)/grt.inputs: FORCE
+	$(call hash_inputs,$(GRT_INPUTS))
 $(STAMPS)/route.inputs: FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS))
 $(STAMPS)/final.inputs: FORCE
@@ -77,8 +80,12 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
-	$(ORFS) do-route
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done
@@ -89,6 +96,7 @@ synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
@@ -149,3 +157,5 @@ picture: place
 # doc/images/jabiru_gmp_routed.png (white crosses are the router's markers)
 picture-routed: final
 	convert $(REPORTS)/final_routing.webp.png -resize 480x480 -colors 64 doc/images/jabiru_gmp_routed.png
+
+-include flow/views.mk

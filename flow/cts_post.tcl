@@ -17,6 +17,38 @@ proc clock_root {net} {
   }
 }
 
+# Line clock switch
+# Latency balancing put delay buffers ahead of the switch's own synchroniser
+# clocks to match them to the line tree. Each enable then changed about
+# 540 ps after its source fell at the AO222, past the 470 ps low phase, and
+# cut the next high phase to 72 ps at SS (run r14). Each synchroniser clock
+# mux is therefore fed again from the net that feeds the AO222, and the delay
+# buffers left without a load are removed.
+set switch_ao [$block findInst u_line_clock_mux.u_line_clock_ao]
+foreach {source_pin sync_mux} {A1 u_line_clock_mux.u_sync_clk_a.u_clock_ao B1 u_line_clock_mux.u_sync_clk_b.u_clock_ao} {
+  set ao_net [[$switch_ao findITerm $source_pin] getNet]
+  set sync_iterm [[$block findInst $sync_mux] findITerm A1]
+  set net [$sync_iterm getNet]
+  if {$net eq $ao_net} {
+    continue
+  }
+  $sync_iterm disconnect
+  $sync_iterm connect $ao_net
+  set removed 0
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^(delaybuf|clkbuf)} [$inst getName]]} {
+      break
+    }
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+    incr removed
+  }
+  puts "$sync_mux/A1 moved to [$ao_net getName], $removed buffers removed"
+}
+
 # Constraints again, so that the tree's arrivals can be read
 set ::clock_tree_built 1
 source $::env(JABIRU_SDC)
@@ -61,6 +93,7 @@ foreach inst [$block getInsts] {
 set macro_lead 40.0
 set buffer_delay 30.0
 set wire_delay_per_um 0.3
+set tap_reach 40.0
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set serial 0
@@ -80,11 +113,24 @@ foreach entry $::macro_clock_pins {
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   set wanted [expr {$median - $macro_lead}]
 
+  # A tap further than tap_reach fed the buffer through so much wire that its
+  # input slew reached 400 ps at SS (run r14), so such taps only count when
+  # no nearer one exists.
+  set nearest inf
+  foreach tap [dict get $taps $net_name] {
+    lassign $tap net x y arrival
+    set nearest [expr {min($nearest, double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu)}]
+  }
+  set reach [expr {max($tap_reach, $nearest)}]
+
   set best ""
   set best_cost inf
   foreach tap [dict get $taps $net_name] {
     lassign $tap net x y arrival
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$distance > $reach} {
+      continue
+    }
     set at_pin [expr {$arrival + $buffer_delay + $wire_delay_per_um * $distance}]
     set cost [expr {abs($at_pin - $wanted)}]
     if {$cost < $best_cost} {

@@ -198,3 +198,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Scan port buffers
+# buffer_ports ran before the chains were stitched and passed over the scan
+# ports, which had no load yet, so each one gets its buffer here.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set port_name [$bterm getName]
+  if {![regexp {^(scan_en$|scan_in\[|scan_out\[)} $port_name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+
+  set buffer_name "scan_port_buffer_[string map {[ _ ] {}} $port_name]"
+  set buffer [odb::dbInst_create $block $port_buffer $buffer_name]
+  set port_net [odb::dbNet_create $block "${buffer_name}_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: $port_name buffered by $buffer_name"
+}
