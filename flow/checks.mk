@@ -10,7 +10,7 @@ TARGETS_DATABASE ?= $(RESULTS)/6_final.odb
 TARGETS_STAGE    ?=
 IR_REPORT        ?= build/signoff/jabiru_gmp/report.json
 
-.PHONY: check-scan check-xprop check-targets
+.PHONY: check-scan check-xprop check-targets check-shift-exceptions check-switch
 
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift_sim.sh $(SCAN_NETLIST)
@@ -21,3 +21,21 @@ check-xprop:
 check-targets:
 	FLOW_HOME=$(FLOW_HOME) DATABASE=$(TARGETS_DATABASE) STAGE=$(TARGETS_STAGE) REPORT=$(IR_REPORT) \
 	  openroad -no_splash -exit -threads 1 scripts/check_targets.tcl
+
+# The shift hold exception holds on the final netlist
+SHIFT_NETLIST ?= $(RESULTS)/6_final.v
+SHIFT_TOP     ?= jabiru_gmp
+
+check-shift-exceptions:
+	@mkdir -p build/checks/shift
+	NETLIST=$(SHIFT_NETLIST) TOP=$(SHIFT_TOP) SDC=$(if $(filter jabiru_gmp,$(SHIFT_TOP)),constraints/jabiru_gmp_scan_shift.sdc) \
+	  FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/check_shift_exceptions.tcl > build/checks/shift/check.log 2>&1; \
+	  status=$$?; grep -v "^Warning 1212" build/checks/shift/check.log; exit $$status
+
+# The line clock switch over many seeds. The routed corners run only where
+# the variant has a final netlist and SPEF.
+SWITCH_SEEDS ?= 32
+
+check-switch:
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) SEEDS=$(SWITCH_SEEDS) scripts/clock_switch_sweep.sh \
+	  rtl $(if $(and $(wildcard $(RESULTS)/6_final.v),$(wildcard $(RESULTS)/6_final.spef)),ss ff)

@@ -150,4 +150,4 @@ reason = "test controls, held low in functional use and changed only with the cl
 [[extra_bench]]
 top = "line_clock_mux_tb"
 files = ["tb/line_clock_mux_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
