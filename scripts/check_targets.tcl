@@ -2,8 +2,9 @@
 #
 # Usage: DATABASE=<odb> [STAGE=floorplan|place|cts|route|final] [REPORT=<report.json>] [SPEF=<spef>]
 #        openroad -no_splash -exit scripts/check_targets.tcl
-# Utilization and SLVT share are checked at every stage, clock latency and skew
-# from cts on, and the IR drop share at route and final.
+# Utilization and SLVT share are checked and hold buffers counted at every
+# stage, clock latency and skew from cts on, and the IR drop share at route
+# and final.
 
 foreach name {DATABASE REPORT SPEF} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -34,6 +35,14 @@ if {[info exists ::env(CHECK_TARGETS_MODE)]} {
   set ::clock_tree_built 1
   read_sdc constraints/jabiru_gmp_$mode.sdc
 
+  # With scan_en held high the timer takes the conditional clock arc of each
+  # ICG, which carries only the falling edge, and drops the rising edge at
+  # every gated register. The case is removed for the clock figures, because
+  # scan_en reaches no clock mux and the tree stays the same.
+  if {$mode eq "scan_shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
   } elseif {$::env(CHECK_TARGETS_STAGE) in {route final}} {
@@ -46,50 +55,103 @@ if {[info exists ::env(CHECK_TARGETS_MODE)]} {
     estimate_parasitics -placement
   }
 
+  # Register domains
+  # Scan shift puts every domain on TCLK, so a register's domain is taken from
+  # the clock that reaches its pin in rate A, where each domain has a clock of
+  # its own.
+  set domain_file $work/domains.txt
+  set domains [dict create]
+  if {$mode eq "rate_a"} {
+    set channel [open $domain_file w]
+    foreach {clock domain} {LCLK_A line SCLK client HCLK ahb} {
+      foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        puts $channel "$domain [get_full_name $pin]"
+      }
+    }
+    close $channel
+  } elseif {$mode eq "scan_shift"} {
+    set channel [open $domain_file]
+    foreach line [split [read $channel] "\n"] {
+      if {![regexp {^(\S+) (.+)$} $line -> domain pin]} {
+        continue
+      }
+      if {[dict exists $domains $pin] && [dict get $domains $pin] ne $domain} {
+        set domain ""
+      }
+      dict set domains $pin $domain
+    }
+    close $channel
+    if {[dict size $domains] == 0} {
+      error "no register domains in $domain_file"
+    }
+  }
+
   # Latency at each register clock pin, from the source edge that the register uses.
   # Skew counts the rising-edge registers only, because the falling-edge ones
-  # are the line clock switch's own synchronisers ahead of the tree.
+  # are the line clock switch's own synchronisers ahead of the tree and belong
+  # to no domain. In scan shift the skew is taken per domain. A rising-edge
+  # register without an arrival or a domain is counted as missed.
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set latest -1e30
     set latest_pin ""
-    set rise_latest -1e30
-    set rise_earliest 1e30
-    set rise_latest_pin ""
-    set rise_earliest_pin ""
-    set rise_count 0
+    set groups [dict create]
+    set untimed 0
+    set unassigned 0
+    set missed_pin ""
     foreach {edge property} {rise arrival_max_rise fall arrival_max_fall} {
       set edge_time [expr {[$clock time $edge] * 1e12}]
       foreach pin [all_registers -${edge}_clock $name -clock_pins] {
+        set pin_name [get_full_name $pin]
         set arrival [get_property $pin $property]
-        if {![string is double -strict $arrival]} {
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+          if {$edge eq "rise"} {
+            incr untimed
+            set missed_pin $pin_name
+          }
           continue
         }
         set arrival [expr {$arrival - $edge_time}]
         if {$arrival > $latest} {
           set latest $arrival
-          set latest_pin [get_full_name $pin]
+          set latest_pin $pin_name
         }
         if {$edge ne "rise"} {
           continue
         }
-        incr rise_count
-        if {$arrival > $rise_latest} {
-          set rise_latest $arrival
-          set rise_latest_pin [get_full_name $pin]
+
+        set group $name
+        if {[dict size $domains]} {
+          if {![dict exists $domains $pin_name] || [dict get $domains $pin_name] eq ""} {
+            incr unassigned
+            set missed_pin $pin_name
+            continue
+          }
+          set group ${name}_[dict get $domains $pin_name]
         }
-        if {$arrival < $rise_earliest} {
-          set rise_earliest $arrival
-          set rise_earliest_pin [get_full_name $pin]
+        if {![dict exists $groups $group]} {
+          dict set groups $group [list 0 $arrival $arrival $pin_name $pin_name]
         }
+        lassign [dict get $groups $group] count earliest group_latest early_pin late_pin
+        incr count
+        if {$arrival < $earliest} {
+          set earliest $arrival
+          set early_pin $pin_name
+        }
+        if {$arrival > $group_latest} {
+          set group_latest $arrival
+          set late_pin $pin_name
+        }
+        dict set groups $group [list $count $earliest $group_latest $early_pin $late_pin]
       }
     }
     if {$latest_pin ne ""} {
       puts "LATENCY $name $latest $latest_pin"
     }
-    if {$rise_count > 0} {
-      puts "SKEW $name $rise_count $rise_earliest $rise_latest $rise_earliest_pin $rise_latest_pin"
+    dict for {group values} $groups {
+      puts "SKEW $group [join $values]"
     }
+    puts "MISSED $name $untimed $unassigned $missed_pin"
   }
   exit 0
 }
@@ -212,7 +274,13 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt_cells 0
+set instances 0
+set hold_buffers 0
 foreach inst [$block getInsts] {
+  incr instances
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
@@ -256,23 +324,47 @@ if {$cells == 0} {
     "$slvt_cells of $cells cells are SLVT, above 32%"
 }
 
-# Clock insertion and skew at both rates
+# Hold buffers
+# repair_timing names its hold buffers hold<N>. The share is of the standard
+# cells counted for the SLVT share, without fill, decap and taps.
+if {$cells > 0} {
+  puts [format "FIGURE hold_buffers %d of %d cells (%.1f%%), %d instances in all" \
+    $hold_buffers $cells [expr {100.0 * $hold_buffers / $cells}] $instances]
+}
+
+# Clock insertion and skew in every mode
+# The scan shift session reads the register domains that the rate A session
+# writes, so rate A runs first and its file is removed beforehand. The
+# parasitics are the same in every mode, so the first extraction is reused.
 if {$stage in {cts route final}} {
+  file delete $work/domains.txt
+  set parasitics [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
   set line_clocks {rate_a LCLK_A rate_b LCLK_B}
-  foreach mode {rate_a rate_b} {
+  set skew_groups {
+    rate_a {LCLK_A SCLK HCLK}
+    rate_b {LCLK_B SCLK HCLK}
+    scan_shift {TCLK_line TCLK_client TCLK_ahb}
+  }
+  foreach mode {rate_a rate_b scan_shift} {
     set log $work/$mode.log
+    file delete $log $work/$mode.spef
     set status [catch {
-      exec env CHECK_TARGETS_MODE=$mode CHECK_TARGETS_STAGE=$stage openroad -no_splash -exit -threads 1 scripts/check_targets.tcl >& $log
+      exec env CHECK_TARGETS_MODE=$mode CHECK_TARGETS_STAGE=$stage SPEF=$parasitics \
+        openroad -no_splash -exit -threads 1 scripts/check_targets.tcl >& $log
     }]
     set latencies [dict create]
     set skews [dict create]
+    set missed [dict create]
     set channel [open $log]
     foreach line [split [read $channel] "\n"] {
       if {[regexp {^LATENCY (\S+) (\S+) (\S+)$} $line -> clock latest pin]} {
         dict set latencies $clock [list $latest $pin]
       }
-      if {[regexp {^SKEW (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> clock count earliest latest early_pin late_pin]} {
-        dict set skews $clock [list $count $earliest $latest $early_pin $late_pin]
+      if {[regexp {^SKEW (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> group count earliest latest early_pin late_pin]} {
+        dict set skews $group [list $count $earliest $latest $early_pin $late_pin]
+      }
+      if {[regexp {^MISSED (\S+) (\d+) (\d+) ?(\S*)$} $line -> clock untimed unassigned pin]} {
+        dict set missed $clock [list $untimed $unassigned $pin]
       }
     }
     close $channel
@@ -280,20 +372,58 @@ if {$stage in {cts route final}} {
       report 0 clock_$mode - "the timing session of $mode failed (see $log)"
       continue
     }
-
-    set line_clock [dict get $line_clocks $mode]
-    if {![dict exists $latencies $line_clock]} {
-      report 0 insertion_${mode}_$line_clock - "$line_clock reaches no register in $mode"
-    } else {
-      lassign [dict get $latencies $line_clock] latest pin
-      report [expr {$latest <= 350.0}] insertion_${mode}_$line_clock [format "%.0f ps" $latest] \
-        "above 350 ps at $pin"
+    if {$parasitics eq "" && [file exists $work/$mode.spef]} {
+      set parasitics [file normalize $work/$mode.spef]
     }
-    dict for {clock values} $skews {
-      lassign $values count earliest latest early_pin late_pin
+
+    if {[dict exists $line_clocks $mode]} {
+      set line_clock [dict get $line_clocks $mode]
+      if {![dict exists $latencies $line_clock]} {
+        report 0 insertion_${mode}_$line_clock - "$line_clock reaches no register in $mode"
+      } else {
+        lassign [dict get $latencies $line_clock] latest pin
+        report [expr {$latest <= 350.0}] insertion_${mode}_$line_clock [format "%.0f ps" $latest] \
+          "above 350 ps at $pin"
+      }
+    }
+    if {$mode eq "scan_shift"} {
+      dict for {clock values} $latencies {
+        lassign $values latest pin
+        puts [format "FIGURE insertion_${mode}_$clock %.0f ps at %s" $latest $pin]
+      }
+    }
+
+    # Registers missed by the skew figures
+    set untimed_total 0
+    set unassigned_total 0
+    set example ""
+    dict for {clock values} $missed {
+      lassign $values untimed unassigned pin
+      incr untimed_total $untimed
+      incr unassigned_total $unassigned
+      if {$pin ne ""} {
+        set example $pin
+      }
+    }
+    report [expr {[dict size $missed] > 0 && $untimed_total + $unassigned_total == 0}] registers_$mode \
+      "$untimed_total without a clock arrival, $unassigned_total without a domain" "(for example $example)"
+
+    set groups [dict get $skew_groups $mode]
+    foreach group [dict keys $skews] {
+      if {$group ni $groups} {
+        lappend groups $group
+      }
+    }
+    foreach group $groups {
+      if {![dict exists $skews $group]} {
+        report 0 skew_${mode}_$group - "no rising-edge register on $group in $mode"
+        continue
+      }
+      lassign [dict get $skews $group] count earliest latest early_pin late_pin
       set skew [expr {$latest - $earliest}]
-      report [expr {$skew <= 80.0}] skew_${mode}_$clock [format "%.0f ps" $skew] \
-        "above 80 ps over $count registers, from $early_pin to $late_pin"
+      report [expr {$skew <= 80.0}] skew_${mode}_$group \
+        [format "%.0f ps over %d registers, earliest %s, latest %s" $skew $count $early_pin $late_pin] \
+        "(above 80 ps)"
     }
   }
 }
