@@ -101,16 +101,24 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 # Timing ECO on the routed database of FLOW_VARIANT, written as a variant of
-# its own from which the final report and the GDS are made again
+# its own from which the final report and the GDS are made again. It repairs
+# setup and hold against the merged constraints, so every mode at once.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/jabiru_gmp/$(ECO_VARIANT)
+ECO_INPUTS  := flow/eco.tcl
 
-eco: final
+$(STAMPS)/eco.inputs: FORCE
+	$(call hash_inputs,$(ECO_INPUTS))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS)
 	for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_in.$$ext; done
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+eco: $(STAMPS)/eco.done
 
 # Floorplan and scan targets on the placed design
 check_floorplan: place
@@ -129,14 +137,17 @@ signoff_rtl:
 signoff_early: place
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)
 
-# The whole sign-off, then the project's own checks on the final layout. Every
-# step runs, and the target fails at the end if any of them failed.
-signoff: final
+# The whole sign-off on the database after the ECO, then the project's own
+# checks on it. Every step runs, and the target fails at the end if any of
+# them failed.
+signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(RESULTS)/6_final.odb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-scan FLOW_VARIANT=$(ECO_VARIANT) SCAN_NETLIST=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
-	$(MAKE) --no-print-directory check-targets TARGETS_DATABASE=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-shift-exceptions FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-switch FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 ci: signoff_rtl place signoff_early check_floorplan
