@@ -36,4 +36,10 @@ source constraints/jabiru_gmp_common.tcl
 set_clock_groups -physically_exclusive -group LCLK_A -group LCLK_B -group TCLK
 set_clock_groups -logically_exclusive -group TCLK -group {SCLK HCLK}
 
-source constraints/jabiru_gmp_shift_hold.tcl
+# Shift hold
+# Below each test clock mux TCLK takes the functional clock's own tree, so the
+# hold of every path inside a domain, chain paths included, is already
+# checked and repaired under the functional clocks. Between domains TCLK joins
+# the crossings, which shift never captures (see constraints/jabiru_gmp_scan_shift.sdc),
+# so hold under TCLK is cut.
+set_false_path -hold -from [get_clocks TCLK] -to [get_clocks TCLK]

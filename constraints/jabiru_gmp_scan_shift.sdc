@@ -11,14 +11,31 @@ create_clock -name TCLK -period 10000 [get_ports tclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Domain clocks
+# TCLK reaches each domain through that domain's clock mux. A clock of its own
+# below each mux keeps the paths between domains apart: they are the
+# functional crossings, which end in a synchroniser stage or in the D input of
+# a scan flop, so nothing captures them while scan_en is high. Every chain
+# stays inside one domain (make check-shift-exceptions checks each scan
+# input), so the common constraints bound the crossings and cut their hold as
+# in the rates without touching a chain path.
+# Line domain, below the line clock switch
+create_generated_clock -name TCLK_LINE -source [get_ports tclk] -combinational \
+  [get_pins u_line_clock_mux.u_line_clock_ao/Y]
+# Client domain, below the sclk mux
+create_generated_clock -name TCLK_CLIENT -source [get_ports tclk] -combinational \
+  [get_pins u_sclk_mux.u_clock_ao/Y]
+# AHB domain, below the hclk mux
+create_generated_clock -name TCLK_AHB -source [get_ports tclk] -combinational \
+  [get_pins u_hclk_mux.u_clock_ao/Y]
+
 # Interface clocks and shares of their periods
-set line_clock TCLK
+set line_clock TCLK_LINE
 set line_share 0.50
-set client_clock TCLK
+set client_clock TCLK_CLIENT
 set client_share 0.50
-set ahb_clock TCLK
+set ahb_clock TCLK_AHB
 set ahb_share 0.50
-set scan_clock TCLK
+set scan_clock ""
 
 source constraints/jabiru_gmp_common.tcl
-source constraints/jabiru_gmp_shift_hold.tcl

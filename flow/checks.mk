@@ -22,14 +22,15 @@ check-targets:
 	FLOW_HOME=$(FLOW_HOME) DATABASE=$(TARGETS_DATABASE) STAGE=$(TARGETS_STAGE) REPORT=$(IR_REPORT) \
 	  openroad -no_splash -exit -threads 1 scripts/check_targets.tcl
 
-# The shift hold exception holds on the final netlist
+# Scan shift domain clocks on the final netlist
 SHIFT_NETLIST ?= $(RESULTS)/6_final.v
 SHIFT_TOP     ?= jabiru_gmp
+SHIFT_SDC     ?= constraints/jabiru_gmp_scan_shift.sdc
 
 check-shift-exceptions:
 	@mkdir -p build/checks/shift
-	NETLIST=$(SHIFT_NETLIST) TOP=$(SHIFT_TOP) SDC=$(if $(filter jabiru_gmp,$(SHIFT_TOP)),constraints/jabiru_gmp_scan_shift.sdc) \
-	  FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/check_shift_exceptions.tcl > build/checks/shift/check.log 2>&1; \
+	NETLIST=$(SHIFT_NETLIST) TOP=$(SHIFT_TOP) SDC=$(SHIFT_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_splash -exit scripts/check_shift_exceptions.tcl > build/checks/shift/check.log 2>&1; \
 	  status=$$?; grep -v "^Warning 1212" build/checks/shift/check.log; exit $$status
 
 # The line clock switch over many seeds. The routed corners run only where

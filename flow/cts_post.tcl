@@ -51,15 +51,6 @@ foreach {source_pin sync_mux} {A1 u_line_clock_mux.u_sync_clk_a.u_clock_ao B1 u_
 
 # Constraints again, so that the tree's arrivals can be read
 set ::clock_tree_built 1
-
-# The shift hold exception loaded with the stage's constraints names 1,816
-# registers, and the port budgets print every path tag that carries it, which
-# took more than ten minutes. It is lifted here and set again by the sourced
-# constraints.
-set shift_unchained [get_cells -quiet -filter "ref_name =~ DFFHQN*" *]
-if {[llength $shift_unchained]} {
-  unset_path_exceptions -hold -from [get_clocks TCLK] -to $shift_unchained
-}
 source $::env(JABIRU_SDC)
 estimate_parasitics -placement
 

@@ -4,15 +4,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 
 set ::clock_tree_built 1
-
-# The shift hold exception loaded with the stage's constraints names 1,816
-# registers, and the port budgets print every path tag that carries it, which
-# took more than ten minutes. It is lifted here and set again by the sourced
-# constraints.
-set shift_unchained [get_cells -quiet -filter "ref_name =~ DFFHQN*" *]
-if {[llength $shift_unchained]} {
-  unset_path_exceptions -hold -from [get_clocks TCLK] -to $shift_unchained
-}
 source $::env(JABIRU_SDC)
 
 # Parasitics of the routed wires, as the final report extracted them

@@ -1,5 +1,5 @@
-# Shift hold exception: every register it names lies outside the chains and
-# reaches no scan input, clock pin or scan output while scan_en is high
+# Scan shift domain clocks: no chain link joins two domains, so cutting the
+# paths between TCLK_LINE, TCLK_CLIENT and TCLK_AHB leaves every chain timed
 
 # Run with OpenSTA (sta -exit), with NETLIST, TOP, SDC and FLOW_HOME set
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -10,49 +10,59 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeregfile_32x46.lib
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
-if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
-  read_sdc $::env(SDC)
-}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set failures 0
-set excepted [get_cells -quiet -filter "ref_name =~ DFFHQN*" *]
-puts "registers under the shift hold exception: [llength $excepted]"
-if {[llength $excepted] == 0} {
-  puts "FAIL no register matched"
-  incr failures
+
+# Clocks at a register's clock pin in shift
+proc register_clocks {cell} {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $pin] == 0} {
+    return ""
+  }
+  return [lsort [get_name [get_property $pin clocks]]]
 }
 
-# Registers named by the exception have no scan input
-foreach cell $excepted {
-  if {[llength [get_pins -quiet [get_full_name $cell]/SI]]} {
-    puts "FAIL [get_full_name $cell] has a scan input"
+# Each scan input takes its data from a register of its own clock, or from a port
+set links 0
+set from_ports 0
+foreach pin [get_pins -quiet */SI] {
+  set owner [get_cells -of_objects $pin]
+  set clocks [register_clocks $owner]
+  if {$clocks eq ""} {
+    puts "FAIL [get_full_name $owner] has no clock in shift"
+    incr failures
+    continue
+  }
+  set sources [get_fanin -to $pin -startpoints_only -flat]
+  if {[llength $sources] == 0} {
+    puts "FAIL [get_full_name $pin] has no driver"
     incr failures
   }
-}
-
-# What they drive in shift: no scan input, no clock pin, no scan output
-set reached 0
-set sinks 0
-foreach cell $excepted {
-  set outs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-  foreach sink [get_fanout -from $outs -flat -endpoints_only -trace_arcs enabled] {
-    set name [get_full_name $sink]
-    incr sinks
-    if {[regexp {(/SI|/CLK|/GCLK|/wclk|/rclk)$} $name] || [regexp {^scan_out} $name]} {
-      puts "FAIL [get_full_name $cell] reaches $name in shift"
+  foreach source $sources {
+    if {[get_property $source is_port]} {
+      incr from_ports
+      continue
+    }
+    set driver [get_cells -of_objects $source]
+    set other [register_clocks $driver]
+    if {$other ne $clocks} {
+      puts "FAIL [get_full_name $pin] ($clocks) is fed by [get_full_name $driver] ($other)"
       incr failures
-      incr reached
+    } else {
+      incr links
     }
   }
 }
-puts "endpoints driven: $sinks, scan inputs, clock pins or scan outputs among them: $reached"
-if {$sinks == 0} {
-  puts "FAIL no endpoint traced"
+puts "scan inputs fed inside their domain: $links, from scan_in ports: $from_ports"
+if {$links == 0} {
+  puts "FAIL no chain link traced"
   incr failures
 }
 
 if {$failures} {
-  puts "shift hold exception: FAIL ($failures)"
+  puts "shift domain clocks: FAIL ($failures)"
   exit 1
 }
-puts "shift hold exception: PASS"
+puts "shift domain clocks: PASS"
