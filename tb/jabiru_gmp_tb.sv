@@ -158,6 +158,20 @@ module jabiru_gmp_tb;
   always @(posedge lclk_a) posedge_a_time = $realtime;
   always @(posedge lclk_b) posedge_b_time = $realtime;
 
+  // Line edges that take a period start on each side
+  realtime tx_start_edge = -100.0;
+  realtime rx_start_edge = -100.0;
+
+  function automatic void note_period_starts();
+    if (ln_tx_req && ln_tx_pstart)
+      tx_start_edge = $realtime;
+    if (ln_rx_valid && ln_rx_pstart)
+      rx_start_edge = $realtime;
+  endfunction
+
+  always @(posedge lclk_a) if (!framer_rate_b) note_period_starts();
+  always @(posedge lclk_b) if (framer_rate_b) note_period_starts();
+
   // Device under test
 
   logic                test_mode = 1'b0;
@@ -542,6 +556,13 @@ module jabiru_gmp_tb;
   longint     tx_data_bytes = 0;
   int         flip_byte = -1;
   longint     checked_bytes = 0;
+  longint     tx_checked[CHANNELS];
+  longint     rx_checked[CHANNELS];
+  longint     e2e_checked[CHANNELS];
+  longint     tx_at_resume[CHANNELS];
+  longint     e2e_at_resume[CHANNELS];
+  int         drains_done[CHANNELS];
+  int         resumes_done[CHANNELS];
   bit         region_cover[8][32];
   bit         srst_zero_window = 1'b0;
 
@@ -557,6 +578,18 @@ module jabiru_gmp_tb;
   bit         tx_expect_zero[CHANNELS];
   int         tx_history[CHANNELS][4];
   int         tx_history_count[CHANNELS];
+
+  // One JC burst taken aside for a directed check, without the start and
+  // rate checks
+  bit         jc_capture_armed = 1'b0;
+  bit         jc_capturing = 1'b0;
+  int         jc_captured[CHANNELS];
+
+  // Margins of one watched channel: client bytes accepted ahead of the line
+  // read, and demapped bytes waiting for the client
+  int         watch_chan = -1;
+  longint     watch_lead_min = 0;
+  int         watch_wait_max = 0;
 
   // JC changes that a test asks the loopback to make
   int         tamper_crc_chan = -1;
@@ -621,6 +654,8 @@ module jabiru_gmp_tb;
     end
     rx_ring[c][(rx_head[c] + rx_count[c]) % RX_RING] = value;
     rx_count[c]++;
+    if (c == watch_chan && rx_count[c] > watch_wait_max)
+      watch_wait_max = rx_count[c];
   endfunction
 
   function automatic logic [7:0] rx_pop(int c);
@@ -719,6 +754,9 @@ module jabiru_gmp_tb;
 
     expected = client_byte(c, index);
     checked_bytes++;
+    tx_checked[c]++;
+    if (c == watch_chan && accepted_bytes(c) - index < watch_lead_min)
+      watch_lead_min = accepted_bytes(c) - index;
     if (checked_bytes == flip_byte)
       expected = expected ^ 8'h01;
     if (value != expected)
@@ -847,8 +885,11 @@ module jabiru_gmp_tb;
       fail($sformatf("JC entry for channel %0d outside its window", c));
       return;
     end
-    if (jc_count == 0)
+    if (jc_count == 0) begin
       jc_bursts++;
+      jc_capturing = jc_capture_armed;
+      jc_capture_armed = 1'b0;
+    end
     if (framer_cycle != jc_pstart_cycle + JC_OFFSET + jc_count || c != jc_count)
       fail($sformatf("JC entry for channel %0d at cycle %0d after the period start, expected channel %0d at %0d",
                      c, framer_cycle - jc_pstart_cycle, jc_count, JC_OFFSET + jc_count));
@@ -858,29 +899,35 @@ module jabiru_gmp_tb;
     if (c < CHANNELS) begin
       if (longint'(cm) > app_positions[c])
         fail($sformatf("JC Cm %0d of channel %0d is above P = %0d", cm, c, app_positions[c]));
-      if (tx_expect_zero[c] && cm != 0)
-        fail($sformatf("drained channel %0d announces Cm %0d", c, cm));
-      if (tx_start_pending[c] && app_positions[c] != 0) begin
-        if (cm == 0) begin
-          tx_zero_announcements[c]++;
-          if (tx_zero_announcements[c] > 2)
-            fail($sformatf("channel %0d still announces Cm 0 in its third period after the start", c));
-        end else begin
-          tx_start_pending[c] = 1'b0;
-          tx_bound_on[c] = 1'b1;
+      if (jc_capturing) begin
+        jc_captured[c] = cm;
+      end else begin
+        if (tx_expect_zero[c] && cm != 0)
+          fail($sformatf("drained channel %0d announces Cm %0d", c, cm));
+        if (tx_start_pending[c] && app_positions[c] != 0) begin
+          if (cm == 0) begin
+            tx_zero_announcements[c]++;
+            if (tx_zero_announcements[c] > 2)
+              fail($sformatf("channel %0d still announces Cm 0 in its third period after the start", c));
+          end else begin
+            tx_start_pending[c] = 1'b0;
+            tx_bound_on[c] = 1'b1;
+          end
         end
+        if (tx_bound_on[c] && (cm < tx_cm_low(app_nominal[c]) ||
+                               cm > tx_cm_high(app_nominal[c], app_positions[c])))
+          fail($sformatf("channel %0d announces Cm %0d outside %0d to %0d from its nominal Cn",
+                         c, cm, tx_cm_low(app_nominal[c]), tx_cm_high(app_nominal[c], app_positions[c])));
       end
-      if (tx_bound_on[c] && (cm < tx_cm_low(app_nominal[c]) ||
-                             cm > tx_cm_high(app_nominal[c], app_positions[c])))
-        fail($sformatf("channel %0d announces Cm %0d outside %0d to %0d from its nominal Cn",
-                       c, cm, tx_cm_low(app_nominal[c]), tx_cm_high(app_nominal[c], app_positions[c])));
       announced[c] = cm;
       tx_history[c][tx_history_count[c] % 4] = cm;
       tx_history_count[c]++;
     end
     jc_count++;
-    if (jc_count >= CHANNELS)
+    if (jc_count >= CHANNELS) begin
       jc_window = 1'b0;
+      jc_capturing = 1'b0;
+    end
     entry.chan = ln_tx_jc_chan;
     entry.cm = ln_tx_jc_cm;
     entry.crc = ln_tx_jc_crc;
@@ -1222,10 +1269,12 @@ module jabiru_gmp_tb;
         return;
       end
       expected = rx_pop(c);
+      rx_checked[c]++;
       if (value != expected)
         fail($sformatf("channel %0d: egress byte %0d is %02x, demapped %02x", c, egress_bytes[c],
                        value, expected));
       if (e2e_on[c]) begin
+        e2e_checked[c]++;
         expected = (e2e_index[c] >= client_stop_index[c]) ? 8'h00 : client_byte(c, e2e_index[c]);
         if (value != expected)
           fail($sformatf("channel %0d: client byte %0d arrives as %02x, sent %02x", c, e2e_index[c],
@@ -1320,6 +1369,28 @@ module jabiru_gmp_tb;
   // AHB-Lite master, single transfers, driven at the falling edge of hclk
 
   realtime ahb_ready_time = -1.0;
+  int      sweep_start_reads = 0;
+
+  // The sweep flag rises no earlier than the line edge that takes the period
+  // start, and it reaches the AHB side through a two-stage synchroniser. A
+  // table read taken at the first hclk edge after that line edge therefore
+  // cannot see it, and must not wait for the sweep.
+  function automatic void check_sweep_start(logic [11:0] address, realtime accept_time, int waits);
+    bit      tx_low;
+    bit      rx_low;
+    realtime start_edge;
+    tx_low = address >= 12'h208 && address < 12'h200 + 16 * CHANNELS && address[3:0] == 4'h8;
+    rx_low = address >= 12'h600 && address < 12'h600 + 8 * CHANNELS && address[2:0] == 3'h0;
+    if (!tx_low && !rx_low)
+      return;
+    start_edge = tx_low ? tx_start_edge : rx_start_edge;
+    if (accept_time <= start_edge || accept_time > start_edge + hclk_period)
+      return;
+    sweep_start_reads++;
+    if (waits > 3)
+      fail($sformatf("%s_TABLE_LO read taken %0.3f ns after the period start waited %0d cycles",
+                     tx_low ? "TX" : "RX", accept_time - start_edge, waits));
+  endfunction
   int      ahb_last_waits = 0;
   int      ahb_wait_max = 0;
   int      ahb_wait_limit = TABLE_WAIT_MAX;
@@ -1433,6 +1504,30 @@ module jabiru_gmp_tb;
       end
     endfunction
 
+    // Every channel on the calendar with regions sized by the specification's
+    // table: at rate A 16 one-slot channels in 4 words and 8 three-slot
+    // channels in 8 words (128 words), at rate B 8 four-slot and 16
+    // three-slot channels in 4 words
+    function automatic void plan_spread(bit rate_b, int slot_blocks, int permille);
+      int base;
+      plan_clear(rate_b, slot_blocks);
+      if (rate_b) begin
+        for (int e = 0; e < 80; e++)
+          plan_entry(e, e % CHANNELS);
+      end else begin
+        for (int e = 0; e < 40; e++)
+          plan_entry(e, (e < CHANNELS) ? e : CHANNELS - 8 + (e - CHANNELS) % 8);
+      end
+      base = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        int size_log2;
+        size_log2 = (!rate_b && c >= CHANNELS - 8) ? 3 : 2;
+        plan_channel(c, base, size_log2);
+        plan_nominal(c, permille, 77 + 5 * c);
+        base += 1 << size_log2;
+      end
+    endfunction
+
     // Copies the block takes on APPLY: the rate and calendar only with every
     // channel stopped, the enables of every channel, a channel's region and
     // nominal Cn only while it is stopped
@@ -1485,6 +1580,7 @@ module jabiru_gmp_tb;
     task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                 output logic [31:0] rdata, input logic [2:0] size = 3'd2);
       int waits;
+      realtime accept_time;
       if ($realtime != ahb_ready_time)
         @(negedge hclk);
       drive_hsel = 1'b1;
@@ -1493,6 +1589,7 @@ module jabiru_gmp_tb;
       drive_hwrite = write;
       drive_hsize = size;
       -> drive_inputs;
+      accept_time = $realtime + hclk_period / 2.0;
       @(negedge hclk);
       drive_htrans = 2'b00;
       drive_hwdata = wdata;
@@ -1509,6 +1606,8 @@ module jabiru_gmp_tb;
       ahb_last_waits = waits;
       if (waits > ahb_wait_max)
         ahb_wait_max = waits;
+      if (!write)
+        check_sweep_start(address, accept_time, waits);
       if (waits > ahb_wait_limit)
         fail($sformatf("AHB transfer to %03x waited %0d cycles", address, waits));
       rdata = ahb_hrdata;
@@ -1860,6 +1959,9 @@ module jabiru_gmp_tb;
         if (window_need[c] > egress_bytes[c] && window_need[c] != 0)
           fail($sformatf("channel %0d: bytes of the throughput window are missing", c));
       end
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c])
+          drains_done[c]++;
     endtask
 
     // After a drain: every stream restarts checked at the client's next byte
@@ -1876,14 +1978,23 @@ module jabiru_gmp_tb;
     endtask
 
     task automatic resume(bit [CHANNELS-1:0] channels);
+      longint words_before[CHANNELS];
       for (int c = 0; c < CHANNELS; c++)
-        if (channels[c])
+        words_before[c] = accepted_words[c];
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c]) begin
           channel_started(c);
+          resumes_done[c]++;
+          tx_at_resume[c] = tx_checked[c];
+          e2e_at_resume[c] = e2e_checked[c];
+        end
       ahb_write(ADDR_DRAIN, 32'h0);
       apply();
       repeat (RELEASE_GRACE) @(negedge sclk);
+      // a client that is already on may have filled the drained region
       for (int c = 0; c < CHANNELS; c++)
-        if (channels[c] && app_tx_en[c] && !cl_in_space[c] && client_on[c])
+        if (channels[c] && app_tx_en[c] && !cl_in_space[c] && client_on[c] &&
+            accepted_words[c] - words_before[c] < (1 << app_size_log2[c]))
           fail($sformatf("cl_in_space of channel %0d closed after the resume", c));
     endtask
 
@@ -2045,32 +2156,73 @@ module jabiru_gmp_tb;
         fail($sformatf("shortest mapper latency %0d cycles", latency_min));
     endtask
 
+    // What a run checked on each channel and direction
+    task automatic traffic_summary(bit [CHANNELS-1:0] channels, int drains, int resumes);
+      longint tx_total;
+      longint rx_total;
+      longint e2e_total;
+      longint tx_after;
+      longint e2e_after;
+      longint tx_fewest;
+      longint e2e_fewest;
+      int     count;
+
+      tx_total = 0;
+      rx_total = 0;
+      e2e_total = 0;
+      tx_after = 0;
+      e2e_after = 0;
+      tx_fewest = -1;
+      e2e_fewest = -1;
+      count = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!channels[c])
+          continue;
+        count++;
+        tx_total += tx_checked[c];
+        rx_total += rx_checked[c];
+        e2e_total += e2e_checked[c];
+        tx_after += tx_checked[c] - tx_at_resume[c];
+        e2e_after += e2e_checked[c] - e2e_at_resume[c];
+        if (tx_fewest < 0 || tx_checked[c] < tx_fewest)
+          tx_fewest = tx_checked[c];
+        if (e2e_fewest < 0 || e2e_checked[c] < e2e_fewest)
+          e2e_fewest = e2e_checked[c];
+        if (drains_done[c] < drains || resumes_done[c] < resumes)
+          fail($sformatf("channel %0d was drained %0d and resumed %0d times, expected %0d and %0d", c,
+                         drains_done[c], resumes_done[c], drains, resumes));
+        if (tx_checked[c] == tx_at_resume[c])
+          fail($sformatf("channel %0d: no transmit byte checked after its last resume", c));
+        if (e2e_checked[c] == e2e_at_resume[c])
+          fail($sformatf("channel %0d: no received byte checked after its last resume", c));
+        $display("channel %0d: transmit %0d bytes, receive %0d bytes (%0d after the last resume)", c,
+                 tx_checked[c], e2e_checked[c], e2e_checked[c] - e2e_at_resume[c]);
+      end
+      $display("%0d channels, each drained %0d times and resumed %0d times", count, drains, resumes);
+      $display("transmit: %0d bytes checked against the client sequence, %0d after the last resume, at least %0d a channel",
+               tx_total, tx_after, tx_fewest);
+      $display("receive: %0d bytes checked against the demapped stream, %0d against the client sequence, %0d after the last resume, at least %0d a channel",
+               rx_total, e2e_total, e2e_after, e2e_fewest);
+    endtask
+
     task automatic test_switch(bit from_b);
       bit [CHANNELS-1:0] all;
       all = '1;
       power_up(150.0);
-      if (from_b)
-        plan_uniform(1'b1, 9, CHANNELS, 2, 880);
-      else
-        plan_uniform(1'b0, 9, CHANNELS, 2, 650);
+      plan_spread(from_b, 9, from_b ? 880 : 650);
       bring_up(all);
       wait_tx_periods(4);
 
-      if (from_b)
-        plan_uniform(1'b0, 8, CHANNELS, 2, 650);
-      else
-        plan_uniform(1'b1, 8, CHANNELS, 2, 880);
+      plan_spread(!from_b, 8, from_b ? 650 : 880);
       reconfigure(!from_b, all, 1'b1);
       wait_tx_periods(4);
 
       // and back, so that each run crosses the mux both ways
-      if (from_b)
-        plan_uniform(1'b1, 8, CHANNELS, 2, 880);
-      else
-        plan_uniform(1'b0, 8, CHANNELS, 2, 650);
+      plan_spread(from_b, 8, from_b ? 880 : 650);
       reconfigure(from_b, all, 1'b1);
       wait_tx_periods(3);
       drain(all, 1'b1);
+      traffic_summary(all, 3, 2);
       final_checks(32'h0);
     endtask
 
@@ -2474,7 +2626,79 @@ module jabiru_gmp_tb;
           if (!region_cover[size][offset])
             fail($sformatf("no block starts at byte %0d of a word in a %0d-word region", offset,
                            1 << size));
+
+      // One wide channel among one-slot channels on every entry, the shape
+      // that does not fit the FIFOs at 32 channels. At 24 channels the
+      // widest such channel has 17 slots and a 32-word region (124 words in
+      // all). The second calendar puts an 11-slot channel in 16 words and
+      // two 4-slot channels in 8 words, the top of their rows in the region
+      // table (116 words). Each runs inside the client bus rate.
+      wide_calendar('{17, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, 990, 710);
+      wide_calendar('{11, 4, 4, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1}, 990, 650);
       final_checks(32'h0);
+    endtask
+
+    // Rate A calendar from slot counts per channel, with the entries of each
+    // channel spread over the calendar. Channels of more than one slot run at
+    // wide_permille of P, the others at narrow_permille. Channel 0 is the
+    // widest and is watched.
+    task automatic wide_calendar(int slots[CHANNELS], int wide_permille, int narrow_permille);
+      bit [CHANNELS-1:0] channels;
+      int remaining[CHANNELS];
+      int entry;
+      int base;
+      int size_log2;
+      longint checked_before;
+      realtime start_time;
+      logic [31:0] underflow;
+      logic [31:0] rx_overflow;
+
+      plan_clear(1'b0, 9);
+      entry = 0;
+      foreach (slots[c])
+        remaining[c] = slots[c];
+      while (entry < 40) begin
+        for (int c = 0; c < CHANNELS && entry < 40; c++)
+          if (remaining[c] > 0) begin
+            plan_entry(entry, c);
+            remaining[c]--;
+            entry++;
+          end
+      end
+
+      // regions from the specification's table, widest first so that every
+      // base is aligned
+      base = 0;
+      channels = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (slots[c] == 0)
+          continue;
+        size_log2 = (slots[c] == 1) ? 2 : (slots[c] <= 4) ? 3 : (slots[c] <= 11) ? 4 : (slots[c] <= 23) ? 5 : 6;
+        plan_channel(c, base, size_log2);
+        plan_nominal(c, (slots[c] > 1) ? wide_permille : narrow_permille, 40 + 3 * c);
+        base += 1 << size_log2;
+        channels[c] = 1'b1;
+      end
+      if (base > 128)
+        fail($sformatf("bench: calendar needs %0d words of regions", base));
+
+      reconfigure(1'b0, channels, 1'b0);
+      framer_density = 100;
+      wait_tx_periods(3);
+      watch_chan = 0;
+      watch_lead_min = 1 << 30;
+      watch_wait_max = 0;
+      checked_before = tx_checked[0];
+      start_time = $realtime;
+      wait_tx_periods(10);
+      watch_chan = -1;
+      framer_density = 75;
+      ahb_read(ADDR_UNDERFLOW, underflow);
+      ahb_read(ADDR_RX_OVERFLOW, rx_overflow);
+      $display("calendar with %0d slots on channel 0 and %0d words of regions: %0.1f Gb/s on channel 0, at least %0d client bytes ahead of its line read, at most %0d demapped bytes waiting in its %0d-byte egress region, UNDERFLOW %08x, RX_OVERFLOW %08x",
+               slots[0], base, 8.0 * (tx_checked[0] - checked_before) / ($realtime - start_time),
+               watch_lead_min, watch_wait_max, 32 << app_size_log2[0], underflow, rx_overflow);
+      drain(channels, 1'b0);
     endtask
 
     // One pass over every table entry, each HI read right behind its LO read
@@ -2623,7 +2847,10 @@ module jabiru_gmp_tb;
           fail($sformatf("TX Cn of channel %0d never left its nominal value", c));
       drain(all, 1'b0);
       final_checks(32'h0);
-      $display("longest table read wait %0d hclk cycles", ahb_wait_max);
+      $display("longest table read wait %0d hclk cycles, %0d table reads taken at the first hclk edge after a period start",
+               ahb_wait_max, sweep_start_reads);
+      if (sweep_start_reads < 10)
+        fail($sformatf("only %0d table reads were taken at the first hclk edge after a period start", sweep_start_reads));
     endtask
 
     task automatic test_backpressure();
@@ -2907,6 +3134,125 @@ module jabiru_gmp_tb;
         fail("no underflow position was seen on channel 2");
       wait_rx_periods(2);
       final_checks(32'h1 << IRQ_UNDERFLOW);
+
+      // every channel, for the resume that meets an announce visit
+      tx_state[2] = STREAM_UNCHECKED;
+      rx_state[2] = STREAM_UNCHECKED;
+      e2e_on[2] = 1'b0;
+      client_on[2] = 1'b1;
+      plan_spread(1'b0, 24, 650);
+      reconfigure(1'b0, {CHANNELS{1'b1}}, 1'b0);
+      underflow_ok[2] = 1'b0;
+      client_stop_index[2] = 64'h7FFF_FFFF_FFFF_FFFF;
+      ahb_write(ADDR_UNDERFLOW, 32'hFFFF_FFFF);
+      ahb_write(ADDR_IRQ_STATUS, 32'h1F);
+      wait_tx_periods(2);
+      resume_race();
+      wait_tx_periods(3);
+      drain({CHANNELS{1'b1}}, 1'b0);
+      final_checks(32'h0);
+    endtask
+
+    // Resume in the cycle in which an announce visit writes a channel's next
+    // Cm. Every channel is drained right after a JC burst and resumed in the
+    // next announce round, so a resume that lands inside the round meets
+    // exactly one channel's visit. That channel's JC entry and TX table entry
+    // then differ. We move the APPLY write until it happens.
+    task automatic resume_race();
+      bit [CHANNELS-1:0] all;
+      int lead;
+      int race_chan;
+      int in_force[CHANNELS];
+      int table_cm[CHANNELS];
+      logic [31:0] value;
+
+      all = '1;
+      lead = 28;
+      race_chan = -1;
+      for (int attempt = 0; attempt < 6 && race_chan < 0; attempt++) begin
+        int periods;
+        int zeros;
+        int mismatches;
+
+        // drain every channel ahead of the next announce round
+        wait_jc_burst();
+        for (int c = 0; c < CHANNELS; c++)
+          tx_bound_on[c] = 1'b0;
+        ahb_write(ADDR_DRAIN, 32'(all));
+        apply();
+        ahb_write(ADDR_DRAIN, 32'h0);
+
+        // resume lead cycles after the period start
+        periods = tx_periods;
+        while (tx_periods == periods)
+          wait_line_cycles(1);
+        for (int c = 0; c < CHANNELS; c++)
+          in_force[c] = announced[c];
+        jc_capture_armed = 1'b1;
+        wait_line_cycles(lead);
+        apply();
+        while (jc_capture_armed || jc_capturing)
+          wait_line_cycles(4);
+        for (int c = 0; c < CHANNELS; c++)
+          channel_started(c);
+
+        zeros = 0;
+        mismatches = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          ahb_read(addr_tx_table_lo(c), value);
+          table_cm[c] = value[17:0];
+          if (jc_captured[c] == 0)
+            zeros++;
+          if (table_cm[c] != jc_captured[c]) begin
+            mismatches++;
+            race_chan = c;
+          end
+        end
+        $display("resume %0d line cycles after the period start: %0d of %0d channels announce 0, %0d differ from the TX table",
+                 lead, zeros, CHANNELS, mismatches);
+        if (mismatches > 1) begin
+          fail($sformatf("%0d channels announce a Cm that their TX table entry does not hold", mismatches));
+          return;
+        end
+        if (mismatches == 0) begin
+          if (zeros == CHANNELS)
+            lead -= 12;
+          else if (zeros == 0)
+            lead += 12;
+          else
+            lead += 2;
+        end
+        wait_tx_periods(2);
+      end
+      if (race_chan < 0) begin
+        fail("no resume met an announce visit in six attempts");
+        return;
+      end
+
+      // Channels visited before the resume, and the two read before it,
+      // announce the drain's 0. The channel whose visit wrote in the resume
+      // cycle announces its Cm in force again while its table entry holds
+      // the drain's 0. Later channels announce a regular Cm.
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c == race_chan) begin
+          if (jc_captured[c] != in_force[c] || in_force[c] == 0)
+            fail($sformatf("channel %0d met the resume and announces %0d, expected its Cm in force %0d", c,
+                           jc_captured[c], in_force[c]));
+          if (table_cm[c] != 0)
+            fail($sformatf("TX_TABLE of channel %0d holds Cm %0d after the resume met its visit, expected 0", c,
+                           table_cm[c]));
+        end else if (c < race_chan + 3) begin
+          if (jc_captured[c] != 0)
+            fail($sformatf("channel %0d read DRAIN before the resume and announces %0d, expected 0", c,
+                           jc_captured[c]));
+        end else if (jc_captured[c] < tx_cm_low(app_nominal[c]) ||
+                     jc_captured[c] > tx_cm_high(app_nominal[c], app_positions[c])) begin
+          fail($sformatf("channel %0d read DRAIN after the resume and announces %0d, outside %0d to %0d", c,
+                         jc_captured[c], tx_cm_low(app_nominal[c]), tx_cm_high(app_nominal[c], app_positions[c])));
+        end
+      end
+      $display("resume met the announce visit of channel %0d: its JC entry repeats the Cm in force (%0d), its TX table entry holds %0d",
+               race_chan, jc_captured[race_chan], table_cm[race_chan]);
     endtask
 
   endclass
@@ -2947,6 +3293,13 @@ module jabiru_gmp_tb;
       e2e_on[c] = 1'b0;
       e2e_index[c] = 0;
       egress_bytes[c] = 0;
+      tx_checked[c] = 0;
+      rx_checked[c] = 0;
+      e2e_checked[c] = 0;
+      tx_at_resume[c] = 0;
+      e2e_at_resume[c] = 0;
+      drains_done[c] = 0;
+      resumes_done[c] = 0;
       rx_clear(c);
       window_need[c] = 0;
       app_tx_en[c] = 1'b0;
