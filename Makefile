@@ -148,6 +148,7 @@ signoff: eco
 	$(MAKE) --no-print-directory check-targets TARGETS_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-shift-exceptions FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-switch FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory views check-views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 ci: signoff_rtl place signoff_early check_floorplan
