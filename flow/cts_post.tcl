@@ -27,13 +27,15 @@ proc clock_root {net} {
 set switch_ao [$block findInst u_line_clock_mux.u_line_clock_ao]
 foreach {source_pin sync_mux} {A1 u_line_clock_mux.u_sync_clk_a.u_clock_ao B1 u_line_clock_mux.u_sync_clk_b.u_clock_ao} {
   set ao_net [[$switch_ao findITerm $source_pin] getNet]
-  set sync_iterm [[$block findInst $sync_mux] findITerm A1]
-  set net [$sync_iterm getNet]
+  set net [[[$block findInst $sync_mux] findITerm A1] getNet]
   if {$net eq $ao_net} {
     continue
   }
-  $sync_iterm disconnect
-  $sync_iterm connect $ao_net
+
+  # The timer's own commands, so that the parasitics follow the change
+  set pin [get_pins $sync_mux/A1]
+  disconnect_pin [get_nets [$net getName]] $pin
+  connect_pin [get_nets [$ao_net getName]] $pin
   set removed 0
   while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set inst [[$net getFirstOutput] getInst]
@@ -41,8 +43,9 @@ foreach {source_pin sync_mux} {A1 u_line_clock_mux.u_sync_clk_a.u_clock_ao B1 u_
       break
     }
     set next [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    set net_name [$net getName]
+    delete_instance [get_cells [$inst getName]]
+    delete_net [get_nets $net_name]
     set net $next
     incr removed
   }
