@@ -126,7 +126,7 @@ First review
      - No fix in the memory: two accesses per cycle at any byte offset need
        the second row or about 8,000 flops. The integration notes state 128
        words, and the specification sizes each region.
-     - ``test=workload`` (sustained rate-A RX with 32 channels)
+     - ``test=workload`` (sustained rate-A RX on all 24 channels)
    * - 13
      - At the old size, four flat macros are 134 um wide against an upper
        arm of 105 um, and two standing rows leave 2.9 um halos with about
@@ -163,11 +163,15 @@ Second review
        smallest regions (31 x 4 + 4 words) fill the 128-word FIFO, and the
        nine-slot channel underflows on ingress and overflows on egress.
      - high
-     - Open. The region map is one per FIFO and each FIFO has 128 distinct
-       words, so no layout fits. The specification derives each region from
-       the channel's rate and pointer round trip and states which calendars
-       are supported, and this one (140 words) is not.
-     - ``test=regions`` (supported calendars at their derived sizes)
+     - Fits in this build. With 24 channels the same shape is 23 one-slot
+       channels and one 17-slot channel, which need ``23 x 4 + 32 = 124``
+       words. The specification derives each region from the channel's rate
+       and pointer round trip and states which calendars are supported
+       (*Jabiru-GMP specification*, "Region sizes"). The tightest accepted
+       calendar, with an 11-slot channel in 16 words (116 words in all),
+       runs with no underflow or egress overflow and 51 bytes of margin to a
+       full egress region.
+     - ``test=regions`` (both calendars, sign-off bench at ``760ad29``)
    * - 3
      - Cm derived from a byte count that Cm itself limits never finds the
        client's real rate, for instance after a channel starts.
@@ -198,3 +202,73 @@ Second review
      - The applied rate clears only while ``lrst_n`` and ``hrst_n`` are both
        low ("Resets alone").
      - ``test=resets``, with the framer model on its own clock
+
+Closure findings
+----------------
+
+These faults were found in the routed database of run r14 and the checks
+that followed it, not in a review. The fixes are in the flow for run r15,
+whose results are pending, so every row is still open until that run
+reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The flow optimised ``rate_a`` only. Shift paths under ``TCLK`` were
+       never repaired (hold -177 ps at SS on 1,695 endpoints), and
+       ``lclk_b`` reached the switch outside the clock network, so the tree
+       builder put seven delay buffers (145 ps) on it ahead of the switch.
+     - high
+     - Placement, the clock tree, every repair and the ECO read one merged
+       constraint set in which all three modes hold at once (*Jabiru-GMP
+       specification*, "Constraints for the flow").
+     - Sign-off slack in all three modes and ``make check-targets``
+       (insertion from both line pins), run r15
+   * - 2
+     - In ``scan_shift`` every domain runs on ``TCLK``, so the crossings
+       become paths of one clock and their hold compares two trees. The
+       line tree arrived about 240 ps after the AHB tree (-177 ps). A first
+       fix cut hold into plain flops by cell master, but the flow reads the
+       constraints before scan insertion, when every flop is plain, and
+       28,612 registers lost their ``TCLK`` hold check in the flow.
+     - high
+     - A generated clock on each test clock mux output (``TCLK_LINE``,
+       ``TCLK_CLIENT``, ``TCLK_AHB``), with the paths between them bounded
+       and cut for hold as crossings. Every chain stays in one domain. The
+       r14 netlist then holds in shift at SS with 24 ps to spare.
+     - ``make check-shift-exceptions`` (passes on the r14 netlist with
+       26,780 links and 16 ports, fails on
+       ``tests/cases/shift_exception_bad.v``), sign-off hold in
+       ``scan_shift``, run r15
+   * - 3
+     - The tree builder's latency balancing put 15 delay buffers ahead of
+       the ``lclk_a`` synchroniser of the line clock switch. The enable then
+       changed 540 ps after ``lclk_a`` fell at the AO222 and cut a 71.8 ps
+       high phase at SS against 423 ps.
+     - high
+     - ``flow/cts_post.tcl`` feeds each synchroniser clock mux from the
+       AO222's own input net again and removes the unloaded delay buffers.
+     - ``make check-switch`` at SS and FF on the routed switch, run r15
+   * - 4
+     - Each register file clock buffer took its tap from the tree net with
+       the best arrival, up to 267 um away. Its input slew reached 400 ps at
+       SS against 320 ps (``macro_clkbuf_11/A``, 42 pins over the limit).
+     - medium
+     - A tap counts only within 40 um of the macro clock pin, or the nearest
+       one where none is that close.
+     - Sign-off electrical check, run r15
+   * - 5
+     - Four scan ports (``scan_en``, ``scan_in[2]``, ``scan_in[3]``,
+       ``scan_out[0]``) reached logic without a port buffer, because the
+       flow buffers its ports before the chains are stitched.
+     - low
+     - Every scan port gets a buffer after stitching
+       (``flow/scan_insert.tcl``).
+     - Sign-off electrical check, run r15

@@ -3,10 +3,68 @@ Jabiru-GMP integration notes
 
 Jabiru-GMP sits between one 200G framer port and the client fabric. The chip
 carries four copies, one per line port, each with its own framer and FEC in
-the notch of its L-shaped outline. These notes list what the chip, the framer
+the notch of its L-shaped outline. These notes give what the chip, the framer
 and the software around the block must provide or confirm. Port and register
 behaviour is defined in *Jabiru-GMP interface*, and the derivations behind the
-figures below are in *Jabiru-GMP specification*.
+figures are in *Jabiru-GMP specification*.
+
+The block is not signed off. Closure runs are going on (run r15), and every
+measured figure below names the run that made it. Figures of run r14 come
+from its routed database after the first routing pass, and they will change
+with run r15.
+
+Outline and pins
+----------------
+
+The outline is an L, a box of 257.5 x 259.2 um with the upper-right notch of
+103.7 x 116.6 um (0.403 of the width by 0.450 of the height) left to the
+framer and FEC. The inside corner of the notch is at (153.8, 142.6) um. The
+block routes signals on M1 to M7, and M8 and M9 are free for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Ports
+     - Layers
+   * - Notch inner vertical edge (x = 153.8)
+     - y 145.6 to 200.9
+     - ``ln_tx_*``, 291 pins, next to the inside corner
+     - M4, M6
+   * - Notch inner vertical edge (x = 153.8)
+     - y 200.9 to 256.2
+     - ``ln_rx_*``, 290 pins
+     - M4, M6
+   * - Notch inner horizontal edge (y = 142.6)
+     - x 156.8 to 160.8
+     - ``lclk_a``, ``lclk_b``
+     - M5
+   * - West edge, lower part
+     - y 3.0 to 129.6
+     - ``cl_in_*``, 287 pins
+     - M4, M6
+   * - West edge, upper part
+     - y 129.6 to 256.2
+     - ``cl_out_*`` and ``cl_cn_*``, 346 pins
+     - M4, M6
+   * - South edge
+     - x 12.9 to 25.8
+     - ``sclk``, ``srst_n``
+     - M5
+   * - South edge
+     - x 38.6 to 141.6
+     - ``ahb_*``, ``hclk``, ``hrst_n``, 89 pins
+     - M5, M7
+   * - South edge
+     - x 154.5 to 254.5
+     - ``lrst_n``, ``tclk``, ``test_mode``, ``scan_en``, ``scan_in*``,
+       ``scan_out*``, 36 pins
+     - M5
+
+Both line buses land on the notch's inner vertical edge, a pin about every
+0.19 um with M4 and M6 in turn, so the framer should place its own line pins
+straight across from them. The spans are those of the floorplan of run r14.
 
 Framer interface
 ----------------
@@ -44,7 +102,7 @@ The framer must also:
 
 * mark the first word of every GMP period with ``ln_tx_pstart`` and
   ``ln_rx_pstart``, and request at most one word a cycle,
-* take the 32 TX JC entries that start 64 cycles after the ``ln_tx_pstart``
+* take the 24 TX JC entries that start 64 cycles after the ``ln_tx_pstart``
   request, and present the received entries no later than 64 cycles before
   the next ``ln_rx_pstart``,
 * run from the same line clock that the block has selected (``lclk_a`` at
@@ -54,21 +112,154 @@ The framer must also:
   ``RATE_SEL`` until ``STATUS.RATE_ACTIVE`` shows the new rate, because the
   block's line clock is being handed over in that window.
 
-Port timing
-~~~~~~~~~~~
+Clocks and the line clock switch
+--------------------------------
 
-Every ``ln_*`` port is registered at its pin inside the block. The block is
-signed off with 40% of the line period outside it for ``ln_*``, 50% of the
-``sclk`` period for ``cl_*`` and 55% of the ``hclk`` period for ``ahb_*``,
-counted from the mean clock arrival at the block's port registers. That
-arrival lies up to 350 ps after the clock pin. The framer's clock must reach
-its own registers with the same latency, or the chip budget must cover the
-difference within the framer's 40%. The clock tree run reports the block's
-latency at SS in ``rate_a`` and ``rate_b``, and the Liberty view carries it.
+.. list-table::
+   :header-rows: 1
 
-The line pins sit on the inner vertical edge of the notch: ``ln_tx_*`` on its
-lower half next to the inside corner, ``ln_rx_*`` on its upper half. The line
-clocks sit on the notch's inner horizontal edge next to the corner.
+   * - Port
+     - Frequency
+     - Source
+   * - ``lclk_a``
+     - 1.0625 GHz
+     - line PLL, for OTUC2 ports (rate A)
+   * - ``lclk_b``
+     - 625 MHz
+     - line PLL, for OTU4 ports (rate B)
+   * - ``sclk``
+     - 900 MHz
+     - client fabric
+   * - ``hclk``
+     - 250 MHz
+     - system fabric
+   * - ``tclk``
+     - 100 MHz
+     - scan, used only while ``test_mode`` is high
+
+All clocks are mutually asynchronous, and the block synchronises every
+crossing itself. The two line clocks enter the block separately and are
+switched inside it by one AO222 cell, so the chip must not switch them
+outside. The switch changes its output only while both line clocks are low,
+and no high or low phase of the line domain clock may be shorter than 423 ps
+(45% of the ``lclk_a`` period). A handover takes about 5 ns. ``test_mode``
+is a static input and must not change while the line clocks run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line clock switch, shortest phase
+     - Run r14
+     - Limit
+   * - RTL
+     - 470.4 ps
+     - 423 ps
+   * - Routed switch, FF
+     - 462.8 ps
+     - 423 ps
+   * - Routed switch, SS
+     - 71.8 ps (runt high phase)
+     - 423 ps
+
+The runt at SS came from delay buffers that the clock tree build put ahead
+of the ``lclk_a`` synchroniser of the switch. The flow for run r15 removes
+them, and the SS figure will be measured again on that run.
+
+The port budgets below count from the mean clock arrival at the block's
+registers of each clock. The specification allows 350 ps of insertion from
+either line pin. The routed tree of run r14 has 510 ps from ``lclk_a`` and
+655 ps from ``lclk_b``, and the Liberty views carry the latency of the run
+they are built from. The framer's clock must reach its own registers with
+the same latency, or the chip budget must cover the difference within the
+framer's share.
+
+Resets
+------
+
+``lrst_n``, ``srst_n`` and ``hrst_n`` are asynchronous, active low and
+synchronised inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Longest need inside the block
+   * - ``lrst_n``
+     - 100 ns
+     - 12 ns (3 ``hclk`` cycles)
+   * - ``srst_n``
+     - 100 ns
+     - 12 ns (3 ``hclk`` cycles)
+   * - ``hrst_n``
+     - 100 ns
+     - 4.8 ns (3 ``lclk_b`` cycles)
+   * - ``lrst_n`` and ``hrst_n`` together
+     - 100 ns of overlap
+     - 11 ns (handing the line clock back to ``lclk_a``)
+
+The 100 ns figure would still hold for an ``hclk`` as slow as 30 MHz, so the
+reset controller can use it for all three. The resets may come in any order
+and at any time. At power-up, hold ``lrst_n`` and ``hrst_n`` low together,
+since only that returns the line clock to rate A.
+
+The framer and the AHB master must wait for the fourth rising edge of their
+clock after the reset pin rises before the first request or transfer,
+because the synchronisers hold the domain in reset for three edges. The
+client bus needs no such care, since ``cl_in_tready`` and ``cl_out_tvalid``
+stay low until then.
+
+A reset of one domain alone leaves the others running, as defined in
+*Jabiru-GMP interface*, "Resets alone". After ``lrst_n`` alone the line
+domain's copies of the calendar and channel settings are cleared, so software
+must apply them again. The block gives no sticky indication of that reset,
+only the level ``STATUS.LINE_IN_RESET``, so the reset controller should tell
+software.
+
+Port budgets
+------------
+
+Every ``ln_*`` and ``cl_*`` port is registered at its pin inside the block,
+and the AHB-Lite slave answers from registers. The block is signed off with
+the following share of each period outside it. Input and output delays count
+from the mean clock arrival at the block's registers of that clock, with a
+minimum delay of 0. Inputs are driven by a ``BUFx4`` and outputs drive 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``rate_a``
+     - ``rate_b``
+     - ``scan_shift``
+   * - ``ln_*``
+     - 40% of ``LCLK_A`` (376 ps)
+     - 40% of ``LCLK_B`` (640 ps)
+     - 50% of ``TCLK_LINE`` (5 ns)
+   * - ``cl_*``
+     - 50% of ``SCLK`` (556 ps)
+     - 50% of ``SCLK`` (556 ps)
+     - 50% of ``TCLK_CLIENT`` (5 ns)
+   * - ``ahb_*``
+     - 55% of ``HCLK`` (2,200 ps)
+     - 55% of ``HCLK`` (2,200 ps)
+     - 50% of ``TCLK_AHB`` (5 ns)
+   * - ``scan_in*``, ``scan_out*``
+     - 50% of the clock of the flop at the port's end of the chain
+     - 50% of the clock of the flop at the port's end of the chain
+     - 50% of the chain's ``TCLK`` domain clock (5 ns)
+   * - ``lrst_n``, ``srst_n``, ``hrst_n``
+     - one period of the domain clock, no hold check
+     - one period of the domain clock, no hold check
+     - one ``TCLK`` period, no hold check
+   * - ``test_mode``, ``scan_en``
+     - 5 ns, no hold check
+     - 5 ns, no hold check
+     - 5 ns, no hold check
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The
+hand-off SDC of each mode holds these constraints with the reason for every
+exception.
 
 Client interface
 ----------------
@@ -79,9 +270,9 @@ per ``sclk`` cycle, so the sum of the channels' data rates must stay below
 
 The region sizes assume that the client sends the next word of a channel
 within 32 ``sclk`` cycles after ``cl_in_space`` rises, which a round-robin
-client over 32 channels does. A client with a longer answer needs larger
+client over the 24 channels does. A client with a longer answer needs larger
 regions than the specification's table gives. The egress side is sized for
-``cl_out_tready`` being low only briefly. A long stall on egress is an
+``cl_out_tready`` being low only briefly, and a long stall on egress is an
 overflow risk for fast channels.
 
 FIFO capacity and regions
@@ -96,12 +287,43 @@ rules:
   same base and size apply in the ingress and the egress FIFO.
 * Regions must not overlap and must lie inside the 128 words. The block does
   not check this.
-* Each channel's region must be at least the size that the specification
-  derives from its number of tributary slots (for example 4 words for one
-  slot and 16 words for five to eleven slots at rate A).
+* Each channel's region must be at least the size that *Jabiru-GMP
+  specification*, "Region sizes" gives for its number of tributary slots
+  (for example 4 words for one slot and 16 words for five to eleven slots
+  at rate A).
 * A calendar whose regions, so sized, add up to more than 128 words is not
-  supported. For example 31 one-slot channels and one nine-slot channel at
-  rate A need 140 words and are not supported.
+  supported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Calendar
+     - Words
+     - Supported
+   * - Rate A, 24 channels of one slot
+     - 96
+     - yes
+   * - Rate A, 16 channels of one slot and 8 of three slots
+     - 128
+     - yes
+   * - Rate A, 23 channels of one slot and one of 17 slots
+     - 124
+     - yes
+   * - Rate A, 21 of one slot, two of four slots and one of 11 slots
+     - 116
+     - yes
+   * - Rate B, 24 channels of one to four slots
+     - 96
+     - yes
+   * - Rate A, 20 channels of one slot and four of five slots
+     - 144
+     - no
+
+The 11-slot row of the region table sits just past its formula (16.03 words
+for a 16-word region). In the testbench the 116-word calendar runs with no
+underflow or egress overflow, and the 11-slot channel's egress region holds
+at most 461 of its 512 bytes (bench at commit ``760ad29``). That 51-byte
+margin is the one a slow client or a stalled egress sink will use up first.
 
 Rate switch
 -----------
@@ -114,118 +336,129 @@ already announced to the far end has to be covered. A client that stops on
 its own leaves underflow, which the far end receives as 0x00 bytes.
 
 A drain takes about three GMP periods (about 14 us at rate A and 18 us at
-rate B), then the far end's egress empties and the clock is handed over in
+rate B). Then the far end's egress empties and the clock is handed over in
 about 5 ns. The framer side of the chip must switch its own clock and
 overhead format in the same window.
 
-Clocks
-------
+Power grid and IR drop
+----------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Frequency
-     - Source
-   * - ``lclk_a``
-     - 1.0625 GHz
-     - line PLL, for OTUC2 ports
-   * - ``lclk_b``
-     - 625 MHz
-     - line PLL, for OTU4 ports
-   * - ``sclk``
-     - 900 MHz
-     - client fabric
-   * - ``hclk``
-     - 250 MHz
-     - system fabric
-   * - ``tclk``
-     - 100 MHz
-     - scan, used only while ``test_mode`` is high
-
-All clocks are mutually asynchronous, and the block synchronises every
-crossing itself. The two line clocks are switched inside the block by a
-glitch-free cell, so the chip must not switch them outside. ``test_mode`` is
-a static input and must not change while the line clocks run.
-
-Resets
-------
-
-``lrst_n``, ``srst_n`` and ``hrst_n`` are asynchronous, active low and
-synchronised inside the block. Each must be held low for at least 100 ns,
-and they may be applied in any order and at any time. At power-up, hold
-``lrst_n`` and ``hrst_n`` low together, since only that returns the line
-clock to rate A.
-
-The framer and the AHB master must wait for the fourth rising edge of their
-clock after the reset pin rises before the first request or transfer, because
-the synchronisers hold the domain in reset for three edges. The client bus
-needs no such care, since ``cl_in_tready`` and ``cl_out_tvalid`` stay low
-until then.
-
-A reset of one domain alone leaves the others running, as defined in
-*Jabiru-GMP interface*, "Resets alone". After ``lrst_n`` alone the line
-domain's copies of the calendar and channel settings are cleared, so software
-must apply them again. The block gives no sticky indication of that reset,
-only the level ``STATUS.LINE_IN_RESET``, so the reset controller should tell
-software.
-
-Power and IR drop
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - Supply
-     - 0.7 V nominal, 0.63 V at SS
-   * - Macros
-     - 26 mW (16 x 1.5 mW and 4 x 0.5 mW, the specified allowance)
-   * - Logic and clocks
-     - 65 mW (plan estimate)
-   * - Current per rail
-     - about 130 mA at 0.7 V
-   * - Supply pins
-     - VDD and VSS straps on M7, 0.544 um wide, one pair every 10.8 um over
-       the whole L
-   * - Layers left to the chip above the block
-     - M8 and M9
-
-The power run on the workload's activity replaces the estimates.
+The block's supplies are VDD and VSS straps on M7, 0.544 um wide, one pair
+every 10.8 um over the whole L, and these straps are its supply pins. The
+chip grid should run M8 straps across every M7 pin pair of the block.
 
 The static drop limit is 3% per rail from the chip's bumps to the cells.
 Because the drop in the chip grid and the drop inside the block add, the
 limit is divided between the levels. The block keeps its own drop, from its
 M7 pins down to the cells, within 1.5% (10.5 mV at 0.7 V), and the chip grid
 must keep its drop from the bumps to the block's M7 pins within the other
-1.5%. The chip grid
-should run M8 straps across every M7 pin pair of the block. The block's IR
-drop run is fed at its M7 pins and reports the block's share.
+1.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Supply
+     - 0.7 V nominal, 0.63 V at SS
+     -
+   * - Power on the testbench's workload activity
+     - 166.6 mW, about 240 mA per rail at 0.7 V
+     - r14
+   * - Block's static drop, fed at the M7 pins
+     - VDD 1.36%, VSS 1.31% of the 1.5% share (TT, workload power)
+     - r14
+
+The register files are the kit's typical-only models, so the power and drop
+figures are estimates.
+
+Scan
+----
+
+Scan replaces every flop except the synchroniser stages and stitches 16
+chains, each inside one clock domain. The chains are shifted by ``tclk`` at
+100 MHz with ``test_mode`` and ``scan_en`` high, and the chip's test
+controller should hold ``test_mode`` high for the whole test, capture
+included. ASAP7 scan flops have only an inverted output, so every chain
+inverts between its flops, and the pattern generator must allow for that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Chains (run r14)
+     - Scan flops a chain (run r14)
+   * - line
+     - ``scan_in[4]`` to ``scan_in[15]``
+     - 1,771 (1,769 on chain 15)
+   * - client
+     - ``scan_in[1]`` to ``scan_in[3]``
+     - 1,315
+   * - AHB
+     - ``scan_in[0]``
+     - 1,601
+
+That is 26,796 scan flops, and one load of the longest chain takes 17.7 us.
+Each chain ends on the ``scan_out`` of the same index.
+
+In ``scan_shift`` ``TCLK`` reaches each domain through that domain's test
+clock mux (the line clock switch for the line domain), and the constraints
+put a generated clock on each mux output: ``TCLK_LINE``, ``TCLK_CLIENT`` and
+``TCLK_AHB``. The paths between them are the functional crossings, which are
+bounded and cut for hold as in the rates, since nothing captures them while
+``scan_en`` is high. The domain trees differ in shift (the line tree arrived
+about 240 ps after the AHB tree in run r14, with ``TCLK`` insertion up to
+686 ps), so a chip chain that joins two of the block's chains of different
+domains must be timed for hold across the join.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed design:
+``make views FLOW_VARIANT=name`` builds the views from the variant's final
+database and GDS into ``build/views/name/``, and ``make check-views`` opens
+each of them once with OpenROAD, OpenSTA or KLayout and fails on a missing or
+unreadable one. ``make signoff`` builds and checks them on the database of
+the timing ECO.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - the full layout, with the SRAM macros as empty cells
-   * - LEF
-     - the abstract of the L outline, pins and obstructions
-   * - Liberty
-     - one timing view at SS and one at FF, each written in its own session
+     - ``jabiru_gmp.gds``
+     - the full layout, with the register files as empty cells
    * - Netlist
-     - the final Verilog netlist, scan inserted
+     - ``jabiru_gmp.v``
+     - the final netlist, scan inserted, without fill, decap and tap cells
+   * - Netlist with supplies
+     - ``jabiru_gmp_supplies.v``
+     - the same with the supply connections
+   * - LEF
+     - ``jabiru_gmp.lef``
+     - the abstract of the L with the notch left free and the supply pins
+       on M7
    * - SPEF
-     - the extracted parasitics at each corner
+     - ``jabiru_gmp_nominal.spef``
+     - the extracted parasitics. The kit has one extraction model, so one
+       SPEF serves the SS and FF corners alike.
    * - SDC
-     - one file per mode (``rate_a``, ``rate_b``, ``scan_shift``), each
-       exception with its reason
+     - ``jabiru_gmp_rate_a.sdc``, ``jabiru_gmp_rate_b.sdc``,
+       ``jabiru_gmp_scan_shift.sdc``
+     - the constraints of each mode, with the reason for every exception
+   * - Liberty
+     - ``jabiru_gmp_rate_a_ss.lib``, ``jabiru_gmp_rate_a_ff.lib``,
+       ``jabiru_gmp_rate_b_ss.lib``, ``jabiru_gmp_rate_b_ff.lib``,
+       ``jabiru_gmp_scan_shift_ss.lib``
+     - timing models of the block, each made in a session of its own with
+       one corner loaded and without the port driving cell, which the chip
+       adds itself
+
+On the database of run r14, the 13 views took about 1,400 s and all opened.
+They describe a first-pass route with the misses listed below, so they serve
+floorplanning and early chip timing only.
 
 The 128x64 and 32x46 memories are the kit's fakeregfile macros, which have an
 abstract layout and a typical-only timing view. Their GDS cells are empty,
@@ -233,6 +466,48 @@ and every timing and power figure that involves them is an estimate. The
 chip must replace them with real two-clock register files of the same size
 and port timing, and check timing again.
 
-The scan ports are 16 chains within single clock domains, shifted by
-``tclk`` at 100 MHz with ``scan_en`` high. The chip's test controller should
-hold ``test_mode`` high for the whole test, capture included.
+Open items
+----------
+
+Each miss that stands against sign-off is listed in ``signoff/pending`` with
+its figure. The rows below are those of run r14. The flow for run
+r15 carries the merged constraints, the switch and register file clock
+fixes and the scan port buffers, and the scripted ECO runs on its routed
+database, so every figure here will change with that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure (run r14)
+   * - Slack
+     - ``rate_a`` setup -51.5 ps at SS (line reset synchroniser fanout, 786
+       endpoints, TNS -9.85 ns). Hold -11.7 ps at FF in ``rate_a`` and
+       ``rate_b`` (ingress read address into the register files, 19 and 27
+       endpoints). ``scan_shift`` hold -177.0 ps at SS (1,695 endpoints).
+       The ECO has not been run.
+   * - Electrical
+     - Slew over the Liberty limit on 42 pins at SS, led by the register
+       file clock buffers (400 ps against 320 ps). ``scan_en``,
+       ``scan_in[2]``, ``scan_in[3]`` and ``scan_out[0]`` reach logic without
+       a port buffer.
+   * - DRC
+     - 17 of 20 rule groups fail in the sampled windows (M4.S.2 571,
+       M4.AUX.3 422, M4.S.1 343 and 14 more), because detailed routing ran
+       its first pass only.
+   * - LVS
+     - 4,488 shorts, the router's unrepaired violations.
+   * - Routing
+     - 66,836 markers by the routing checker (102,061 in the router's own
+       count after its first pass).
+   * - Clocks
+     - ``LCLK_A`` port register skew 74.8 ps at SS against 47.1 ps (2 of
+       620 port registers). Clock slew 81.8 ps at TT against 60 ps on 25 of
+       28,625 register clock pins.
+   * - Record
+     - No sign-off record row yet, because the first whole run had a
+       first-pass route.
+   * - Clock tree
+     - ``LCLK`` skew 137 ps over 22,040 registers against 80 ps, insertion
+       510 ps at rate A and 655 ps at rate B against 350 ps, ``SCLK`` skew
+       132 ps. ``HCLK`` passes at 67 ps.

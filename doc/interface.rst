@@ -413,10 +413,17 @@ cleared only through IRQ_STATUS. A line or client reset sets no status bit.
 
 A read of a ``*_LO`` table register captures the whole 46-bit entry, and the
 matching ``*_HI`` read returns the rest of that same entry, whatever channel
-its address names. While the line
-domain writes its once-per-period sweep of a table, a ``*_LO`` read waits with
-``ahb_hreadyout`` low. If the sweep flag is still seen after 95 cycles of waiting, the read goes ahead,
-so the wait is at most 96 ``hclk`` cycles.
+its address names. While the line domain writes its once-per-period sweep
+of a table, a ``*_LO`` read waits with ``ahb_hreadyout`` low. If the sweep
+flag is still seen after 95 cycles of waiting, the read goes ahead, so the
+wait is at most 96 ``hclk`` cycles.
+
+The sweep flag of the TX Cm/Cn table rises no earlier than the line clock
+edge that takes ``ln_tx_pstart``, and it reaches the AHB domain through a
+two-stage synchroniser. A ``TX_TABLE_LO`` read whose address phase is taken
+at the first ``hclk`` rising edge after that line edge therefore does not
+wait. The same holds for ``RX_TABLE_LO`` and the line edge that takes
+``ln_rx_pstart``.
 
 The TX Cm/Cn table entry holds Cm in bits 17:0, Cn in 43:18, the underflow
 flag in 44 and the drained flag in 45. The RX count table entry holds the byte
@@ -462,6 +469,16 @@ To stop channel c on transmit, software sets ``DRAIN[c]`` and writes APPLY. The 
 To resume, software clears ``DRAIN[c]`` and writes APPLY. The channel's Cn restarts from
 ``CH_NOMINAL`` and ``cl_in_space[c]`` opens at once, so the client can fill
 the region before the first non-zero Cm applies.
+
+Software should resume a channel only after ``DRAINED[c]`` is set. A resume
+applied earlier ends the drain the next time the block works out the
+channel's Cm, which it does once a period ahead of the channel's JC entry.
+From then on the channel announces regular Cm values, starting from
+``CH_NOMINAL``. The resume and the write of that Cm can meet in one line
+cycle, and then the write is lost. The JC entry for the next period repeats
+the Cm in force, ``TX_TABLE_LO[c]`` holds the Cm that the drain worked out
+(0 while bytes are still owed), and the regular Cm follows one period later.
+No client byte is lost or repeated in either case.
 
 Transmit Cm and Cn
 ------------------
