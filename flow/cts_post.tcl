@@ -17,44 +17,12 @@ proc clock_root {net} {
   }
 }
 
-# Line clock switch
-# Latency balancing put delay buffers ahead of the switch's own synchroniser
-# clocks to match them to the line tree. Each enable then changed about
-# 540 ps after its source fell at the AO222, past the 470 ps low phase, and
-# cut the next high phase to 72 ps at SS (run r14). Each synchroniser clock
-# mux is therefore fed again from the net that feeds the AO222, and the delay
-# buffers left without a load are removed.
-set switch_ao [$block findInst u_line_clock_mux.u_line_clock_ao]
-foreach {source_pin sync_mux} {A1 u_line_clock_mux.u_sync_clk_a.u_clock_ao B1 u_line_clock_mux.u_sync_clk_b.u_clock_ao} {
-  set ao_net [[$switch_ao findITerm $source_pin] getNet]
-  set net [[[$block findInst $sync_mux] findITerm A1] getNet]
-  if {$net eq $ao_net} {
-    continue
-  }
-
-  # The timer's own commands, so that the parasitics follow the change
-  set pin [get_pins $sync_mux/A1]
-  disconnect_pin [get_nets [$net getName]] $pin
-  connect_pin [get_nets [$ao_net getName]] $pin
-  set removed 0
-  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set inst [[$net getFirstOutput] getInst]
-    if {![regexp {^(delaybuf|clkbuf)} [$inst getName]]} {
-      break
-    }
-    set next [[$inst findITerm A] getNet]
-    set net_name [$net getName]
-    delete_instance [get_cells [$inst getName]]
-    delete_net [get_nets $net_name]
-    set net $next
-    incr removed
-  }
-  puts "$sync_mux/A1 moved to [$ao_net getName], $removed buffers removed"
-}
-
-# Constraints again, so that the tree's arrivals can be read
-set ::clock_tree_built 1
-source $::env(JABIRU_SDC)
+# Propagated clocks, so that the tree's arrivals can be read
+# The port budgets keep the reference registers chosen at placement, whose
+# arrivals now follow the tree. Reading the merged constraints again here
+# stopped OpenROAD twice with signal 11 in the next parasitics estimate
+# (run r15).
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc driver_arrival {net} {

@@ -3,8 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 
-set ::clock_tree_built 1
-source $::env(JABIRU_SDC)
+set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires, as the final report extracted them
 foreach corner [sta::corners] {

@@ -18,3 +18,25 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M7 0.2
+
+# Line clock switch
+# Latency balancing put delay buffers ahead of the switch's own synchroniser
+# clocks to match them to the line tree. Each enable then changed about
+# 540 ps after its source fell at the AO222, past the 470 ps low phase, and
+# cut the next high phase to 72 ps at SS (run r14). Each synchroniser clock
+# mux is therefore fed again from the net that feeds the AO222. This runs
+# here, before any parasitics exist: moved in the tree's own hook, the pins
+# left stale parasitics and the next estimate stopped with signal 11.
+set block [ord::get_db_block]
+set switch_ao [$block findInst u_line_clock_mux.u_line_clock_ao]
+foreach {source_pin sync_mux} {A1 u_line_clock_mux.u_sync_clk_a.u_clock_ao B1 u_line_clock_mux.u_sync_clk_b.u_clock_ao} {
+  set ao_net [[$switch_ao findITerm $source_pin] getNet]
+  set sync_iterm [[$block findInst $sync_mux] findITerm A1]
+  set net [$sync_iterm getNet]
+  if {$net eq $ao_net} {
+    continue
+  }
+  $sync_iterm disconnect
+  $sync_iterm connect $ao_net
+  puts "$sync_mux/A1 moved from [$net getName] to [$ao_net getName]"
+}
