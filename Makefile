@@ -24,7 +24,7 @@ JEMALLOC     ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.
 ORFS = LD_PRELOAD=$(JEMALLOC) taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk FLOW_DIR=flow WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
-	RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE)"
+	RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
 # Inputs of each stage, by content
 SDC_INPUTS       := $(FLOW_SDC) $(wildcard constraints/*.tcl)
@@ -36,9 +36,9 @@ CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS       := flow/route.mk flow/route_pre.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_steps.tcl
 FINAL_INPUTS     := flow/final_pre.tcl
-FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)
+FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)$(if $(FLOW_ARGS), $(FLOW_ARGS))
 
-.PHONY: all synth floorplan place cts grt route final eco check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
+.PHONY: ci_place ci_early ci_floorplan all synth floorplan place cts grt route final eco check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
 all: place
 
 # A stage's stamp changes only when the hash of its inputs changes, so a fresh
@@ -151,7 +151,20 @@ signoff: eco
 	$(MAKE) --no-print-directory views check-views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
-ci: signoff_rtl place signoff_early check_floorplan
+# CI places a variant of its own without timing-driven global placement.
+# Its checks (constraints, macros, supplies, floorplan targets) do not depend
+# on timing-driven placement, which took 40 minutes of the flow's placement
+# in run r15 with the merged constraints.
+CI_FLOW := FLOW_VARIANT=ci FLOW_ARGS="GPL_TIMING_DRIVEN=0"
+
+ci_place:
+	$(MAKE) --no-print-directory place $(CI_FLOW)
+ci_early:
+	$(MAKE) --no-print-directory signoff_early $(CI_FLOW)
+ci_floorplan:
+	$(MAKE) --no-print-directory check_floorplan $(CI_FLOW)
+
+ci: signoff_rtl ci_place ci_early ci_floorplan
 
 clean_flow:
 	rm -rf $(WORK_HOME)/*/asap7/jabiru_gmp/$(FLOW_VARIANT) $(STAMPS)

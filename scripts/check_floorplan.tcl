@@ -300,10 +300,12 @@ report_item layers [expr {$top_layer eq "M7" && $block_top_name eq "M7" && [llen
   "MAX_ROUTING_LAYER $top_layer, database top layer $block_top_name, [llength $high_pins] pins above M7"
 
 # Scan chains, traced from each scan_in through SI and QN to its scan_out
+# A link may pass a string of repair buffers: ten stood between the last flop
+# of a client chain and its scan_out port buffer in run r15.
 proc chain_loads {net} {
   set loads {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set next {}
     foreach current $nets {
       foreach iterm [$current getITerms] {
