@@ -32,7 +32,7 @@ SYNTH_INPUTS     := flow/config.mk flow/synth.mk $(RTL_FILES) $(SDC_INPUTS)
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
                     flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/outline.tcl flow/place.tcl flow/scan_insert.tcl
-CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_budgets.tcl
 GRT_INPUTS       := flow/route.mk flow/route_pre.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_steps.tcl
 FINAL_INPUTS     := flow/final_pre.tcl
@@ -78,6 +78,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=flow/cts_budgets.tcl RUN_LOG_NAME_STEM=4_2_cts_budgets
 	touch $@
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs $(STAMPS)/cts.done
