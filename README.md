@@ -34,20 +34,20 @@ so every figure on a path through them is an estimate.
 | Throughput, rate A, each way | 272 Gb/s | 272 / 272 | r14 sign-off, bench `test=workload` | met |
 | Throughput, rate B, each way | 160 Gb/s | 160 / 160 | r14 sign-off, bench | met |
 | Mapper latency | at most 8 line cycles | 8 | r14 sign-off, bench | met |
-| Switched clock's shortest phase | 423 ps (45% of 941) | 471 ps | `line_clock_mux_tb +seed=1` | met |
-| Rate switch both ways, no byte lost or repeated | all channels | pass | bench `test=switch_ab`, `test=switch_ba` | met |
+| Switched clock's shortest phase | 423 ps (45% of 941) | RTL 470.4 ps; routed switch of r14: FF 462.8 ps, SS 71.8 ps (runt from delay buffers ahead of the `lclk_a` synchroniser; flow fix in r15, not yet measured routed) | `make check-switch`, 32 seeds of 800 switches | missed at SS |
+| Rate switch both ways, no byte lost or repeated | all 24 channels | pass, 90,688 and 119,744 bytes checked each way | bench `test=switch_ab`, `test=switch_ba` (RTL; gate level not run) | met on RTL |
 | Coverage, lines and branches | 90% | 99.7% and 98.9% | r14 sign-off | met |
-| Mutants, all and control | 85% and 70% | 28 of 30, 18 of 20 | r14 sign-off | met, survivors listed |
+| Mutants, all and control | 85% and 70% | 29 of 30, 18 of 20 | `signoff run --only mutants` after 760ad29 | met, survivors listed |
 | Gate-level simulation, synthesized and final netlist | every run | 23 items pass | r14 sign-off | met |
 | Equivalence, final against synthesized, and against RTL | proved | pass | r14 sign-off | met |
 | Setup, SS, rate A | 0 ps | -51.5 ps (line reset fanout to `u_rx_extract.eg_wdata`), 786 endpoints, TNS -9.85 ns | r14 sign-off | missed |
 | Setup, rate B and scan shift | 0 ps | met | r14 sign-off | met |
 | Hold, FF, rate A and B | 0 ps | -11.7 ps (`u_tx_pack.fifo_raddr` to a register file), 19 and 27 endpoints | r14 sign-off | missed |
-| Hold, scan shift | 0 ps | -177.0 ps SS, 1,695 endpoints | r14 sign-off | missed |
+| Hold, scan shift | 0 ps | -177.0 ps SS, 1,695 endpoints (r14 sign-off); +24 ps at SS on the same netlist with the shift domain clocks of 28a2f84 (OpenSTA, not sign-off) | r14 | open until a sign-off run |
 | Slew | Liberty's | 42 pins over at SS, worst 400 ps at `macro_clkbuf_11/A` (320 ps) | r14 sign-off | missed |
 | Clock slew and port register skew | 60 ps; sign-off's port skew | 81.8 ps on 25 register clock pins at TT; LCLK_A port skew 74.8 ps (47.1 ps) on 2 of 620 port registers | r14 sign-off | missed |
-| Clock skew per domain | 80 ps | LCLK 137, SCLK 132, HCLK 67 ps routed; TCLK 296 ps at global route (r13) | r14, `make check-targets` | missed (HCLK met) |
-| Clock insertion, both rates | 350 ps | 510 ps rate A, 655 ps rate B routed | r14, `make check-targets` | missed |
+| Clock skew per domain | 80 ps | routed r14: LCLK 137, SCLK 132, HCLK 67 ps, TCLK line 137, client 132, AHB 67 ps; r15 tree stage: LCLK 123, SCLK 165, HCLK 106 ps | r14, r15, `make check-targets` | missed |
+| Clock insertion, both rates | 350 ps | routed r14: 510 ps rate A, 655 ps rate B; r15 tree stage: 505 ps from either pin | r14, r15, `make check-targets` | missed |
 | Detailed routing | no violation | 66,836 markers by sign-off's checker (102,061 in the router's own count after its first pass); DRC deck: 17 of 20 rule groups fail in sampled windows; LVS: 4,488 shorts | r14 sign-off | missed |
 | Power on the workload | none set | 166.6 mW | r14 sign-off | figure |
 | Static IR drop per rail | 3% (block share 1.5%) | VDD 1.36%, VSS 1.31% (TT, workload power, fed over the M7 pins); share check 1.36% | r14 sign-off, `make check-targets` | met |
@@ -65,7 +65,11 @@ table (doc/design_review.rst), the reference model (model/), the RTL at full
 size (frozen), the self-checking testbench, coverage, mutants, gate-level
 simulation on the synthesized and the routed netlist, equivalence of the
 routed netlist to the synthesized one and to the RTL, per-mode constraints,
-and the flow from RTL to GDS on the designed L floorplan with scan inserted.
+the flow from RTL to GDS on the designed L floorplan with scan inserted,
+second-review case 2 (it fits at 24 channels: 124 words, and the tightest
+accepted calendar runs clean in `test=regions`), the rate switch runs with
+all 24 channels on the RTL, and the hand-off views with their check (built
+from the r14 database, which is not signed off).
 
 RTL freeze is declared at `c62258b`: 24 channels, 140,508 cells after
 synthesis (28,625 flops), L outline 257.5 um by 259.2 um with the notch 0.403
@@ -76,23 +80,33 @@ Open, each with its figure in `signoff/pending`:
 
 - Detailed routing. The router keeps a whole batch of 1,024 windows in memory,
   and with the stock windows the first pass needed more than the machine's
-  48 GB (three attempts, run records r13 and r14). With jemalloc and windows
-  of 5 gcells it fits (38 GB), but the repair passes after the first would
-  take hours, so run r14 stopped after the first pass and its violations,
-  shorts and DRC markers are in the layout.
-- Timing. Rate A setup (-51.5 ps, the line reset synchroniser's fanout), hold
-  at the register file inputs at FF (-11.7 ps), and hold in scan shift
-  (-177 ps), which the flow never repairs because it times rate A only. The
-  scripted ECO (`make eco`) is written and has not been run yet.
-- Clock trees: skew and insertion miss on the line, SCLK and TCLK trees, and
-  the register file clock buffers break the slew limit.
-- Four surviving mutants, one of them (`rx_extract.sv:1004`) with an
-  undecided induction proof (run record r13).
-- Second-review case 2 (regions for 32 one-slot channels plus a fast channel)
-  is not fixed in the design; doc/design_review.rst gives the reasoning.
+  48 GB (run records r13 and r14). With jemalloc and windows of 5 gcells it
+  fits (38 GB), but run r14 ran the first pass only, and its violations,
+  shorts and DRC markers are in the layout. Run r15 moves global routing's
+  demand off M2 and M3 (layer adjustments) and has not reached detailed
+  routing yet.
+- Timing. Rate A setup (-51.5 ps in r14, the line reset synchroniser's fanout
+  and a wide select in `rx_extract`) and hold at the register file inputs at
+  FF (-11.7 ps). A copy of the reset synchroniser's last stage per unit was
+  tried and merged away by synthesis, so the RTL is unchanged and the path is
+  left to the ECO. The scripted ECO (`make eco`) has not been run yet.
+- Scan shift hold: the shift constraints now give each domain its own clock
+  below its test clock mux, and the r14 netlist then holds at SS (+24 ps in
+  OpenSTA). No sign-off run has used these constraints yet.
+- Clock trees: skew and insertion miss on every tree, and the planned tree
+  (trunk, levels and stage delays from the switch) is not yet derived in the
+  specification or built.
+- The line clock switch on the routed r14 netlist cuts a 71.8 ps high phase at
+  SS. The cause (delay buffers ahead of the synchroniser clock) is fixed in
+  the flow of run r15, which has not been routed.
+- Three surviving mutants: 9 (inverted clock into one accumulator gate, seen
+  only by timing), 92 (equivalent while `scan_en` is low by a proof kept
+  outside the project) and 109 (undecided proof).
+- `make signoff` as one command has not been run end to end.
 
-Figures in this file come from run r14 at commit `717e8a1` of the routing
-scripts and `c62258b` of the RTL.
+Figures in this file come from run r14 (RTL `c62258b`, routing scripts of
+`717e8a1`) unless a row names r15 or another run; run r15 is in progress at
+commit `c470948` and its record is `runs/r15_merged_modes.rst`.
 
 ## Building and testing
 
@@ -102,14 +116,16 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off run on the placed database, and the floorplan check. `.ci/run` calls it. |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each rebuilds when the content of its inputs changes |
-| `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure |
+| `make ci` | The test command: lock, design, bench, coverage and mutant checks, a CI variant placed without timing-driven global placement, the early sign-off run on it, and the floorplan check. `.ci/run` calls it. |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco` | Flow stages; each rebuilds when the content of its inputs changes. `make eco` repairs timing on the routed database as the variant `FLOW_VARIANT_eco` (not yet run) |
+| `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure (clock skew per domain in every mode, insertion, utilization, SLVT share, IR share, hold buffer count) |
+| `make check-shift-exceptions` | Every scan input is fed from its own domain, so the shift constraints cut no chain path |
+| `make check-switch` | The line clock switch testbench over 32 seeds on the RTL, and on the switch cut from the routed netlist at SS and FF |
+| `make views`, `make check-views` | Hand-off views of a routed variant in `build/views/`, and a check that opens each one |
 | `scripts/check_clock_tree.tcl` | Skew and insertion per clock domain from the register clock pins |
 | `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
 | `scripts/equiv_rtl.sh REV MODULE [PARAM=VALUE ...]` | Sequential equivalence of one RTL module against its copy at commit REV, for timing changes that keep every register |
 | `make picture`, `make picture-routed` | Redraw doc/images/jabiru_gmp_placed.png from the placed database, and doc/images/jabiru_gmp_routed.png from the final report's routing view (needs ImageMagick's `convert`) |
-| `make eco` | Timing ECO on the routed database of `FLOW_VARIANT`, written as the variant `FLOW_VARIANT_eco` (not yet run) |
-| `make signoff` | The whole flow to GDS, `signoff run` and the own checks; its stages were run in turn for run r14, not yet as one command |
+| `make signoff` | The whole flow to GDS, the ECO, `signoff run` and the own checks and views; not yet run as one command |
 
 `build/` holds every result and is never committed.
