@@ -29,6 +29,10 @@ create_generated_clock -name TCLK_CLIENT -source [get_ports tclk] -combinational
 create_generated_clock -name TCLK_AHB -source [get_ports tclk] -combinational \
   [get_pins u_hclk_mux.u_clock_ao/Y]
 
+# The timer gives a generated clock its period only when it updates them,
+# and the common constraints take uncertainty and port budgets from it.
+sta::update_generated_clks
+
 # Interface clocks and shares of their periods
 set line_clock TCLK_LINE
 set line_share 0.50
