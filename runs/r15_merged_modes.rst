@@ -124,6 +124,53 @@ The 350 ps target is still missed by the tree itself. HCLK skew grew because
 the register file clock pins of ``u_rx_count`` and ``u_tx_cmcn`` now take a
 near tap, which arrives later than the distant one that r14 chose.
 
+Global routing
+--------------
+
+Global routing (before repair) with the new layer adjustments, against r13's
+global routing of the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - r13 demand (usage)
+     - r15 demand (usage)
+   * - M2
+     - 542,731 (44.3%)
+     - 400,538 (49.3%)
+   * - M3
+     - 791,076 (45.9%)
+     - 668,026 (50.6%)
+   * - M4
+     - 432,354 (32.7%)
+     - 464,609 (39.3%)
+   * - M5
+     - 249,988 (18.9%)
+     - 325,813 (24.5%)
+   * - M6
+     - 187,422 (21.1%)
+     - 272,092 (27.0%)
+   * - M7
+     - 25,875 (2.9%)
+     - 66,145 (6.5%)
+   * - Wire
+     - 1,588,405 um
+     - 1,562,590 um
+   * - Overflow
+     - 0
+     - 0
+
+M2 carries 26% less and M3 16% less, and the wire is 1.6% shorter. The
+usage percentages rise because the lower layers now offer the global router
+less capacity. Whether the detailed router's first pass leaves fewer
+violations is not known until r15 is routed.
+
+The first setup repair after global routing found 1,018 endpoints with the
+worst at ``scan_out[5]`` (-203 ps): the scan outputs are budgeted at half the
+functional period against the clock of the last flop of their chain, and the
+chains end far from their ports.
+
 Stage times
 -----------
 

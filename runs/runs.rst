@@ -166,6 +166,17 @@ the flow's figure for the routed cells.
      - 0
      - 102,061 router violations; 4,488 LVS shorts
      - 29,538 routed
+   * - r15
+     - global routing (repair in progress at the record's commit)
+     - 24
+     - 140,508
+     - -203 after global routing, before repair (``scan_out[5]``)
+     - n/a
+     - n/a
+     - 0 hold buffers at the tree stage (hold repaired after global routing)
+     - 0
+     - not reached
+     - 24,492 synthesized
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -174,5 +185,6 @@ bring-up*. Run r06 is in *Placement from a clean checkout*, r07 in *Clock tree
 trial on the baseline*, r08 in *Area rework and placement*, r09 in *First
 pass to GDS*, r10 in *Placed timing after the RTL fixes*, r11 in *Egress
 reader stage B*, r12 in *Region limit selected ahead*, r13 in *Second
-pass through the tree and global routing* and r14 in *First routed database
-and whole sign-off run*.
+pass through the tree and global routing*, r14 in *First routed database
+and whole sign-off run* and r15 in *Merged modes in the flow, shift domain
+clocks and the switch synchronisers*.

@@ -42,6 +42,28 @@ model = ["tb/macros/fakeregfile_32x46.sv"]
 
 # Scan
 
+# Scan shift domain clocks
+# Each is TCLK below one test clock mux (constraints/jabiru_gmp_scan_shift.sdc),
+# so each takes TCLK's period and uncertainty from the limits.
+[[timing.clock]]
+name = ["TCLK_LINE"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = ["TCLK_CLIENT"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = ["TCLK_AHB"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
