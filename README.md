@@ -16,9 +16,12 @@ The design is **not signed off**. The RTL is frozen at commit `c62258b`
 GDS and ran `signoff` whole in all three modes. The verdict is SIGNOFF FAIL:
 the router ran one pass only, so its violations (66,836 by sign-off's
 checker) and 4,488 shorts are still in the layout, rate A misses setup by
-51.5 ps, and the scan shift mode was never given hold repair (-177 ps). Most
-other checks failed only on pending rows that still said no routed database
-existed; those rows are gone now.
+51.5 ps, and scan shift missed hold by 177 ps. Run r15 rebuilds the block
+with one set of constraints for all three modes in the flow, a clock per
+domain in scan shift, the switch synchronisers fed beside the AO222, scan
+port buffers, near taps for the register file clocks and new global routing
+layer adjustments. It reached global routing (no overflow, 26% less M2
+demand) and has not been routed yet.
 
 ## Targets and results
 
