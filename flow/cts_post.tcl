@@ -17,11 +17,12 @@ proc clock_root {net} {
   }
 }
 
-# Propagated clocks, so that the tree's arrivals can be read
-# The port budgets keep the reference registers chosen at placement, whose
-# arrivals now follow the tree. Reading the merged constraints again here
-# stopped OpenROAD twice with signal 11 in the next parasitics estimate
-# (run r15).
+# Propagated clocks
+# Reading the merged constraints again here, whole or only their common part,
+# stopped OpenROAD with signal 11 in the next parasitics estimate (run r15,
+# four attempts). The port budgets are therefore set against the tree by
+# flow/cts_budgets.tcl in a session of its own, and this stage repairs setup
+# only, since hold at the ports cannot be judged before that.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -141,7 +142,7 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
