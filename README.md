@@ -108,8 +108,8 @@ Open, each with its figure in `signoff/pending`:
 - `make signoff` as one command has not been run end to end.
 
 Figures in this file come from run r14 (RTL `c62258b`, routing scripts of
-`717e8a1`) unless a row names r15 or another run; run r15 is in progress at
-commit `c470948` and its record is `runs/r15_merged_modes.rst`.
+`717e8a1`) unless a row names r15 or another run; run r15 (flow scripts of
+`2775fd0`) is in progress and its record is `runs/r15_merged_modes.rst`.
 
 ## Building and testing
 
