@@ -2,8 +2,8 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 8
-FLOW_CPUS    ?= 0-7
+NUM_CORES    ?= 10
+FLOW_CPUS    ?= 0-9
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC     ?= constraints/jabiru_gmp_flow.sdc
 
