@@ -155,11 +155,6 @@ dict for {name net} $touched {
 }
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/7_1_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_1_eco.sdc
