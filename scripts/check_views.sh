@@ -255,7 +255,33 @@ foreach pin [get_pins u_block/*] {
 if {$signal_pins != [llength [get_ports *]]} {
   error "$signal_pins signal pins in the model, [llength [get_ports *]] ports on the shell"
 }
-puts "END $::env(MODEL_FILE) linked to a shell of the netlist's ports, $signal_pins signal pins, $arcs timing arcs from inputs"
+set detail "linked to a shell of the netlist's ports, $signal_pins signal pins, $arcs timing arcs from inputs"
+
+# Scan ports against tclk in the shift models: setup and hold on every
+# scan_in and scan_en, clock to output on every scan_out
+if {[string match jabiru_gmp_scan_shift_* $::env(MODEL_FILE)]} {
+  set scan_arcs 0
+  set missing {}
+  foreach pin [get_pins {u_block/scan_in* u_block/scan_en u_block/scan_out*}] {
+    set roles [lmap edge [get_timing_edges -from [get_pins u_block/tclk] -to $pin] {$edge role}]
+    set needed {setup hold}
+    if {[get_property $pin direction] eq "output"} {
+      set needed {{Reg Clk to Q}}
+    }
+    foreach role $needed {
+      if {$role in $roles} {
+        incr scan_arcs
+      } else {
+        lappend missing "[get_name $pin] $role"
+      }
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] scan port arcs against tclk missing, such as [join [lrange $missing 0 3] {, }]"
+  }
+  append detail ", $scan_arcs scan port arcs against tclk"
+}
+puts "END $::env(MODEL_FILE) $detail"
 EOF
 
 cat > "$scratch/gds.py" <<'EOF'
