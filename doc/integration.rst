@@ -456,6 +456,16 @@ the timing ECO.
        one corner loaded and without the port driving cell, which the chip
        adds itself
 
+The shift model relates every arc to ``tclk``. ``write_timing_model`` keeps
+only arcs to clocks defined on ports, so the domain clocks of the shift
+constraints are replaced there by ``TCLK``, which reaches the same registers
+through the muxes. ``scan_en`` is left free in the model, because with it
+held high OpenSTA passes no rising edge through the clock gates and the
+registers behind them lose their arcs. The model then carries setup and hold
+arcs for every ``scan_in`` and for ``scan_en`` and a clock-to-output arc for
+every ``scan_out``, which ``make check-views`` requires. The chip's own
+shift constraints decide how ``scan_en`` is timed.
+
 On the database of run r14, the 13 views took about 1,400 s and all opened.
 They describe a first-pass route with the misses listed below, so they serve
 floorplanning and early chip timing only.
