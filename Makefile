@@ -147,10 +147,12 @@ signoff_early: place
 
 # The whole sign-off on the database after the ECO, then the project's own
 # checks on it. Every step runs, and the target fails at the end if any of
-# them failed.
+# them failed. SIGNOFF_ARGS=--record writes runs/signoff.csv from the run,
+# after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan FLOW_VARIANT=$(ECO_VARIANT) SCAN_NETLIST=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-targets TARGETS_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
