@@ -10,7 +10,7 @@ TARGETS_DATABASE ?= $(RESULTS)/6_final.odb
 TARGETS_STAGE    ?=
 IR_REPORT        ?= build/signoff/jabiru_gmp/report.json
 
-.PHONY: check-scan check-xprop check-targets check-shift-exceptions check-switch
+.PHONY: check-scan check-xprop check-targets check-shift-exceptions check-switch check-formal
 
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift_sim.sh $(SCAN_NETLIST)
@@ -40,3 +40,9 @@ SWITCH_SEEDS ?= 32
 check-switch:
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) SEEDS=$(SWITCH_SEEDS) scripts/clock_switch_sweep.sh \
 	  rtl $(if $(and $(wildcard $(RESULTS)/6_final.v),$(wildcard $(RESULTS)/6_final.spef)),ss ff)
+
+# Equivalence proofs of the two surviving mutants. The *_visible tasks place a
+# mutant that does change the outputs, and each of them must fail.
+check-formal:
+	@mkdir -p build/checks/formal
+	cd tests/formal && sby -f -j 2 --prefix ../../build/checks/formal/mutants mutants.sby
