@@ -209,7 +209,7 @@ Closure findings
 These faults were found in the routed databases of runs r14 and r16 and the
 checks that followed them, not in a review. Rows 1 to 5 were fixed for run
 r15 and measured on the routed run r16. Rows 6 and 7 were found in r15 and
-r16. The fix of row 7 is in the flow but has not been through a whole run.
+r16, and rows 8 to 10 in r16 and r17.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +298,32 @@ r16. The fix of row 7 is in the flow but has not been through a whole run.
      - Sign-off structure, equivalence and RTL checks, ``make check-scan``
        (chains 2 and 5) and ``make check-shift-exceptions``, all of which
        fail on run r16
+   * - 8
+     - Leaf nets below clock gates whose registers lie far apart left the
+       far register clock pins at up to 70.3 ps of slew at TT against
+       60 ps (22 pins in r16), most of them on the largest clock buffer
+       already.
+     - medium
+     - The ECO copies the leaf buffer for the sinks over 56 ps in the
+       flow's slow corner and places the copy at their centre, so they keep
+       their depth in the tree.
+     - Sign-off clocks check (slew at TT) on the ECO's database, not yet
+       run because the ECO of r17 stopped in routing
+   * - 9
+     - The ECO's detailed routing outgrew the machine: 28 GB a tenth of the
+       way into its first pass with glibc's allocator on four threads, and
+       48 GB a fifth of the way in with jemalloc on ten.
+     - high
+     - It runs in a session of its own under jemalloc on five threads
+       (46.6 GB peak in r17). Its second pass then stopped on DRT-1231, a
+       pin without an access point next to a new cell, which is not fixed.
+     - ``make eco`` within ``make signoff``, run r17 (stopped)
+   * - 10
+     - The scan shift timing model held no scan port arc:
+       ``write_timing_model`` drops arcs to clocks on internal pins, and
+       ``scan_en`` held high stops the clock gates' rising edge in OpenSTA.
+     - medium
+     - The model lets ``TCLK`` stand in for the domain clocks and leaves
+       ``scan_en`` free.
+     - ``make check-views`` (requires 50 scan port arcs, fails on the old
+       model)

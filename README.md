@@ -9,19 +9,18 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Routed jabiru_gmp, 24 channels (run r16): detailed routing with no violation, macros in blue](doc/images/jabiru_gmp_routed.png)
+![Routed jabiru_gmp, 24 channels (run r17): detailed routing with no violation, macros in blue](doc/images/jabiru_gmp_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `c62258b`
-(24 channels). Run r16 rebuilt it from synthesis with the flow of `3109a9f`
-and routed it with no router violation in 54 minutes. Its whole `signoff`
-run has no DRC or LVS fault, every hold check passes in all three modes, and
-the line clock switch passes at SS and FF. What fails: rate A setup by
-27.6 ps on 89 endpoints, slew on 3 pins, clock slew at TT on 22 register
-clock pins, and a fault that the tree builder made, a copy of the client test
-clock mux without its `TCLK` input, which leaves 1,362 client flops without a
-clock in scan shift (structure, equivalence, RTL and constraint checks). The
-tree hook now repairs that copy (`ae37dfd`), which has not been through a
-whole run. The timing ECO ran for the first time on r16 after that run.
+(24 channels). Run r17 is the first run of `make signoff` from synthesis: it
+routed the design with no router violation, but its ECO stage stopped in
+detailed routing on a pin without an access point (DRT-1231), so
+`make signoff` did not reach sign-off. The whole `signoff` run on r17's
+database before the ECO had not ended when this file was written, so the
+sign-off rows below still come from run r16, whose whole run failed on rate
+A setup (-27.6 ps), slew on 3 pins, clock slew at TT on 22 pins, and a copy
+of the client test clock mux that the tree builder left without its `TCLK`
+input. The last is fixed in r17's tree; the others are what the ECO repairs.
 
 ## Targets and results
 
@@ -40,7 +39,7 @@ estimate.
 | Switched clock's shortest phase | 423 ps (45% of 941) | RTL 470.4 ps; routed switch of r16: SS 451.1 ps, FF 462.7 ps (r14 at SS: 71.8 ps) | `make check-switch`, 32 seeds of 800 switches | met |
 | Rate switch both ways, no byte lost or repeated | all 24 channels | pass, 90,688 and 119,744 bytes checked each way, on the RTL and on the synthesized and routed netlists | bench `test=switch_ab`, `test=switch_ba`; sign-off's gate-level runs of both, r16 | met |
 | Coverage, lines and branches | 90% | 99.7% and 98.9% | r16 sign-off | met |
-| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (survivors 9 and 109, shown equivalent by argument in `runs/r16_exclusive_pairs_and_wedges.rst`, not proved) | r16 sign-off | met |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20; survivors 9 and 109 proved equivalent by k-induction (`make check-formal`, 17 min) | r16 sign-off; r17 record | met |
 | Gate-level simulation, synthesized and final netlist | every run | 22 items pass | r16 sign-off | met |
 | Equivalence, final against synthesized, and against RTL | proved | 1,362 registers' clocks differ (the clone of the client test clock mux) | r16 sign-off | missed |
 | Setup, SS, rate A | 0 ps | -27.6 ps (`u_rx_extract.m_tail_forward[0]` to `u_rx_extract.g_tail[15].tail[11]`), 89 of 84,581 endpoints, TNS -0.61 ns | r16 sign-off | missed |
@@ -48,16 +47,16 @@ estimate.
 | Hold, every mode and corner | 0 ps | met | r16 sign-off | met |
 | Slew | Liberty's | 3 pins over at SS, worst 331 ps at `u_tx_pack.fifo_raddr[34]` SI (320 ps); r14 had 42 | r16 sign-off | missed |
 | Clock slew and port register skew | 60 ps; sign-off's port skew | clock slew 70.3 ps at TT on 22 of 28,625 register clock pins (`u_ahb_regs.ln_size_log2[43]`); port skew passes | r16 sign-off | missed |
-| Clock skew per domain | 80 ps | routed r14: LCLK 137, SCLK 132, HCLK 67 ps, TCLK line 137, client 132, AHB 67 ps; r15 tree stage: LCLK 123, SCLK 165, HCLK 106 ps | r14, r15, `make check-targets` | missed |
-| Clock insertion, both rates | 350 ps | routed r14: 510 ps rate A, 655 ps rate B; r15 tree stage: 505 ps from either pin | r14, r15, `make check-targets` | missed |
-| Detailed routing | no violation | 0 after 10 router passes (r14: 102,061 after one); DRC deck and LVS pass | r16 sign-off | met |
+| Clock skew per domain | 80 ps | routed r16: LCLK 85, SCLK 133, HCLK 93 ps; r17 tree stage: LCLK 100, SCLK 126, HCLK 104 ps; two trials of other tree settings were worse | r16, r17, `make check-targets` | missed |
+| Clock insertion, both rates | 350 ps | routed r16: 468 ps from either pin; r17 tree stage: 496 ps; trials 492 and 575 ps | r16, r17, `make check-targets` | missed |
+| Detailed routing | no violation | 0 after 10 router passes in r16 and in r17 (r14: 102,061 after one); DRC deck and LVS pass in r16 | r16 sign-off, r17 | met |
 | Power on the workload | none set | 165.7 mW | r16 sign-off | figure |
 | Static IR drop per rail | 3% (block share 1.5%) | 1.36% (9.5 mV; TT, workload power, fed over the M7 pins) | r16 sign-off | met |
 | SLVT share | at most 32% | 11.0% routed | r14, `make check-targets` | met |
 | Starting utilization of the L | 52% | 51.4% placed; 55.3% routed in r16, after repair and 16,197 hold buffers | r13, r16 | met |
 | Scan | 16 chains, one domain each | 16 chains, 26,796 scan flops; r16: chains 2 and 5 never shift (the clone), the other 14 flush; r14: all flushed | r16, `make check-scan` | missed |
 | Four-state reset run | no control output X | 12 of 12 on the routed netlist | r16, `make check-xprop` | met |
-| Cell count | 140,508 at RTL freeze (the early estimate of 50,000 is corrected in the specification, "Trial synthesis") | 140,508 after synthesis; 161,422 standard cells routed in r16 | r13, r16 | figure |
+| Cell count | 140,508 at RTL freeze (the early estimate of 50,000 is corrected in the specification, "Trial synthesis") | 140,508 after synthesis; 161,418 standard cells routed in r17 before its ECO, with 16,646 hold buffers (14,610 at the tree stage, 2,036 at global routing) | r13, r17 | figure |
 | Sign-off size ceiling | 1.5 times the plan | met | r16 sign-off | met |
 
 ## What is closed and what is open
@@ -73,38 +72,44 @@ DRC and LVS clean at sign-off, hold in every mode, the line clock switch on
 the routed netlist, second-review case 2 (it fits at 24 channels: 124 words,
 and the tightest accepted calendar runs clean in `test=regions`), the rate
 switch runs with all 24 channels on the RTL and in sign-off's gate-level
-runs, and the hand-off views with their check (built from the r14 database,
-which is not signed off).
+runs, the hand-off views with their check (built from the r16 database, which is
+not signed off; the scan shift model now carries its scan port arcs), the
+ECO as a make stage, and proofs that the two surviving mutants change no
+output.
 
 RTL freeze is declared at `c62258b`: 24 channels, 140,508 cells after
 synthesis (28,625 flops), L outline 257.5 um by 259.2 um with the notch 0.403
 of the width by 0.450 of the height, 51.4% utilization of the L. From here an
 RTL change needs a reason from a report, a review or a failing test.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Scan shift clocks of 1,362 client flops. The tree builder cloned the client
-  test clock mux and left the copy's `TCLK` input unconnected. Sign-off's
-  structure, equivalence, RTL and constraint checks and `make check-scan`
-  fail on r16 for that reason alone. The tree hook joins the copy's inputs
-  (`ae37dfd`) and the shift constraints define the domain clocks on every
-  copy of a mux; neither has been through a whole run yet.
-- Rate A setup: -27.6 ps on 89 endpoints in r16. The ECO stage (`make eco`)
-  ran for the first time after that sign-off run: its timer read the same
-  -27.65 ps and repaired it by 21 threshold swaps to +1.3 ps. Its routed
-  result has not had a sign-off run.
-- Slew on 3 pins at SS and clock slew at TT on 22 register clock pins. The
-  ECO now runs `repair_design` first; the clock slew is not yet addressed.
-- Clock trees: skew and insertion miss on every tree. The planned tree
-  (trunk, levels and stage delays from the switch) is derived in the
-  specification but not built. The 16,197 hold buffers of r16 (10% of the
-  cells) follow from the 500 ps insertion.
-- `make signoff` as one command from a clean checkout has not been run, so
-  release 1.0 is not declared.
+- The ECO stage. Its repair meets setup (+0.54 ps from -21.6 ps), slew and
+  clock slew in the flow's timer, but its detailed routing stopped in the
+  second pass with DRT-1231 on a scan enable pin next to a new cell, after
+  two earlier sessions had outgrown the machine's memory
+  (`runs/r17_make_signoff.rst`). The pending rows for slack, electrical and
+  clocks give r17's figures before the ECO.
+- The whole sign-off run of r17, by hand on the database before the ECO,
+  and the own checks on it, were still running when this file was written.
+- Clock trees: skew and insertion miss on every tree (`clock_tree` in
+  `signoff/pending`). The tree builder's own settings were tried twice more
+  on r17's placement (larger leaf clusters; buffers only on long branches),
+  and both were worse. The plan in the specification needs a scripted trunk
+  and clock gates fed one level higher, which is not built. The 16,646 hold
+  buffers of r17 (10% of the cells) follow from the 500 ps insertion.
+- Scan shift and shift exceptions (`scan`, `shift_exceptions` in
+  `signoff/pending`) were last measured on r16, where the undriven clone
+  stopped chains 2 and 5.
+- The ECO's detailed routing peaks at 46.6 GB on five threads, within a
+  gigabyte of the machine. It routes the whole block again, and each worker
+  copies the routed wires of its region.
+- A `make signoff` that runs from a clean checkout to SIGNOFF PASS.
+- Release 1.0 is not declared: no run has passed.
 
-Figures in this file come from run r16 (RTL `c62258b`, flow of `3109a9f`)
-unless a row names r14 or r15. Its record is
-`runs/r16_exclusive_pairs_and_wedges.rst`.
+Figures in this file come from runs r16 and r17 (RTL `c62258b`; r17 with
+the flow of `07c482f`) as each row names. Their records are
+`runs/r16_exclusive_pairs_and_wedges.rst` and `runs/r17_make_signoff.rst`.
 
 ## Building and testing
 
@@ -115,8 +120,9 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks, a CI variant placed without timing-driven or routability-driven global placement, the early sign-off run on it, and the floorplan check. `.ci/run` calls it and runs the RTL checks beside the flow where 15 cores are available. |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco` | Flow stages; each rebuilds when the content of its inputs changes. `make eco` repairs slew and timing on the routed database as the variant `FLOW_VARIANT_eco` (run by hand on r16, not yet through make) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make eco` repairs clock slew, slew and timing on the routed database as the variant `FLOW_VARIANT_eco`, and routes it again on five threads (`ECO_ROUTE_THREADS`) |
 | `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure (clock skew per domain in every mode, insertion, utilization, SLVT share, IR share, hold buffer count) |
+| `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail (about 17 minutes) |
 | `make check-shift-exceptions` | Every scan input is fed from its own domain, so the shift constraints cut no chain path |
 | `make check-switch` | The line clock switch testbench over 32 seeds on the RTL, and on the switch cut from the routed netlist at SS and FF |
 | `make views`, `make check-views` | Hand-off views of a routed variant in `build/views/`, and a check that opens each one |
@@ -124,6 +130,6 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
 | `scripts/equiv_rtl.sh REV MODULE [PARAM=VALUE ...]` | Sequential equivalence of one RTL module against its copy at commit REV, for timing changes that keep every register |
 | `make picture`, `make picture-routed` | Redraw doc/images/jabiru_gmp_placed.png from the placed database, and doc/images/jabiru_gmp_routed.png from the final report's routing view (needs ImageMagick's `convert`) |
-| `make signoff` | The whole flow to GDS, the ECO, `signoff run` and the own checks and views; not yet run as one command |
+| `make signoff` | The whole flow to GDS, the ECO, `signoff run` and the own checks and views; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run. Run r17 took 3 h 44 min to the final stage, and its ECO stopped in routing on DRT-1231 |
 
 `build/` holds every result and is never committed.
