@@ -136,6 +136,13 @@ def clock_root(net):
             break
     else:
         root = 'deep'
+
+    # The tree builder's copy of a clock cell (clone_N_name) has the same
+    # inputs as its original, so its flops stay in the original's domain
+    copy = re.match(r'(\\?)clone_\d+_(.*)', root)
+    if copy and copy.group(1) + copy.group(2) in masters \
+            and masters[copy.group(1) + copy.group(2)] == masters[root]:
+        root = copy.group(1) + copy.group(2)
     roots[start] = root
     return root
 
