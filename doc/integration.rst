@@ -387,16 +387,16 @@ inverts between its flops, and the pattern generator must allow for that.
    :header-rows: 1
 
    * - Domain
-     - Chains (run r14)
-     - Scan flops a chain (run r14)
+     - Chains (run r17)
+     - Scan flops a chain (run r17)
    * - line
-     - ``scan_in[4]`` to ``scan_in[15]``
-     - 1,771 (1,769 on chain 15)
+     - ``scan_in[0]``, ``[3]``, ``[4]``, ``[6]`` and ``[8]`` to ``[15]``
+     - 1,771 (1,769 on chain 0)
    * - client
-     - ``scan_in[1]`` to ``scan_in[3]``
+     - ``scan_in[1]``, ``[2]`` and ``[5]``
      - 1,315
    * - AHB
-     - ``scan_in[0]``
+     - ``scan_in[7]``
      - 1,601
 
 That is 26,796 scan flops, and one load of the longest chain takes 17.7 us.
@@ -480,36 +480,31 @@ Open items
 ----------
 
 Each miss that stands against sign-off is listed in ``signoff/pending`` with
-its figure. The rows below are those of run r16, the latest whole run. Its
-routing, DRC and LVS pass, and so does every hold check.
+its figure. The rows below are those of run r17's whole sign-off run, made
+on its database before the ECO, whose detailed routing stopped. Its
+routing, DRC, LVS, equivalence and structure pass.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Figure (run r16)
+     - Figure (run r17 before the ECO)
    * - Slack
-     - ``rate_a`` setup -27.6 ps at SS (``u_rx_extract.m_tail_forward[0]``
-       to ``u_rx_extract.g_tail[15].tail[11]``, 89 endpoints, TNS -0.61 ns).
-       The ECO repaired it in its own timer, and its routed result has had
-       no sign-off run.
+     - ``rate_a`` setup -21.6 ps at SS on 38 endpoints (TNS -0.38 ns). Hold
+       -2.6 ps at FF in both rates (5 endpoints into a register file) and
+       -9.2 ps at FF in scan shift (28 endpoints). The ECO's repair met all
+       of them in its own timer before its routing stopped.
    * - Electrical
-     - Slew over the Liberty limit on 3 pins at SS, worst 331 ps against
-       320 ps on a scan input.
+     - Slew over the Liberty limit on 18 pins at SS, worst 353 ps against
+       320 ps.
    * - Clocks
-     - Clock slew 70.3 ps at TT against 60 ps on 22 of 28,625 register
-       clock pins. Port register skew passes.
-   * - Structure, equivalence, RTL, constrained
-     - The tree builder's copy of the client test clock mux has no ``TCLK``
-       input, so 1,362 client flops have no clock in scan shift. The flow
-       repairs the copy since this run.
+     - Clock slew 79.9 ps at TT against 60 ps on 28 of 28,625 register
+       clock pins, the worst (``u_ahb_regs.ln_size_log2[64]``) at the far end
+       of a leaf net below a line copy clock gate. Port
+       register skew passes.
    * - Record
      - No sign-off record row, because no whole run has passed.
    * - Clock tree
-     - ``LCLK`` skew 137 ps over 22,040 registers against 80 ps, insertion
-       510 ps at rate A and 655 ps at rate B against 350 ps, ``SCLK`` skew
-       132 ps (routed run r14). The tree stage of run r15 has 505 ps from
-       either line pin.
-   * - Scan
-     - Chains 2 and 5 never shift on the r16 netlist, for the same copy of
-       the client test clock mux. The other 14 chains flush.
+     - Insertion 468 ps against 350 ps and skew ``LCLK`` 85, ``SCLK`` 133,
+       ``HCLK`` 93 ps against 80 ps (routed run r16). Three attempts with
+       the tree builder missed, and the scripted trunk is not built.

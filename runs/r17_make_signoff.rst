@@ -205,6 +205,12 @@ The whole sign-off run below was therefore made by hand on r17's database
 before the ECO, and its misses in slack, slew and clock slew are those that
 the ECO was to repair.
 
+A ``pin_access`` run on the ECO's database before routing (40 minutes on
+two threads) left that pin with the one preferred access point it had
+before, so the database did not lack the point; the router found it
+unusable in its second pass. Of the cells within a micrometre of the flop,
+none was new or moved.
+
 ECO memory
 ----------
 
@@ -336,3 +342,89 @@ environment rules given in ``tests/formal/README.rst``, with scan off. The
 proof of 109 takes 15 to 18 minutes against its 20-minute limit, so a slower
 machine can fail it by time-out. Sign-off's mutants check still counts both
 as survivors.
+
+Checks on the routed netlist
+----------------------------
+
+Run by hand on r17's database before the ECO, beside the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r16
+     - r17
+   * - ``make check-scan``
+     - chains 2 and 5 never shift (the undriven copy of the client test
+       clock mux)
+     - all 16 chains flush, 26,796 scan flops (18 of 18 after the check
+       learned that the copy ``clone_1_u_sclk_mux.u_clock_ao`` is its
+       original's domain; the first run counted chains 2 and 5 as two
+       domains)
+   * - ``make check-shift-exceptions``
+     - 1,400 scan inputs fed from flops without a shift clock
+     - pass, 26,780 links inside their domain and 16 from ``scan_in``
+   * - ``make check-xprop``
+     - 12 of 12
+     - 12 of 12
+   * - ``make check-switch`` (32 seeds of 800 switches)
+     - RTL 470.4 ps, SS 451.1 ps, FF 462.7 ps
+     - RTL 470.4 ps, SS 451.0 ps, FF 462.7 ps (limit 423.4 ps)
+   * - ``make views check-views``
+     - 13 of 13 (the shift model without scan arcs)
+     - 13 of 13 in 20 minutes, the shift model with 50 scan port arcs
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/jabiru_gmp.toml -D variant=r17 -j 12 --out
+build/signoff/r17`` on ``6_final.odb`` before the ECO, by hand, 57 minutes.
+The pending rows of slack, electrical and clocks had been written from the
+flow's figures before the run, and the record row had been removed ahead of
+the ECO's result::
+
+   SIGNOFF FAIL jabiru_gmp (not signed off): 25 passed; failed: record; open:
+   slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r16
+     - r17 before the ECO
+   * - structure, equiv, rtl, constrained
+     - fail, each for the undriven copy of the client test clock mux
+     - pass
+   * - routing, drc, lvs
+     - pass
+     - pass (0 router violations)
+   * - slack
+     - rate A setup -27.6 ps on 89 endpoints; every hold check passes
+     - rate A setup -21.6 ps on 38 endpoints (TNS -0.38 ns); hold -2.6 ps
+       at FF in both rates (5 endpoints into ``u_ingress_r1_c3.u_macro``),
+       -9.2 ps at FF in scan shift (28 endpoints)
+   * - electrical
+     - 3 slew pins, worst 331 ps
+     - 18 slew pins at SS, worst 353 ps (5 at TT, 15 at FF)
+   * - clocks
+     - clock slew 70.3 ps at TT on 22 pins
+     - clock slew 79.9 ps at TT on 28 pins (``u_ahb_regs.ln_size_log2[64]``);
+       port register skew passes
+   * - record
+     - open
+     - error, no row (none is written before a run passes)
+   * - bench, coverage, mutants, gatesim, crossings, power, ir, the rest
+     - pass
+     - pass (power 165.7 mW, IR drop 1.36%)
+
+The setup miss, its 38 endpoints and the TNS equal what the ECO's timer read
+on the same database, which it repaired to +0.54 ps. The hold misses at FF
+lie inside the 10 ps margin that the ECO repairs to. Slew and clock slew are
+the ECO's first two steps. Everything that fails is therefore waiting on the
+ECO's routing.
+
+``make check-targets`` on the routed database: utilization 55.3%, SLVT share
+11.2%, 16,646 hold buffers (10.3% of the cells); the clock skew and
+insertion figures of its run are in the table of clock tree trials above
+only for the tree stage, since the routed figures were not taken before this
+record was written.

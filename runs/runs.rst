@@ -188,6 +188,19 @@ the flow's figure for the routed cells.
      - 0
      - 0 router violations; DRC and LVS pass
      - 24,052 routed (sign-off cell area)
+   * - r17
+     - routed by make signoff, ECO stopped in routing (DRT-1231), whole
+       sign-off run on the database before the ECO
+     - 24
+     - 161,418 routed
+     - -21.6 at sign-off (SS, extracted)
+     - met
+     - -0.38
+     - -9.2 ps at FF in scan shift, -2.6 ps in both rates (16,646 hold
+       buffers); router peak 45.0 GB at 10 threads, ECO router 46.6 GB at 5
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 24,052 routed (sign-off cell area)
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -198,5 +211,5 @@ pass to GDS*, r10 in *Placed timing after the RTL fixes*, r11 in *Egress
 reader stage B*, r12 in *Region limit selected ahead*, r13 in *Second
 pass through the tree and global routing*, r14 in *First routed database
 and whole sign-off run*, r15 in *Merged modes in the flow, shift domain
-clocks and the switch synchronisers* and r16 in *Exclusive clock pairs, scan
-wedges and a clean detailed route*.
+clocks and the switch synchronisers*, r16 in *Exclusive clock pairs, scan
+wedges and a clean detailed route* and r17 in *make signoff end to end*.

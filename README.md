@@ -12,103 +12,96 @@ L-shaped outline with 20 register-file macros.
 ![Routed jabiru_gmp, 24 channels (run r17): detailed routing with no violation, macros in blue](doc/images/jabiru_gmp_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `c62258b`
-(24 channels). Run r17 is the first run of `make signoff` from synthesis: it
+(24 channels). Run r17 is the first run of `make signoff` from synthesis. It
 routed the design with no router violation, but its ECO stage stopped in
 detailed routing on a pin without an access point (DRT-1231), so
-`make signoff` did not reach sign-off. The whole `signoff` run on r17's
-database before the ECO had not ended when this file was written, so the
-sign-off rows below still come from run r16, whose whole run failed on rate
-A setup (-27.6 ps), slew on 3 pins, clock slew at TT on 22 pins, and a copy
-of the client test clock mux that the tree builder left without its `TCLK`
-input. The last is fixed in r17's tree; the others are what the ECO repairs.
+`make signoff` did not reach sign-off. The whole `signoff` run, made by hand
+on r17's database before the ECO, gave SIGNOFF FAIL with 25 checks passing,
+DRC, LVS, equivalence and structure among them. What fails is what the ECO
+was to repair (rate A setup by 21.6 ps, hold at FF by up to 9.2 ps, slew on
+18 pins, clock slew at TT on 28 pins) and the record row, which only a
+passing run writes.
 
 ## Targets and results
 
 Figures name the run that made them (see `runs/runs.rst`). Sign-off figures
-come from the whole `signoff run` of run r16 (flow variant `int7`, RTL
-`c62258b`, flow of `3109a9f`, constraints of `e08b8b8`), with parasitics
-extracted from the routed layout, unless a row names r14 or r15. The register
+come from the whole `signoff run` of run r17 on its database before the ECO
+(flow variant `r17`, RTL `c62258b`, flow of `07c482f`), with parasitics
+extracted from the routed layout, unless a row names another run. The register
 files have typical views only, so every figure on a path through them is an
 estimate.
 
 | Target | Limit | Result | Run | Status |
 |---|---|---|---|---|
-| Throughput, rate A, each way | 272 Gb/s | 272 / 272 | r16 sign-off, bench `test=workload` | met |
-| Throughput, rate B, each way | 160 Gb/s | 160 / 160 | r16 sign-off, bench | met |
-| Mapper latency | at most 8 line cycles | 8 | r16 sign-off, bench | met |
-| Switched clock's shortest phase | 423 ps (45% of 941) | RTL 470.4 ps; routed switch of r16: SS 451.1 ps, FF 462.7 ps (r14 at SS: 71.8 ps) | `make check-switch`, 32 seeds of 800 switches | met |
-| Rate switch both ways, no byte lost or repeated | all 24 channels | pass, 90,688 and 119,744 bytes checked each way, on the RTL and on the synthesized and routed netlists | bench `test=switch_ab`, `test=switch_ba`; sign-off's gate-level runs of both, r16 | met |
-| Coverage, lines and branches | 90% | 99.7% and 98.9% | r16 sign-off | met |
-| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20; survivors 9 and 109 proved equivalent by k-induction (`make check-formal`, 17 min) | r16 sign-off; r17 record | met |
-| Gate-level simulation, synthesized and final netlist | every run | 22 items pass | r16 sign-off | met |
-| Equivalence, final against synthesized, and against RTL | proved | 1,362 registers' clocks differ (the clone of the client test clock mux) | r16 sign-off | missed |
-| Setup, SS, rate A | 0 ps | -27.6 ps (`u_rx_extract.m_tail_forward[0]` to `u_rx_extract.g_tail[15].tail[11]`), 89 of 84,581 endpoints, TNS -0.61 ns | r16 sign-off | missed |
-| Setup, rate B and scan shift | 0 ps | met | r16 sign-off | met |
-| Hold, every mode and corner | 0 ps | met | r16 sign-off | met |
-| Slew | Liberty's | 3 pins over at SS, worst 331 ps at `u_tx_pack.fifo_raddr[34]` SI (320 ps); r14 had 42 | r16 sign-off | missed |
-| Clock slew and port register skew | 60 ps; sign-off's port skew | clock slew 70.3 ps at TT on 22 of 28,625 register clock pins (`u_ahb_regs.ln_size_log2[43]`); port skew passes | r16 sign-off | missed |
+| Throughput, rate A, each way | 272 Gb/s | 272 / 272 | r17 sign-off, bench `test=workload` | met |
+| Throughput, rate B, each way | 160 Gb/s | 160 / 160 | r17 sign-off, bench | met |
+| Mapper latency | at most 8 line cycles | 8 | r17 sign-off, bench | met |
+| Switched clock's shortest phase | 423 ps (45% of 941) | RTL 470.4 ps; routed switch of r17: SS 451.0 ps, FF 462.7 ps (r14 at SS: 71.8 ps) | `make check-switch`, 32 seeds of 800 switches, r17 | met |
+| Rate switch both ways, no byte lost or repeated | all 24 channels | pass, 90,688 and 119,744 bytes checked each way, on the RTL and on the synthesized and routed netlists | bench `test=switch_ab`, `test=switch_ba`; sign-off's gate-level runs of both, r17 | met |
+| Coverage, lines and branches | 90% | 99.7% and 98.9% | r17 sign-off | met |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20; survivors 9 and 109 proved equivalent by k-induction (`make check-formal`, 17 min) | r17 sign-off and record | met |
+| Gate-level simulation, synthesized and final netlist | every run | 22 items pass | r17 sign-off | met |
+| Equivalence, final against synthesized, and against RTL | proved | proved (r16: 1,362 registers' clocks differed behind the undriven copy of the client test clock mux) | r17 sign-off | met |
+| Setup, SS, rate A | 0 ps | -21.6 ps (`u_rx_extract.m_tail_forward[2]` to `u_rx_extract.g_tail[4].tail[13]`), 38 of 84,581 endpoints, TNS -0.38 ns; the ECO's repair reached +0.54 ps in the flow's timer but was not routed | r17 sign-off | missed |
+| Setup, rate B and scan shift | 0 ps | met (+15.8 ps rate B) | r17 sign-off | met |
+| Hold, every mode and corner | 0 ps | -2.6 ps at FF in both rates (5 endpoints into a register file), -9.2 ps at FF in scan shift (28 endpoints); r16 met | r17 sign-off | missed |
+| Slew | Liberty's | 18 pins over at SS, worst 353 ps (320 ps); r16 had 3 | r17 sign-off | missed |
+| Clock slew and port register skew | 60 ps; sign-off's port skew | clock slew 79.9 ps at TT on 28 of 28,625 register clock pins (`u_ahb_regs.ln_size_log2[64]`); port skew passes | r17 sign-off | missed |
 | Clock skew per domain | 80 ps | routed r16: LCLK 85, SCLK 133, HCLK 93 ps; r17 tree stage: LCLK 100, SCLK 126, HCLK 104 ps; two trials of other tree settings were worse | r16, r17, `make check-targets` | missed |
 | Clock insertion, both rates | 350 ps | routed r16: 468 ps from either pin; r17 tree stage: 496 ps; trials 492 and 575 ps | r16, r17, `make check-targets` | missed |
-| Detailed routing | no violation | 0 after 10 router passes in r16 and in r17 (r14: 102,061 after one); DRC deck and LVS pass in r16 | r16 sign-off, r17 | met |
-| Power on the workload | none set | 165.7 mW | r16 sign-off | figure |
-| Static IR drop per rail | 3% (block share 1.5%) | 1.36% (9.5 mV; TT, workload power, fed over the M7 pins) | r16 sign-off | met |
+| Detailed routing | no violation | 0 after 10 router passes in r16 and in r17 (r14: 102,061 after one); DRC deck and LVS pass | r17 sign-off | met |
+| Power on the workload | none set | 165.7 mW | r17 sign-off | figure |
+| Static IR drop per rail | 3% (block share 1.5%) | 1.36% (9.5 mV; TT, workload power, fed over the M7 pins) | r17 sign-off | met |
 | SLVT share | at most 32% | 11.0% routed | r14, `make check-targets` | met |
 | Starting utilization of the L | 52% | 51.4% placed; 55.3% routed in r16, after repair and 16,197 hold buffers | r13, r16 | met |
-| Scan | 16 chains, one domain each | 16 chains, 26,796 scan flops; r16: chains 2 and 5 never shift (the clone), the other 14 flush; r14: all flushed | r16, `make check-scan` | missed |
-| Four-state reset run | no control output X | 12 of 12 on the routed netlist | r16, `make check-xprop` | met |
+| Scan | 16 chains, one domain each | 16 chains, 26,796 scan flops, all 16 flush (r16: chains 2 and 5 never shifted) | r17, `make check-scan` | met |
+| Four-state reset run | no control output X | 12 of 12 | r17, `make check-xprop` | met |
 | Cell count | 140,508 at RTL freeze (the early estimate of 50,000 is corrected in the specification, "Trial synthesis") | 140,508 after synthesis; 161,418 standard cells routed in r17 before its ECO, with 16,646 hold buffers (14,610 at the tree stage, 2,036 at global routing) | r13, r17 | figure |
-| Sign-off size ceiling | 1.5 times the plan | met | r16 sign-off | met |
+| Sign-off size ceiling | 1.5 times the plan | met | r17 sign-off | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the review
 table (doc/design_review.rst), the reference model (model/), the RTL at full
-size (frozen), the self-checking testbench (every checker now waits for its
-domain's reset, so the bench passes from all-ones and random starts),
-coverage, mutants, gate-level simulation on the synthesized and the routed
-netlist, per-mode constraints, the flow from RTL to GDS on the designed L
-floorplan with scan inserted, detailed routing with no violation and with
-DRC and LVS clean at sign-off, hold in every mode, the line clock switch on
-the routed netlist, second-review case 2 (it fits at 24 channels: 124 words,
-and the tightest accepted calendar runs clean in `test=regions`), the rate
-switch runs with all 24 channels on the RTL and in sign-off's gate-level
-runs, the hand-off views with their check (built from the r16 database, which is
-not signed off; the scan shift model now carries its scan port arcs), the
-ECO as a make stage, and proofs that the two surviving mutants change no
-output.
+size (frozen), the self-checking testbench, coverage, mutants (the two
+survivors proved equivalent), gate-level simulation on the synthesized and
+the routed netlist, equivalence, per-mode constraints, the flow from RTL to
+GDS on the designed L floorplan with scan inserted, run from make
+(`make final` in 3 h 44 min on ten threads), detailed routing with no
+violation and with DRC and LVS clean at sign-off, scan shift through all 16
+chains, the line clock switch on the routed netlist, second-review case 2
+(it fits at 24 channels: 124 words, and the tightest accepted calendar runs
+clean in `test=regions`), the rate switch runs with all 24 channels on the
+RTL and in sign-off's gate-level runs, and the hand-off views with their
+check (built from r17's database before the ECO, which is not signed off;
+the scan shift model now carries its scan port arcs).
 
 RTL freeze is declared at `c62258b`: 24 channels, 140,508 cells after
 synthesis (28,625 flops), L outline 257.5 um by 259.2 um with the notch 0.403
 of the width by 0.450 of the height, 51.4% utilization of the L. From here an
 RTL change needs a reason from a report, a review or a failing test.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The ECO stage. Its repair meets setup (+0.54 ps from -21.6 ps), slew and
-  clock slew in the flow's timer, but its detailed routing stopped in the
-  second pass with DRT-1231 on a scan enable pin next to a new cell, after
-  two earlier sessions had outgrown the machine's memory
-  (`runs/r17_make_signoff.rst`). The pending rows for slack, electrical and
-  clocks give r17's figures before the ECO.
-- The whole sign-off run of r17, by hand on the database before the ECO,
-  and the own checks on it, were still running when this file was written.
-- Clock trees: skew and insertion miss on every tree (`clock_tree` in
-  `signoff/pending`). The tree builder's own settings were tried twice more
-  on r17's placement (larger leaf clusters; buffers only on long branches),
-  and both were worse. The plan in the specification needs a scripted trunk
-  and clock gates fed one level higher, which is not built. The 16,646 hold
-  buffers of r17 (10% of the cells) follow from the 500 ps insertion.
-- Scan shift and shift exceptions (`scan`, `shift_exceptions` in
-  `signoff/pending`) were last measured on r16, where the undriven clone
-  stopped chains 2 and 5.
-- The ECO's detailed routing peaks at 46.6 GB on five threads, within a
-  gigabyte of the machine. It routes the whole block again, and each worker
-  copies the routed wires of its region.
-- A `make signoff` that runs from a clean checkout to SIGNOFF PASS.
-- Release 1.0 is not declared: no run has passed.
+- The ECO stage, and with it slack, electrical and clocks. Its repair meets
+  setup (+0.54 ps from -21.6 ps), hold to the 10 ps margin, slew and clock
+  slew in the flow's timer, but its detailed routing stopped in the second
+  pass with DRT-1231 on a scan enable pin of an unchanged flop, after two
+  earlier sessions had outgrown the machine's memory
+  (`runs/r17_make_signoff.rst`). It now peaks at 46.6 GB on five threads,
+  within a gigabyte of the machine, since it routes the whole block again.
+- The record row, which only a passing whole run writes.
+- Clock trees: skew and insertion miss on every tree (`clock_tree`). Three
+  attempts with the tree builder (r16's stock tree with the register file
+  taps, and two trials of its settings on r17's placement) missed, and the
+  plan in the specification needs a scripted trunk with the clock gates fed
+  one level higher, which is not built. The 16,646 hold buffers of r17 (10%
+  of the cells) follow from the 500 ps insertion.
+- A `make signoff` that runs from a clean checkout to SIGNOFF PASS, and so
+  release 1.0.
 
-Figures in this file come from runs r16 and r17 (RTL `c62258b`; r17 with
-the flow of `07c482f`) as each row names. Their records are
+Figures in this file come from run r17 (RTL `c62258b`, flow of `07c482f`)
+unless a row names another run. Their records are
 `runs/r16_exclusive_pairs_and_wedges.rst` and `runs/r17_make_signoff.rst`.
 
 ## Building and testing
