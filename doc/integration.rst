@@ -505,6 +505,7 @@ routing, DRC, LVS, equivalence and structure pass.
    * - Record
      - No sign-off record row, because no whole run has passed.
    * - Clock tree
-     - Insertion 468 ps against 350 ps and skew ``LCLK`` 85, ``SCLK`` 133,
-       ``HCLK`` 93 ps against 80 ps (routed run r16). Three attempts with
-       the tree builder missed, and the scripted trunk is not built.
+     - Insertion 468 ps against 350 ps and skew ``LCLK`` 87, ``SCLK`` 133,
+       ``HCLK`` 99 ps against 80 ps (``make check-targets`` on r17). Three
+       attempts with the tree builder missed, and the scripted trunk is not
+       built.

@@ -423,8 +423,26 @@ lie inside the 10 ps margin that the ECO repairs to. Slew and clock slew are
 the ECO's first two steps. Everything that fails is therefore waiting on the
 ECO's routing.
 
-``make check-targets`` on the routed database: utilization 55.3%, SLVT share
-11.2%, 16,646 hold buffers (10.3% of the cells); the clock skew and
-insertion figures of its run are in the table of clock tree trials above
-only for the tree stage, since the routed figures were not taken before this
-record was written.
+``make check-targets`` on the routed database, with the IR drop of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - r16 routed
+     - r17 routed
+   * - Insertion from ``lclk_a`` and ``lclk_b`` (350 ps)
+     - 468 ps
+     - 468 ps (``u_cm_cn.rx_live[9]``)
+   * - Skew LCLK, SCLK, HCLK (80 ps)
+     - 85, 133, 93 ps
+     - 87, 133, 99 ps
+   * - Skew in scan shift, line, client, AHB (80 ps)
+     - not taken
+     - 87, 155, 99 ps
+   * - Hold buffers
+     - 16,650 by the check's count
+     - 16,646 (10.3% of the cells)
+   * - Utilization, SLVT share, IR share
+     - 55.3%, 11.2%, 1.36%
+     - 55.3%, 11.2%, 1.36%

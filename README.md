@@ -47,8 +47,8 @@ estimate.
 | Hold, every mode and corner | 0 ps | -2.6 ps at FF in both rates (5 endpoints into a register file), -9.2 ps at FF in scan shift (28 endpoints); r16 met | r17 sign-off | missed |
 | Slew | Liberty's | 18 pins over at SS, worst 353 ps (320 ps); r16 had 3 | r17 sign-off | missed |
 | Clock slew and port register skew | 60 ps; sign-off's port skew | clock slew 79.9 ps at TT on 28 of 28,625 register clock pins (`u_ahb_regs.ln_size_log2[64]`); port skew passes | r17 sign-off | missed |
-| Clock skew per domain | 80 ps | routed r16: LCLK 85, SCLK 133, HCLK 93 ps; r17 tree stage: LCLK 100, SCLK 126, HCLK 104 ps; two trials of other tree settings were worse | r16, r17, `make check-targets` | missed |
-| Clock insertion, both rates | 350 ps | routed r16: 468 ps from either pin; r17 tree stage: 496 ps; trials 492 and 575 ps | r16, r17, `make check-targets` | missed |
+| Clock skew per domain | 80 ps | routed r17: LCLK 87, SCLK 133, HCLK 99 ps (scan shift: line 87, client 155, AHB 99 ps); two trials of other tree settings were worse at the tree stage | r17, `make check-targets` | missed |
+| Clock insertion, both rates | 350 ps | routed r17: 468 ps from either pin; tree stage 496 ps against 492 and 575 ps in the trials | r17, `make check-targets` | missed |
 | Detailed routing | no violation | 0 after 10 router passes in r16 and in r17 (r14: 102,061 after one); DRC deck and LVS pass | r17 sign-off | met |
 | Power on the workload | none set | 165.7 mW | r17 sign-off | figure |
 | Static IR drop per rail | 3% (block share 1.5%) | 1.36% (9.5 mV; TT, workload power, fed over the M7 pins) | r17 sign-off | met |
