@@ -57,6 +57,14 @@ set before [eco_snapshot $block]
 # Slew and capacitance
 # Sign-off found 18 pins over Liberty's slew limit at SS on run r17 (worst
 # 353 ps against 320 ps), after the stock repair at global routing.
+# Nets over 64 loads are split as well. On run r19 the one pin that sign-off
+# found over the limit (320.3 ps at FF, 305.5 ps at TT, run r20) was the far
+# load of a 101-load net in a box of 16 by 23 um, which this estimate read
+# at 191 ps: the driver's output read 42 ps routed at TT, so the slew is the
+# routed tree's own, which the estimate under-reads by 60% on this net and
+# which a slew margin would only take at about 40%, on every net. r19's
+# route had 69 signal nets over 64 loads.
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup
@@ -72,15 +80,19 @@ repair_timing -hold -hold_margin 10 -verbose
 # Sign-off reads the slew at TT, the timer here at SS from the global
 # route's estimate. On r17's globally routed database the slow scene read
 # 91.3 ps on the pin where sign-off read 79.9 ps at TT after routing; 54 ps
-# takes 80 pins on 19 leaf nets, about the set that flow/eco.tcl took on the
-# routed database with its 56 ps (84 pins on 19 nets, run r18), and every
-# pin over 60 ps at TT reads over 54 ps here.
+# took 80 pins on 19 leaf nets, about the set that flow/eco.tcl took on the
+# routed database with its 56 ps (84 pins on 19 nets, run r18). On run r19
+# the pins that stayed under 54 ps here read up to 1.154 times their
+# estimate routed at TT (u_ahb_regs.ln_size_log2[13]: 52.98 ps here after
+# the ECO, 60.09 ps at sign-off, run r20), so the threshold is 48 ps, which
+# at that ratio ends at 55.4 ps; on r19's database after this ECO 120 pins
+# read over 48 ps.
 # The copies are made last, after the repairs: with nets changed by hand the
 # estimator refused every later estimate (EST-0104, "inconsistent parasitics
 # state", run r19), and the repairs need their estimate. The sinks are
 # found on the estimate that the repairs leave; a copy moves a leaf's
 # latency by little, which the hold margin and the routed ECO take.
-set clock_slew_limit 54.0
+set clock_slew_limit 48.0
 clock_slew_copies $block $clock_slew_limit BUFx8_ASAP7_75t_SL
 detailed_placement
 check_placement
