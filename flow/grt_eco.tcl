@@ -57,14 +57,22 @@ set before [eco_snapshot $block]
 # Slew and capacitance
 # Sign-off found 18 pins over Liberty's slew limit at SS on run r17 (worst
 # 353 ps against 320 ps), after the stock repair at global routing.
-# Nets over 64 loads are split as well. On run r19 the one pin that sign-off
-# found over the limit (320.3 ps at FF, 305.5 ps at TT, run r20) was the far
-# load of a 101-load net in a box of 16 by 23 um, which this estimate read
-# at 191 ps: the driver's output read 42 ps routed at TT, so the slew is the
-# routed tree's own, which the estimate under-reads by 60% on this net and
-# which a slew margin would only take at about 40%, on every net. r19's
-# route had 69 signal nets over 64 loads.
-set_max_fanout 64 [current_design]
+# Nets of more than 100 loads are split as well. On run r19 the one pin
+# that sign-off found over the limit (320.3 ps at FF, 305.5 ps at TT, run
+# r20) was the far load of a 101-load net in a box of 16 by 23 um, which
+# this estimate read at 191 ps: the driver's output read 42 ps routed at
+# TT, so the slew is the routed tree's own, which the estimate under-reads
+# by 60% on this net and which a slew margin would only take at about 40%,
+# on every net. A limit of 64 loads (67 nets, 161 buffers) took the worst
+# setup endpoint to -249 ps ahead of the setup repair, and the incremental
+# route of its 1,183 changed nets stopped with GRT-0183 ("heap underflow
+# during 3D maze routing", a fault of this router version in incremental
+# routing, which aborts where no path is found inside the net's reroute
+# region), as it did in two trials that routed the fanout repair in a
+# round of its own and stopped in the round after the clock slew copies.
+# More than 100 loads takes 6 nets, the 101-load net among them (54 buffers
+# on 30 nets with the slew repair), and its trial routed.
+set_max_fanout 100 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup
