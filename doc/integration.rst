@@ -8,10 +8,12 @@ and the software around the block must provide or confirm. Port and register
 behaviour is defined in *Jabiru-GMP interface*, and the derivations behind the
 figures are in *Jabiru-GMP specification*.
 
-The block is not signed off. Closure runs are going on (run r15), and every
-measured figure below names the run that made it. Figures of run r14 come
-from its routed database after the first routing pass, and they will change
-with run r15.
+The block is not signed off. In the whole sign-off run of r20, setup and
+hold are met in every mode and corner, and three checks fail by small
+margins: slew on one pin at FF (0.3 ps over), clock slew on two pins at TT
+(0.086 ps over) and one M3 corner spacing marker. These and the other misses
+are listed under "Open items", and every measured figure below names the run
+that made it.
 
 Outline and pins
 ----------------
@@ -64,7 +66,8 @@ block routes signals on M1 to M7, and M8 and M9 are free for the chip.
 
 Both line buses land on the notch's inner vertical edge, a pin about every
 0.19 um with M4 and M6 in turn, so the framer should place its own line pins
-straight across from them. The spans are those of the floorplan of run r14.
+straight across from them. The spans are those of the floorplan used since
+run r14.
 
 Framer interface
 ----------------
@@ -142,33 +145,39 @@ crossing itself. The two line clocks enter the block separately and are
 switched inside it by one AO222 cell, so the chip must not switch them
 outside. The switch changes its output only while both line clocks are low,
 and no high or low phase of the line domain clock may be shorter than 423 ps
-(45% of the ``lclk_a`` period). A handover takes about 5 ns. ``test_mode``
-is a static input and must not change while the line clocks run.
+(45% of the ``lclk_a`` period). A handover waits for two falling edges of
+the old clock and then two of the new one, through the two-stage enable
+synchronisers of the switch, so it takes about 5 ns (2 x 0.94 ns plus
+2 x 1.6 ns). ``test_mode`` is a static input and must not change while the
+line clocks run.
 
 .. list-table::
    :header-rows: 1
 
    * - Line clock switch, shortest phase
-     - Run r14
+     - Run r19
      - Limit
    * - RTL
      - 470.4 ps
      - 423 ps
-   * - Routed switch, FF
-     - 462.8 ps
-     - 423 ps
    * - Routed switch, SS
-     - 71.8 ps (runt high phase)
+     - 451.0 ps
+     - 423 ps
+   * - Routed switch, FF
+     - 462.7 ps
      - 423 ps
 
-The runt at SS came from delay buffers that the clock tree build put ahead
-of the ``lclk_a`` synchroniser of the switch. The flow for run r15 removes
-them, and the SS figure will be measured again on that run.
+The figures come from ``make check-switch``, which runs 32 seeds of 800
+switches each on the RTL and on the switch cut from the routed netlist. In
+run r14 the routed switch showed a runt high phase of 71.8 ps at SS, because
+the tree build had put delay buffers ahead of the ``lclk_a`` synchroniser.
+Since run r15 each synchroniser clock mux is fed from the AO222's own input
+net, which keeps those buffers out.
 
 The port budgets below count from the mean clock arrival at the block's
 registers of each clock. The specification allows 350 ps of insertion from
-either line pin. The routed tree of run r14 has 510 ps from ``lclk_a`` and
-655 ps from ``lclk_b``, and the Liberty views carry the latency of the run
+either line pin, and the routed tree of run r19 has 469 ps from either pin
+(``make check-targets``). The Liberty views carry the latency of the run
 they are built from. The framer's clock must reach its own registers with
 the same latency, or the chip budget must cover the difference within the
 framer's share.
@@ -322,8 +331,9 @@ rules:
 The 11-slot row of the region table sits just past its formula (16.03 words
 for a 16-word region). In the testbench the 116-word calendar runs with no
 underflow or egress overflow, and the 11-slot channel's egress region holds
-at most 461 of its 512 bytes (bench at commit ``760ad29``). That 51-byte
-margin is the one a slow client or a stalled egress sink will use up first.
+at most 461 of its 512 bytes (sign-off bench ``test=regions``, run r20).
+That 51-byte margin is the one a slow client or a stalled egress sink will
+use up first.
 
 Rate switch
 -----------
@@ -335,9 +345,12 @@ until the block closes ``cl_in_space`` for the channel, because the Cm
 already announced to the far end has to be covered. A client that stops on
 its own leaves underflow, which the far end receives as 0x00 bytes.
 
-A drain takes about three GMP periods (about 14 us at rate A and 18 us at
-rate B). Then the far end's egress empties and the clock is handed over in
-about 5 ns. The framer side of the chip must switch its own clock and
+A drain takes about three GMP periods: the rest of the period in which it
+is applied, the period whose Cm was already announced, and the period that
+carries the leftover bytes. A GMP period spans 5 server frames at rate A and
+8 at rate B, each of about 1.17 us, so a drain takes about 17 us at rate A
+and 28 us at rate B. Then the far end's egress empties and the clock is
+handed over. The framer side of the chip must switch its own clock and
 overhead format in the same window.
 
 Power grid and IR drop
@@ -364,11 +377,11 @@ must keep its drop from the bumps to the block's M7 pins within the other
      - 0.7 V nominal, 0.63 V at SS
      -
    * - Power on the testbench's workload activity
-     - 166.6 mW, about 240 mA per rail at 0.7 V
-     - r14
+     - 165.8 mW, about 237 mA per rail at 0.7 V
+     - r20, whole sign-off run
    * - Block's static drop, fed at the M7 pins
-     - VDD 1.36%, VSS 1.31% of the 1.5% share (TT, workload power)
-     - r14
+     - 1.36% (9.5 mV) against the 1.5% share (TT, workload power)
+     - r20, whole sign-off run
 
 The register files are the kit's typical-only models, so the power and drop
 figures are estimates.
@@ -466,9 +479,9 @@ arcs for every ``scan_in`` and for ``scan_en`` and a clock-to-output arc for
 every ``scan_out``, which ``make check-views`` requires. The chip's own
 shift constraints decide how ``scan_en`` is timed.
 
-On the database of run r14, the 13 views took about 1,400 s and all opened.
-They describe a first-pass route with the misses listed below, so they serve
-floorplanning and early chip timing only.
+In run r19 the 13 views were built from the routed ECO database (variant
+``r17_eco``) and all opened. That database is not signed off, so the views
+carry the misses listed under "Open items".
 
 The 128x64 and 32x46 memories are the kit's fakeregfile macros, which have an
 abstract layout and a typical-only timing view. Their GDS cells are empty,

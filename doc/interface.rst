@@ -130,7 +130,7 @@ block 0 and lanes 16 to 31 form block 1. Lane 0 is the first byte on the line.
 Both rates use this layout. It is an interface definition of this block: the
 framer presents the OPUC2 and OPU4 tributary slots as 16-byte slot blocks and
 carries the full Cm on the JC sideband, which chip integration must confirm
-with the framer (see the integration notes).
+with the framer (*Jabiru-GMP integration notes*, "Framer interface").
 
 GMP period and calendar
 -----------------------
@@ -172,8 +172,9 @@ way behaves as follows:
 A calendar entry names one channel or is unused. A channel with n entries has
 ``P = 16 x n x S`` byte positions per period, numbered j = 1 to P in line
 order. With Cm data bytes announced for the period, position j carries a data
-byte exactly when ``(j x Cm) mod P < Cm``, the G.709 rule with m = 8. Every
-other position of the channel, and every byte of an unused entry, is a stuff
+byte exactly when ``(j x Cm) mod P < Cm``, the data and stuff rule of
+ITU-T G.709, Annex D (generic mapping procedure), with m = 8. Every other
+position of the channel, and every byte of an unused entry, is a stuff
 byte and is sent as 0x00. Data bytes are taken from the channel's client
 stream in order.
 

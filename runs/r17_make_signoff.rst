@@ -334,9 +334,9 @@ difference. One run on cores 12 to 14 took 17 minutes::
    mutants_unused_block_visible    DONE (FAIL)   expected
 
 The proofs rest on a behavioural model of the ASAP7 clock gate and on the
-environment rules given in ``tests/formal/README.rst``, with scan off. The
-proof of 109 takes 15 to 18 minutes against its 20-minute limit, so a slower
-machine can fail it by time-out. Sign-off's mutants check still counts both
+environment rules given in *Mutant equivalence proofs*, "Model", with scan
+off. The proof of 109 takes 15 to 18 minutes against its 20-minute limit, so
+a slower machine can fail it by time-out. Sign-off's mutants check still counts both
 as survivors.
 
 Checks on the routed netlist

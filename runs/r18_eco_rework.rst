@@ -5,10 +5,10 @@ Run r18 is ``make signoff FLOW_VARIANT=r17 SIGNOFF_ARGS=--record`` with the
 ECO reworked, last at ``94a8216``. Make found every stage up to the final
 report of run r17 current (same inputs, same ten threads) and rebuilt only
 the ECO (variant ``r17_eco``). It was started four times: the first start
-was stopped by the memory watch, the second and third were stopped by hand
-in the ECO's routing after findings that the next start acts on, and the
-fourth was stopped after the router's first pass (``route.stop``), when its
-report showed what follows. Make rebuilt only the ECO each time. The figures
+was stopped when the machine ran short of memory, the second and third
+were stopped by hand in the ECO's routing after findings that the next start
+acts on, and the fourth was stopped after the router's first pass
+(``route.stop``), when its report showed what follows. Make rebuilt only the ECO each time. The figures
 below are those of the fourth start unless a row says otherwise.
 
 **Verdict: no sign-off run.** The ECO's repair met every figure in its
@@ -81,8 +81,8 @@ Changes to the ECO
      - ``57aefdf``, ``a9845db``
    * - Five router threads
      - on six the smaller windows held 33 GB a tenth of the way into the
-       first pass, and the run was stopped by the memory watch when two
-       forgotten trial sessions held 10 GB beside it
+       first pass, and the run was stopped to keep the machine inside its
+       48 GB, because two other trial sessions held 10 GB beside it
      - ``28650c3``
    * - A second session repairs hold in scan shift
        (``flow/eco_shift.tcl``)
@@ -252,7 +252,7 @@ Whole sign-off run and own checks
 ---------------------------------
 
 Not run on r18: ``make signoff`` stops at the ECO. The last whole sign-off
-run is r17's on its database before the ECO (``runs/r17_make_signoff.rst``),
+run is r17's on its database before the ECO (*make signoff end to end*),
 and so are the own checks' figures.
 
 Router check of the unchanged database

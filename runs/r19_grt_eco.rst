@@ -245,10 +245,10 @@ path with 3.0 ps to spare. The slew pins are the loads of a net that needs
 a second driver, which only routing can add; a faster variant of its
 driver is what the routed database allows. The clock slew pins are at the
 far end of a leaf net whose global route estimate stayed under the ECO's
-54 ps (see the specification); only a leaf copy, and so routing, can take
-them. The ``record`` row shows as not applicable: ``--record`` wrote the
-run's figures to ``runs/signoff.csv``, which is not committed because the
-run failed.
+54 ps (*Jabiru-GMP specification*, "Routing"); only a leaf copy, and so
+routing, can take them. The ``record`` row shows as not applicable:
+``--record`` wrote the run's figures to ``runs/signoff.csv``, which is not
+committed because the run failed.
 
 Own checks
 ----------

@@ -66,7 +66,18 @@ the flow's figure for the routed cells.
      - not run
      - not run
      - 29,240 placed
-
+   * - r05
+     - own checks, no flow stage (scan shift on r04's placed database and
+       the four-state reset run on a synthesized netlist)
+     - 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - r06
      - detailed placement, clean checkout
      - 24
