@@ -75,6 +75,11 @@ set before [eco_snapshot $block]
 set_max_fanout 100 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 
+# A second pass for the new fanout buffers, whose own nets the first pass
+# does not repair. On run r21 two of them were left as BUFx2 with 100 loads
+# each, at 400 ps in this estimate and 341.7 ps routed.
+repair_design -slew_margin 20 -cap_margin 20
+
 # Setup
 # From global to detailed routing the worst setup endpoint lost 21.6 ps on
 # run r17. Repair here goes to a margin of 10 ps, and threshold swaps on the
