@@ -176,20 +176,28 @@ signoff_rtl:
 signoff_early: place
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)
 
-# The whole sign-off on the database after the ECO, then the project's own
-# checks on it. Every step runs, and the target fails at the end if any of
-# them failed. SIGNOFF_ARGS=--record writes runs/signoff.csv from the run,
-# after a change that moves the main figures.
+# The whole sign-off on the database after the ECO, and beside it the
+# project's own checks on it, pinned to the cores that sign-off's ten jobs
+# leave (the two together took 55 and 35 minutes one after the other in run
+# r19). Every step runs, and the target fails at the end if any of them
+# failed. SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, after a
+# change that moves the main figures.
 SIGNOFF_ARGS ?=
+CHECK_CPUS   ?= 10-14
+SIGNOFF_LOG  := $(WORK_HOME)/logs/signoff_$(ECO_VARIANT).log
 signoff: eco
+	mkdir -p $(dir $(SIGNOFF_LOG))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-scan FLOW_VARIANT=$(ECO_VARIANT) SCAN_NETLIST=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-xprop || status=1; \
-	$(MAKE) --no-print-directory check-targets TARGETS_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-shift-exceptions FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory check-switch FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory views check-views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
+	checks="taskset -c $(CHECK_CPUS) $(MAKE) --no-print-directory"; \
+	$$checks check-scan FLOW_VARIANT=$(ECO_VARIANT) SCAN_NETLIST=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$$checks check-xprop || status=1; \
+	$$checks check-targets TARGETS_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$$checks check-shift-exceptions FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$$checks check-switch FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$$checks views check-views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	wait $$pid || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 # CI places a variant of its own without timing-driven or routability-driven
