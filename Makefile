@@ -179,8 +179,9 @@ signoff_early: place
 # The whole sign-off on the database after the ECO, and beside it the
 # project's own checks on it, pinned to the cores that sign-off's ten jobs
 # leave (the two together took 55 and 35 minutes one after the other in run
-# r19). Every step runs, and the target fails at the end if any of them
-# failed. SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, after a
+# r19). The targets check reads the static drop from sign-off's report, so
+# it runs once sign-off has ended. Every step runs, and the target fails at
+# the end if any of them failed. SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, after a
 # change that moves the main figures.
 SIGNOFF_ARGS ?=
 CHECK_CPUS   ?= 10-14
@@ -192,12 +193,12 @@ signoff: eco
 	checks="taskset -c $(CHECK_CPUS) $(MAKE) --no-print-directory"; \
 	$$checks check-scan FLOW_VARIANT=$(ECO_VARIANT) SCAN_NETLIST=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$$checks check-xprop || status=1; \
-	$$checks check-targets TARGETS_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$$checks check-shift-exceptions FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$$checks check-switch FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$$checks views check-views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	wait $$pid || status=1; \
 	cat $(SIGNOFF_LOG); \
+	$$checks check-targets TARGETS_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # CI places a variant of its own without timing-driven or routability-driven

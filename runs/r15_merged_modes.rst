@@ -3,7 +3,7 @@ Merged modes in the flow, shift domain clocks and the switch synchronisers
 
 Run r15 (flow variant ``int6``) rebuilds the frozen RTL (``c62258b``) from
 synthesis with the fixes that the r14 records pointed to, and is judged at
-global routing. It did not reach detailed routing in this session: the setup repair after
+global routing. It did not reach detailed routing: the setup repair after
 global routing had worked through 180 iterations on 1,018 endpoints, without
 moving the worst (``scan_out[5]``, -203 ps), when this record was written,
 most of the time in incremental global routing

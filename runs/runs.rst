@@ -253,6 +253,31 @@ the flow's figure for the routed cells.
      - as r19
      - as r19
      - 24,086 routed (sign-off cell area)
+   * - r21
+     - make signoff from r17's global route with nets over 100 loads split
+       and clock leaf copies from 48 ps; stopped in the routed ECO
+     - 24
+     - not counted
+     - +2.20 after the routed ECO (flow's estimate, SS)
+     - not read
+     - not read
+     - +1.12 ps after the routed ECO (flow's estimate); 247 hold buffers
+       in the shift session after global routing; router peak 45.0 GB
+     - about 308 (incremental global route of the ECO, allowed)
+     - 0 router violations after 10 passes, not judged by sign-off
+     - not read
+   * - r22
+     - as r21 with a second slew repair after the fanout split; lost with
+       the machine in the ECO after global routing
+     - 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -265,5 +290,6 @@ pass through the tree and global routing*, r14 in *First routed database
 and whole sign-off run*, r15 in *Merged modes in the flow, shift domain
 clocks and the switch synchronisers*, r16 in *Exclusive clock pairs, scan
 wedges and a clean detailed route*, r17 in *make signoff end to end*,
-r18 in *ECO rework on run r17's database*, and r19 and r20 in *ECO ahead of
-detailed routing*.
+r18 in *ECO rework on run r17's database*, r19 and r20 in *ECO ahead of
+detailed routing*, and r21 and r22 in *Fanout split and slew margin ahead
+of detailed routing*.
