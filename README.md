@@ -12,7 +12,7 @@ L-shaped outline with 20 register-file macros.
 ![Routed jabiru_gmp, 24 channels (run r19, from the final report before the routed ECO, whose threshold swaps change no wire): detailed routing with no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `c62258b`
-(24 channels). Run r19 (`make signoff`, `runs/r19_grt_eco.rst`) moved the
+(24 channels). Run r19 (`make signoff`, recorded in *ECO ahead of detailed routing*) moved the
 timing ECO ahead of detailed routing: repairs after global routing, the
 flow's one detailed route (0 violations after 10 passes, 63 min), and on the
 routed database threshold swaps only, which keep every wire. Its whole
@@ -25,12 +25,13 @@ sessions on each rate's own constraints to the routed ECO and ran the whole
 and corner (worst setup +3.0 ps in `rate_a` at SS, worst hold +1.5 ps at
 FF). SIGNOFF FAIL stands, with 25 checks passing and three failing by small
 margins: slew at FF on one pin by 0.3 ps, clock slew at TT on two pins by
-0.086 ps, and the one routing rule marker. Runs r19 and r20 are recorded in
-`runs/r19_grt_eco.rst`; r17 and r18 are the earlier records.
+0.086 ps, and the one routing rule marker. Runs r21 and r22 (*Fanout split
+and slew margin ahead of detailed routing*) carried the fixes for the two
+slew misses ahead of detailed routing and did not reach sign-off.
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/runs.rst`). Sign-off figures
+Figures name the run that made them (see *Jabiru-GMP runs*). Sign-off figures
 come from the whole `signoff run` of run r20 on the database of `make
 signoff` run r19 after its routed ECO with the rate sessions (flow variant
 `r17_eco2`, RTL `c62258b`, flow of `ed51676`), with parasitics extracted
@@ -65,7 +66,7 @@ views only, so every figure on a path through them is an estimate.
 | Scan | 16 chains, one domain each | 16 chains, 26,796 scan flops, all 16 flush | r19, `make check-scan` | met |
 | Four-state reset run | no control output X | 12 of 12 | r19, `make check-xprop` | met |
 | Cell count | 140,508 at RTL freeze (the early estimate of 50,000 is corrected in the specification, "Trial synthesis") | 140,508 after synthesis; 161,756 standard cells routed in r19, with 16,828 hold buffers (14,610 at the tree stage, 2,036 at global routing, 182 in the ECO after global routing) | r13, r19 | figure |
-| Sign-off size ceiling | 1.5 times the plan | met | r20 sign-off | met |
+| Sign-off size ceiling | 150,000 cells (1.5 times the specification's 100,000) | 127,100 counted by sign-off | r20 sign-off | met |
 
 ## What is closed and what is open
 
@@ -78,28 +79,30 @@ GDS on the designed L floorplan with scan inserted, run from make, the timing
 ECO after global routing and on the routed database (setup and hold met in
 every mode and corner at sign-off, run r20), detailed routing with no router
 violation and with the DRC deck and LVS clean at sign-off, scan shift through
-all 16 chains, the line clock switch on the routed netlist, second-review case
-2 (it fits at 24 channels: 124 words, and the tightest accepted calendar runs
+all 16 chains, the line clock switch on the routed netlist, case 2 of the
+second review in *Jabiru-GMP design review* (it fits at 24 channels: 124 words, and the tightest accepted calendar runs
 clean in `test=regions`), the rate switch runs with all 24 channels on the
 RTL and in sign-off's gate-level runs, and the hand-off views with their check
 (built from run r19's ECO database, which is not signed off).
 
 RTL freeze is declared at `c62258b`: 24 channels, 140,508 cells after
-synthesis (28,625 flops), L outline 257.5 um by 259.2 um with the notch 0.403
-of the width by 0.450 of the height, 51.4% utilization of the L. From here an
+synthesis (28,625 flops, run r13), L outline 257.5 um by 259.2 um with the notch 0.403
+of the width by 0.450 of the height, 51.4% utilization of the L (placed, run r13). From here an
 RTL change needs a reason from a report, a review or a failing test.
 
-Open, each with its figure in `signoff/pending`:
+Open, with the figures of run r20's sign-off. `signoff/pending` holds the
+clock trees row. The rows of the first three were taken out with their
+fixes and come back with the next whole run's figures if it misses them.
 
-- Slew: one pin at FF 0.3 ps over Liberty's 320 ps (`place18298/A`, a load
-  of a 101-load net whose driver the routed ECO already made SLVT). A second
-  driver needs routing, which the routed ECO does not do; the ECO after
-  global routing repaired slew with a 20% margin at the estimate, which
-  this net passed.
-- Clock slew: two register clock pins at 60.086 ps at TT against 60 ps, on
-  a leaf net driven by the strongest clock buffer; they stayed under the
-  ECO's 54 ps threshold in the global route estimate, so no leaf copy was
-  made, and a copy on the routed database needs routing.
+
+- Slew: one pin at FF 0.3 ps over Liberty's 320 ps (`place18298/A`, the
+  far load of a 101-load net, which the global route's estimate read at
+  191 ps). The ECO after global routing now splits every net of more than
+  100 loads and repairs slew a second time after the split (runs r21 and
+  r22, which did not reach sign-off).
+- Clock slew: two register clock pins at 60.086 ps at TT against 60 ps.
+  They read 52.98 ps in the estimate, under the leaf copy threshold of
+  54 ps, which is now 48 ps (run r21: 42 copies for 224 pins).
 - Routing: one M3 corner spacing marker in sign-off's routing rules, which
   the detailed router did not report.
 - The record row, which only a passing whole run writes.
@@ -112,15 +115,14 @@ Open, each with its figure in `signoff/pending`:
 - A `make signoff` that runs from a clean checkout to SIGNOFF PASS, and so
   release 1.0.
 
-The first three need a change ahead of detailed routing (a lower clock
-slew threshold and a slew margin that takes the high-fanout net) and a new
-detailed route, about 3 hours of flow and sign-off, which did not fit in
-the session after run r20.
+The fixes for the first two are committed ahead of detailed routing and
+are not yet carried through a whole sign-off run, so their rows stand
+with run r20's figures.
 
 Figures in this file come from runs r19 and r20 (RTL `c62258b`, flow of
 `c0b4c26` for r19 and `ed51676` for r20's routed ECO) unless a row names another
-run. Their record is `runs/r19_grt_eco.rst`; earlier runs are in
-`runs/r17_make_signoff.rst` and `runs/r18_eco_rework.rst`.
+run. Their record is *ECO ahead of detailed routing*; earlier runs are in
+*make signoff end to end* and *ECO rework on run r17's database*.
 
 ## Building and testing
 
@@ -133,7 +135,7 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks, a CI variant placed without timing-driven or routability-driven global placement, the early sign-off run on it, and the floorplan check. `.ci/run` calls it and runs the RTL checks beside the flow where 15 cores are available. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make grt_eco`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make grt_eco` is the timing ECO after global routing (slew, setup to 10 ps, hold to 10 ps, clock slew leaf copies, then hold in scan shift), ahead of the flow's one detailed route. `make eco` repairs what routing moved on the routed database by threshold swaps only, in the merged constraints, then in scan shift, then in each rate's own constraints, as the variant `FLOW_VARIANT_eco` (`ECO_VARIANT` names another); it routes nothing and fails if a routed net lost its wires |
 | `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure (clock skew per domain in every mode, insertion, utilization, SLVT share, IR share, hold buffer count) |
-| `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail (about 17 minutes) |
+| `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail (15 to 18 minutes in run r17) |
 | `make check-shift-exceptions` | Every scan input is fed from its own domain, so the shift constraints cut no chain path |
 | `make check-switch` | The line clock switch testbench over 32 seeds on the RTL, and on the switch cut from the routed netlist at SS and FF |
 | `make views`, `make check-views` | Hand-off views of a routed variant in `build/views/`, and a check that opens each one |
@@ -141,6 +143,6 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
 | `scripts/equiv_rtl.sh REV MODULE [PARAM=VALUE ...]` | Sequential equivalence of one RTL module against its copy at commit REV, for timing changes that keep every register |
 | `make picture`, `make picture-routed` | Redraw doc/images/jabiru_gmp_placed.png from the placed database, and doc/images/jabiru_gmp_routed.png from the final report's routing view (needs ImageMagick's `convert`) |
-| `make signoff` | The whole flow to GDS, both ECO parts, `signoff run` and the own checks and views; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run (commit it only from a passing run). Run r17 took 3 h 44 min to the final stage; in run r19, from r17's global route, the ECO after global routing took 14 min, detailed routing 63 min and the whole sign-off run 55 min |
+| `make signoff` | The whole flow to GDS, both ECO parts, `signoff run` with the own checks and views beside it on the other five cores, and the targets check after it; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run (commit it only from a passing run). Run r17 took 3 h 44 min to the final stage; in run r19, from r17's global route, the ECO after global routing took 14 min, detailed routing 63 min and the whole sign-off run 55 min |
 
 `build/` holds every result and is never committed.
