@@ -306,12 +306,15 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, and rows
        already.
      - medium
      - The ECO after global routing copies the leaf buffer for the sinks
-       over 54 ps in the estimate's slow corner and places the copy at their
-       centre, so they keep their depth in the tree (19 copies for 80 pins
-       in r19).
+       over 48 ps in the estimate's slow corner (54 ps up to run r20) and
+       places the copy at their centre, so they keep their depth in the tree
+       (19 copies for 80 pins in r19, 42 copies for 224 pins in r21). Routed
+       TT slew was at most 1.154 times the estimate on r19's clock pins, so
+       48 ps ends at about 55 ps.
      - Sign-off clocks check (slew at TT), run r19: 2 pins over, at
-       60.086 ps (r17: 28 pins, 79.9 ps); they stayed under 54 ps in the
-       estimate, and only a copy, which needs routing, can take them
+       60.086 ps (r17: 28 pins, 79.9 ps); they read 52.98 ps in the
+       estimate. The 48 ps threshold has not yet been through a whole
+       sign-off run (runs r21 and r22 stopped before it)
    * - 9
      - The ECO's detailed routing outgrew the machine: 28 GB a tenth of the
        way into its first pass with glibc's allocator on four threads, and
@@ -393,6 +396,13 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, and rows
        register clock pins exceeded 60 ps at TT by 0.086 ps.
      - low
      - The rate sessions swap the driver of any load over 95% of the limit
-       to its faster variant; a second driver or a leaf copy needs routing
-       and was not made.
-     - Run r20: one load at 320.3 ps (0.3 ps over) after the driver's swap to SLVT; the two clock pins stay at 60.086 ps (pending rows)
+       to its faster variant. The far load of the 101-load net read 191 ps
+       in the global route's estimate, so no slew margin at global routing
+       takes it. Since run r21 the ECO after global routing splits nets of
+       more than 100 loads and, since r22, repairs slew again after the
+       split, because run r21 left two of the new fanout buffers at BUFx2
+       with 100 loads (341.7 ps in the routed ECO's reading). Clock pins
+       are copied from 48 ps (row 8).
+     - Run r20: one load at 320.3 ps (0.3 ps over) after the driver's swap
+       to SLVT; the two clock pins stay at 60.086 ps. The fixes of runs r21
+       and r22 have not yet been through a whole sign-off run

@@ -492,11 +492,15 @@ and port timing, and check timing again.
 Open items
 ----------
 
-Each miss that stands against sign-off is listed in ``signoff/pending`` with
-its figure. The rows below are those of run r20, the whole sign-off run on
+The rows below are the misses of run r20, the last whole sign-off run, on
 the database of ``make signoff`` run r19 after the routed ECO's rate
 sessions (variant ``r17_eco2``). Its DRC deck, LVS, equivalence, gate-level
-runs, structure, power and IR drop pass.
+runs, structure, power and IR drop pass. The fixes for the electrical and
+clocks rows (nets of more than 100 loads split, slew repaired again after
+the split, clock leaf copies from 48 ps) are in the flow ahead of detailed
+routing, but have not yet been through a whole sign-off run, so
+``signoff/pending`` holds only the clock tree row until the next whole run
+gives the others their figures.
 
 .. list-table::
    :header-rows: 1
