@@ -209,8 +209,8 @@ Closure findings
 These faults were found in the routed databases of runs r14 and r16 and the
 checks that followed them, not in a review. Rows 1 to 5 were fixed for run
 r15 and measured on the routed run r16. Rows 6 and 7 were found in r15 and
-r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, and rows
-13 to 15 in r19.
+r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
+13 to 15 in r19, and rows 16 and 17 in r23.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +406,30 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, and rows
      - Run r20: one load at 320.3 ps (0.3 ps over) after the driver's swap
        to SLVT; the two clock pins stay at 60.086 ps. The fixes of runs r21
        and r22 have not yet been through a whole sign-off run
+   * - 16
+     - Register file clock pins arrive late, not early. On run r23's global
+       route the write clock of ``u_egress_r0_c1`` came 74 ps after the
+       register that writes ``wdata_in[15]`` (plan: 40 ps ahead of the
+       median register), through 25 ps of wire to its buffer and 35 ps
+       from the buffer to the pin. The buffers of the inner macros in each
+       row of four are legalised past the row's end (16 um to 30 um from
+       their pins), their taps lie up to 82 um away, and the arrival model
+       of ``flow/cts_post.tcl`` (30 ps plus 0.3 ps per um) leaves out both
+       wires.
+     - medium
+     - None yet. The buffers need a legal place beside each pin and a tap
+       chosen from the arrival measured after legalisation. Every
+       register file input then needs less hold delay.
+     - Probe of run r23's tree and global route databases
+       (*Clean checkout run and stage times*); the fix has had no run
+   * - 17
+     - The hold repair of the global route stage keeps inserting buffers
+       after its worst slack and total stop moving: about 1,450 of its
+       2,036 hold buffers in run r23, most of its 69 minutes. The table
+       stayed at -9.758 ps and -29.587 ps from iteration 360 to the end
+       (figures against the 10 ps margin); the stage's database reads
+       +7.97 ps at FF on that endpoint.
+     - medium
+     - None yet. A bound on the repair's iterations, or the register file
+       clock fix of row 16, which removes the endpoint that it stalls on.
+     - Run r23's global route stage log; the fix has had no run

@@ -278,6 +278,19 @@ the flow's figure for the routed cells.
      - n/a
      - n/a
      - n/a
+   * - r23
+     - make signoff from a clean checkout, reached detailed routing; the
+       stages took 1.4 to 1.9 times r17's time
+     - 24
+     - 161,629 after the ECO after global routing
+     - -0.06 after the ECO after global routing (estimate)
+     - not read
+     - 0.00 (-0.06 ps)
+     - -7.64 ps after the ECO after global routing (estimate); 2,036 hold
+       buffers at global routing, 23 in the ECO
+     - 563 (incremental global route of the ECO, allowed)
+     - not reached
+     - not read
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -291,5 +304,6 @@ and whole sign-off run*, r15 in *Merged modes in the flow, shift domain
 clocks and the switch synchronisers*, r16 in *Exclusive clock pairs, scan
 wedges and a clean detailed route*, r17 in *make signoff end to end*,
 r18 in *ECO rework on run r17's database*, r19 and r20 in *ECO ahead of
-detailed routing*, and r21 and r22 in *Fanout split and slew margin ahead
-of detailed routing*.
+detailed routing*, r21 and r22 in *Fanout split and slew margin ahead
+of detailed routing*, and r23 with trial t23 in *Clean checkout run and
+stage times*.

@@ -1,0 +1,164 @@
+Clean checkout run and stage times
+==================================
+
+Run r23 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with
+an empty ``build/``, on the flow of runs r21 and r22 (*Fanout split and slew
+margin ahead of detailed routing*) with the own checks moved beside the
+sign-off run. It started at commit ``060d96f``. Global placement was
+stopped 17 minutes in and the run started again at ``dad4385``, because
+the new recipe ran the targets check beside sign-off, and that check reads
+the static drop from sign-off's report, which does not exist until
+sign-off ends. Make found synthesis and the floorplan current and carried
+on from placement.
+
+**Verdict: none.** The stages took 1.4 to 1.9 times as long as in run r17
+on the same inputs and thread count, so the whole chain needs about eight
+hours, more than a session, and the run had reached detailed routing when
+this record was written. Every stage up to global routing reproduced run
+r17's database: the ECO after global routing started from the same worst
+setup (-2.22 ps) and hold (+2.21 ps) as in run r19, and its slew passes
+made the same changes as run r22's start.
+
+Stage times
+-----------
+
+Ten threads on cores 0 to 9, as in run r17. The processor ran at 2.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r17
+     - r23
+     - Peak memory (r23)
+   * - Synthesis
+     - 5 min 33 s
+     - 7 min 35 s
+     - 1.2 GB
+   * - Floorplan
+     - 1 min 14 s
+     - 1 min 47 s
+     - 1.8 GB
+   * - Global placement (timing and routability driven)
+     - 31 min 51 s
+     - 60 min 0 s
+     - 3.0 GB
+   * - Resize and detailed placement
+     - 4 min 3 s
+     - 5 min 35 s
+     - 2.2 GB
+   * - Tree, with setup and hold repair
+     - 27 min 50 s
+     - 45 min 39 s, and 3 min 34 s for the port budgets
+     - 5.0 GB
+   * - Global routing with repair
+     - 63 min 49 s
+     - 98 min 29 s
+     - 7.1 GB
+
+Global placement ran 1,238 routability iterations and reverted to its
+least congested snapshot 14 times (final weighted congestion 1.10), most
+of it on one thread.
+
+Hold repair at global routing
+-----------------------------
+
+The stage's own repair took 69 minutes (``Took 4126 seconds``), most of it
+in hold. The repair's table stops moving early and the buffers keep
+coming::
+
+    Iteration | Resized | Buffers | ... |   WNS   |   TNS     | Endpoint
+            0 |       0 |       0 | ... | -36.350 | -1761.202 | u_rx_cmcn.u_macro/raddr_in[2]
+           80 |       0 |     224 | ... |  -9.758 |  -396.304 | u_egress_r0_c1.u_macro/wdata_in[15]
+          360 |       0 |     588 | ... |  -9.758 |   -29.587 | u_egress_r0_c1.u_macro/wdata_in[15]
+         1760 |       0 |   1,952 | ... |  -9.758 |   -29.587 | u_egress_r0_c1.u_macro/wdata_in[15]
+    [INFO RSZ-0032] Inserted 2036 hold buffers.
+
+About 1,450 of the stage's 2,036 hold buffers came after the worst slack
+and the total had stopped changing. The table's figures are against the
+10 ps hold margin. On the stage's database, after its last incremental
+route, that endpoint reads +7.97 ps at FF. The ECO after global routing
+repeats the pattern on the same pin when it makes the whole repair
+itself (trial t23 below).
+
+The path to that pin at FF on the stage's database shows why register file
+inputs need so much hold delay. The register file's write clock arrives
+74 ps after the launching register's clock, where the tree plan asks for
+40 ps ahead of the median register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Arrival at FF (ps)
+   * - ``u_rx_extract.eg_wdata[79]`` clock pin (leaf ``clkbuf_leaf_525``)
+     - 242.7
+   * - ``macro_clkbuf_2/A``, 65 um from its tap ``clkbuf_5_20_0_lclk_regs``
+       (25 ps of wire, 75 ps slew)
+     - 258.7
+   * - ``u_egress_r0_c1.u_macro/wclk``, 30 um from ``macro_clkbuf_2``
+       (35 ps of wire, 81 ps slew)
+     - 317.0
+   * - Data at ``wdata_in[15]`` after four hold buffers
+     - 364.7 (hold slack +7.97 ps against the register file's 50 ps)
+
+A probe of the tree stage's database lists the 40 register file clock
+buffers. Those of the second and third macro in each row of four stand
+16 um to 30 um from their pins, because the 13.3 um pitch of the macros
+leaves no row for them where the script puts them, and legalisation moves
+them past the fourth macro. Their taps lie up to 82 um away, beyond the
+script's 40 um reach, because no nearer tap existed. The script predicts
+the pin's arrival as 30 ps plus 0.3 ps per um of distance to the tap,
+which leaves out both wires. Of the 16,646 hold buffers on the database
+after global routing, 511 drive a register file pin directly.
+
+Trial t23: global routing without the stage's repair
+----------------------------------------------------
+
+The ECO after global routing repeats the stage's repairs with its own
+margins, so the stage's repair was left out (``SKIP_INCREMENTAL_REPAIR``)
+in a trial on run r23's tree database, on four threads beside the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the ECO's start
+     - r23 (stage repaired)
+     - t23 (stage not repaired)
+   * - Global routing stage
+     - 98 min 29 s (ten threads)
+     - 51 min 21 s (four threads), no overflow
+   * - Worst setup, TNS
+     - -2.22 ps, -2.76 ns
+     - -62.05 ps, -17.46 ns
+   * - Worst hold
+     - +2.21 ps
+     - -36.35 ps
+   * - Slew repair, first and second pass
+     - 25 and 4 violations, 62 buffers
+     - 42 and 6 violations, 96 buffers
+   * - Setup endpoints after the fanout split
+     - 618, worst -133.7 ps
+     - 2,035, worst -187.8 ps
+   * - Hold endpoints after the setup repair
+     - 23 (23 hold buffers)
+     - 1,811 (2,038 hold buffers, with the same plateau at
+       ``wdata_in[15]``)
+   * - Incremental route of the changes
+     - routed, overflow 563; then setup -0.06 ps, hold -7.64 ps
+       (830 cells changed, 74 threshold swaps)
+     - stopped with GRT-0183 on
+       ``clknet_0_u_ahb_regs.g_line_copy[1].line_channel_clk``
+
+Left without the stage's repair, the ECO has to make the whole repair
+itself, and so took the stage's time over, with as many hold buffers. Its
+incremental route then stopped with the router's heap underflow on a long
+clock net, which keeps the tree's non-default rule (nets under 60 um lose
+it ahead of global routing). The trial gives no shorter chain, and the
+stage's repair stays.
+
+What was not run
+----------------
+
+No sign-off run, own checks or views came from r23's database within this
+record.

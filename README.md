@@ -27,7 +27,14 @@ FF). SIGNOFF FAIL stands, with 25 checks passing and three failing by small
 margins: slew at FF on one pin by 0.3 ps, clock slew at TT on two pins by
 0.086 ps, and the one routing rule marker. Runs r21 and r22 (*Fanout split
 and slew margin ahead of detailed routing*) carried the fixes for the two
-slew misses ahead of detailed routing and did not reach sign-off.
+slew misses ahead of detailed routing and did not reach sign-off. Run r23
+(*Clean checkout run and stage times*) is `make signoff` from a clean
+checkout with those fixes. It reproduced run r17's stages up to global
+routing, and its ECO after global routing routed with setup -0.06 ps and
+hold -7.64 ps in the estimate, but every stage took 1.4 to 1.9 times as
+long on its machine, so the whole chain needs about eight hours there. It
+had reached detailed routing when this file was last written, and has no
+sign-off verdict.
 
 ## Targets and results
 
@@ -112,8 +119,14 @@ fixes and come back with the next whole run's figures if it misses them.
   plan in the specification needs a scripted trunk with the clock gates fed
   one level higher, which is not built. The 16,828 hold buffers of r19 (10%
   of the cells) follow from the 470 ps insertion.
-- A `make signoff` that runs from a clean checkout to SIGNOFF PASS, and so
-  release 1.0.
+- Register file clock pins arrive late (74 ps after the writing register
+  on one inner macro, against a plan of 40 ps ahead), and the hold repair
+  at global routing adds about 1,450 buffers after its figures stop
+  moving (*Jabiru-GMP design review*, closure findings 16 and 17). Neither
+  has a fix yet.
+- A `make signoff` that runs from a clean checkout to SIGNOFF PASS within
+  six hours (run r23 needed about eight on its machine), and so release
+  1.0. The release run and `signoff run --release` have not been run.
 
 The fixes for the first two are committed ahead of detailed routing and
 are not yet carried through a whole sign-off run, so their rows stand
@@ -143,6 +156,6 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
 | `scripts/equiv_rtl.sh REV MODULE [PARAM=VALUE ...]` | Sequential equivalence of one RTL module against its copy at commit REV, for timing changes that keep every register |
 | `make picture`, `make picture-routed` | Redraw doc/images/jabiru_gmp_placed.png from the placed database, and doc/images/jabiru_gmp_routed.png from the final report's routing view (needs ImageMagick's `convert`) |
-| `make signoff` | The whole flow to GDS, both ECO parts, `signoff run` with the own checks and views beside it on the other five cores, and the targets check after it; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run (commit it only from a passing run). Run r17 took 3 h 44 min to the final stage; in run r19, from r17's global route, the ECO after global routing took 14 min, detailed routing 63 min and the whole sign-off run 55 min |
+| `make signoff` | The whole flow to GDS, both ECO parts, `signoff run` with the own checks and views beside it on the other five cores, and the targets check after it; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run (commit it only from a passing run). Run r17 took 3 h 44 min to the final stage, and run r23 needed 3 h 43 min to the end of global routing alone on a slower machine; in run r19, from r17's global route, the ECO after global routing took 14 min, detailed routing 63 min and the whole sign-off run 55 min |
 
 `build/` holds every result and is never committed.
