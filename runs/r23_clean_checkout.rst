@@ -55,6 +55,19 @@ Ten threads on cores 0 to 9, as in run r17. The processor ran at 2.0 GHz.
      - 63 min 49 s
      - 98 min 29 s
      - 7.1 GB
+   * - ECO after global routing, merged and shift sessions
+     - 12 min and under 2 min (run r19)
+     - 23 min 43 s and 3 min 34 s
+     - not logged
+
+The ECO after global routing made the same changes as run r21's (6 fanout
+nets split, 42 clock leaf copies for 224 pins over 48 ps) and the second
+slew pass of run r22 (4 violations, 4 cells resized, 8 buffers). Its
+incremental route did not stop, and after it the estimate read setup
+-0.06 ps and hold -7.64 ps (830 cells changed, 74 threshold swaps). The
+shift session repaired 220 hold endpoints with 257 buffers to +9.97 ps,
+with 320 gcells of overflow left in the incremental route (allowed, as in
+run r19). Detailed routing started at 12:41 on the ECO's database.
 
 Global placement ran 1,238 routability iterations and reverted to its
 least congested snapshot 14 times (final weighted congestion 1.10), most

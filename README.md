@@ -134,7 +134,8 @@ with run r20's figures.
 
 Figures in this file come from runs r19 and r20 (RTL `c62258b`, flow of
 `c0b4c26` for r19 and `ed51676` for r20's routed ECO) unless a row names another
-run. Their record is *ECO ahead of detailed routing*; earlier runs are in
+run. Run r23's figures come from the flow of `dad4385`. The record of r19
+and r20 is *ECO ahead of detailed routing*; earlier runs are in
 *make signoff end to end* and *ECO rework on run r17's database*.
 
 ## Building and testing
