@@ -67,7 +67,10 @@ incremental route did not stop, and after it the estimate read setup
 -0.06 ps and hold -7.64 ps (830 cells changed, 74 threshold swaps). The
 shift session repaired 220 hold endpoints with 257 buffers to +9.97 ps,
 with 320 gcells of overflow left in the incremental route (allowed, as in
-run r19). Detailed routing started at 12:41 on the ECO's database.
+run r19). Detailed routing then started on the ECO's database. Its pin
+access took 13 min 40 s (``Took 820 seconds``), and its first pass left
+61,779 violations after about 50 minutes (run r21: 61,486). The second
+pass was half done 33 minutes in when this record was last written.
 
 Global placement ran 1,238 routability iterations and reverted to its
 least congested snapshot 14 times (final weighted congestion 1.10), most
