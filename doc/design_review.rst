@@ -423,13 +423,17 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
      - Probe of run r23's tree and global route databases
        (*Clean checkout run and stage times*); the fix has had no run
    * - 17
-     - The hold repair of the global route stage keeps inserting buffers
-       after its worst slack and total stop moving: about 1,450 of its
-       2,036 hold buffers in run r23, most of its 69 minutes. The table
-       stayed at -9.758 ps and -29.587 ps from iteration 360 to the end
-       (figures against the 10 ps margin); the stage's database reads
-       +7.97 ps at FF on that endpoint.
+     - The hold repair of the global route stage takes most of the
+       stage's time: 69 minutes for 2,036 buffers in run r23, about
+       2 seconds each, for 1,812 endpoints under its 10 ps margin. Its
+       table stays at -9.758 ps and -29.587 ps from iteration 360 to
+       1,810, which was first read as a stall. The table's figures are
+       slacks against zero, though (its last row reads +10.000 ps): in
+       those iterations the buffers lift endpoints between 0 and 10 ps
+       to the margin, and ``wdata_in[15]`` is repaired near the end.
      - medium
-     - None yet. A bound on the repair's iterations, or the register file
-       clock fix of row 16, which removes the endpoint that it stalls on.
-     - Run r23's global route stage log; the fix has had no run
+     - None yet. A bound on the repair's iterations would leave endpoints
+       under the margin and is not taken. Fewer endpoints inside the
+       margin (row 16, and the clock trees of row 1) shorten the stage.
+     - Run r23's global route stage log, read to its last row; the fix
+       has had no run

@@ -80,22 +80,32 @@ Hold repair at global routing
 -----------------------------
 
 The stage's own repair took 69 minutes (``Took 4126 seconds``), most of it
-in hold. The repair's table stops moving early and the buffers keep
-coming::
+in hold, where it started from 1,812 endpoints under the 10 ps margin
+(``RSZ-0046``)::
 
     Iteration | Resized | Buffers | ... |   WNS   |   TNS     | Endpoint
             0 |       0 |       0 | ... | -36.350 | -1761.202 | u_rx_cmcn.u_macro/raddr_in[2]
            80 |       0 |     224 | ... |  -9.758 |  -396.304 | u_egress_r0_c1.u_macro/wdata_in[15]
           360 |       0 |     588 | ... |  -9.758 |   -29.587 | u_egress_r0_c1.u_macro/wdata_in[15]
-         1760 |       0 |   1,952 | ... |  -9.758 |   -29.587 | u_egress_r0_c1.u_macro/wdata_in[15]
+         1810 |       0 |   2,001 | ... |  -9.758 |   -29.587 | u_egress_r0_c1.u_macro/wdata_in[15]
+         1820 |       0 |   2,016 | ... |   1.440 |     0.000 | u_egress_r0_c1.u_macro/wdata_in[26]
+        final |       0 |   2,036 | ... |  10.000 |     0.000 | u_tx_sched.g_swap[12].cm_entry[13]$_SDFF_PP0_/D
     [INFO RSZ-0032] Inserted 2036 hold buffers.
 
-About 1,450 of the stage's 2,036 hold buffers came after the worst slack
-and the total had stopped changing. The table's figures are against the
-10 ps hold margin. On the stage's database, after its last incremental
-route, that endpoint reads +7.97 ps at FF. The ECO after global routing
-repeats the pattern on the same pin when it makes the whole repair
-itself (trial t23 below).
+The table's WNS and TNS are slacks against zero: the last row reads
++10.000 ps, the margin. The total counts only endpoints below zero, so the
+table stays at -9.758 ps and -29.587 ps from iteration 360 to 1,810 while
+about 1,450 buffers lift endpoints that lie between 0 and 10 ps to the
+margin, and the endpoint at ``wdata_in[15]`` is repaired only near the
+end. This was first read as a stall (the previous version of this section,
+and review finding 17 as first written); the last rows of the table show
+that it is not. So the buffer count follows from the number of endpoints
+inside the margin, and each buffer costs about 2 seconds of the stage's
+time. A bound on the iterations would leave endpoints under the margin;
+fewer endpoints inside it is the way to a shorter stage. On the stage's
+database, after its last incremental route, ``wdata_in[15]`` reads +7.97 ps
+at FF. The ECO after global routing meets the same endpoints when it makes
+the whole repair itself (trial t23 below).
 
 The path to that pin at FF on the stage's database shows why register file
 inputs need so much hold delay. The register file's write clock arrives
@@ -158,8 +168,8 @@ in a trial on run r23's tree database, on four threads beside the run.
      - 2,035, worst -187.8 ps
    * - Hold endpoints after the setup repair
      - 23 (23 hold buffers)
-     - 1,811 (2,038 hold buffers, with the same plateau at
-       ``wdata_in[15]``)
+     - 1,811 (2,038 hold buffers; the table again stays at
+       ``wdata_in[15]`` while endpoints under the margin are repaired)
    * - Incremental route of the changes
      - routed, overflow 563; then setup -0.06 ps, hold -7.64 ps
        (830 cells changed, 74 threshold swaps)

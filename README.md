@@ -121,9 +121,9 @@ fixes and come back with the next whole run's figures if it misses them.
   of the cells) follow from the 470 ps insertion.
 - Register file clock pins arrive late (74 ps after the writing register
   on one inner macro, against a plan of 40 ps ahead), and the hold repair
-  at global routing adds about 1,450 buffers after its figures stop
-  moving (*Jabiru-GMP design review*, closure findings 16 and 17). Neither
-  has a fix yet.
+  at global routing spends 69 minutes on 2,036 buffers for the 1,812
+  endpoints under its 10 ps margin (*Jabiru-GMP design review*, closure
+  findings 16 and 17). Neither has a fix in the flow yet.
 - A `make signoff` that runs from a clean checkout to SIGNOFF PASS within
   six hours (run r23 needed about eight on its machine), and so release
   1.0. The release run and `signoff run --release` have not been run.
