@@ -417,11 +417,15 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
        of ``flow/cts_post.tcl`` (30 ps plus 0.3 ps per um) leaves out both
        wires.
      - medium
-     - None yet. The buffers need a legal place beside each pin and a tap
-       chosen from the arrival measured after legalisation. Every
-       register file input then needs less hold delay.
+     - Fixed in the tree stage, not yet in a whole run. Each pin is
+       measured after legalisation and its tap chosen again for the
+       buffer's real place; where no near tap is early enough, a feed
+       buffer beside an earlier tree terminal drives the wire. Trial t24:
+       the 40 pins from -2.6 to +128.4 ps against the aim went to -15.0 to
+       +21.5 ps, and the tree stage's hold buffers from 14,610 to 13,332.
      - Probe of run r23's tree and global route databases
-       (*Clean checkout run and stage times*); the fix has had no run
+       (*Clean checkout run and stage times*); trial t24's tree stage
+       (*Register file clock feeds*)
    * - 17
      - The hold repair of the global route stage takes most of the
        stage's time: 69 minutes for 2,036 buffers in run r23, about
@@ -434,6 +438,8 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
      - medium
      - None yet. A bound on the repair's iterations would leave endpoints
        under the margin and is not taken. Fewer endpoints inside the
-       margin (row 16, and the clock trees of row 1) shorten the stage.
+       margin (row 16, and the clock trees of row 1) shorten the stage;
+       trial t24 had 5% fewer hold endpoints at the tree stage (9,168
+       against 9,632).
      - Run r23's global route stage log, read to its last row; the fix
        has had no run

@@ -305,5 +305,6 @@ clocks and the switch synchronisers*, r16 in *Exclusive clock pairs, scan
 wedges and a clean detailed route*, r17 in *make signoff end to end*,
 r18 in *ECO rework on run r17's database*, r19 and r20 in *ECO ahead of
 detailed routing*, r21 and r22 in *Fanout split and slew margin ahead
-of detailed routing*, and r23 with trial t23 in *Clean checkout run and
-stage times*.
+of detailed routing*, r23 with trial t23 in *Clean checkout run and
+stage times*, and trial t24 (the tree stage alone) in *Register file clock
+feeds*.
