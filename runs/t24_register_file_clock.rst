@@ -109,7 +109,9 @@ The change adds feeds to the register tree but does not rebuild it; the
 skew between registers, behind most of the 13,332 buffers, is the clock
 tree row of ``signoff/pending`` and was not measured in this trial.
 
-The change is in the flow from the commit that adds this record. It has not
-been through global routing, detailed routing or sign-off, so its effect on
-the later hold repairs, on routing and on sign-off's clock checks is not
-known. The next whole run judges it.
+The change is kept on the branch ``t24-feeds``, not in the flow on the
+main line: run r23 signed off the flow without it, and the main line keeps
+that flow so that ``make signoff`` rebuilds the signed-off database. It has
+not been through global routing, detailed routing or sign-off, so its
+effect on the later hold repairs, on routing and on sign-off's clock
+checks is not known. The next whole run judges it.

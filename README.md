@@ -121,11 +121,12 @@ fixes and come back with the next whole run's figures if it misses them.
   of the cells) follow from the 470 ps insertion.
 - Register file clock pins arrived late in run r23 (74 ps after the
   writing register on one inner macro, against a plan of 40 ps ahead).
-  The tree stage now measures them after legalisation, chooses their taps
+  A tree stage that measures them after legalisation, chooses their taps
   again and feeds the late ones from earlier tree terminals: trial t24
   took the 40 pins from 128 ps late at worst to 22 ps, and the tree
   stage's hold buffers from 14,610 to 13,332 (*Register file clock
-  feeds*). No whole run has used it yet. The hold repair at global
+  feeds*). It is kept on the branch `t24-feeds` until a whole run has
+  used it. The hold repair at global
   routing spends 69 minutes on 2,036 buffers for the 1,812 endpoints under
   its 10 ps margin (*Jabiru-GMP design review*, closure findings 16 and
   17).
