@@ -313,8 +313,8 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
        48 ps ends at about 55 ps.
      - Sign-off clocks check (slew at TT), run r19: 2 pins over, at
        60.086 ps (r17: 28 pins, 79.9 ps); they read 52.98 ps in the
-       estimate. The 48 ps threshold has not yet been through a whole
-       sign-off run (runs r21 and r22 stopped before it)
+       estimate. Run r23, with the 48 ps threshold: clocks 33 of 33
+       pass, clock slew 48.9 ps at worst
    * - 9
      - The ECO's detailed routing outgrew the machine: 28 GB a tenth of the
        way into its first pass with glibc's allocator on four threads, and
@@ -404,8 +404,9 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
        with 100 loads (341.7 ps in the routed ECO's reading). Clock pins
        are copied from 48 ps (row 8).
      - Run r20: one load at 320.3 ps (0.3 ps over) after the driver's swap
-       to SLVT; the two clock pins stay at 60.086 ps. The fixes of runs r21
-       and r22 have not yet been through a whole sign-off run
+       to SLVT; the two clock pins stay at 60.086 ps. Run r23, with the
+       fixes of runs r21 and r22: electrical 19 of 19 and clocks 33 of 33
+       pass at sign-off
    * - 16
      - Register file clock pins arrive late, not early. On run r23's global
        route the write clock of ``u_egress_r0_c1`` came 74 ps after the

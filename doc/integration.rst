@@ -8,12 +8,12 @@ and the software around the block must provide or confirm. Port and register
 behaviour is defined in *Jabiru-GMP interface*, and the derivations behind the
 figures are in *Jabiru-GMP specification*.
 
-The block is not signed off. In the whole sign-off run of r20, setup and
-hold are met in every mode and corner, and three checks fail by small
-margins: slew on one pin at FF (0.3 ps over), clock slew on two pins at TT
-(0.086 ps over) and one M3 corner spacing marker. These and the other misses
-are listed under "Open items", and every measured figure below names the run
-that made it.
+The block is signed off: the whole sign-off run of r23 (``make signoff``
+from a clean checkout, flow variant ``base_eco``) gave SIGNOFF PASS in
+``rate_a``, ``rate_b`` and ``scan_shift`` at every corner. The clock trees
+miss their own skew and insertion targets, which the chip's clock plan must
+allow for; that and the other open rows are listed under "Open items", and
+every measured figure below names the run that made it.
 
 Outline and pins
 ----------------
@@ -479,9 +479,8 @@ arcs for every ``scan_in`` and for ``scan_en`` and a clock-to-output arc for
 every ``scan_out``, which ``make check-views`` requires. The chip's own
 shift constraints decide how ``scan_en`` is timed.
 
-In run r19 the 13 views were built from the routed ECO database (variant
-``r17_eco``) and all opened. That database is not signed off, so the views
-carry the misses listed under "Open items".
+In run r23 the 13 views were built from the signed-off database (variant
+``base_eco``) by ``make signoff`` and all opened by ``make check-views``.
 
 The 128x64 and 32x46 memories are the kit's fakeregfile macros, which have an
 abstract layout and a typical-only timing view. Their GDS cells are empty,
@@ -492,36 +491,22 @@ and port timing, and check timing again.
 Open items
 ----------
 
-The rows below are the misses of run r20, the last whole sign-off run, on
-the database of ``make signoff`` run r19 after the routed ECO's rate
-sessions (variant ``r17_eco2``). Its DRC deck, LVS, equivalence, gate-level
-runs, structure, power and IR drop pass. The fixes for the electrical and
-clocks rows (nets of more than 100 loads split, slew repaired again after
-the split, clock leaf copies from 48 ps) are in the flow ahead of detailed
-routing, but have not yet been through a whole sign-off run, so
-``signoff/pending`` holds only the clock tree row until the next whole run
-gives the others their figures.
+Run r23's whole sign-off run passed every check. Its own targets check
+misses the clock tree row below, which ``signoff/pending`` holds.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Figure (run r20; run r19 where it differs)
-   * - Electrical
-     - Slew 320.3 ps at FF against Liberty's 320 ps on one pin
-       (``place18298/A``, a load of a net with 101 loads); r19: 7 pins,
-       worst 323.0 ps.
-   * - Clocks
-     - Clock slew 60.086 ps at TT against 60 ps on 2 of 28,625 register
-       clock pins (``u_ahb_regs.ln_size_log2[13]``). Port register skew
-       passes.
-   * - Routing
-     - One M3 corner spacing marker in sign-off's routing rules; the
-       detailed router reported none, and the DRC deck passes.
-   * - Record
-     - No sign-off record row, because no whole run has passed.
+     - Figure (run r23)
    * - Clock tree
-     - Insertion 469 ps against 350 ps and skew ``LCLK`` 88, ``SCLK`` 134,
-       ``HCLK`` 124 ps against 80 ps (``make check-targets`` on r19). Three
-       attempts with the tree builder missed, and the scripted trunk is not
-       built.
+     - Insertion 469 ps from ``lclk_a`` and 468 ps from ``lclk_b`` against
+       350 ps, and skew ``LCLK`` 88, ``SCLK`` 135, ``HCLK`` 123 ps against
+       80 ps (scan shift: line 88, client 157, AHB 123 ps; ``make
+       check-targets`` on r23). Three attempts with the tree builder
+       missed, and the scripted trunk is not built. Port register skew and
+       clock slew pass at sign-off.
+   * - Release
+     - Release 1.0 is not made: ``signoff run --release`` allows nothing
+       open and has not been run, and a clean ``make signoff`` took about
+       ten hours on its machine against six.

@@ -11,13 +11,18 @@ the static drop from sign-off's report, which does not exist until
 sign-off ends. Make found synthesis and the floorplan current and carried
 on from placement.
 
-**Verdict: none.** The stages took 1.4 to 1.9 times as long as in run r17
-on the same inputs and thread count, so the whole chain needs about eight
-hours, more than a session, and the run had reached detailed routing when
-this record was written. Every stage up to global routing reproduced run
-r17's database: the ECO after global routing started from the same worst
-setup (-2.22 ps) and hold (+2.21 ps) as in run r19, and its slew passes
-made the same changes as run r22's start.
+**Verdict: SIGNOFF PASS** in ``rate_a``, ``rate_b`` and ``scan_shift`` at
+every corner, on the routed ECO's database (variant ``base_eco``): 28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge. The own checks beside it passed; the targets check after
+it failed on the clock tree's skew and insertion only (``clock_tree`` in
+``signoff/pending``), so ``make signoff`` ended with an error from that
+check. The stages took 1.4 to 1.9 times as long as in run r17 on the same
+inputs and thread count, and the whole chain about ten hours, over two
+sessions. Every stage up to global routing reproduced run r17's database:
+the ECO after global routing started from the same worst setup (-2.22 ps)
+and hold (+2.21 ps) as in run r19, and its slew passes made the same
+changes as run r22's start.
 
 Stage times
 -----------
@@ -69,8 +74,48 @@ shift session repaired 220 hold endpoints with 257 buffers to +9.97 ps,
 with 320 gcells of overflow left in the incremental route (allowed, as in
 run r19). Detailed routing then started on the ECO's database. Its pin
 access took 13 min 40 s (``Took 820 seconds``), and its first pass left
-61,779 violations after about 50 minutes (run r21: 61,486). The second
-pass was half done 33 minutes in when this record was last written.
+61,779 violations after about 50 minutes (run r21: 61,486). That router
+process stopped with the session in its second pass. In the next session
+``build/`` was still there, and the same command carried on from the
+stamps: make found every stage up to the ECO after global routing current
+and started detailed routing again from its beginning.
+
+.. list-table:: Detailed routing, second start (10 threads, ``5_2_route.log``)
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Violations after it
+     - Peak memory
+   * - Pin access
+     - 12 min 9 s (``Took 729 seconds``)
+     - n/a
+     - 5.5 GB
+   * - Pass 0
+     - 58 min 11 s
+     - 61,779
+     - 42.1 GB
+   * - Pass 1
+     - 75 min 5 s
+     - 1,299
+     - 43.9 GB
+   * - Pass 2
+     - 8 min 57 s
+     - 118
+     - 43.9 GB
+   * - Passes 3 to 9
+     - 19 min 37 s
+     - 34, 22, 22, 1, 1, 1, 0
+     - 43.9 GB
+   * - Whole step
+     - 2 h 56 min 26 s
+     - 0
+     - 45.0 GB (process)
+
+The first pass left the same count as in the first start, so the router
+repeats at a fixed thread count across sessions. Run r19 routed in 63
+minutes on the previous machine. Fill and the final report took
+16 min 21 s.
 
 Global placement ran 1,238 routability iterations and reverted to its
 least congested snapshot 14 times (final weighted congestion 1.10), most
@@ -183,8 +228,88 @@ clock net, which keeps the tree's non-default rule (nets under 60 um lose
 it ahead of global routing). The trial gives no shorter chain, and the
 stage's repair stays.
 
+Routed ECO and sign-off
+-----------------------
+
+The routed ECO (``make eco``, variant ``base_eco``, about 33 minutes) read
+setup -4.45 ps and hold -2.86 ps in its merged session with the routed
+parasitics, and made 12 threshold swaps for setup and 5 for hold; the
+shift session made none (hold +1.08 ps); the ``rate_a`` session swapped
+the drivers of two loads over 95% of the slew limit (to 303.9 ps and
+307.7 ps); the ``rate_b`` session made none. No wire changed.
+
+``signoff run`` took 2 h 5 min on ten jobs (``routing`` ended at 7,479 s),
+with the own checks on the other five cores:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 2312 s
+   PASS  electrical   19 of 19 items passed, 2280 s
+   PASS  clocks       33 of 33 items passed, 5862 s
+   PASS  drc          3 of 3 items passed, 3237 s
+   PASS  lvs          7 of 7 items passed, 1761 s
+   PASS  routing      5 of 5 items passed, 7479 s
+   PASS  ir           2 of 2 items passed, 6090 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jabiru_gmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures (``report.json``), against run r20
+   :header-rows: 1
+
+   * - Figure
+     - r20
+     - r23
+   * - Worst setup, ``rate_a`` at SS
+     - +3.0 ps
+     - +2.3 ps
+   * - Worst setup, ``rate_b`` at SS
+     - +27.2 ps
+     - +27.0 ps
+   * - Worst hold (FF, both rates and scan shift)
+     - +1.5 ps
+     - +1.1 ps
+   * - Slew
+     - 1 pin 0.3 ps over at FF
+     - pass
+   * - Clock slew
+     - 60.086 ps on 2 pins
+     - pass, 48.9 ps
+   * - Routing rules
+     - one M3 corner spacing marker
+     - pass
+   * - Static IR drop
+     - 1.36%
+     - 1.36% (9.53 mV)
+   * - Power on the workload
+     - 165.8 mW
+     - 165.8 mW
+   * - Cells placed
+     - 161,756
+     - 161,899
+
+Own checks on the same database: ``make check-scan`` 18 passed (16 chains,
+26,796 scan flops), ``make check-xprop`` 12 of 12, shift exceptions pass,
+``make check-switch`` shortest phase 451.0 ps at SS and 462.7 ps at FF
+against 423.4 ps (32 seeds each), and all 13 views built and opened.
+``make check-targets``:
+
+.. code-block:: text
+
+   FIGURE hold_buffers 16926 of 161899 cells (10.5%), 347892 instances in all
+   FAIL insertion_rate_a_LCLK_A 469 ps above 350 ps at u_cm_cn.rx_live[9]$_DFF_P_/CLK
+   FAIL skew_rate_a_LCLK_A 88 ps over 22040 registers, earliest u_ingress_r1_c0.u_macro/rclk, latest u_cm_cn.rx_live[9]$_DFF_P_/CLK (above 80 ps)
+   FAIL skew_rate_a_SCLK 135 ps over 4879 registers, earliest u_tx_ingress.word_count[100]$_DFF_P_/CLK, latest u_egress_r1_c2.u_macro/rclk (above 80 ps)
+   FAIL skew_rate_a_HCLK 123 ps over 1722 registers, earliest u_ahb_regs.u_client_status_sync.sync_stage[0][43]$_DFF_P_/CLK, latest u_rx_count.u_macro/rclk (above 80 ps)
+   FAIL insertion_rate_b_LCLK_B 468 ps above 350 ps at u_cm_cn.rx_live[9]$_DFF_P_/CLK
+   FAIL skew_scan_shift_TCLK_client 157 ps over 4879 registers, earliest u_rx_egress.buffer_word[350]$_DFF_P_/CLK, latest u_egress_r1_c2.u_macro/rclk (above 80 ps)
+   PASS slvt_share 11.3%
+   PASS ir_drop_share 1.36%
+
+The latest SCLK and HCLK pins are register file read clocks, which trial
+t24 (*Register file clock feeds*) addresses at the tree stage.
+
 What was not run
 ----------------
 
-No sign-off run, own checks or views came from r23's database within this
-record.
+The release run and ``signoff run --release`` were not run: the clock tree
+row is open, and the release allows nothing open.

@@ -279,18 +279,18 @@ the flow's figure for the routed cells.
      - n/a
      - n/a
    * - r23
-     - make signoff from a clean checkout, reached detailed routing; the
-       stages took 1.4 to 1.9 times r17's time
+     - make signoff from a clean checkout over two sessions (about ten
+       hours of stages), whole sign-off run: SIGNOFF PASS
      - 24
-     - 161,629 after the ECO after global routing
-     - -0.06 after the ECO after global routing (estimate)
-     - not read
-     - 0.00 (-0.06 ps)
-     - -7.64 ps after the ECO after global routing (estimate); 2,036 hold
-       buffers at global routing, 23 in the ECO
+     - 161,899 routed
+     - +2.3 at sign-off (SS, extracted)
+     - met
+     - 0.00
+     - +1.1 ps at FF in both rates and in scan shift (16,926 hold
+       buffers); router peak 45.0 GB at 10 threads, 2 h 56 min
      - 563 (incremental global route of the ECO, allowed)
-     - not reached
-     - not read
+     - 0 router violations; routing rules, DRC deck and LVS pass
+     - 24,104 routed (sign-off cell area)
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
