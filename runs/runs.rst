@@ -291,6 +291,33 @@ the flow's figure for the routed cells.
      - 563 (incremental global route of the ECO, allowed)
      - 0 router violations; routing rules, DRC deck and LVS pass
      - 24,104 routed (sign-off cell area)
+   * - t24
+     - trial: r23's placement with register file clock feeds at the tree
+       stage (4 threads), global routing, and its ECO, which stopped in
+       the incremental route with GRT-0183
+     - 24
+     - 160,040 after global routing
+     - -3.94 after global routing's repair, -0.19 after the ECO's
+       (estimate, SS)
+     - not read
+     - not read
+     - 14,920 hold buffers up to global routing (r23: 16,646)
+     - 0 at global routing
+     - n/a
+     - n/a
+   * - r24
+     - release run 1.0: make signoff from a clean checkout of
+       ``63b589c``; in global routing at the time of writing, tree
+       stage database equal to r23's
+     - 24
+     - as r23 up to the tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -306,5 +333,5 @@ wedges and a clean detailed route*, r17 in *make signoff end to end*,
 r18 in *ECO rework on run r17's database*, r19 and r20 in *ECO ahead of
 detailed routing*, r21 and r22 in *Fanout split and slew margin ahead
 of detailed routing*, r23 with trial t23 in *Clean checkout run and
-stage times*, and trial t24 (the tree stage alone) in *Register file clock
-feeds*.
+stage times*, trial t24 (the tree stage and global routing) in *Register
+file clock feeds*, and the release run r24 in *Release run 1.0*.

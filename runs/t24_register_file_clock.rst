@@ -105,13 +105,156 @@ The change saved 1,278 hold buffers (8.7%) at the tree stage and met
 setup there. More setup endpoints start below zero, as the write clocks
 now come earlier. Hold after repair stays a few ps under zero in both, as
 the repair leaves it (``RSZ-0064``) and global routing's repair takes it up.
-The change adds feeds to the register tree but does not rebuild it; the
-skew between registers, behind most of the 13,332 buffers, is the clock
-tree row of ``signoff/pending`` and was not measured in this trial.
+The change adds feeds to the register tree but does not rebuild it.
 
-The change is kept on the branch ``t24-feeds``, not in the flow on the
-main line: run r23 signed off the flow without it, and the main line keeps
-that flow so that ``make signoff`` rebuilds the signed-off database. It has
-not been through global routing, detailed routing or sign-off, so its
-effect on the later hold repairs, on routing and on sign-off's clock
-checks is not known. The next whole run judges it.
+Clock figures at the tree stage
+-------------------------------
+
+``scripts/check_targets.tcl`` (the targets check of ``make
+check-targets``) read both tree-stage databases with placement estimates
+at SS, one mode to a session:
+
+.. list-table:: Skew and insertion at the tree stage (SS, placement estimates)
+   :header-rows: 1
+
+   * - Figure
+     - r23
+     - t24
+   * - LCLK skew, earliest and latest pin
+     - 100 ps, ``u_ingress_r0_c3.u_macro/rclk`` and
+       ``u_ingress_r0_c2.u_macro/rclk``
+     - 118 ps, ``u_ingress_r0_c3.u_macro/rclk`` and
+       ``u_jc_io.rx_jc_error_count[46]``
+   * - SCLK skew, latest pin
+     - 126 ps, ``u_egress_r1_c2.u_macro/rclk``
+     - 69 ps, a register
+   * - HCLK skew, latest pin
+     - 104 ps, ``u_rx_count.u_macro/rclk``
+     - 83 ps, a register
+   * - Insertion from ``lclk_a`` and ``lclk_b``
+     - 496 and 497 ps
+     - 497 and 497 ps
+   * - Client domain skew in scan shift
+     - 130 ps
+     - 71 ps
+
+SCLK now meets 80 ps and HCLK misses it by 3 ps, because no register file
+pin is the latest any more. LCLK got worse: its latest pin is now a
+register, and its earliest is a register file write clock that the feeds
+brought 17 ps earlier, towards its aim of 40 ps ahead of the median
+register. With that lead planned, the registers of a domain may spread by
+only about 40 ps after the median for the domain to meet 80 ps, so the
+lead itself is part of the clock tree row of ``signoff/pending``. The
+insertion does not move, as the feeds hang below the tree.
+
+Global routing stage
+--------------------
+
+The stage ran on the tree-stage database above (``do-5_1_grt``, four
+threads on cores 10 to 13, beside the release run r24) after the port
+budgets (``flow/cts_budgets.tcl``).
+
+.. list-table:: Global routing with its repair
+   :header-rows: 1
+
+   * - Figure
+     - r23 (10 threads)
+     - t24 (4 threads)
+   * - Overflow
+     - 0
+     - 0
+   * - Setup endpoints, worst setup after its repair
+     - 1,158, +0.02 ps
+     - 1,179, -3.94 ps on 3 endpoints (a clock gate enable,
+       ``u_rx_egress.g_buffer[1].u_gate.u_icg/ENA``)
+   * - Hold endpoints under the 10 ps margin
+     - 1,812
+     - 1,674
+   * - Hold buffers
+     - 2,036
+     - 1,588
+   * - Hold buffers, tree stage and global routing
+     - 16,646
+     - 14,920
+   * - Repair time (``Took``)
+     - 4,126 s
+     - 5,083 s
+   * - Whole stage
+     - 98 min 29 s
+     - 141 min 35 s, of which pin access 42 min
+
+The feeds save 1,726 hold buffers (10.4%) up to global routing.
+
+ECO after global routing
+------------------------
+
+The ECO (``flow/grt_eco.tcl``) found 28 slew and 6 fanout violations (61
+buffers on 34 nets), repaired 546 setup endpoints to -0.19 ps on 3
+endpoints (the same clock gate enable) and 12 hold endpoints with 12
+buffers, and made 39 clock slew copies for 204 pins. Its incremental route
+of 963 changed nets then stopped::
+
+    [INFO GRT-0009] rerouting 963 nets.
+    [ERROR GRT-0183] Net net35260: heap underflow during 3D maze routing.
+
+``net35260`` joins two hold buffers of the global routing stage
+(``hold35261`` to ``hold37097``), 0.4 um apart. It was rerouted only
+because the ECO's legalisation had shifted them. GRT-0183 is the router's
+fault in incremental 3D maze routing (*Fanout split and slew margin ahead
+of detailed routing*), so the change cannot go on to detailed routing with
+this ECO as it is.
+
+ECO with unchanged cells held in place
+--------------------------------------
+
+Each of the ECO's two sessions legalises its changes with
+``detailed_placement``, which also shifted cells that the ECO had not
+touched, and every net on a shifted cell joins the incremental route. On
+the branch, both sessions now set every unchanged placed cell (same place,
+same footprint) to ``LOCKED`` for that legalisation and back to ``PLACED``
+after it (``legalise_changed_cells`` in ``flow/eco_procs.tcl``), so that
+only new cells and cells of another footprint move. The ECO was run again
+on the same global route (22 minutes, then 4 for the shift session):
+
+.. list-table:: ECO after global routing
+   :header-rows: 1
+
+   * - Figure
+     - r23
+     - t24, first ECO
+     - t24, cells held
+   * - Nets in the first incremental route
+     - not logged
+     - 963, stopped with GRT-0183
+     - 338, routed, overflow 419
+   * - Setup and hold after the first session (estimate)
+     - -0.06 ps, -7.64 ps
+     - n/a
+     - -1.92 ps, -10.06 ps
+   * - Scan shift hold endpoints, buffers
+     - 220, 257
+     - not reached
+     - 223, 247
+   * - Nets in the shift session's incremental route
+     - not logged
+     - not reached
+     - 367, routed, overflow 216
+   * - Shift hold after the session (estimate)
+     - +9.97 ps
+     - n/a
+     - +9.78 ps
+
+The shift session was first run on the retry's first session with its
+legalisation still unrestricted, and its incremental route of 708 nets
+stopped with GRT-0183 on ``_025759_``. Held in place, it routed 367 nets.
+Both incremental routes now end, and the branch's database is ready for
+detailed routing.
+The legalisation that holds unchanged cells is on the branch
+``t24-feeds`` with the feeds, since on the main line it would change the
+ECO that run r23 signed off and the release run r24 repeats.
+
+The change stays on that branch until a whole run has used it. It has not
+been through detailed routing or sign-off, so its effect on routing, on
+the routed ECO and on sign-off's clock checks is not known. Detailed
+routing could not run beside the release run, whose router takes 45 GB
+of the machine's 48.

@@ -26,7 +26,18 @@ signoff` ends with a failure, from the targets check alone.
 The run did not fit one session: its stages took about ten hours on this
 machine (2.0 GHz), detailed routing alone 2 h 56 min, and make carried on
 from its stamps in a second session. A clean `make signoff` within six
-hours, release 1.0 and `signoff run --release` are open.
+hours is open.
+
+## Release 1.0
+
+Release 1.0 is commit `63b589c`, whose flow, constraints, RTL, scripts and
+tests are those that run r23 signed off. Its release run r24, `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of that commit with an
+empty `build/`, has not ended, so the release has no verdict yet. Its
+databases up to the tree stage are the same files as run r23's, and it
+was in global routing when this file was written (*Release run 1.0*).
+The verdict, its comparison with the figures below and the outcome of
+`signoff run --release` go into that record and here when the run ends.
 
 ## Targets and results
 
@@ -102,16 +113,29 @@ Open:
 - Register file clock pins arrive late: in r23 the latest SCLK and HCLK
   pins are register file read clocks. A tree stage that measures them
   after legalisation, chooses their taps again and feeds the late ones
-  from earlier tree terminals took the 40 pins from 128 ps late at worst
-  to 22 ps, and the tree stage's hold buffers from 14,610 to 13,332 (trial
-  t24, *Register file clock feeds*). It is kept on the branch `t24-feeds`
-  until a whole run has used it. The hold repair at global routing spends
-  69 minutes on 2,036 buffers for the 1,812 endpoints under its 10 ps
-  margin (*Jabiru-GMP design review*, closure findings 16 and 17).
+  from earlier tree terminals (trial t24, branch `t24-feeds`, *Register
+  file clock feeds*) took the 40 pins from 128 ps late at worst to 22 ps.
+  At the tree stage SCLK skew fell from 126 to 69 ps and HCLK from 104 to
+  83 ps, LCLK rose from 100 to 118 ps, and the insertion stayed at 497 ps;
+  up to global routing it saved 1,726 of 16,646 hold buffers. Its ECO
+  after global routing first stopped in the incremental route with the
+  router's GRT-0183 on a two-pin net between hold buffers that the ECO's
+  legalisation had shifted. With unchanged cells held in place during
+  that legalisation (on the same branch) both incremental routes ended.
+  Detailed routing and sign-off of the branch have not run, because the
+  router's 45 GB could not run beside the release run, and the main line
+  keeps the signed-off flow.
 - A `make signoff` that runs from a clean checkout within six hours: run
-  r23's stages took about ten hours on this machine. So release 1.0, the
-  release run and `signoff run --release` (which allows nothing open) have
-  not been run.
+  r23's stages took about ten hours on this machine, and the release run
+  r24 repeats them.
+- CI took 2,623 s at the last landing against its 20-minute aim. On this
+  machine synthesis takes about 10 minutes and the floorplan 3 (run r24),
+  the early sign-off run on a placed database 15 min 40 s (its
+  `constrained` check alone 940 s, on r23's placed database), and the RTL
+  checks beside the flow 23 minutes on five cores, mutants alone 1,378 s.
+  Every part is one that the requirements ask of CI. An early run on the
+  globally placed database, which could run beside legalisation, judged
+  the taps on 135,540 of 137,345 cells only, so it was not adopted.
 
 Figures in this file come from run r23 (RTL `c62258b`, flow of `dad4385`)
 unless a row names another run; r23's sign-off ran from the flow files of
