@@ -418,13 +418,15 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
        of ``flow/cts_post.tcl`` (30 ps plus 0.3 ps per um) leaves out both
        wires.
      - medium
-     - Fix on the branch ``t24-feeds``, judged at the tree stage only,
-       not in the signed-off flow. Each pin is
+     - Fix on the branch ``t24-feeds``, judged up to global routing and
+       its ECO, not in the signed-off flow. Each pin is
        measured after legalisation and its tap chosen again for the
        buffer's real place; where no near tap is early enough, a feed
        buffer beside an earlier tree terminal drives the wire. Trial t24:
        the 40 pins from -2.6 to +128.4 ps against the aim went to -15.0 to
-       +21.5 ps, and the tree stage's hold buffers from 14,610 to 13,332.
+       +21.5 ps, SCLK skew at the tree stage from 126 to 69 ps and HCLK
+       from 104 to 83 ps (LCLK from 100 to 118 ps), and the hold buffers
+       up to global routing from 16,646 to 14,920.
      - Probe of run r23's tree and global route databases
        (*Clean checkout run and stage times*); trial t24's tree stage
        (*Register file clock feeds*)
@@ -442,6 +444,8 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
        under the margin and is not taken. Fewer endpoints inside the
        margin (row 16, and the clock trees of row 1) shorten the stage;
        trial t24 had 5% fewer hold endpoints at the tree stage (9,168
-       against 9,632).
+       against 9,632) and 8% fewer at global routing (1,674 against
+       1,812, with 1,588 buffers against 2,036), but its repair took
+       5,083 s on four threads beside another run.
      - Run r23's global route stage log, read to its last row; the fix
        has had no run
