@@ -307,10 +307,10 @@ the flow's figure for the routed cells.
      - n/a
    * - r24
      - release run 1.0: make signoff from a clean checkout of
-       ``63b589c``; in global routing at the time of writing, tree
-       stage database equal to r23's
+       ``63b589c``; stopped after the ECO after global routing, every
+       database up to there equal to r23's
      - 24
-     - as r23 up to the tree stage
+     - as r23 up to the ECO after global routing
      - n/a
      - n/a
      - n/a

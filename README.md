@@ -33,9 +33,10 @@ hours is open.
 Release 1.0 is commit `63b589c`, whose flow, constraints, RTL, scripts and
 tests are those that run r23 signed off. Its release run r24, `make
 signoff SIGNOFF_ARGS=--record` in a fresh clone of that commit with an
-empty `build/`, has not ended, so the release has no verdict yet. Its
-databases up to the tree stage are the same files as run r23's, and it
-was in global routing when this file was written (*Release run 1.0*).
+empty `build/`, has not ended, so the release has no verdict yet. It
+was stopped after the ECO after global routing, with every database up
+to there the same file as run r23's, and carries on from detailed routing
+(*Release run 1.0*).
 The verdict, its comparison with the figures below and the outcome of
 `signoff run --release` go into that record and here when the run ends.
 
