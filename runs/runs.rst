@@ -294,7 +294,8 @@ the flow's figure for the routed cells.
    * - t24
      - trial: r23's placement with register file clock feeds at the tree
        stage (4 threads), global routing, and its ECO, which stopped in
-       the incremental route with GRT-0183
+       the incremental route with GRT-0183 until unchanged cells were
+       held in place; detailed routing stopped after its first pass
      - 24
      - 160,040 after global routing
      - -3.94 after global routing's repair, -0.19 after the ECO's
@@ -302,8 +303,9 @@ the flow's figure for the routed cells.
      - not read
      - not read
      - 14,920 hold buffers up to global routing (r23: 16,646)
-     - 0 at global routing
-     - n/a
+     - 0 at global routing; 419 and 216 in the ECO's incremental routes
+       (allowed)
+     - 61,043 router violations after pass 0 (r23: 61,779)
      - n/a
    * - r24
      - release run 1.0: make signoff from a clean checkout of

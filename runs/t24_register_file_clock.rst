@@ -253,8 +253,34 @@ The legalisation that holds unchanged cells is on the branch
 ``t24-feeds`` with the feeds, since on the main line it would change the
 ECO that run r23 signed off and the release run r24 repeats.
 
-The change stays on that branch until a whole run has used it. It has not
-been through detailed routing or sign-off, so its effect on routing, on
-the routed ECO and on sign-off's clock checks is not known. Detailed
-routing could not run beside the release run, whose router takes 45 GB
-of the machine's 48.
+Detailed routing, first pass
+----------------------------
+
+Detailed routing ran on the branch's database with ten threads on cores 0
+to 9 (``do-5_2_route`` with jemalloc, as the flow runs it) while the
+release run r24 was stopped, and was stopped itself after its first pass,
+since the whole step takes about three hours:
+
+.. list-table:: Detailed routing up to the first pass
+   :header-rows: 1
+
+   * - Figure
+     - r23
+     - t24
+   * - Pin access
+     - 729 s
+     - 665 s
+   * - Violations after pass 0
+     - 61,779
+     - 61,043
+   * - Pass 0 wall time, peak memory
+     - 58 min 11 s, 42.1 GB
+     - 48 min 59 s, 41.9 GB
+
+The first pass left 1.2% fewer violations than run r23's, with shorts on
+M2 (4,407) and spacing on M3 (2,966) the largest classes, so the feeds and
+the held legalisation leave the router's load where it was.
+
+The change stays on the branch until a whole run has used it. It has not
+been through the later passes of detailed routing or through sign-off, so
+its effect on the routed ECO and on sign-off's clock checks is not known.

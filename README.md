@@ -122,10 +122,10 @@ Open:
   after global routing first stopped in the incremental route with the
   router's GRT-0183 on a two-pin net between hold buffers that the ECO's
   legalisation had shifted. With unchanged cells held in place during
-  that legalisation (on the same branch) both incremental routes ended.
-  Detailed routing and sign-off of the branch have not run, because the
-  router's 45 GB could not run beside the release run, and the main line
-  keeps the signed-off flow.
+  that legalisation (on the same branch) both incremental routes ended,
+  and the first pass of detailed routing left 61,043 violations (r23:
+  61,779). The later passes and sign-off of the branch have not run, and
+  the main line keeps the signed-off flow.
 - A `make signoff` that runs from a clean checkout within six hours: run
   r23's stages took about ten hours on this machine, and the release run
   r24 repeats them.
