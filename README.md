@@ -133,7 +133,8 @@ Open:
   machine synthesis takes about 10 minutes and the floorplan 3 (run r24),
   the early sign-off run on a placed database 15 min 40 s (its
   `constrained` check alone 940 s, on r23's placed database), and the RTL
-  checks beside the flow 23 minutes on five cores, mutants alone 1,378 s.
+  checks beside the flow 23 minutes on five cores shared with a trial,
+  mutants alone 1,378 s.
   Every part is one that the requirements ask of CI. An early run on the
   globally placed database, which could run beside legalisation, judged
   the taps on 135,540 of 137,345 cells only, so it was not adopted.
