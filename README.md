@@ -110,7 +110,11 @@ Open:
   settings on r17's placement) missed, and the plan in the specification
   needs a scripted trunk with the clock gates fed one level higher, which
   is not built. The 16,926 hold buffers of r23 (10.5% of the cells) follow
-  from the 470 ps insertion and the skew.
+  from the 470 ps insertion and the skew. The tree builder balances
+  everything that `tclk` reaches as one clock, so it pads the line tree
+  with 45 delay buffers towards the client tree; without them r23's tree
+  database reads 432 ps of insertion but 124 ps of LCLK skew
+  (*Jabiru-GMP specification*, section "Tree plan from the switch").
 - Register file clock pins arrive late: in r23 the latest SCLK and HCLK
   pins are register file read clocks. A tree stage that measures them
   after legalisation, chooses their taps again and feeds the late ones
@@ -162,6 +166,7 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | `make check-switch` | The line clock switch testbench over 32 seeds on the RTL, and on the switch cut from the routed netlist at SS and FF |
 | `make views`, `make check-views` | Hand-off views of a routed variant in `build/views/`, and a check that opens each one |
 | `scripts/check_clock_tree.tcl` | Skew and insertion per clock domain from the register clock pins |
+| `scripts/clock_tree_stages.tcl` | Line registers grouped by the tree buffers, delay buffers and clock gates on their clock path, the latest paths stage by stage, and optionally the line tree without the tree builder's delay buffers |
 | `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
 | `scripts/equiv_rtl.sh REV MODULE [PARAM=VALUE ...]` | Sequential equivalence of one RTL module against its copy at commit REV, for timing changes that keep every register |
 | `make picture`, `make picture-routed` | Redraw doc/images/jabiru_gmp_placed.png from the placed database, and doc/images/jabiru_gmp_routed.png from the final report's routing view (needs ImageMagick's `convert`) |
