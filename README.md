@@ -33,12 +33,13 @@ hours is open.
 Release 1.0 is commit `63b589c`, whose flow, constraints, RTL, scripts and
 tests are those that run r23 signed off. Its release run r24, `make
 signoff SIGNOFF_ARGS=--record` in a fresh clone of that commit with an
-empty `build/`, has not ended, so the release has no verdict yet. It
-was stopped after the ECO after global routing, with every database up
-to there the same file as run r23's, and carries on from detailed routing
-(*Release run 1.0*).
-The verdict, its comparison with the figures below and the outcome of
-`signoff run --release` go into that record and here when the run ends.
+empty `build/`, ran in two parts from the stamps. Every database it wrote,
+the signed-off `6_final.odb` included, is the same file as run r23's
+(sha1), and its own checks beside sign-off passed as in r23. Its sign-off
+run had not ended when this was written, so the release has no verdict
+yet. The first `signoff run --release` ran beside it and lost one routing
+rules tile to the kernel's OOM killer, so it gave no outcome and has to
+run again alone (*Release run 1.0*).
 
 ## Targets and results
 
