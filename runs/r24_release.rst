@@ -9,35 +9,72 @@ in a fresh clone of that commit with an empty ``build/``, ten threads on
 cores 0 to 9, started at 22:21 UTC. ``signoff run --release`` follows it on
 the same database.
 
-Status
-------
+Verdict
+-------
 
-The run was stopped at 02:37 UTC, once the ECO after global routing had
-written its database and its stamp, and the same command carried on from
-the stamps at 04:20 UTC the next day. Detailed routing, fill, the final
-report and the routed ECO then wrote the same files as run r23: the
-``sha1sum`` of ``5_2_route.odb`` and of the signed-off ``6_final.odb`` of
-``base_eco`` are equal to r23's, as are ``6_final.v``, ``6_final.def`` and
-the mode constraints that the ECO writes. The sign-off run with the own
-checks beside it started at 07:40 UTC.
+SIGNOFF PASS in ``rate_a``, ``rate_b`` and ``scan_shift`` at every corner
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable)::
 
-``signoff run --release`` was started at the same time, on five jobs and
-into its own folder, to end within the session. That was a mistake: with
-both sign-off runs on the machine, the kernel's OOM killer stopped one
-routing rules tile of the release run (``openroad exited with -9``, an
-``openroad.bin`` of 14 GB in ``dmesg``), so its ``routing`` check reads
-ERROR. The check that can't run fails, so that run gives no release
-outcome, and ``signoff run --release`` has to run again alone.
+    PASS  routing      5 of 5 items passed, 8454 s
+    SIGNOFF PASS jabiru_gmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks beside it passed (scan shift through all 16 chains, the
+four-state reset run, the shift exceptions, the clock switch over 32
+seeds on the RTL and on the routed switch at SS and FF, and the views with
+their check). The targets check after it failed on the clock trees alone,
+as in run r23 (``clock_tree`` in ``signoff/pending``)::
+
+    FAIL insertion_rate_a_LCLK_A 469 ps above 350 ps at u_cm_cn.rx_live[9]$_DFF_P_/CLK
+    FAIL skew_rate_a_LCLK_A 88 ps over 22040 registers, ... (above 80 ps)
+    FAIL skew_rate_a_SCLK 135 ps over 4879 registers, ... (above 80 ps)
+    FAIL skew_rate_a_HCLK 123 ps over 1722 registers, ... (above 80 ps)
+
+The targets check ended with 6 passed and 14 failed, every failure a
+clock tree item (the IR drop share passed at 1.36%), so ``make signoff``
+ended with a failure at 10:16 UTC, as it did in run r23. The release is
+therefore SIGNOFF PASS with one open item, the clock tree targets. The
+run's stages took 4 h 16 min in the first part and 5 h 56 min in the
+second, about ten hours in all.
+
+Comparison with the README
+--------------------------
+
+The run's ``report.json`` has the same 136 figures as run r23's, every one
+equal except the RTL simulation time (43.9 s against 46.6 s), so every
+sign-off figure in the README stands for the release too. Of the inputs
+that sign-off hashes, only ``6_final.gds`` differs, by the time stamps
+that the GDS writer puts in its header. ``--record`` rewrote
+``runs/signoff.csv`` with the same figures, so the file is unchanged. The
+targets check gave r23's figures too (utilization 55.4%, SLVT share
+11.3%, 16,926 hold buffers, the skews and insertions above).
+
+Release bars
+------------
+
+``signoff run --release`` was started beside the sign-off run at 07:40,
+on five jobs and into its own folder, to end within the session. That was
+a mistake: with both sign-off runs on the machine, the kernel's OOM killer
+stopped one routing rules tile of the release run (``openroad exited with
+-9``, an ``openroad.bin`` of 14 GB in ``dmesg``), so its ``routing``
+check read ERROR. A check that can't run fails, so that run gave no
+release outcome and was stopped at 10:05, with every other check that had
+ended passing. ``signoff run --release -j 10`` was started again at
+10:05, alone on the same database. It takes about two hours, so its
+outcome is added here when it ends. With ``clock_tree`` open in
+``signoff/pending``, the release bars, under which nothing may be open,
+are expected to fail on that item.
 
 Reproduction of run r23
 -----------------------
 
-Every database up to the one that detailed routing reads is the same
-file as in run r23: ``sha1sum`` gives equal sums for ``1_2_yosys.v``,
-``1_synth.odb``, ``2_floorplan.odb``, ``3_3_place_gp.odb``,
-``3_place.odb``, ``4_cts.odb``, ``5_1_grt_pre_eco.odb`` and
-``5_1_grt.odb`` (after the ECO's shift session), and ``4_cts.sdc`` with
-its port budgets is equal too. The stages logged the same counts (1,812
+Every database is the same file as in run r23: ``sha1sum`` gives equal
+sums for ``1_2_yosys.v``, ``1_synth.odb``, ``2_floorplan.odb``,
+``3_3_place_gp.odb``, ``3_place.odb``, ``4_cts.odb``,
+``5_1_grt_pre_eco.odb``, ``5_1_grt.odb`` (after the ECO's shift session),
+``5_2_route.odb``, and the routed ECO's ``7_1_eco.odb`` and signed-off
+``6_final.odb`` with its ``6_final.v`` and ``6_final.def``; ``4_cts.sdc``
+with its port budgets and the ECO's mode constraints are equal too. The stages logged the same counts (1,812
 hold endpoints and 2,036 hold buffers at global routing). So the flow
 repeats exactly from a clean checkout at a fixed thread count.
 
@@ -93,6 +130,10 @@ beside it on cores 10 to 14.
    * - Routed ECO with its final report and GDS
      - 43 min (18:18 to 19:01)
      - 39 min (07:01 to 07:40)
+     - not logged
+   * - Sign-off run, own checks beside it
+     - 2 h 5 min (routing ends at 7,479 s)
+     - 2 h 21 min (routing ends at 8,454 s), with the release bars run beside it
      - not logged
 
 Synthesis, the floorplan and global placement took longer than in run

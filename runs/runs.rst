@@ -309,17 +309,19 @@ the flow's figure for the routed cells.
      - n/a
    * - r24
      - release run 1.0: make signoff from a clean checkout of
-       ``63b589c``; stopped after the ECO after global routing, every
-       database up to there equal to r23's
+       ``63b589c`` over two sessions, every database equal to r23's
+       (sha1), whole sign-off run: SIGNOFF PASS; targets check fails on
+       the clock trees only
      - 24
-     - as r23 up to the ECO after global routing
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 161,899 routed
+     - +2.3 at sign-off (SS, extracted)
+     - met
+     - 0.00
+     - +1.1 ps at FF (16,926 hold buffers); router peak 45.0 GB at 10
+       threads, 2 h 25 min
+     - 563 (incremental global route of the ECO, allowed)
+     - 0 router violations; routing rules, DRC deck and LVS pass
+     - 24,104 routed (sign-off cell area)
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks

@@ -33,13 +33,18 @@ hours is open.
 Release 1.0 is commit `63b589c`, whose flow, constraints, RTL, scripts and
 tests are those that run r23 signed off. Its release run r24, `make
 signoff SIGNOFF_ARGS=--record` in a fresh clone of that commit with an
-empty `build/`, ran in two parts from the stamps. Every database it wrote,
-the signed-off `6_final.odb` included, is the same file as run r23's
-(sha1), and its own checks beside sign-off passed as in r23. Its sign-off
-run had not ended when this was written, so the release has no verdict
-yet. The first `signoff run --release` ran beside it and lost one routing
-rules tile to the kernel's OOM killer, so it gave no outcome and has to
-run again alone (*Release run 1.0*).
+empty `build/`, ran in two parts from the stamps and gave SIGNOFF PASS in
+`rate_a`, `rate_b` and `scan_shift` at every corner. Every database it
+wrote, the signed-off `6_final.odb` included, is the same file as run
+r23's (sha1), its 136 sign-off figures equal r23's (all but the RTL
+simulation time), and its own checks beside sign-off passed. The targets
+check after it fails on the clock trees alone (`clock_tree`, pending:
+insertion 469 ps against 350, skew LCLK 88, SCLK 135, HCLK 123 ps against
+80), so `make signoff` ends with a failure, as in r23. Release 1.0 is
+therefore signed off by `signoff` with that one open item. The first
+`signoff run --release` ran beside the sign-off run and lost one routing
+rules tile to the kernel's OOM killer, so it gave no outcome; it was
+started again alone, and its outcome is not in yet (*Release run 1.0*).
 
 ## Targets and results
 
