@@ -138,11 +138,13 @@ Open:
   the main line keeps the signed-off flow.
 - A `make signoff` that runs from a clean checkout within six hours: run
   r23's stages took about ten hours on this machine, and the release run
-  r24 repeats them.
+  r24 took 10 h 12 min (detailed routing 2 h 25 min, sign-off 2 h 21 min).
+- The outcome of `signoff run --release` on release 1.0: its first run
+  failed by an OOM stop beside the sign-off run, and the second, alone,
+  had not ended at this commit.
 - CI took 2,091 s at the last landing (2,623 s at the one before) against
   its 20-minute aim. On this machine synthesis takes about 10 minutes and
-  the floorplan 3 (run r24),
-  the early sign-off run on a placed database 15 min 40 s (its
+  the floorplan 3 (run r24), the early sign-off run on a placed database 15 min 40 s (its
   `constrained` check alone 940 s, on r23's placed database), and the RTL
   checks beside the flow 23 minutes on five cores shared with a trial,
   mutants alone 1,378 s.
