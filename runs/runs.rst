@@ -307,6 +307,21 @@ the flow's figure for the routed cells.
        (allowed)
      - 61,043 router violations after pass 0 (r23: 61,779)
      - n/a
+   * - t25
+     - trial: r23's placement, test clock inputs held off ``tclk`` while
+       the trees are built, so that each is balanced under its own clock;
+       tree stage only, stopped before its timing repair: 451 delay
+       buffers in the trees (r23: 110), LCLK insertion 483.9 ps and skew
+       100.6 ps (r23's tree stage: 465.2 and 93.9)
+     - 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not known
+     - n/a
+     - n/a
+     - n/a
    * - r24
      - release run 1.0: make signoff from a clean checkout of
        ``63b589c`` over two sessions, every database equal to r23's
@@ -338,4 +353,5 @@ r18 in *ECO rework on run r17's database*, r19 and r20 in *ECO ahead of
 detailed routing*, r21 and r22 in *Fanout split and slew margin ahead
 of detailed routing*, r23 with trial t23 in *Clean checkout run and
 stage times*, trial t24 (the tree stage and global routing) in *Register
-file clock feeds*, and the release run r24 in *Release run 1.0*.
+file clock feeds*, the release run r24 in *Release run 1.0*, and trial
+t25 in *Trees balanced per domain*.

@@ -120,7 +120,11 @@ Open:
   everything that `tclk` reaches as one clock, so it pads the line tree
   with 45 delay buffers towards the client tree; without them r23's tree
   database reads 432 ps of insertion but 124 ps of LCLK skew
-  (*Jabiru-GMP specification*, section "Tree plan from the switch").
+  (*Jabiru-GMP specification*, section "Tree plan from the switch"). A
+  fourth attempt built each tree under its own clock (trial t25, branch
+  `t25-domain-trees`, tree stage only): the builder then added 451 delay
+  buffers and LCLK read 484 ps and 101 ps against 465 and 94 ps for r23
+  at the same stage, so it was not taken.
 - Register file clock pins arrive late: in r23 the latest SCLK and HCLK
   pins are register file read clocks. A tree stage that measures them
   after legalisation, chooses their taps again and feeds the late ones
