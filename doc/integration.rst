@@ -212,11 +212,11 @@ reset controller can use it for all three. The resets may come in any order
 and at any time. At power-up, hold ``lrst_n`` and ``hrst_n`` low together,
 since only that returns the line clock to rate A.
 
-The framer and the AHB master must wait for the fourth rising edge of their
-clock after the reset pin rises before the first request or transfer,
-because the synchronisers hold the domain in reset for three edges. The
-client bus needs no such care, since ``cl_in_tready`` and ``cl_out_tvalid``
-stay low until then.
+The framer and the AHB master must keep their first request or transfer
+until the edge that *Jabiru-GMP interface*, "Clocks and resets", gives, since
+the synchronisers hold the domain in reset for three edges. The client bus
+needs no such care, since ``cl_in_tready`` and ``cl_out_tvalid`` stay low
+until then.
 
 A reset of one domain alone leaves the others running, as defined in
 *Jabiru-GMP interface*, "Resets alone". After ``lrst_n`` alone the line

@@ -47,9 +47,9 @@ low for at least 100 ns. That covers the three-stage synchronisers and the
 flush handshakes to the other domains at the slowest clock (``hclk``).
 
 Each domain leaves reset three edges of its own clock after its pin rises,
-so a port is live from the fourth rising edge of its clock after the pin
-rises, and the first transfer may come in that cycle. The framer must make no
-request, and the AHB master no transfer, before it. The client bus has its own
+so the fourth rising edge of its clock after the pin rises is the first that
+may sample a request or transfer. The framer must make no request, and the
+AHB master no transfer, that an earlier edge samples. The client bus has its own
 handshake, because ``cl_in_tready`` and ``cl_out_tvalid`` stay low until then.
 
 Framer transmit port
@@ -150,8 +150,9 @@ B, so P fits 18 bits.
 The framer marks the first word of every period with ``ln_tx_pstart`` and
 ``ln_rx_pstart``. A period start that arrives earlier or later than ``N x S /
 2`` words after the previous one restarts the calendar there and sets
-``IRQ_STATUS.PERIOD_ERROR``. The check starts afresh after an apply that
-changes the rate or SLOT_BLOCKS.
+``IRQ_STATUS.PERIOD_ERROR``. The first period start after the line domain
+takes a new rate or SLOT_BLOCKS is not checked, so the framer may change its
+period length once APPLY_BUSY is low.
 
 After an early period start, the data positions of the old period that were
 cut off are not sent, and their client bytes stay in the region for the
@@ -184,8 +185,8 @@ JC sideband
 During period t the block sends, on the TX JC sideband, one entry for each
 channel 0 to ``CHANNELS - 1`` in ascending order, in consecutive cycles
 starting 64 cycles after the ``ln_tx_pstart`` request of period t. Each entry
-carries the Cm that the channel will use in period t + 1 (0 for a channel with
-no calendar entry). The framer inserts it into the overhead. While
+carries the Cm that the channel will use in period t + 1 (0 for a stopped
+channel or one with no calendar entry). The framer inserts it into the overhead. While
 ``ln_tx_jc_valid`` is low, in reset as well, ``ln_tx_jc_chan``,
 ``ln_tx_jc_cm`` and ``ln_tx_jc_crc`` are zero.
 
@@ -198,7 +199,8 @@ most one a cycle. At the next ``ln_rx_pstart`` the
 latest entry of each channel whose CRC is correct becomes that channel's Cm
 for period t + 1. An entry with a CRC error is dropped, the channel keeps its
 previous Cm, its bit in ``JC_ERROR`` is set, and its RX error count rises. A
-channel for which no entry arrived keeps its previous Cm.
+channel for which no entry arrived keeps its previous Cm. Entries whose
+channel is ``CHANNELS`` or more are ignored.
 
 Client ingress
 --------------
@@ -320,9 +322,13 @@ Other sizes and unmapped addresses answer with an OKAY response, read as 0 and
 ignore writes. ``ahb_hresp`` is always OKAY. ``ahb_irq`` is high while
 ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
-Every register except CTRL resets to 0. IRQ_STATUS.UNDERFLOW, OVERFLOW and
-JC_ERROR are set whenever a per-channel bit of that kind is set, and are
-cleared only through IRQ_STATUS. A line or client reset sets no status bit.
+Every register except CTRL, STATUS, DRAINED and RX_EMPTY resets to 0, and
+DRAINED and RX_EMPTY reset to 1 for every channel. IRQ_STATUS.UNDERFLOW,
+OVERFLOW and JC_ERROR are set whenever a bit of the per-channel register of
+the same name is set, and are cleared only through IRQ_STATUS. RX_OVERFLOW
+raises no interrupt. A line or client reset sets no status bit, but after
+``lrst_n`` alone, period starts that do not match SLOT_BLOCKS 238 set
+PERIOD_ERROR until the next APPLY.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +368,7 @@ cleared only through IRQ_STATUS. A line or client reset sets no status bit.
    * - 0x01C
      - DRAINED
      - RO
-     - Bit c: channel c is drained on transmit
+     - Bit c: channel c is drained on transmit, or its TX_EN is low in the line domain's copy
    * - 0x020
      - RX_EMPTY
      - RO
@@ -390,7 +396,7 @@ cleared only through IRQ_STATUS. A line or client reset sets no status bit.
    * - 0x200 + 16c
      - CH_CFG[c]
      - RW
-     - [6:0] BASE; [10:8] SIZE_LOG2 (2 to 7); [16] TX_EN; [17] RX_EN
+     - [6:0] BASE; [10:8] SIZE_LOG2 (2 to 7); [16] TX_EN; [17] RX_EN (low: nothing of the channel is demapped, and its RX byte count is 0)
    * - 0x204 + 16c
      - CH_NOMINAL[c]
      - RW
@@ -406,24 +412,25 @@ cleared only through IRQ_STATUS. A line or client reset sets no status bit.
    * - 0x600 + 8c
      - RX_TABLE_LO[c]
      - RO
-     - [17:0] bytes demapped in the last period; [25:18] JC errors (saturating)
+     - [17:0] bytes demapped in the last period; [25:18] JC errors (saturating), counted up to the sweep that writes the entry
    * - 0x604 + 8c
      - RX_TABLE_HI[c]
      - RO
-     - [17:0] Cm in force
+     - [17:0] Cm in force in the current RX period
 
 A read of a ``*_LO`` table register captures the whole 46-bit entry, and the
 matching ``*_HI`` read returns the rest of that same entry, whatever channel
-its address names. While the line domain writes its once-per-period sweep
-of a table, a ``*_LO`` read waits with ``ahb_hreadyout`` low. If the sweep
-flag is still seen after 95 cycles of waiting, the read goes ahead, so the
-wait is at most 96 ``hclk`` cycles.
+its address names. Every ``*_LO`` read waits one ``hclk`` cycle with
+``ahb_hreadyout`` low while the table is read, and longer while the line
+domain writes its once-per-period sweep of that table. If the sweep flag is
+still seen after 95 cycles of waiting, the read goes ahead, so the wait is at
+most 96 ``hclk`` cycles.
 
 The sweep flag of the TX Cm/Cn table rises no earlier than the line clock
 edge that takes ``ln_tx_pstart``, and it reaches the AHB domain through a
 two-stage synchroniser. A ``TX_TABLE_LO`` read whose address phase is taken
-at the first ``hclk`` rising edge after that line edge therefore does not
-wait. The same holds for ``RX_TABLE_LO`` and the line edge that takes
+at the first ``hclk`` rising edge after that line edge therefore waits only
+its one cycle. The same holds for ``RX_TABLE_LO`` and the line edge that takes
 ``ln_rx_pstart``.
 
 The TX Cm/Cn table entry holds Cm in bits 17:0, Cn in 43:18, the underflow
@@ -446,9 +453,11 @@ after its own reset) takes them even if the other domain's copy still runs.
 While APPLY_BUSY is high, writes to CTRL, CAL, CH_CFG, CH_NOMINAL, DRAIN and
 APPLY are ignored. An APPLY made while the line or client domain is in reset
 completes when that domain leaves reset. APPLY_BUSY is high until both domains have taken
-the copy, then IRQ_STATUS.APPLY_DONE is set. The rate and the calendar are
-taken only while every channel is stopped in the line domain's copy. An apply
-at any other time copies neither and leaves the line clock alone.
+the copy, then IRQ_STATUS.APPLY_DONE is set. The rate, SLOT_BLOCKS and the
+calendar are taken only while every channel is stopped in the line domain's
+current copy, the one before this APPLY. An apply at any other time copies
+none of them and leaves the line clock alone, so an APPLY that stops the last
+channels and changes RATE_SEL takes no rate, and a second APPLY is needed.
 
 A change of RATE_SEL switches the line clock when it is applied.
 ``STATUS.RATE_ACTIVE`` follows once the switch is complete.
@@ -481,6 +490,10 @@ the Cm in force, ``TX_TABLE_LO[c]`` holds the Cm that the drain worked out
 (0 while bytes are still owed), and the regular Cm follows one period later.
 No client byte is lost or repeated in either case.
 
+A channel stopped before ``DRAINED`` loses its stream. Its announced data
+positions go out as 0x00 without ``UNDERFLOW``, and bytes left in its
+regions may come out first after its next start.
+
 Transmit Cm and Cn
 ------------------
 
@@ -493,13 +506,15 @@ the start of period t:
   client domain has written to the TX count table by then), clamped to ``CH_NOMINAL``
   plus or minus ``CH_NOMINAL / 1024``.
 * Cm(t+1) is ``floor(Cn(t+1) / 256 + f(t))``, where f(t) is the 8-bit
-  remainder carried from period t (f(t+1) keeps the new remainder), plus 1 when the region holds more than three quarters of its bytes
-  beyond what is announced, minus 1 when it holds less than one quarter, and
-  is limited to 0 to P.
+  remainder carried from period t (f(t+1) keeps the new remainder), plus 1
+  when the region is more than three quarters full at that point, minus 1
+  when it is less than one quarter full, and is limited to 0 to P.
 
-A data position that finds no client byte in the region is an underflow: it
-is sent as 0x00, the channel's ``UNDERFLOW`` bit is set, and the byte is
-still counted as sent, so the channel's stream stays aligned to Cm.
+A data position that finds no client byte in the region is an underflow. It
+is sent as 0x00 and counts as one of the period's Cm data bytes, the
+channel's ``UNDERFLOW`` bit is set, and the missing client byte takes the
+channel's next data position, so no client byte is lost and the stream gains
+one 0x00.
 
 Rate switch
 -----------
@@ -531,8 +546,9 @@ Resets alone
      - Resets the schedulers, Cm and Cn state, the JC sideband and the line
        side of both FIFOs and all four tables, and flushes both FIFOs. The
        client side holds ``cl_in_tready`` low and ``cl_out_tvalid`` low until
-       both domains are out of reset. The line copies of the calendar and
-       channel settings are cleared, so software applies them again. The
+       both domains are out of reset. The line copies of the calendar,
+       SLOT_BLOCKS (238) and the channel settings are cleared, so software
+       applies them again. The
        applied rate is kept, so the line clock does not change.
    * - ``srst_n``
      - Resets the client side of both FIFOs, the client copies of the channel
