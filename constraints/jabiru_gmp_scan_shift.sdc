@@ -9,7 +9,15 @@ create_clock -name TCLK -period 10000 [get_ports tclk]
 # off, and scan_en selects the scan input of every scan flop and opens every
 # clock gate.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Scan enable
+# The case is held on the scan flops' SE pins and the clock gates' SE is left
+# free, because OpenSTA drops the ICG's unconditioned rising CLK to GCLK arc
+# once SE at 1 makes a falling arc's condition true, and every register
+# behind a clock gate would lose its active edge. Before scan insertion no
+# pin matches and nothing is held.
+set_case_analysis 1 [get_pins -quiet -filter "lib_pin_name == SE" \
+  -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]]
 
 # Domain clocks
 # TCLK reaches each domain through that domain's clock mux. A clock of its own

@@ -21,9 +21,9 @@ load_design 7_1_eco.odb 7_1_shift.sdc
 source $::env(FLOW_DIR)/eco_procs.tcl
 source $::env(FLOW_DIR)/eco_swaps.tcl
 
-# scan_en free and ports out of hold, as in flow/grt_eco_shift.tcl, where
-# the reasons are given
-unset_case_analysis [get_ports scan_en]
+# Scan flops' SE pins free and ports out of hold, as in
+# flow/grt_eco_shift.tcl, where the reasons are given
+unset_case_analysis [get_pins -quiet -hierarchical */SE]
 set_propagated_clock [all_clocks]
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]

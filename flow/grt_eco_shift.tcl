@@ -35,13 +35,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# With scan_en held high the timer takes the conditional clock arc of each
-# ICG, which carries only the falling edge, and drops the rising edge at
-# every gated register (see scripts/check_targets.tcl); the registers
-# behind the clock gates, u_rx_egress's among them, would go untimed. The
-# case is removed, so D inputs are timed as well as scan inputs, which at
-# worst costs a few buffers that shift does not need.
-unset_case_analysis [get_ports scan_en]
+# The shift constraints hold the scan flops' SE pins at 1. The session frees
+# them, so that D inputs are timed with every arc of the scan flop as well as
+# scan inputs, which at worst costs a few buffers that shift does not need.
+unset_case_analysis [get_pins -quiet -hierarchical */SE]
 set_propagated_clock [all_clocks]
 
 # Ports

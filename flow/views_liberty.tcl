@@ -29,15 +29,15 @@ if {$views_mode eq "scan_shift"} {
 source constraints/jabiru_gmp_views.tcl
 
 # Shift scan enable
-# With scan_en held at 1, OpenSTA disables the unconditioned CLK to GCLK arc
-# of every ICG, which carries the rising edge, so the registers behind the
-# clock gates and their scan ports lose their arcs. The model frees scan_en
-# and drops its hold cut, which a Liberty arc can't carry, so the chip's own
+# The shift constraints hold the scan flops' SE pins at 1, which leaves
+# scan_en with arcs to the clock gates alone. The model frees those pins and
+# drops the hold cut on scan_en, which a Liberty arc can't carry, so that
+# scan_en keeps its setup and hold arcs to every scan flop and the chip's own
 # constraints decide how to time it.
 if {$views_mode eq "scan_shift"} {
   rename create_generated_clock {}
   rename create_generated_clock_skipped create_generated_clock
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins -quiet -hierarchical */SE]
   unset_path_exceptions -hold -from [get_ports scan_en]
 }
 

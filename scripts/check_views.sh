@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Opens every hand-off view once, with the tool that integration reads it with
+# Opens every hand-off view once, with the tool that integration reads it
+# with, and times each mode's constraints on the netlist
 set -u
 
 views=${1:?usage: scripts/check_views.sh VIEWS_DIRECTORY}
@@ -284,6 +285,71 @@ if {[string match jabiru_gmp_scan_shift_* $::env(MODEL_FILE)]} {
 puts "END $::env(MODEL_FILE) $detail"
 EOF
 
+# Timing session: one mode's constraints on the netlist, which must leave no
+# endpoint without a setup check. check_setup -unconstrained_endpoints can't
+# judge that here. It lists every endpoint that only a set_max_delay bounds
+# (scan_en, the resets), and it passes a register whose clock pin carries a
+# clock without an active edge, as behind a clock gate whose test enable is
+# held at 1. Parasitics change no constraint, so none are read.
+cat > "$scratch/timing.tcl" <<'EOF'
+suppress_msg 1212
+foreach library $::env(SLOW_LIBERTY) {
+  read_liberty $library
+}
+
+set check $::env(CHECK)
+puts "BEGIN $check"
+read_verilog $::env(VIEWS)/jabiru_gmp.v
+link_design jabiru_gmp
+read_sdc $::env(VIEWS)/jabiru_gmp_$::env(MODE).sdc
+
+# Endpoints: outputs and the data pins of setup and hold checks
+proc has_check {pin} {
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  set found 0
+  while {[$edges has_next]} {
+    if {[[$edges next] role] in {setup hold recovery removal}} {
+      set found 1
+      break
+    }
+  }
+  $edges finish
+  return $found
+}
+
+# A pin held constant, such as a scan flop's SE in shift, is not timed
+sta::find_timing 1
+set endpoints 0
+set unconstrained {}
+foreach pin [sta::endpoints] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    continue
+  }
+  if {[get_property $pin is_port]} {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+  } elseif {![has_check $pin]} {
+    continue
+  }
+  incr endpoints
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e20} {
+    lappend unconstrained [get_full_name $pin]
+  }
+}
+
+if {[llength $unconstrained]} {
+  puts "Error: [llength $unconstrained] of $endpoints endpoints have no setup check, such as\
+    [join [lrange $unconstrained 0 3] {, }]"
+  foreach name [lrange $unconstrained 0 99] {
+    puts "  $name"
+  }
+} else {
+  puts "END $check timed on jabiru_gmp.v, all $endpoints endpoints with a setup check"
+}
+EOF
+
 cat > "$scratch/gds.py" <<'EOF'
 import os
 import klayout.db
@@ -304,6 +370,10 @@ EOF
 run_session layout openroad -no_splash -exit -threads 4 "$scratch/layout.tcl" &
 run_session supplies openroad -no_splash -exit -threads 1 "$scratch/supplies.tcl" &
 wait
+for mode in $modes; do
+  MODE=$mode CHECK=timing:jabiru_gmp_$mode.sdc run_session "timing_$mode" sta -no_splash -exit "$scratch/timing.tcl" &
+done
+wait
 for model in $models; do
   MODEL_FILE=jabiru_gmp_$model.lib run_session "liberty_$model" sta -no_splash -exit "$scratch/liberty.tcl"
 done
@@ -315,7 +385,7 @@ for corner in $rc_corners; do
   expected+=" jabiru_gmp_$corner.spef"
 done
 for mode in $modes; do
-  expected+=" jabiru_gmp_$mode.sdc"
+  expected+=" jabiru_gmp_$mode.sdc timing:jabiru_gmp_$mode.sdc"
 done
 for model in $models; do
   expected+=" jabiru_gmp_$model.lib"
@@ -323,7 +393,7 @@ done
 
 status=0
 for view in $expected; do
-  if [ ! -s "$views/$view" ]; then
+  if [ ! -s "$views/${view#timing:}" ]; then
     echo "FAIL $view missing"
     status=1
     continue
