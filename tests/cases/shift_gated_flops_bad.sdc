@@ -1,7 +1,10 @@
 # Scan shift constraints with the case on the scan_en port, as flow/views_sdc.tcl
 # hands them over for tests/cases/shift_gated_flops.v. They leave the flops
-# behind the clock gate without a check, so scripts/check_views.sh must fail on
-# them (see tests/cases/shift_gated_flops.tcl for how to run it).
+# behind the clock gate without a check, and make check-views must fail on them.
+# Run: copy tests/cases/shift_gated_flops.v to DIR/jabiru_gmp.v and this file
+# to DIR/jabiru_gmp_scan_shift.sdc, then run scripts/check_views.sh DIR. The
+# line for timing:jabiru_gmp_scan_shift.sdc must read FAIL, and the views that
+# DIR lacks fail as missing.
 # Jabiru-GMP in scan shift, with every domain on TCLK
 # Written by write_sdc from constraints/jabiru_gmp_scan_shift.sdc on the routed block, with each exception's reason from its source
 current_design jabiru_gmp
