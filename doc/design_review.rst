@@ -335,8 +335,8 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
        ``write_timing_model`` drops arcs to clocks on internal pins, and
        ``scan_en`` held high stops the clock gates' rising edge in OpenSTA.
      - medium
-     - The model lets ``TCLK`` stand in for the domain clocks and leaves
-       ``scan_en`` free.
+     - The model lets ``TCLK`` stand in for the domain clocks and frees the
+       scan flops' SE pins.
      - ``make check-views`` (requires 50 scan port arcs, fails on the old
        model)
    * - 11
@@ -350,7 +350,7 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
      - The ECO repairs hold in scan shift in sessions of their own, after
        global routing (``flow/grt_eco_shift.tcl``, buffers) and on the
        routed database (``flow/eco_shift.tcl``, threshold swaps): fast
-       corner only, ``scan_en`` free, ports left out of hold (reasons in the
+       corner only, the scan flops' SE pins free, ports left out of hold (reasons in the
        scripts and the specification).
      - Sign-off slack in scan shift, run r19: hold +1.7 ps at FF (159
        buffers after global routing, none needed on the routed database)

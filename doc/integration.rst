@@ -431,7 +431,8 @@ Hand-off views
 ``make views FLOW_VARIANT=name`` builds the views from the variant's final
 database and GDS into ``build/views/name/``, and ``make check-views`` opens
 each of them once with OpenROAD, OpenSTA or KLayout and fails on a missing or
-unreadable one. ``make signoff`` builds and checks them on the database of
+unreadable one. It also reads each mode's constraints onto the netlist with
+OpenSTA and fails when an output or a register input has no setup check. ``make signoff`` builds and checks them on the database of
 the timing ECO.
 
 .. list-table::
@@ -472,12 +473,17 @@ the timing ECO.
 The shift model relates every arc to ``tclk``. ``write_timing_model`` keeps
 only arcs to clocks defined on ports, so the domain clocks of the shift
 constraints are replaced there by ``TCLK``, which reaches the same registers
-through the muxes. ``scan_en`` is left free in the model, because with it
-held high OpenSTA passes no rising edge through the clock gates and the
-registers behind them lose their arcs. The model then carries setup and hold
-arcs for every ``scan_in`` and for ``scan_en`` and a clock-to-output arc for
-every ``scan_out``, which ``make check-views`` requires. The chip's own
-shift constraints decide how ``scan_en`` is timed.
+through the muxes. The shift constraints hold the scan flops' SE pins at 1
+and leave ``scan_en`` and the clock gates' SE free, because with SE held high
+OpenSTA passes no rising edge through the kit's ICG and the registers behind
+the clock gates would go untimed. The model frees the scan flops' SE pins as
+well, so ``scan_en`` keeps its arcs to every scan flop. The model then
+carries setup and hold arcs for every ``scan_in`` and for ``scan_en`` and a
+clock-to-output arc for every ``scan_out``, which ``make check-views``
+requires. The chip's own shift constraints decide how ``scan_en`` is timed,
+and a chip that times shift must hold the block's scan flop SE pins rather
+than ``scan_en``, or the registers behind the block's clock gates go
+untimed.
 
 In run r23 the 13 views were built from the signed-off database (variant
 ``base_eco``) by ``make signoff`` and all opened by ``make check-views``.

@@ -35,13 +35,6 @@ if {[info exists ::env(CHECK_TARGETS_MODE)]} {
   set ::clock_tree_built 1
   read_sdc constraints/jabiru_gmp_$mode.sdc
 
-  # With scan_en held high the timer takes the conditional clock arc of each
-  # ICG, which carries only the falling edge, and drops the rising edge at
-  # every gated register. The case is removed for the clock figures, because
-  # scan_en reaches no clock mux and the tree stays the same.
-  if {$mode eq "scan_shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
 
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
