@@ -108,6 +108,7 @@ module cm_cn #(
   logic [CHANNELS-1:0][18:0] owed_base;
   logic [CHANNELS-1:0][10:0] sent;
   logic [CHANNELS-1:0]       hold;
+  logic [CHANNELS-1:0]       settled;
   logic [CHANNELS-1:0]       drained;
   logic [CHANNELS-1:0]       candidate;
   logic [CHANNELS-1:0]       drain_before;
@@ -115,13 +116,23 @@ module cm_cn #(
   logic [CHANNELS-1:0]       underflow_last;
 
   // Both go straight into synchronisers of other domains, so they leave
-  // from flops to avoid glitches on the crossing.
+  // from flops to avoid glitches on the crossing. The space flag also stays
+  // closed until the line copy of TX_EN is set and the calendar in force gives
+  // the channel a P, because the client copy can come first and a channel
+  // without P could never send a word. A draining channel that shows DRAINED
+  // keeps it closed too, so a channel started with DRAIN set takes no word.
+  logic [CHANNELS-1:0] placed;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_placed
+    assign placed[c] = tx_en[c] && tx_chan_p[c] != '0;
+  end
+
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
-      tx_hold <= '0;
+      tx_hold <= '1;
       tx_drained <= '0;
     end else begin
-      tx_hold <= hold & drain;
+      tx_hold <= ((hold | drained) & drain) | ~placed;
       tx_drained <= drained & (drain | ~tx_en);
     end
   end
@@ -182,7 +193,7 @@ module cm_cn #(
 
   // The scan reads one entry of every table through one-hot AND-OR selects,
   // and the count pass takes its Cn and CH_NOMINAL from the same read.
-  localparam int SCAN_BITS = 144;
+  localparam int SCAN_BITS = 145;
 
   logic [CHANNELS-1:0][SCAN_BITS-1:0] scan_entry;
   logic [SCAN_BITS-1:0]               scan_read;
@@ -205,11 +216,12 @@ module cm_cn #(
   logic                               scan_enabled;
   logic                               scan_drain;
   logic                               scan_underflow;
+  logic                               scan_settled;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_scan_entry
     assign scan_entry[c] = {cn[c], nominal[c], fraction[c], fraction_zero[c], cm_live[c], chan_cm_zero[c],
                             size_log2[c], tx_limit[c], tx_chan_offset[c], owed_base[c], sent[c],
-                            tx_chan_p[c], tx_en[c], drain[c], underflow_last[c]};
+                            tx_chan_p[c], tx_en[c], drain[c], underflow_last[c], settled[c] | drained[c]};
   end
 
   always_comb begin
@@ -219,23 +231,42 @@ module cm_cn #(
     end
   end
 
+  // The offset table already holds the end of the block that gmp_sched
+  // registers with it, while that block's count reaches sent one edge later.
+  // The visit therefore takes the count of the visited channel's blocks in
+  // this cycle, and after a period start only those, so that the region fill
+  // and the bytes owed describe the same instant.
+  logic [1:0] visit_block;
+  logic [5:0] visit_now;
+  logic [5:0] read_now;
+  logic       read_restart;
+
+  assign visit_block[0] = tx_blk_valid && tx_blk_used[0] && tx_blk_chan[0] == scan_chan;
+  assign visit_block[1] = tx_blk_valid && tx_blk_used[1] && tx_blk_chan[1] == scan_chan;
+  assign visit_now = (visit_block[0] ? {1'b0, tx_blk_count[0]} : 6'd0)
+                     + (visit_block[1] ? {1'b0, tx_blk_count[1]} : 6'd0);
+
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
       read_entry <= '0;
       read_valid <= 1'b0;
       read_announce <= 1'b0;
       read_chan <= '0;
+      read_now <= '0;
+      read_restart <= 1'b0;
     end else begin
       read_entry <= scan_read;
       read_valid <= 1'b1;
       read_announce <= announce_round;
       read_chan <= scan_chan;
+      read_now <= visit_now;
+      read_restart <= tx_blk_pstart;
     end
   end
 
   assign {scan_cn, scan_nominal, scan_fraction, scan_fraction_zero, scan_cm_live, scan_chan_cm_zero,
           scan_size_log2, scan_limit, scan_offset, scan_owed, scan_sent,
-          scan_p, scan_enabled, scan_drain, scan_underflow} = read_entry;
+          scan_p, scan_enabled, scan_drain, scan_underflow, scan_settled} = read_entry;
 
   // scan visit, first sum
   logic [8:0]  fraction_sum;
@@ -243,12 +274,14 @@ module cm_cn #(
   logic [12:0] region_bytes;
   logic [12:0] visit_fill;
   logic [19:0] visit_owed;
+  logic [12:0] half_region;
 
   assign fraction_sum = {1'b0, scan_cn[7:0]} + {1'b0, scan_fraction_zero ? 8'd0 : scan_fraction};
   assign whole = {1'b0, scan_cn[25:8]} + {18'b0, fraction_sum[8]};
   assign region_bytes = 13'(13'd32 << scan_size_log2);
+  assign half_region = {1'b0, region_bytes[12:1]};
   assign visit_fill = scan_limit - scan_offset;
-  assign visit_owed = {1'b0, scan_owed} - {9'b0, scan_sent};
+  assign visit_owed = {1'b0, scan_owed} - {9'b0, read_restart ? 11'd0 : scan_sent} - {14'b0, read_now};
 
   logic        v2_valid;
   logic        v2_announce;
@@ -265,6 +298,9 @@ module cm_cn #(
   logic        v2_idle;
   logic        v2_underflow;
   logic [25:0] v2_cn;
+  logic        v2_settled;
+  logic [12:0] v2_half;
+  logic        v2_no_period;
 
   // Region fill above three quarters adds a byte, below one quarter takes one.
   always_ff @(posedge l_clk) begin
@@ -284,6 +320,9 @@ module cm_cn #(
       v2_idle <= 1'b0;
       v2_underflow <= 1'b0;
       v2_cn <= '0;
+      v2_settled <= 1'b0;
+      v2_half <= '0;
+      v2_no_period <= 1'b0;
     end else begin
       v2_valid <= read_valid;
       v2_announce <= read_announce;
@@ -300,6 +339,9 @@ module cm_cn #(
       v2_idle <= !scan_cm_live && scan_chan_cm_zero;
       v2_underflow <= scan_underflow;
       v2_cn <= scan_cn;
+      v2_settled <= scan_settled;
+      v2_half <= (scan_p < {6'b0, half_region}) ? scan_p[12:0] : half_region;
+      v2_no_period <= scan_p == '0;
     end
   end
 
@@ -326,9 +368,22 @@ module cm_cn #(
     end
   end
 
-  // A draining channel announces only what its region holds beyond the bytes
-  // owed, at most P a period.
+  // A draining channel announces what its region holds beyond the bytes owed,
+  // at most P a period, once the region covers them. That leftover may be 0
+  // only when the space flag was already closed at the visit before, so that
+  // no word can still land. Otherwise the channel announces part of its
+  // regular Cm, at least 1 and at most half the region so that the region can
+  // cover it, and its space flag opens again for those bytes.
+  logic        drain_leftover;
+  logic        reopen;
+  logic        above_half;
+  logic        regular_zero;
+  logic [17:0] step_cm;
+
   assign leftover = {7'b0, v2_fill} - {1'b0, v2_owed};
+  assign covered = !leftover[19];
+  assign drain_leftover = covered && (v2_settled || leftover[18:0] != '0);
+  assign reopen = v2_announce && v2_enabled && v2_drain && !drain_leftover && !v2_no_period;
 
   always_comb begin
     if (leftover[19]) begin
@@ -340,11 +395,28 @@ module cm_cn #(
     end
   end
 
+  // Half the region is already limited to P, so a regular Cm at or below it
+  // needs no clamp.
+  assign above_half = !adjusted[19] && adjusted[18:0] > {6'b0, v2_half};
+  assign regular_zero = adjusted[19] || adjusted[18:0] == '0;
+
+  always_comb begin
+    if (above_half) begin
+      step_cm = {5'b0, v2_half};
+    end else if (regular_zero) begin
+      step_cm = {17'b0, !v2_no_period};
+    end else begin
+      step_cm = adjusted[17:0];
+    end
+  end
+
   always_comb begin
     if (!v2_enabled) begin
       announce_cm = '0;
-    end else if (v2_drain) begin
+    end else if (v2_drain && drain_leftover) begin
       announce_cm = drain_cm[17:0];
+    end else if (v2_drain) begin
+      announce_cm = step_cm;
     end else begin
       announce_cm = regular_cm[17:0];
     end
@@ -355,12 +427,17 @@ module cm_cn #(
   // bytes owed is just the fill.
   logic [18:0] owed_ceiling;
   logic [18:0] owed_adjusted;
+  logic [18:0] owed_half;
+  logic [18:0] owed_least;
   logic [18:0] regular_owed;
   logic [18:0] drain_owed;
+  logic [18:0] step_owed;
   logic [18:0] next_owed;
 
   assign owed_ceiling = v2_owed + cm_ceiling;
   assign owed_adjusted = v2_owed + v2_whole + {18'b0, v2_plus} - {18'b0, v2_minus};
+  assign owed_half = v2_owed + {6'b0, v2_half};
+  assign owed_least = v2_owed + {18'b0, !v2_no_period};
 
   always_comb begin
     if (adjusted[19]) begin
@@ -383,16 +460,27 @@ module cm_cn #(
   end
 
   always_comb begin
+    if (above_half) begin
+      step_owed = owed_half;
+    end else if (regular_zero) begin
+      step_owed = owed_least;
+    end else begin
+      step_owed = owed_adjusted;
+    end
+  end
+
+  always_comb begin
     if (!v2_announce || !v2_enabled) begin
       next_owed = v2_owed;
-    end else if (v2_drain) begin
+    end else if (v2_drain && drain_leftover) begin
       next_owed = drain_owed;
+    end else if (v2_drain) begin
+      next_owed = step_owed;
     end else begin
       next_owed = regular_owed;
     end
   end
 
-  assign covered = {6'b0, v2_fill} >= v2_owed;
   assign empty = v2_owed == '0 && v2_fill == '0 && v2_idle;
 
   // TX Cm/Cn table, written in the announce round
@@ -412,6 +500,7 @@ module cm_cn #(
   logic [18:0] v3_owed;
   logic [7:0]  v3_fraction;
   logic        v3_close;
+  logic        v3_reopen;
   logic        v3_empty;
   logic [17:0] v3_cm;
 
@@ -425,6 +514,7 @@ module cm_cn #(
       v3_owed <= '0;
       v3_fraction <= '0;
       v3_close <= 1'b0;
+      v3_reopen <= 1'b0;
       v3_empty <= 1'b0;
     end else begin
       tx_cmcn_wen <= v2_announce;
@@ -433,7 +523,8 @@ module cm_cn #(
       v3_valid <= v2_valid;
       v3_owed <= next_owed;
       v3_fraction <= v2_drain ? 8'd0 : v2_fraction;
-      v3_close <= v2_drain && covered;
+      v3_close <= v2_drain && covered && !reopen;
+      v3_reopen <= reopen;
       v3_empty <= empty;
     end
   end
@@ -631,10 +722,11 @@ module cm_cn #(
     // The first block of every period restarts the count, and the next visit
     // takes the Cm in force as the bytes owed. After an early or late period
     // start the stored bytes owed are off by the positions cut off or added.
+    // A visit counts the blocks of its own cycle itself.
     always_ff @(posedge l_clk) begin
-      if (clear) begin
+      if (clear || visit) begin
         sent[c] <= '0;
-      end else if (visit || tx_blk_pstart) begin
+      end else if (tx_blk_pstart) begin
         sent[c] <= {5'b0, sent_now};
       end else begin
         sent[c] <= sent[c] + {5'b0, sent_now};
@@ -642,12 +734,10 @@ module cm_cn #(
     end
 
     always_ff @(posedge l_clk) begin
-      if (clear) begin
+      if (clear || visit) begin
         restart[c] <= 1'b0;
       end else if (tx_blk_pstart) begin
         restart[c] <= 1'b1;
-      end else if (visit) begin
-        restart[c] <= 1'b0;
       end
     end
 
@@ -698,7 +788,7 @@ module cm_cn #(
 
     // bytes owed as the scan reads them
     always_comb begin
-      if (restart[c]) begin
+      if (restart[c] || tx_blk_pstart) begin
         owed_base[c] = {1'b0, tx_chan_cm[c]};
       end else if (owed_zero[c]) begin
         owed_base[c] = '0;
@@ -730,6 +820,7 @@ module cm_cn #(
       if (l_rst) begin
         drain_before[c] <= 1'b0;
         hold[c] <= 1'b0;
+        settled[c] <= 1'b0;
         candidate[c] <= 1'b0;
         drained[c] <= 1'b0;
       end else begin
@@ -740,9 +831,25 @@ module cm_cn #(
         // compare leaves out.
         if (!drain[c]) begin
           hold[c] <= 1'b0;
+        end else if (finish && v3_reopen) begin
+          hold[c] <= 1'b0;
         end else if (finish && v3_close) begin
           hold[c] <= 1'b1;
         end
+
+        // A flag that was already closed at the previous visit has been closed
+        // for at least a scan round at the next one. That is longer than a
+        // word takes from acceptance to the pointer crossing, so no word can
+        // still land. The scan also counts a drained channel as settled,
+        // since its flag stays closed.
+        if (!drain[c]) begin
+          settled[c] <= 1'b0;
+        end else if (finish) begin
+          settled[c] <= hold[c] && !v3_reopen;
+        end
+
+        // A channel started with DRAIN set keeps DRAINED only while its
+        // region is empty.
         if (!tx_en[c]) begin
           candidate[c] <= 1'b1;
           drained[c] <= 1'b1;
@@ -751,7 +858,7 @@ module cm_cn #(
           drained[c] <= 1'b0;
         end else if (finish) begin
           candidate[c] <= hold[c] && v3_empty;
-          drained[c] <= drained[c] || (candidate[c] && hold[c] && v3_empty);
+          drained[c] <= v3_empty && (drained[c] || (candidate[c] && hold[c]));
         end
       end
     end

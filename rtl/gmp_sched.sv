@@ -366,7 +366,7 @@ module gmp_sched #(
   assign rem_twice = {rem_read[0], 1'b0};
   assign twice_less_q = {1'b0, rem_twice} - {2'b0, q_read[0]};
   assign twice_less_2q = {rem_less_q[0][QW:0], 1'b0};
-  assign twice_wraps = !twice_less_q[QW+1];
+  assign twice_wraps = !twice_less_q[QW+1] && !no_period[0];
   assign rem_double = twice_wraps ? twice_less_q[QW-1:0] : rem_twice[QW-1:0];
   assign rem_double_less_q = twice_wraps ? twice_less_2q : twice_less_q;
   assign base_double = {base_read[0], twice_wraps};
