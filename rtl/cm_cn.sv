@@ -121,6 +121,8 @@ module cm_cn #(
   // the channel a P, because the client copy can come first and a channel
   // without P could never send a word. A draining channel that shows DRAINED
   // keeps it closed too, so a channel started with DRAIN set takes no word.
+  // Such a channel shows DRAINED again only after its first visit has found
+  // the region empty.
   logic [CHANNELS-1:0] placed;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_placed
@@ -133,7 +135,7 @@ module cm_cn #(
       tx_drained <= '0;
     end else begin
       tx_hold <= ((hold | drained) & drain) | ~placed;
-      tx_drained <= drained & (drain | ~tx_en);
+      tx_drained <= drained & (drain | ~tx_en) & ~(tx_en & owed_zero);
     end
   end
 
