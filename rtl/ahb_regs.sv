@@ -190,6 +190,20 @@ module ahb_regs #(
   assign rx_hi = bus_word[0];
   assign rx_region = (bus_word[9:6] == 4'b0110) && (32'(rx_index) < CHANNELS);
 
+  // Settings clear
+  // The registers that the line and client domains copy are cleared 16 ns
+  // after the AHB reset has dropped the apply requests, not with them. That is
+  // longer than either request synchroniser takes to show the fall, even at
+  // rate B and across a line clock switch, so no copy can take a cleared value.
+  logic [3:0] reset_age;
+  logic       settings_clear;
+
+  always_ff @(posedge h_clk) begin
+    reset_age <= {reset_age[2:0], h_rst};
+  end
+
+  assign settings_clear = h_rst & reset_age[3];
+
   // Register writes
   logic apply_busy;
   logic write_fixed;
@@ -197,11 +211,11 @@ module ahb_regs #(
   logic apply_start;
 
   assign write_fixed = bus_write && fixed_region;
-  assign write_settings = bus_write && !apply_busy;
+  assign write_settings = bus_write && !apply_busy && !h_rst;
   assign apply_start = write_fixed && (fixed_index == REG_APPLY) && ahb_hwdata[0] && !apply_busy;
 
   always_ff @(posedge h_clk) begin
-    if (h_rst) begin
+    if (settings_clear) begin
       ctrl_rate_sel <= 1'b0;
       ctrl_slot_blocks <= SLOT_BLOCKS_RESET;
     end else if (write_settings && fixed_region && fixed_index == REG_CTRL) begin
@@ -219,7 +233,7 @@ module ahb_regs #(
   end
 
   always_ff @(posedge h_clk) begin
-    if (h_rst) begin
+    if (settings_clear) begin
       drain <= '0;
     end else if (write_settings && fixed_region && fixed_index == REG_DRAIN) begin
       drain <= ahb_hwdata[CHANNELS-1:0];
@@ -236,7 +250,7 @@ module ahb_regs #(
 
     clock_gate u_cal_gate (
       .clk         (h_clk),
-      .enable      ((write_settings && cal_region && cal_index == 6'(i)) || h_rst),
+      .enable      ((write_settings && cal_region && cal_index == 6'(i)) || settings_clear),
       .test_enable (test_enable),
       .gclk        (cal_clk)
     );
@@ -251,7 +265,7 @@ module ahb_regs #(
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_settings
     always_ff @(posedge h_clk) begin
-      if (h_rst) begin
+      if (settings_clear) begin
         ch_base[c] <= '0;
         ch_size_log2[c] <= '0;
         ch_tx_en[c] <= 1'b0;
@@ -268,7 +282,7 @@ module ahb_regs #(
 
     clock_gate u_nominal_gate (
       .clk         (h_clk),
-      .enable      ((write_settings && chan_region && chan_index == 5'(c) && chan_register == CHAN_NOMINAL) || h_rst),
+      .enable      ((write_settings && chan_region && chan_index == 5'(c) && chan_register == CHAN_NOMINAL) || settings_clear),
       .test_enable (test_enable),
       .gclk        (nominal_clk)
     );

@@ -482,6 +482,7 @@ module jabiru_gmp #(
     .s_clk           (s_clk),
     .s_rst           (s_rst),
     .test_enable     (scan_en),
+    .cl_rx_en        (cl_rx_en),
     .cl_base         (cl_base),
     .cl_size_log2    (cl_size_log2),
     .rx_line_flush   (rx_line_flush),
@@ -755,7 +756,88 @@ module jabiru_gmp #(
     .rdata (egress_rdata[7])
   );
 
-  // per-channel tables
+  // Per-channel tables
+  // The macros are not cleared by a reset, so every entry has a flag, kept by
+  // its writer and cleared with the writer's side of the table, and a read
+  // of an entry that no sweep has written since returns 0. The flags change
+  // only in a reset or in a sweep, when the reader holds off as it does for
+  // the macro itself.
+  logic [45:0]  tx_count_macro_rdata;
+  logic [45:0]  tx_cmcn_macro_rdata;
+  logic [45:0]  rx_cmcn_macro_rdata;
+  logic [45:0]  rx_count_macro_rdata;
+  logic [C-1:0] tx_count_written;
+  logic [C-1:0] tx_cmcn_written;
+  logic [C-1:0] rx_cmcn_written;
+  logic [C-1:0] rx_count_written;
+  logic         tx_count_read_written;
+  logic         tx_cmcn_read_written;
+  logic         rx_cmcn_read_written;
+  logic         rx_count_read_written;
+
+  // written flags, transmit count on the client side
+  always_ff @(posedge s_clk) begin
+    if (s_rst || !s_l_ready) begin
+      tx_count_written <= '0;
+    end else begin
+      for (int c = 0; c < C; c++) begin
+        if (tx_count_wen && tx_count_waddr == 5'(c)) begin
+          tx_count_written[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // written flags, line side
+  always_ff @(posedge lclk) begin
+    if (l_rst) begin
+      tx_cmcn_written <= '0;
+      rx_cmcn_written <= '0;
+      rx_count_written <= '0;
+    end else begin
+      for (int c = 0; c < C; c++) begin
+        if (tx_cmcn_wen && tx_cmcn_waddr == 5'(c)) begin
+          tx_cmcn_written[c] <= 1'b1;
+        end
+        if (rx_cmcn_wen && rx_cmcn_waddr == 5'(c)) begin
+          rx_cmcn_written[c] <= 1'b1;
+        end
+        if (rx_count_wen && rx_count_waddr == 5'(c)) begin
+          rx_count_written[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // flags taken with each read
+  always_ff @(posedge lclk) begin
+    if (tx_count_ren) begin
+      tx_count_read_written <= 32'(tx_count_raddr) < C && tx_count_written[tx_count_raddr];
+    end
+  end
+
+  always_ff @(posedge h_clk) begin
+    if (tx_cmcn_ren) begin
+      tx_cmcn_read_written <= 32'(tx_cmcn_raddr) < C && tx_cmcn_written[tx_cmcn_raddr];
+    end
+  end
+
+  always_ff @(posedge s_clk) begin
+    if (rx_cmcn_ren) begin
+      rx_cmcn_read_written <= 32'(rx_cmcn_raddr) < C && rx_cmcn_written[rx_cmcn_raddr];
+    end
+  end
+
+  always_ff @(posedge h_clk) begin
+    if (rx_count_ren) begin
+      rx_count_read_written <= 32'(rx_count_raddr) < C && rx_count_written[rx_count_raddr];
+    end
+  end
+
+  assign tx_count_rdata = tx_count_macro_rdata & {46{tx_count_read_written}};
+  assign tx_cmcn_rdata = tx_cmcn_macro_rdata & {46{tx_cmcn_read_written}};
+  assign rx_cmcn_rdata = rx_cmcn_macro_rdata & {46{rx_cmcn_read_written}};
+  assign rx_count_rdata = rx_count_macro_rdata & {46{rx_count_read_written}};
 
   sram_32x46 u_tx_count (
     .wclk  (s_clk),
@@ -765,7 +847,7 @@ module jabiru_gmp #(
     .rclk  (lclk),
     .ren   (tx_count_ren),
     .raddr (tx_count_raddr),
-    .rdata (tx_count_rdata)
+    .rdata (tx_count_macro_rdata)
   );
 
   sram_32x46 u_tx_cmcn (
@@ -776,7 +858,7 @@ module jabiru_gmp #(
     .rclk  (h_clk),
     .ren   (tx_cmcn_ren),
     .raddr (tx_cmcn_raddr),
-    .rdata (tx_cmcn_rdata)
+    .rdata (tx_cmcn_macro_rdata)
   );
 
   sram_32x46 u_rx_cmcn (
@@ -787,7 +869,7 @@ module jabiru_gmp #(
     .rclk  (s_clk),
     .ren   (rx_cmcn_ren),
     .raddr (rx_cmcn_raddr),
-    .rdata (rx_cmcn_rdata)
+    .rdata (rx_cmcn_macro_rdata)
   );
 
   sram_32x46 u_rx_count (
@@ -798,7 +880,7 @@ module jabiru_gmp #(
     .rclk  (h_clk),
     .ren   (rx_count_ren),
     .raddr (rx_count_raddr),
-    .rdata (rx_count_rdata)
+    .rdata (rx_count_macro_rdata)
   );
 
   // Scan chains are stitched in synthesis, so the RTL holds the outputs low.

@@ -13,6 +13,7 @@ module rx_egress #(
   input  logic                     test_enable,
 
   // client copies of the channel settings
+  input  logic [CHANNELS-1:0]      cl_rx_en,
   input  logic [CHANNELS-1:0][6:0] cl_base,
   input  logic [CHANNELS-1:0][2:0] cl_size_log2,
 
@@ -110,6 +111,7 @@ module rx_egress #(
   logic [CHANNELS-1:0][7:0] read_pointer;
   logic [CHANNELS-1:0][7:0] read_next;
   logic [CHANNELS-1:0][7:0] read_gray;
+  logic [CHANNELS-1:0][7:0] write_binary;
   logic [CHANNELS-1:0][7:0] pointer_difference;
   logic [CHANNELS-1:0][7:0] next_step;
   logic                     trailing_ones;
@@ -129,6 +131,9 @@ module rx_egress #(
       next_step[c][7] = trailing_ones;
       caught_up[c] = pointer_difference[c] == 8'd0;
       one_behind[c] = pointer_difference[c] == next_step[c];
+      for (int i = 0; i < 8; i++) begin
+        write_binary[c][i] = ^(wp_gray_sync[c] >> i);
+      end
     end
   end
 
@@ -203,7 +208,7 @@ module rx_egress #(
   // register out of the arbiter.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      eligible_next[c] = !caught_up[c] && !(grant[c] && one_behind[c]);
+      eligible_next[c] = cl_rx_en[c] && !caught_up[c] && !(grant[c] && one_behind[c]);
     end
     if (issue) begin
       above_next = grant_above;
@@ -224,7 +229,10 @@ module rx_egress #(
     end
   end
 
-  // read pointers
+  // Read pointers. A channel whose client copy has RX_EN low is never
+  // served, and its pointer follows the write pointer, so what the line side
+  // demaps for it is dropped instead of filling the region. Its stream
+  // resumes with the word that is being filled when RX_EN is applied.
   always_ff @(posedge s_clk) begin
     if (clear) begin
       read_pointer <= '0;
@@ -233,6 +241,8 @@ module rx_egress #(
       for (int c = 0; c < CHANNELS; c++) begin
         if (grant[c]) begin
           read_pointer[c] <= read_next[c];
+        end else if (!cl_rx_en[c]) begin
+          read_pointer[c] <= write_binary[c];
         end
         rx_rp_gray[c] <= read_gray[c];
       end
@@ -269,8 +279,8 @@ module rx_egress #(
       for (int c = 0; c < CHANNELS; c++) begin
         if (toggle_sync[c] != toggle_seen[c]) begin
           toggle_seen[c] <= toggle_sync[c];
-          final_pending[c] <= record_open[c];
-        end else if (b_grant[c] && b_last) begin
+          final_pending[c] <= record_open[c] && cl_rx_en[c];
+        end else if ((b_grant[c] && b_last) || !cl_rx_en[c]) begin
           final_pending[c] <= 1'b0;
         end
       end
