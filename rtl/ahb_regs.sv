@@ -32,6 +32,7 @@ module ahb_regs #(
   // line copies
   output logic                      ln_rate_b,
   output logic [7:0]                ln_slot_blocks,
+  output logic                      ln_calendar_new,
   output logic [79:0]               ln_cal_used,
   output logic [79:0][4:0]          ln_cal_chan,
   output logic [CHANNELS-1:0]       ln_tx_en,
@@ -429,6 +430,21 @@ module ahb_regs #(
     ln_slot_blocks <= l_rst ? SLOT_BLOCKS_RESET : ctrl_slot_blocks;
     ln_cal_used <= cal_used & {80{~l_rst}};
     ln_cal_chan <= cal_chan & {400{~l_rst}};
+  end
+
+  // Calendar change
+  // The schedulers work out a channel's P some cycles after the calendar
+  // copy, so the line side flags a copy that changes the calendar or the rate.
+  logic calendar_differs;
+
+  assign calendar_differs = ctrl_rate_sel != ln_rate_b || cal_used != ln_cal_used || cal_chan != ln_cal_chan;
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      ln_calendar_new <= 1'b0;
+    end else begin
+      ln_calendar_new <= line_copy && line_all_stopped && calendar_differs;
+    end
   end
 
   // The rate survives a line reset alone, so that the line clock does not

@@ -21,6 +21,7 @@ module cm_cn #(
   input  logic [CHANNELS-1:0][2:0]    size_log2,
   input  logic [CHANNELS-1:0][25:0]   nominal,
   input  logic [CHANNELS-1:0]         drain,
+  input  logic                        calendar_new,
 
   // TX schedule
   input  logic                        ln_tx_req,
@@ -129,12 +130,33 @@ module cm_cn #(
     assign placed[c] = tx_en[c] && tx_chan_p[c] != '0;
   end
 
+  // P settling
+  // The scheduler's engine refreshes the P of every channel within one round
+  // of CHANNELS cycles and its six-stage pipeline after a new calendar, so
+  // every space flag waits that long before it trusts P again.
+  localparam int SETTLE_CYCLES = CHANNELS + 8;
+
+  logic [5:0] settle_count;
+  logic       settling;
+
+  always_ff @(posedge l_clk) begin
+    if (l_rst) begin
+      settle_count <= '0;
+    end else if (calendar_new) begin
+      settle_count <= 6'(SETTLE_CYCLES);
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 6'd1;
+    end
+  end
+
+  assign settling = calendar_new || settle_count != '0;
+
   always_ff @(posedge l_clk) begin
     if (l_rst) begin
       tx_hold <= '1;
       tx_drained <= '0;
     end else begin
-      tx_hold <= ((hold | drained) & drain) | ~placed;
+      tx_hold <= ((hold | drained) & drain) | ~placed | {CHANNELS{settling}};
       tx_drained <= drained & (drain | ~tx_en) & ~(tx_en & owed_zero);
     end
   end

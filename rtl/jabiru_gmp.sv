@@ -153,6 +153,7 @@ module jabiru_gmp #(
 
   // settings and status
   logic [7:0]             ln_slot_blocks;
+  logic                   ln_calendar_new;
   logic [79:0]            ln_cal_used;
   logic [79:0][4:0]       ln_cal_chan;
   logic [C-1:0]           ln_tx_en;
@@ -203,6 +204,7 @@ module jabiru_gmp #(
     .ahb_irq             (ahb_irq),
     .ln_rate_b           (ln_rate_b),
     .ln_slot_blocks      (ln_slot_blocks),
+    .ln_calendar_new     (ln_calendar_new),
     .ln_cal_used         (ln_cal_used),
     .ln_cal_chan         (ln_cal_chan),
     .ln_tx_en            (ln_tx_en),
@@ -531,6 +533,7 @@ module jabiru_gmp #(
     .size_log2         (ln_size_log2),
     .nominal           (ln_nominal),
     .drain             (ln_drain),
+    .calendar_new      (ln_calendar_new),
     .ln_tx_req         (ln_tx_req),
     .ln_tx_pstart      (ln_tx_pstart),
     .tx_chan_p         (tx_chan_p),
