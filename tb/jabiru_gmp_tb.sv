@@ -872,10 +872,47 @@ module jabiru_gmp_tb;
     end
   endfunction
 
+  // Long loopback, for a receive side that runs periods behind the transmit
+  // side. Words and JC entries wait in a ring indexed by the framer cycle.
+  localparam int FAR_RING = 1024;
+  int           far_cycles = 0;
+  logic         far_valid[FAR_RING];
+  logic         far_pstart[FAR_RING];
+  logic [255:0] far_data[FAR_RING];
+  bit           far_jc_valid[FAR_RING];
+  jc_entry_t    far_jc[FAR_RING];
+  bit           far_jc_new = 1'b0;
+  jc_entry_t    far_jc_entry;
+
+  function automatic void far_loop_step();
+    int slot_in;
+    int slot_out;
+    slot_in = int'(framer_cycle % FAR_RING);
+    slot_out = int'((framer_cycle + FAR_RING - far_cycles) % FAR_RING);
+    far_valid[slot_in] = loop_valid[LOOP_DELAY - 1];
+    far_pstart[slot_in] = loop_pstart[LOOP_DELAY - 1];
+    far_data[slot_in] = loop_data[LOOP_DELAY - 1];
+    far_jc_valid[slot_in] = far_jc_new;
+    far_jc[slot_in] = far_jc_entry;
+    far_jc_new = 1'b0;
+    loop_valid[LOOP_DELAY - 1] = far_valid[slot_out];
+    loop_pstart[LOOP_DELAY - 1] = far_pstart[slot_out];
+    loop_data[LOOP_DELAY - 1] = far_data[slot_out];
+    if (far_jc_valid[slot_out])
+      rx_jc_queue.push_back(far_jc[slot_out]);
+    far_valid[slot_out] = 1'b0;
+    far_jc_valid[slot_out] = 1'b0;
+  endfunction
+
   function automatic void loop_jc(jc_entry_t entry);
     jc_entry_t extra;
     if (framer_generate)
       return;
+    if (far_cycles != 0) begin
+      far_jc_new = 1'b1;
+      far_jc_entry = entry;
+      return;
+    end
     if (tamper_drop_chan == entry.chan && announced[entry.chan] == entry.cm &&
         tx_schedule.cm[entry.chan] == entry.cm) begin
       tamper_drop_chan = -1;
@@ -1210,6 +1247,8 @@ module jabiru_gmp_tb;
     if (framer_generate) begin
       generator_step();
     end else begin
+      if (far_cycles != 0)
+        far_loop_step();
       ln_rx_valid = loop_valid[LOOP_DELAY - 1];
       ln_rx_pstart = loop_valid[LOOP_DELAY - 1] && loop_pstart[LOOP_DELAY - 1];
       ln_rx_data = loop_valid[LOOP_DELAY - 1] ? loop_data[LOOP_DELAY - 1] : '0;
@@ -3203,6 +3242,472 @@ module jabiru_gmp_tb;
       final_checks(32'h0);
     endtask
 
+    // Long loopback on, with the ring empty, so only while the framer is idle
+    task automatic far_loopback(int cycles);
+      for (int i = 0; i < FAR_RING; i++) begin
+        far_valid[i] = 1'b0;
+        far_jc_valid[i] = 1'b0;
+      end
+      far_jc_new = 1'b0;
+      far_cycles = cycles;
+    endtask
+
+    // Once a draining channel has announced Cm 0, it announces nothing else
+    // and takes no further client word until it is resumed
+    bit     drain_watch[CHANNELS];
+    bit     drain_zero[CHANNELS];
+    bit     drain_word_reported[CHANNELS];
+    longint drain_zero_words[CHANNELS];
+    longint drain_zero_line[CHANNELS];
+    int     drain_zero_count = 0;
+
+    task automatic drain_jc_monitor();
+      int c;
+      int cm;
+      forever begin
+        wait_line_cycles(1);
+        if (lrst_n && ln_tx_jc_valid && int'(ln_tx_jc_chan) < CHANNELS) begin
+          c = ln_tx_jc_chan;
+          cm = ln_tx_jc_cm;
+          if (drain_watch[c] && cm == 0 && !drain_zero[c]) begin
+            drain_zero[c] = 1'b1;
+            drain_zero_words[c] = accepted_words[c];
+            drain_zero_line[c] = tx_next_index[c];
+            drain_zero_count++;
+          end else if (drain_watch[c] && cm != 0 && drain_zero[c]) begin
+            fail($sformatf("draining channel %0d announces Cm %0d after its Cm 0, which came with %0d of %0d client bytes on the line",
+                           c, cm, drain_zero_line[c], drain_zero_words[c] * WORD_BYTES));
+            drain_zero[c] = 1'b0;
+          end
+        end
+        for (int k = 0; k < CHANNELS; k++)
+          if (drain_watch[k] && drain_zero[k] && !drain_word_reported[k] &&
+              accepted_words[k] != drain_zero_words[k]) begin
+            fail($sformatf("draining channel %0d takes a client word after it announced Cm 0", k));
+            drain_word_reported[k] = 1'b1;
+          end
+      end
+    endtask
+
+    function automatic void watch_drains(bit [CHANNELS-1:0] channels, bit on);
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c]) begin
+          drain_watch[c] = on;
+          drain_zero[c] = 1'b0;
+          drain_word_reported[c] = 1'b0;
+        end
+    endfunction
+
+    // Step 1 of a rate switch as software runs it: DRAIN on every channel at
+    // a random point after a JC burst, then poll until one pass of reads
+    // finds every channel drained, its received Cm in force 0 and its egress
+    // empty. Step 2 follows at once, so every client byte must be out by then.
+    task automatic switch_drain(bit [CHANNELS-1:0] channels);
+      logic [31:0] drained;
+      logic [31:0] empty;
+      logic [31:0] value;
+      bit all_zero;
+      int bursts;
+      realtime limit;
+
+      watch_drains(channels, 1'b1);
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c])
+          tx_bound_on[c] = 1'b0;
+      bursts = jc_bursts;
+      while (jc_bursts == bursts && framer_on)
+        wait_line_cycles(8);
+      wait_line_cycles(random_range(0, int'(framer_period_words)));
+      ahb_write(ADDR_DRAIN, 32'(channels));
+      apply();
+
+      limit = $realtime + 30.0 * framer_period_words * lclk_b_period + 4000.0;
+      do begin
+        ahb_read(ADDR_DRAINED, drained);
+        all_zero = 1'b1;
+        for (int c = 0; c < CHANNELS; c++)
+          if (channels[c]) begin
+            ahb_read(addr_rx_table_lo(c), value);
+            ahb_read(addr_rx_table_hi(c), value);
+            if (value[17:0] != 0)
+              all_zero = 1'b0;
+          end
+        ahb_read(ADDR_RX_EMPTY, empty);
+      end while (((drained & channels) != channels || !all_zero || (empty & channels) != channels) &&
+                 $realtime < limit);
+      if ((drained & channels) != channels || !all_zero || (empty & channels) != channels) begin
+        fail($sformatf("step 1 of the switch never passes: DRAINED %08x, RX_EMPTY %08x", drained, empty));
+        return;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!channels[c])
+          continue;
+        tx_expect_zero[c] = 1'b1;
+        if (tx_next_index[c] != accepted_bytes(c))
+          fail($sformatf("step 1 of the switch passes with %0d of %0d client bytes of channel %0d on the line",
+                         tx_next_index[c], accepted_bytes(c), c));
+        if (e2e_index[c] != accepted_bytes(c))
+          fail($sformatf("step 1 of the switch passes with %0d of %0d client bytes of channel %0d delivered",
+                         e2e_index[c], accepted_bytes(c), c));
+        drains_done[c]++;
+      end
+      watch_drains(channels, 1'b0);
+    endtask
+
+    // Rate switch with the receive side running far_cycles behind. The ring
+    // must be empty before the rate changes.
+    task automatic far_switch(bit rate_b, int far_tenths, bit [CHANNELS-1:0] channels);
+      bit keep_tx[CHANNELS];
+      bit keep_rx[CHANNELS];
+      logic [31:0] status;
+      int polls;
+
+      switch_drain(channels);
+      for (int c = 0; c < CHANNELS; c++) begin
+        keep_tx[c] = cfg_tx_en[c];
+        keep_rx[c] = cfg_rx_en[c];
+      end
+      stop_channels();
+      restart_scoreboard(channels);
+      stop_framer();
+      wait_line_cycles(far_cycles + 16);
+
+      write_settings();
+      apply();
+      polls = 0;
+      do begin
+        ahb_read(ADDR_STATUS, status);
+        polls++;
+      end while (status[1] != rate_b && polls < 100);
+      if (status[1] != rate_b)
+        fail("STATUS.RATE_ACTIVE does not follow the new rate");
+      far_loopback(int'(longint'(app_entries) * app_slot_blocks / 2 * far_tenths * 10 / framer_density));
+      start_framer(rate_b);
+      wait_line_cycles(64);
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_tx_en[c] = keep_tx[c];
+        cfg_rx_en[c] = keep_rx[c];
+        if (cfg_tx_en[c] || cfg_rx_en[c])
+          write_channel(c);
+      end
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h0, "PERIOD_ERROR once the new calendar runs");
+      ahb_write(ADDR_IRQ_STATUS, 32'h1F);
+      resume(channels);
+      clients_on(channels);
+    endtask
+
+    // Wide channels in regions far smaller than a period's bytes, so that the
+    // first announce visit of every drain finds the region short of the
+    // bytes still owed. The receive side runs 1.5 periods behind, so step 1
+    // of the switch can pass on an early Cm 0.
+    task automatic test_drain_cover();
+      bit [CHANNELS-1:0] wide;
+      wide = 'hF;
+      power_up(150.0);
+      plan_clear(1'b0, 24);
+      for (int e = 0; e < 40; e++)
+        plan_entry(e, e % 4);
+      for (int c = 0; c < 4; c++) begin
+        plan_channel(c, 16 * c, 4);
+        plan_nominal(c, 900, 61 + 9 * c);
+      end
+      far_loopback(480 * 15 * 10 / framer_density);
+      bring_up(wide);
+      fork
+        drain_jc_monitor();
+      join_none
+      wait_tx_periods(3);
+
+      plan_clear(1'b1, 8);
+      for (int e = 0; e < 80; e++)
+        plan_entry(e, e % 4);
+      for (int c = 0; c < 4; c++) begin
+        plan_channel(c, 16 * c, 4);
+        plan_nominal(c, 900, 17 + 5 * c);
+      end
+      far_switch(1'b1, 15, wide);
+      wait_tx_periods(3);
+
+      switch_drain(wide);
+      traffic_summary(wide, 2, 1);
+      $display("receive side %0d line cycles behind, %0d drains announced Cm 0", far_cycles, drain_zero_count);
+      if (drain_zero_count < 8)
+        fail($sformatf("only %0d of 8 drains announced Cm 0", drain_zero_count));
+      final_checks(32'h0);
+    endtask
+
+    // The start tests run from an idle block: framer off and every channel
+    // stopped. Each leaves it so.
+    task automatic idle_again(bit [CHANNELS-1:0] channels);
+      drain(channels, 1'b0);
+      restart_scoreboard(channels);
+      ahb_write(ADDR_DRAIN, 32'h0);
+      stop_channels();
+      stop_framer();
+    endtask
+
+    // Ten channels, each owning both blocks of two words of the calendar,
+    // on odd or on even channel numbers, so that a new calendar places
+    // channels that had no entry before
+    function automatic bit [CHANNELS-1:0] first_period_plan(bit odd);
+      bit [CHANNELS-1:0] channels;
+      int c;
+      plan_clear(1'b0, 8);
+      channels = '0;
+      for (int w = 0; w < 20; w++) begin
+        c = 23 - 2 * (w % 10) - (odd ? 0 : 1);
+        plan_entry(2 * w, c);
+        plan_entry(2 * w + 1, c);
+      end
+      for (int k = 0; k < 10; k++) begin
+        c = 23 - 2 * k - (odd ? 0 : 1);
+        plan_channel(c, 8 * k, 3);
+        plan_nominal(c, 800, 30 + c);
+        channels[c] = 1'b1;
+      end
+      return channels;
+    endfunction
+
+    function automatic bit rx_cm_zero(bit [CHANNELS-1:0] channels);
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && rx_cm[c] != 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // One APPLY places the channels and starts them, and the framer starts a
+    // few line cycles after the APPLY write, so the first words of the period
+    // come before the block has worked out every channel's P. Every other
+    // trial follows lrst_n.
+    task automatic first_period_trials(int trials);
+      bit [CHANNELS-1:0] placed;
+      logic [31:0] value;
+      int polls;
+      int delays[4];
+      int empty_reads;
+      int errors_before;
+      bit reset;
+      string cause;
+
+      delays = '{4, 16, 10, 0};
+      framer_density = 100;
+      for (int trial = 0; trial < trials; trial++) begin
+        errors_before = errors;
+        reset = trial % 2 == 1;
+        cause = reset ? "lrst_n" : "a calendar APPLY";
+        if (reset) begin
+          set_resets(1'b0, srst_n, hrst_n);
+          #(RESET_MIN_NS);
+          @(posedge lclk_a);
+          #(0.05);
+          set_resets(1'b1, srst_n, hrst_n);
+          mirror_line_reset();
+          wait_line_cycles(8);
+        end
+
+        placed = first_period_plan(trial % 2 == 0);
+        write_settings();
+        ahb_write(ADDR_APPLY, 32'h1);
+        mirror_apply();
+        wait_line_cycles(delays[trial % 4]);
+        start_framer(1'b0);
+        clients_on(placed);
+        polls = 0;
+        do begin
+          ahb_read(ADDR_STATUS, value);
+          polls++;
+        end while (value[0] && polls < 200);
+        ahb_expect(ADDR_IRQ_STATUS, 32'h1, 32'h1, "APPLY_DONE after the apply");
+        ahb_write(ADDR_IRQ_STATUS, 32'h1);
+
+        // Every Cm in force is 0 until the first JC burst takes effect, so
+        // nothing may be demapped.
+        empty_reads = 0;
+        while (rx_cm_zero(placed)) begin
+          ahb_read(ADDR_RX_EMPTY, value);
+          if (!rx_cm_zero(placed))
+            break;
+          if ((value & placed) != placed && errors == errors_before)
+            fail($sformatf("RX_EMPTY reads %08x, channels %08x, at Cm 0 in the first period after %s", value,
+                           placed, cause));
+          empty_reads++;
+        end
+
+        wait_tx_periods(2);
+        ahb_read(ADDR_UNDERFLOW, value);
+        if (value != 0)
+          fail($sformatf("UNDERFLOW reads %08x after a first period at Cm 0 after %s", value, cause));
+        ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_UNDERFLOW, 32'h0, "IRQ_STATUS.UNDERFLOW after a first period");
+        ahb_write(ADDR_UNDERFLOW, 32'hFFFF_FFFF);
+        ahb_write(ADDR_IRQ_STATUS, 32'h1F);
+        idle_again(placed);
+        $display("first period after %s, framer %0d line cycles after the APPLY write: %0d RX_EMPTY reads at Cm 0, %0d errors",
+                 cause, delays[trial % 4], empty_reads, errors - errors_before);
+      end
+      framer_density = 75;
+    endtask
+
+    // Channel 5 runs with TX_EN and RX_EN but no calendar entry, next to four
+    // ten-slot channels, and its client sends whenever its space flag allows
+    task automatic no_calendar_drain();
+      bit [CHANNELS-1:0] running;
+      logic [31:0] value;
+      int space_cycles;
+      bit watching;
+      int start_periods;
+      realtime start_time;
+      longint words_before;
+
+      plan_clear(1'b0, 8);
+      for (int e = 0; e < 40; e++)
+        plan_entry(e, e % 4);
+      for (int c = 0; c < 4; c++) begin
+        plan_channel(c, 16 * c, 4);
+        plan_nominal(c, 850, 40 + c);
+      end
+      plan_channel(5, 64, 2);
+      cfg_nominal[5] = 200 * 256;
+      running = 'h2F;
+      words_before = accepted_words[5];
+
+      space_cycles = 0;
+      watching = 1'b1;
+      fork
+        while (watching) begin
+          @(negedge sclk);
+          if (cl_in_space[5])
+            space_cycles++;
+        end
+      join_none
+      bring_up(running);
+      wait_tx_periods(3);
+      watching = 1'b0;
+      if (space_cycles != 0 || accepted_words[5] != words_before)
+        fail($sformatf("channel 5 has no calendar entry, yet cl_in_space[5] was high for %0d sclk cycles and %0d client words were taken",
+                       space_cycles, accepted_words[5] - words_before));
+
+      // DRAIN on every running channel; channel 5 has nothing to send
+      for (int c = 0; c < CHANNELS; c++)
+        if (running[c])
+          tx_bound_on[c] = 1'b0;
+      ahb_write(ADDR_DRAIN, 32'(running));
+      apply();
+      start_periods = tx_periods;
+      start_time = $realtime;
+      do
+        ahb_read(ADDR_DRAINED, value);
+      while (!value[5] && tx_periods < start_periods + 2);
+      if (!value[5]) begin
+        fail($sformatf("DRAINED of channel 5, which has no calendar entry, is still low %0.0f ns after the drain was applied",
+                       $realtime - start_time));
+        running[5] = 1'b0;
+      end else begin
+        $display("channel 5 with no calendar entry drained %0.0f ns after the drain was applied", $realtime - start_time);
+      end
+      idle_again(running);
+    endtask
+
+    // Stopped channels get TX_EN, RX_EN and DRAIN in one APPLY, with their
+    // clients ready. DRAINED may show a channel only once every client byte
+    // it took has left on the line.
+    task automatic drain_at_start();
+      bit [CHANNELS-1:0] channels;
+      bit [CHANNELS-1:0] seen;
+      bit [CHANNELS-1:0] reported;
+      logic [31:0] value;
+      realtime limit;
+      int after_periods;
+      longint words_before[CHANNELS];
+      int taken;
+
+      plan_clear(1'b0, 8);
+      for (int e = 0; e < 40; e++)
+        plan_entry(e, e % 10);
+      channels = '0;
+      for (int c = 0; c < 10; c++) begin
+        plan_channel(c, 8 * c, 3);
+        plan_nominal(c, 800, 20 + c);
+        cfg_tx_en[c] = 1'b0;
+        cfg_rx_en[c] = 1'b0;
+        channels[c] = 1'b1;
+        words_before[c] = accepted_words[c];
+      end
+      bring_up(channels);
+      wait_tx_periods(2);
+
+      ahb_write(ADDR_DRAIN, 32'(channels));
+      for (int c = 0; c < 10; c++) begin
+        cfg_tx_en[c] = 1'b1;
+        cfg_rx_en[c] = 1'b1;
+        write_channel(c);
+      end
+      apply();
+
+      // a channel started in its drain never announces a regular Cm
+      for (int c = 0; c < CHANNELS; c++)
+        tx_start_pending[c] = 1'b0;
+
+      // poll DRAINED until two periods after every channel shows
+      seen = '0;
+      reported = '0;
+      after_periods = -1;
+      limit = $realtime + 20.0 * framer_period_words * lclk_a_period + 2000.0;
+      while ($realtime < limit && (after_periods < 0 || tx_periods < after_periods + 2)) begin
+        ahb_read(ADDR_DRAINED, value);
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (!channels[c] || !value[c])
+            continue;
+          seen[c] = 1'b1;
+          if (!reported[c] && (accepted_bytes(c) != tx_next_index[c] || cl_in_space[c])) begin
+            fail($sformatf("DRAINED shows channel %0d while %0d of its %0d client bytes are not on the line (cl_in_space %0d)",
+                           c, accepted_bytes(c) - tx_next_index[c], accepted_bytes(c), cl_in_space[c]));
+            reported[c] = 1'b1;
+          end
+        end
+        if (after_periods < 0 && seen == channels)
+          after_periods = tx_periods;
+      end
+      if (seen != channels)
+        fail($sformatf("DRAINED showed only %08x of %08x after a start with DRAIN set", seen, channels));
+      taken = 0;
+      for (int c = 0; c < 10; c++)
+        if (accepted_words[c] != words_before[c])
+          taken++;
+      $display("start with DRAIN set: %0d of 10 channels took client words, %0d showed DRAINED too early",
+               taken, $countones(reported));
+      idle_again(channels);
+    endtask
+
+    task automatic test_first_period();
+      power_up(150.0);
+      ahb_write(ADDR_IRQ_ENABLE, 32'h1E);
+      first_period_trials(4);
+      final_checks(32'h0);
+    endtask
+
+    task automatic test_no_calendar();
+      power_up(150.0);
+      no_calendar_drain();
+      final_checks(32'h0);
+    endtask
+
+    task automatic test_drain_start();
+      power_up(150.0);
+      drain_at_start();
+      final_checks(32'h0);
+    endtask
+
+    // The three start cases in one run. The first-period trials go last,
+    // because a skipped byte fails every later byte of its stream.
+    task automatic test_tx_start();
+      power_up(150.0);
+      ahb_write(ADDR_IRQ_ENABLE, 32'h1E);
+      drain_at_start();
+      no_calendar_drain();
+      first_period_trials(4);
+      final_checks(32'h0);
+    endtask
+
     // Resume in the cycle in which an announce visit writes a channel's next
     // Cm. Every channel is drained right after a JC burst and resumed in the
     // next announce round, so a resume that lands inside the round meets
@@ -3399,6 +3904,11 @@ module jabiru_gmp_tb;
       "backpressure": bench.test_backpressure();
       "calendar": bench.test_calendar();
       "startup": bench.test_startup();
+      "drain_cover": bench.test_drain_cover();
+      "first_period": bench.test_first_period();
+      "no_calendar": bench.test_no_calendar();
+      "drain_start": bench.test_drain_start();
+      "tx_start": bench.test_tx_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
