@@ -3547,16 +3547,31 @@ module jabiru_gmp_tb;
       framer_density = 75;
     endtask
 
-    // Channel 5 runs with TX_EN and RX_EN but no calendar entry, next to four
-    // ten-slot channels, and its client sends whenever its space flag allows
+    // Channels 5 and 20 run with TX_EN and RX_EN but no calendar entry, next
+    // to four ten-slot channels, and their clients send whenever the space
+    // flags allow. Channel 5 had ten slots in the calendar before, so its old
+    // P is still around when the new calendar is applied.
     task automatic no_calendar_drain();
       bit [CHANNELS-1:0] running;
+      bit [CHANNELS-1:0] unplaced;
       logic [31:0] value;
-      int space_cycles;
+      int space_cycles[2];
+      longint words_before[2];
+      int chans[2];
       bit watching;
       int start_periods;
       realtime start_time;
-      longint words_before;
+
+      plan_clear(1'b0, 8);
+      for (int e = 0; e < 40; e++)
+        plan_entry(e, 4 + e % 4);
+      for (int c = 4; c < 8; c++) begin
+        plan_channel(c, 16 * (c - 4), 4);
+        plan_nominal(c, 850, 40 + c);
+      end
+      bring_up('hF0);
+      wait_tx_periods(2);
+      idle_again('hF0);
 
       plan_clear(1'b0, 8);
       for (int e = 0; e < 40; e++)
@@ -3565,28 +3580,35 @@ module jabiru_gmp_tb;
         plan_channel(c, 16 * c, 4);
         plan_nominal(c, 850, 40 + c);
       end
-      plan_channel(5, 64, 2);
-      cfg_nominal[5] = 200 * 256;
-      running = 'h2F;
-      words_before = accepted_words[5];
+      chans = '{5, 20};
+      unplaced = '0;
+      foreach (chans[k]) begin
+        plan_channel(chans[k], 64 + 4 * k, 2);
+        cfg_nominal[chans[k]] = 200 * 256;
+        unplaced[chans[k]] = 1'b1;
+        words_before[k] = accepted_words[chans[k]];
+        space_cycles[k] = 0;
+      end
+      running = unplaced | 'hF;
 
-      space_cycles = 0;
       watching = 1'b1;
       fork
         while (watching) begin
           @(negedge sclk);
-          if (cl_in_space[5])
-            space_cycles++;
+          foreach (chans[k])
+            if (cl_in_space[chans[k]])
+              space_cycles[k]++;
         end
       join_none
       bring_up(running);
       wait_tx_periods(3);
       watching = 1'b0;
-      if (space_cycles != 0 || accepted_words[5] != words_before)
-        fail($sformatf("channel 5 has no calendar entry, yet cl_in_space[5] was high for %0d sclk cycles and %0d client words were taken",
-                       space_cycles, accepted_words[5] - words_before));
+      foreach (chans[k])
+        if (space_cycles[k] != 0 || accepted_words[chans[k]] != words_before[k])
+          fail($sformatf("channel %0d has no calendar entry, yet its space flag was high for %0d sclk cycles and %0d client words were taken",
+                         chans[k], space_cycles[k], accepted_words[chans[k]] - words_before[k]));
 
-      // DRAIN on every running channel; channel 5 has nothing to send
+      // DRAIN on every running channel; the unplaced ones have nothing to send
       for (int c = 0; c < CHANNELS; c++)
         if (running[c])
           tx_bound_on[c] = 1'b0;
@@ -3596,13 +3618,14 @@ module jabiru_gmp_tb;
       start_time = $realtime;
       do
         ahb_read(ADDR_DRAINED, value);
-      while (!value[5] && tx_periods < start_periods + 2);
-      if (!value[5]) begin
-        fail($sformatf("DRAINED of channel 5, which has no calendar entry, is still low %0.0f ns after the drain was applied",
-                       $realtime - start_time));
-        running[5] = 1'b0;
+      while ((value & unplaced) != unplaced && tx_periods < start_periods + 2);
+      if ((value & unplaced) != unplaced) begin
+        fail($sformatf("DRAINED reads %08x %0.0f ns after the drain was applied, channels %08x have no calendar entry",
+                       value, $realtime - start_time, unplaced));
+        running = running & ~unplaced;
       end else begin
-        $display("channel 5 with no calendar entry drained %0.0f ns after the drain was applied", $realtime - start_time);
+        $display("channels %08x with no calendar entry drained %0.0f ns after the drain was applied", unplaced,
+                 $realtime - start_time);
       end
       idle_again(running);
     endtask
