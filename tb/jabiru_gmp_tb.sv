@@ -3396,20 +3396,22 @@ module jabiru_gmp_tb;
       clients_on(channels);
     endtask
 
-    // Wide channels in regions far smaller than a period's bytes, so that the
-    // first announce visit of every drain finds the region short of the
-    // bytes still owed. The receive side runs 1.5 periods behind, so step 1
-    // of the switch can pass on an early Cm 0.
+    // Two channels on alternate blocks, so that each has a block in every word
+    // and every visit meets one, in regions far smaller than a period's
+    // bytes, so that the first announce visit of every drain finds the
+    // region short of the bytes still owed. The receive side runs 1.5 periods
+    // behind, so step 1 of the switch can pass on an early Cm 0.
     task automatic test_drain_cover();
       bit [CHANNELS-1:0] wide;
-      wide = 'hF;
+      wide = 'h3;
       power_up(150.0);
+      framer_density = 100;
       plan_clear(1'b0, 24);
       for (int e = 0; e < 40; e++)
-        plan_entry(e, e % 4);
-      for (int c = 0; c < 4; c++) begin
-        plan_channel(c, 16 * c, 4);
-        plan_nominal(c, 900, 61 + 9 * c);
+        plan_entry(e, e % 2);
+      for (int c = 0; c < 2; c++) begin
+        plan_channel(c, 32 * c, 5);
+        plan_nominal(c, 700, 61 + 9 * c);
       end
       far_loopback(480 * 15 * 10 / framer_density);
       bring_up(wide);
@@ -3420,10 +3422,10 @@ module jabiru_gmp_tb;
 
       plan_clear(1'b1, 8);
       for (int e = 0; e < 80; e++)
-        plan_entry(e, e % 4);
-      for (int c = 0; c < 4; c++) begin
-        plan_channel(c, 16 * c, 4);
-        plan_nominal(c, 900, 17 + 5 * c);
+        plan_entry(e, e % 2);
+      for (int c = 0; c < 2; c++) begin
+        plan_channel(c, 32 * c, 5);
+        plan_nominal(c, 700, 17 + 5 * c);
       end
       far_switch(1'b1, 15, wide);
       wait_tx_periods(3);
@@ -3431,8 +3433,8 @@ module jabiru_gmp_tb;
       switch_drain(wide);
       traffic_summary(wide, 2, 1);
       $display("receive side %0d line cycles behind, %0d drains announced Cm 0", far_cycles, drain_zero_count);
-      if (drain_zero_count < 8)
-        fail($sformatf("only %0d of 8 drains announced Cm 0", drain_zero_count));
+      if (drain_zero_count < 4)
+        fail($sformatf("only %0d of 4 drains announced Cm 0", drain_zero_count));
       final_checks(32'h0);
     endtask
 
@@ -3749,7 +3751,7 @@ module jabiru_gmp_tb;
       race_chan = -1;
       for (int attempt = 0; attempt < 6 && race_chan < 0; attempt++) begin
         int periods;
-        int zeros;
+        int draining;
         int mismatches;
 
         // drain every channel ahead of the next announce round
@@ -3774,28 +3776,29 @@ module jabiru_gmp_tb;
         for (int c = 0; c < CHANNELS; c++)
           channel_started(c);
 
-        zeros = 0;
+        draining = 0;
         mismatches = 0;
         for (int c = 0; c < CHANNELS; c++) begin
           ahb_read(addr_tx_table_lo(c), value);
           table_cm[c] = value[17:0];
-          if (jc_captured[c] == 0)
-            zeros++;
+          if (jc_captured[c] < tx_cm_low(app_nominal[c]) ||
+              jc_captured[c] > tx_cm_high(app_nominal[c], app_positions[c]))
+            draining++;
           if (table_cm[c] != jc_captured[c]) begin
             mismatches++;
             race_chan = c;
           end
         end
-        $display("resume %0d line cycles after the period start: %0d of %0d channels announce 0, %0d differ from the TX table",
-                 lead, zeros, CHANNELS, mismatches);
+        $display("resume %0d line cycles after the period start: %0d of %0d channels announce a drain's Cm, %0d differ from the TX table",
+                 lead, draining, CHANNELS, mismatches);
         if (mismatches > 1) begin
           fail($sformatf("%0d channels announce a Cm that their TX table entry does not hold", mismatches));
           return;
         end
         if (mismatches == 0) begin
-          if (zeros == CHANNELS)
+          if (draining == CHANNELS)
             lead -= 12;
-          else if (zeros == 0)
+          else if (draining == 0)
             lead += 12;
           else
             lead += 2;
@@ -3808,21 +3811,20 @@ module jabiru_gmp_tb;
       end
 
       // Channels visited before the resume, and the two read before it,
-      // announce the drain's 0. The channel whose visit wrote in the resume
+      // announce the drain's Cm, which is not 0 because their regions cannot
+      // cover the period's bytes. The channel whose visit wrote in the resume
       // cycle announces its Cm in force again while its table entry holds
-      // the drain's 0. Later channels announce a regular Cm.
+      // the drain's Cm. Later channels announce a regular Cm.
       for (int c = 0; c < CHANNELS; c++) begin
         if (c == race_chan) begin
           if (jc_captured[c] != in_force[c] || in_force[c] == 0)
             fail($sformatf("channel %0d met the resume and announces %0d, expected its Cm in force %0d", c,
                            jc_captured[c], in_force[c]));
-          if (table_cm[c] != 0)
-            fail($sformatf("TX_TABLE of channel %0d holds Cm %0d after the resume met its visit, expected 0", c,
-                           table_cm[c]));
+          if (table_cm[c] == 0)
+            fail($sformatf("TX_TABLE of channel %0d holds Cm 0 after the resume met its visit, while bytes are owed", c));
         end else if (c < race_chan + 3) begin
-          if (jc_captured[c] != 0)
-            fail($sformatf("channel %0d read DRAIN before the resume and announces %0d, expected 0", c,
-                           jc_captured[c]));
+          if (jc_captured[c] == 0)
+            fail($sformatf("channel %0d read DRAIN before the resume and announces 0 while bytes are owed", c));
         end else if (jc_captured[c] < tx_cm_low(app_nominal[c]) ||
                      jc_captured[c] > tx_cm_high(app_nominal[c], app_positions[c])) begin
           fail($sformatf("channel %0d read DRAIN after the resume and announces %0d, outside %0d to %0d", c,
