@@ -3722,14 +3722,15 @@ module jabiru_gmp_tb;
       final_checks(32'h0);
     endtask
 
-    // The three start cases in one run. The first-period trials go last,
-    // because a skipped byte fails every later byte of its stream.
+    // The three start cases in one run. A channel without a calendar entry
+    // that takes words keeps them in its region after the stop, so that case
+    // goes last.
     task automatic test_tx_start();
       power_up(150.0);
       ahb_write(ADDR_IRQ_ENABLE, 32'h1E);
       drain_at_start();
-      no_calendar_drain();
       first_period_trials(4);
+      no_calendar_drain();
       final_checks(32'h0);
     endtask
 
