@@ -2903,6 +2903,288 @@ module jabiru_gmp_tb;
         fail($sformatf("only %0d table reads were taken at the first hclk edge after a period start", sweep_start_reads));
     endtask
 
+    // An APPLY that changes nothing, cut short by hrst_n at offsets swept
+    // across its handshakes with the line and client domains
+    task automatic ahb_reset_in_apply();
+      localparam int STEPS = 17;
+      logic [31:0] value;
+      int errors_at[STEPS + 1];
+      string broken;
+
+      // Counts go into arrays, because Verilator 5.046 drops a scalar store
+      // made in a loop body that also calls a task.
+      for (int step = 0; step < STEPS; step++) begin
+        errors_at[step] = errors;
+        ahb_write(ADDR_APPLY, 32'h1);
+        #(step * 80.0 / (STEPS - 1));
+        set_resets(lrst_n, srst_n, 1'b0);
+        #(RESET_MIN_NS);
+        set_resets(lrst_n, srst_n, 1'b1);
+
+        // address phase at the fourth rising edge after the release
+        repeat (3) @(posedge hclk);
+        @(negedge hclk);
+        ahb_ready_time = $realtime;
+        ahb_read(ADDR_ID, value);
+        if (value != ID_VALUE)
+          fail($sformatf("ID reads %08x in the first cycle after hrst_n", value));
+        ahb_expect(ADDR_STATUS, 32'h3, {30'd0, app_rate_b, 1'b0}, "STATUS after hrst_n in an apply");
+
+        // Software restores CH_CFG only. The other registers keep their
+        // reset values, which an apply with every channel running never takes.
+        written_rate_b = 1'b0;
+        written_slot_blocks = 238;
+        for (int e = 0; e < MAX_ENTRIES; e++)
+          written_cal_used[e] = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          written_nominal[c] = 0;
+          write_channel(c);
+        end
+        ahb_write(ADDR_IRQ_ENABLE, 32'h1E);
+
+        wait_tx_periods(1);
+        ahb_expect(ADDR_UNDERFLOW, 32'hFFFF_FFFF, 32'h0, "UNDERFLOW after hrst_n in an apply");
+        ahb_expect(ADDR_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "OVERFLOW after hrst_n in an apply");
+      end
+      errors_at[STEPS] = errors;
+
+      broken = "";
+      for (int step = 0; step < STEPS; step++)
+        if (errors_at[step + 1] != errors_at[step])
+          broken = {broken, $sformatf(" %0.0f", step * 80.0 / (STEPS - 1))};
+      if (broken == "")
+        $display("hrst_n at %0d offsets from 0 to 80 ns after an APPLY write: traffic unchanged", STEPS);
+      else
+        $display("hrst_n after an APPLY write: errors in the steps at offsets (ns)%s", broken);
+    endtask
+
+    // Every entry of the four tables reads 0 until the first sweep after a reset
+    task automatic tables_read_zero(string when);
+      logic [31:0] tx_low[CHANNELS];
+      logic [31:0] tx_high[CHANNELS];
+      logic [31:0] rx_low[CHANNELS];
+      logic [31:0] rx_high[CHANNELS];
+      int periods;
+      int tx_dirty;
+      int rx_dirty;
+      int tx_first;
+      int rx_first;
+
+      periods = tx_periods + rx_periods;
+      for (int c = 0; c < CHANNELS; c++) begin
+        ahb_read(addr_tx_table_lo(c), tx_low[c]);
+        ahb_read(addr_tx_table_hi(c), tx_high[c]);
+        ahb_read(addr_rx_table_lo(c), rx_low[c]);
+        ahb_read(addr_rx_table_hi(c), rx_high[c]);
+      end
+      if (framer_on || tx_periods + rx_periods != periods)
+        fail($sformatf("bench: a period started during the table reads %s", when));
+
+      tx_dirty = 0;
+      rx_dirty = 0;
+      tx_first = -1;
+      rx_first = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (tx_low[c] !== 32'h0 || tx_high[c] !== 32'h0) begin
+          tx_dirty++;
+          if (tx_first < 0)
+            tx_first = c;
+        end
+        if (rx_low[c] !== 32'h0 || rx_high[c] !== 32'h0) begin
+          rx_dirty++;
+          if (rx_first < 0)
+            rx_first = c;
+        end
+      end
+      if (tx_dirty != 0)
+        fail($sformatf("%s: %0d of %0d TX_TABLE entries are not 0, channel %0d reads LO %08x HI %08x", when,
+                       tx_dirty, CHANNELS, tx_first, tx_low[tx_first], tx_high[tx_first]));
+      if (rx_dirty != 0)
+        fail($sformatf("%s: %0d of %0d RX_TABLE entries are not 0, channel %0d reads LO %08x HI %08x", when,
+                       rx_dirty, CHANNELS, rx_first, rx_low[rx_first], rx_high[rx_first]));
+      if (tx_dirty == 0 && rx_dirty == 0)
+        $display("%s: every TX_TABLE and RX_TABLE entry reads 0", when);
+    endtask
+
+    // Egress watch across srst_n
+    localparam int TAIL_BYTES = 7;
+
+    bit      egress_watch = 1'b0;
+    realtime client_release_time;
+    realtime client_apply_time;
+    realtime egress_resume_time[CHANNELS];
+    int      egress_skipped[CHANNELS];
+
+    function automatic string byte_list(logic [255:0] data, int count);
+      string text;
+      text = "";
+      for (int i = 0; i < count; i++)
+        text = {text, $sformatf("%02x ", data[8 * i +: 8])};
+      return text;
+    endfunction
+
+    function automatic bit ring_holds(int c, int start, logic [255:0] data, int length);
+      for (int i = 0; i < length; i++)
+        if (rx_ring[c][(rx_head[c] + start + i) % RX_RING] != data[8 * i +: 8])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // The first egress word of a channel after srst_n must be a run of the
+    // bytes demapped for that channel since the flush (a line-side tail of at
+    // most 7 bytes may come from before it). From there the scoreboard checks
+    // every byte in order.
+    function automatic void egress_relock(logic [255:0] data, logic [31:0] keep, int c);
+      int length;
+      length = 0;
+      while (length < WORD_BYTES && keep[length])
+        length++;
+      for (int start = 0; start + length <= rx_count[c]; start++)
+        if (ring_holds(c, start, data, length)) begin
+          repeat (start)
+            void'(rx_pop(c));
+          rx_state[c] = STREAM_CHECKED;
+          egress_resume_time[c] = $realtime;
+          egress_skipped[c] = start;
+          return;
+        end
+      fail($sformatf("channel %0d: egress word %s... %0.1f ns after srst_n rose (%s the apply) holds bytes never demapped for the channel since the flush",
+                     c, byte_list(data, 8), $realtime - client_release_time,
+                     client_apply_time > client_release_time ? "after" : "before"));
+      rx_state[c] = STREAM_UNCHECKED;
+    endfunction
+
+    task automatic client_reset_egress(bit [CHANNELS-1:0] channels);
+      int count_at_fall[CHANNELS];
+      longint checked_at_fall[CHANNELS];
+      logic [31:0] value;
+      realtime fall_time;
+      int skipped_most;
+      realtime resume_last;
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        tx_state[c] = STREAM_UNCHECKED;
+        e2e_on[c] = 1'b0;
+        underflow_ok[c] = 1'b1;
+      end
+      client_apply_time = 0.0;
+      client_release_time = 1.0e9;
+      egress_watch = 1'b1;
+      fork
+        while (egress_watch) begin
+          @(posedge sclk);
+          #(0.1);
+          if (cl_out_tvalid && int'(cl_out_tdest) < CHANNELS && rx_state[cl_out_tdest] == STREAM_RELOCK)
+            egress_relock(cl_out_tdata, cl_out_tkeep, int'(cl_out_tdest));
+        end
+      join_none
+
+      // Bytes still waiting at the reset are flushed. A word that the sink
+      // takes at the edge that sees the reset still counts in order.
+      @(negedge sclk);
+      for (int c = 0; c < CHANNELS; c++) begin
+        count_at_fall[c] = rx_count[c];
+        checked_at_fall[c] = rx_checked[c];
+      end
+      set_resets(lrst_n, 1'b0, hrst_n);
+      fall_time = $realtime;
+      @(posedge sclk);
+      #(0.1);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!channels[c])
+          continue;
+        repeat (count_at_fall[c] - TAIL_BYTES - int'(rx_checked[c] - checked_at_fall[c]))
+          void'(rx_pop(c));
+        rx_state[c] = STREAM_RELOCK;
+      end
+      #(fall_time + RESET_MIN_NS - $realtime);
+      @(posedge sclk);
+      #(0.05);
+      set_resets(lrst_n, 1'b1, hrst_n);
+      client_release_time = $realtime;
+
+      // The AHB registers still hold the settings, so one APPLY restores the
+      // client copies. We leave a period first, in which the egress may only
+      // send bytes demapped since the flush.
+      wait_line_cycles(200);
+      apply();
+      client_apply_time = $realtime;
+      ahb_expect(ADDR_STATUS, 32'hC, 32'h0, "STATUS in-reset bits after srst_n");
+      wait_rx_periods(3);
+      egress_watch = 1'b0;
+
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && rx_state[c] == STREAM_RELOCK) begin
+          fail($sformatf("channel %0d: no egress word in three periods after srst_n and the apply", c));
+          rx_state[c] = STREAM_UNCHECKED;
+        end
+      skipped_most = 0;
+      resume_last = 0.0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (channels[c] && rx_state[c] == STREAM_CHECKED) begin
+          if (egress_skipped[c] > skipped_most)
+            skipped_most = egress_skipped[c];
+          if (egress_resume_time[c] > resume_last)
+            resume_last = egress_resume_time[c];
+        end
+      ahb_read(ADDR_RX_OVERFLOW, value);
+      $display("egress after srst_n: last channel resumed %0.1f ns after the release (apply done at %0.1f ns), at most %0d demapped bytes skipped, RX_OVERFLOW %08x",
+               resume_last - client_release_time, client_apply_time - client_release_time, skipped_most, value);
+      ahb_write(ADDR_RX_OVERFLOW, 32'hFFFF_FFFF);
+    endtask
+
+    // Tables cleared by power-up, hrst_n in an apply, lrst_n alone with the
+    // tables read before the next sweep, and srst_n alone with every egress
+    // word checked, all in loopback traffic
+    task automatic test_resets_alone();
+      bit [CHANNELS-1:0] all;
+      logic [31:0] value;
+
+      all = '1;
+      power_up(RESET_MIN_NS);
+      tables_read_zero("after power-up");
+
+      plan_uniform(1'b0, 8, CHANNELS, 2, 750);
+      bring_up(all);
+      wait_tx_periods(3);
+      ahb_reset_in_apply();
+
+      // a JC error count and regular entries for the line reset to clear
+      tamper_crc_chan = 3;
+      wait_rx_periods(3);
+      if (tamper_done != 1)
+        fail("bench: the JC error for channel 3 could not be placed");
+      ahb_expect(addr_rx_table_lo(3), 32'h3FC_0000, 32'h1 << 18, "RX JC error count of channel 3 before lrst_n");
+      ahb_read(addr_tx_table_lo(0), value);
+      if (value[17:0] == 0)
+        fail("bench: TX_TABLE of channel 0 holds Cm 0 before lrst_n, so its clear goes unchecked");
+      ahb_write(ADDR_JC_ERROR, 32'hFFFF_FFFF);
+      ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_JC_ERROR);
+
+      // The framer stops with the reset and starts again only after the
+      // reads, so that no sweep comes between.
+      wait_line_cycles(random_range(0, 300));
+      framer_on = 1'b0;
+      line_reset(RESET_MIN_NS);
+      tables_read_zero("after lrst_n");
+      start_framer(app_rate_b);
+      wait_tx_periods(4);
+
+      wait_line_cycles(random_range(0, 300));
+      client_reset_egress(all);
+      drain(all, 1'b0);
+      restart_scoreboard(all);
+      for (int c = 0; c < CHANNELS; c++)
+        underflow_ok[c] = 1'b0;
+      resume(all);
+      ahb_write(ADDR_UNDERFLOW, 32'hFFFF_FFFF);
+      ahb_write(ADDR_OVERFLOW, 32'hFFFF_FFFF);
+      ahb_write(ADDR_IRQ_STATUS, 32'h1F);
+      wait_tx_periods(3);
+      drain(all, 1'b0);
+      final_checks(32'h0);
+    endtask
+
     task automatic test_backpressure();
       bit [CHANNELS-1:0] all;
       all = '1;
@@ -3396,6 +3678,7 @@ module jabiru_gmp_tb;
       "jc": bench.test_jc();
       "regions": bench.test_regions();
       "tables": bench.test_tables();
+      "resets_alone": bench.test_resets_alone();
       "backpressure": bench.test_backpressure();
       "calendar": bench.test_calendar();
       "startup": bench.test_startup();
