@@ -1289,7 +1289,7 @@ module jabiru_gmp_tb;
     end
     if (last)
       last_words++;
-    if (rx_state[c] == STREAM_UNCHECKED)
+    if (rx_state[c] == STREAM_UNCHECKED || rx_state[c] == STREAM_RELOCK)
       return;
     if (rx_state[c] == STREAM_GAPS) begin
       egress_chunks(data, keep, c);
@@ -3014,6 +3014,8 @@ module jabiru_gmp_tb;
     realtime client_apply_time;
     realtime egress_resume_time[CHANNELS];
     int      egress_skipped[CHANNELS];
+    int      egress_seen[CHANNELS];
+    bit      egress_alive[CHANNELS][RX_RING];
 
     function automatic string byte_list(logic [255:0] data, int count);
       string text;
@@ -3023,35 +3025,55 @@ module jabiru_gmp_tb;
       return text;
     endfunction
 
-    function automatic bit ring_holds(int c, int start, logic [255:0] data, int length);
-      for (int i = 0; i < length; i++)
-        if (rx_ring[c][(rx_head[c] + start + i) % RX_RING] != data[8 * i +: 8])
-          return 1'b0;
-      return 1'b1;
-    endfunction
-
-    // The first egress word of a channel after srst_n must be a run of the
-    // bytes demapped for that channel since the flush (a line-side tail of at
-    // most 7 bytes may come from before it). From there the scoreboard checks
-    // every byte in order.
-    function automatic void egress_relock(logic [255:0] data, logic [31:0] keep, int c);
+    // Egress words of a channel in relock narrow down where its stream
+    // resumed in the bytes demapped since the flush (a line-side tail of at
+    // most 7 bytes may come from before it). A word in which no start is left
+    // was never demapped in that order. Once one start is left, the in-order
+    // check takes the channel back. A run of stuffed zeros can leave several
+    // starts for a while, so no start is chosen before then.
+    function automatic void egress_follow(logic [255:0] data, logic [31:0] keep, int c);
       int length;
+      int alive;
+      int first;
+
       length = 0;
       while (length < WORD_BYTES && keep[length])
         length++;
-      for (int start = 0; start + length <= rx_count[c]; start++)
-        if (ring_holds(c, start, data, length)) begin
-          repeat (start)
-            void'(rx_pop(c));
-          rx_state[c] = STREAM_CHECKED;
-          egress_resume_time[c] = $realtime;
-          egress_skipped[c] = start;
-          return;
+      if (egress_seen[c] == 0) begin
+        egress_resume_time[c] = $realtime;
+        for (int start = 0; start < RX_RING; start++)
+          egress_alive[c][start] = start < rx_count[c];
+      end
+
+      alive = 0;
+      first = -1;
+      for (int start = 0; start < RX_RING; start++) begin
+        int offset;
+        offset = start + egress_seen[c];
+        if (egress_alive[c][start] && offset + length > rx_count[c])
+          egress_alive[c][start] = 1'b0;
+        for (int i = 0; i < length && egress_alive[c][start]; i++)
+          if (rx_ring[c][(rx_head[c] + offset + i) % RX_RING] != data[8 * i +: 8])
+            egress_alive[c][start] = 1'b0;
+        if (egress_alive[c][start]) begin
+          alive++;
+          if (first < 0)
+            first = start;
         end
-      fail($sformatf("channel %0d: egress word %s... %0.1f ns after srst_n rose (%s the apply) holds bytes never demapped for the channel since the flush",
-                     c, byte_list(data, 8), $realtime - client_release_time,
-                     client_apply_time > client_release_time ? "after" : "before"));
-      rx_state[c] = STREAM_UNCHECKED;
+      end
+      egress_seen[c] += length;
+
+      if (alive == 0) begin
+        fail($sformatf("channel %0d: egress word %s... %0.1f ns after srst_n rose (%s the apply) holds bytes never demapped in that order since the flush",
+                       c, byte_list(data, 8), $realtime - client_release_time,
+                       client_apply_time > client_release_time ? "after" : "before"));
+        rx_state[c] = STREAM_UNCHECKED;
+      end else if (alive == 1) begin
+        repeat (first + egress_seen[c])
+          void'(rx_pop(c));
+        rx_state[c] = STREAM_CHECKED;
+        egress_skipped[c] = first;
+      end
     endfunction
 
     task automatic client_reset_egress(bit [CHANNELS-1:0] channels);
@@ -3070,12 +3092,14 @@ module jabiru_gmp_tb;
       client_apply_time = 0.0;
       client_release_time = 1.0e9;
       egress_watch = 1'b1;
+      // the sink has drawn its ready by then, so this is the next transfer
       fork
         while (egress_watch) begin
-          @(posedge sclk);
+          @(negedge sclk);
           #(0.1);
-          if (cl_out_tvalid && int'(cl_out_tdest) < CHANNELS && rx_state[cl_out_tdest] == STREAM_RELOCK)
-            egress_relock(cl_out_tdata, cl_out_tkeep, int'(cl_out_tdest));
+          if (cl_out_tvalid && cl_out_tready && int'(cl_out_tdest) < CHANNELS &&
+              rx_state[cl_out_tdest] == STREAM_RELOCK)
+            egress_follow(cl_out_tdata, cl_out_tkeep, int'(cl_out_tdest));
         end
       join_none
 
@@ -3096,6 +3120,7 @@ module jabiru_gmp_tb;
         repeat (count_at_fall[c] - TAIL_BYTES - int'(rx_checked[c] - checked_at_fall[c]))
           void'(rx_pop(c));
         rx_state[c] = STREAM_RELOCK;
+        egress_seen[c] = 0;
       end
       #(fall_time + RESET_MIN_NS - $realtime);
       @(posedge sclk);
@@ -3115,7 +3140,8 @@ module jabiru_gmp_tb;
 
       for (int c = 0; c < CHANNELS; c++)
         if (channels[c] && rx_state[c] == STREAM_RELOCK) begin
-          fail($sformatf("channel %0d: no egress word in three periods after srst_n and the apply", c));
+          fail($sformatf("channel %0d: %0d egress bytes in three periods after srst_n and the apply, and no single start in the demapped stream",
+                         c, egress_seen[c]));
           rx_state[c] = STREAM_UNCHECKED;
         end
       skipped_most = 0;
