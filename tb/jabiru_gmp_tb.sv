@@ -3177,9 +3177,12 @@ module jabiru_gmp_tb;
 
       // a JC error count and regular entries for the line reset to clear
       tamper_crc_chan = 3;
-      wait_rx_periods(3);
+      repeat (8)
+        if (tamper_done == 0)
+          wait_tx_periods(1);
       if (tamper_done != 1)
         fail("bench: the JC error for channel 3 could not be placed");
+      wait_rx_periods(2);
       ahb_expect(addr_rx_table_lo(3), 32'h3FC_0000, 32'h1 << 18, "RX JC error count of channel 3 before lrst_n");
       ahb_read(addr_tx_table_lo(0), value);
       if (value[17:0] == 0)
