@@ -228,7 +228,12 @@ Client ingress
      - Per channel: the region can take one more word
 
 Every accepted word carries 32 bytes of one channel. The client sends a word
-for channel c only while ``cl_in_space[c]`` is high. The flag falls in the
+for channel c only while ``cl_in_space[c]`` is high. The flag is high only
+while the line domain's copy of TX_EN[c] is set and the calendar in force
+gives channel c at least one entry, and it stays low for ``CHANNELS`` + 8
+line cycles after the line domain takes a new calendar or rate. A channel
+enabled without an entry therefore takes no client word, and a drain of it
+sets ``DRAINED[c]`` within about three times ``CHANNELS`` line cycles. The flag falls in the
 cycle after the word that fills the region is accepted, so the client sees it
 before it sends the next one. A word for a channel whose flag is low, or whose
 channel is not enabled, is dropped and sets the channel's ``OVERFLOW`` bit.
@@ -268,6 +273,12 @@ Client egress
 The egress region of channel c has the same ``BASE`` and ``SIZE_LOG2`` in the
 128-word egress FIFO. A chunk that finds its channel's egress region full is
 dropped and sets bit c of ``RX_OVERFLOW``.
+
+A channel whose RX_EN is low in the client domain's copy sends no word on
+``cl_out``. The bytes that the line side demaps for it are dropped, so its
+egress region never fills and ``RX_OVERFLOW`` is not set. After an APPLY
+clears RX_EN, at most the five words already read from the region still go
+out.
 
 The egress serves the channels that have a complete 32-byte word in their
 region in round-robin order, one word per ``sclk`` cycle while
@@ -469,16 +480,27 @@ To stop channel c on transmit, software sets ``DRAIN[c]`` and writes APPLY. The 
 
 1. keeps accepting client words until the bytes in the region cover every data
    byte that is already announced (the rest of the current period and the Cm
-   sent for the next one), and then closes ``cl_in_space[c]``;
+   sent for the next one), and then closes ``cl_in_space[c]``. Until the
+   region covers them, each JC entry of the channel carries its regular Cm
+   limited to half the region and at least 1, so that a small region can
+   catch up;
 2. lets words already in flight land, and announces the bytes left over as the
    next Cm (at most P a period);
-3. announces 0 once they are all announced;
+3. announces 0 once every byte in the region is announced and
+   ``cl_in_space[c]`` has been low since the channel's previous visit, at
+   least ``CHANNELS`` line cycles, so that no word can still land. Where a
+   visit finds the bytes covered with none left over while the flag has only
+   just closed, the entry carries a Cm as in step 1 and the flag opens again
+   for those bytes;
 4. sets ``DRAINED[c]`` when the last byte of the channel has left in a word on
    ``ln_tx_data``.
 
 To resume, software clears ``DRAIN[c]`` and writes APPLY. The channel's Cn restarts from
 ``CH_NOMINAL`` and ``cl_in_space[c]`` opens at once, so the client can fill
 the region before the first non-zero Cm applies.
+
+A channel started with ``DRAIN[c]`` already set takes no client word, and
+``DRAINED[c]`` shows it once its first visit has found the region empty.
 
 Software should resume a channel only after ``DRAINED[c]`` is set. A resume
 applied earlier ends the drain the next time the block works out the
@@ -487,7 +509,7 @@ From then on the channel announces regular Cm values, starting from
 ``CH_NOMINAL``. The resume and the write of that Cm can meet in one line
 cycle, and then the write is lost. The JC entry for the next period repeats
 the Cm in force, ``TX_TABLE_LO[c]`` holds the Cm that the drain worked out
-(0 while bytes are still owed), and the regular Cm follows one period later.
+(never 0 while bytes are still owed), and the regular Cm follows one period later.
 No client byte is lost or repeated in either case.
 
 A channel stopped before ``DRAINED`` loses its stream. Its announced data
@@ -548,15 +570,28 @@ Resets alone
        client side holds ``cl_in_tready`` low and ``cl_out_tvalid`` low until
        both domains are out of reset. The line copies of the calendar,
        SLOT_BLOCKS (238) and the channel settings are cleared, so software
-       applies them again. The
+       applies them again. Every table entry reads 0 after power-up and
+       after ``lrst_n`` until the first sweep after the reset writes it,
+       which follows the first ``ln_tx_pstart`` for the TX tables and the
+       first ``ln_rx_pstart`` for the RX tables. The
        applied rate is kept, so the line clock does not change.
    * - ``srst_n``
      - Resets the client side of both FIFOs, the client copies of the channel
        settings and the Cn output, and flushes both FIFOs. The line side maps
        stuff (0x00) for every channel until both domains are out of reset.
+       The client copies then show every channel stopped, so the bytes
+       demapped between the end of ``srst_n`` and the next APPLY are dropped,
+       and ``cl_out`` carries no byte demapped before the flush. Once that
+       APPLY sets RX_EN again, the egress stream of each running channel
+       resumes with the word that the line side is then filling, at an
+       arbitrary byte demapped after the flush, and stays in order.
    * - ``hrst_n``
      - Resets the AHB slave, its registers, status and interrupts only.
-       Traffic goes on unchanged with the settings last applied.
+       Traffic goes on unchanged with the settings last applied. An APPLY
+       that ``hrst_n`` interrupts may be taken by the line domain, the client
+       domain, both or neither, but always with the settings written before
+       the reset, never with cleared ones, so software writes its settings
+       again after the reset and applies them.
 
 The applied rate is cleared to rate A only while ``lrst_n`` and ``hrst_n``
 are both low. No port accepts a transfer while the logic behind it is in

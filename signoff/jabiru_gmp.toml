@@ -150,7 +150,12 @@ reason = "a domain's synchronised reset tells the other domains, through their o
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.ctrl_rate_sel", "u_ahb_regs.ctrl_slot_blocks", "u_ahb_regs.drain", "u_ahb_regs.cal_used", "u_ahb_regs.cal_chan", "u_ahb_regs.ch_tx_en", "u_ahb_regs.ch_rx_en", "u_ahb_regs.ch_base", "u_ahb_regs.ch_size_log2", "u_ahb_regs.ch_nominal"]
-reason = "AHB settings are held while the apply handshake copies them into the line and client registers"
+reason = "AHB settings are held while the apply handshake copies them into the line and client registers, and an AHB reset clears them only 16 ns after it has dropped the apply requests"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tx_count_written", "tx_cmcn_written", "rx_cmcn_written", "rx_count_written"]
+reason = "table written flags change only in a reset of the writer's side or in a sweep, and each reader takes its flag with the macro read, which waits out the sweep as it does for the macro data"
 
 [[crossing]]
 scheme = "qualified"
