@@ -51,7 +51,8 @@
       "+test=tables",
       "+test=backpressure",
       "+test=calendar",
-      "+test=startup"
+      "+test=startup",
+      "+test=port_faults +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -90,65 +90,77 @@ module jabiru_gmp_tb;
   real  phase_s;
   real  phase_h;
 
+  // The clocks stop while clocks_ready is low, each after a low phase, and
+  // start again with their phases, as at time zero
   initial begin
     int period_ps;
     int high_ps;
-    wait (clocks_ready);
-    period_ps = int'(lclk_a_period * 1000.0 + 0.5);
-    high_ps = period_ps / 2;
-    #(phase_a);
     forever begin
-      lclk_a = 1'b1;
-      #(high_ps / 1000.0);
-      lclk_a = 1'b0;
-      #((period_ps - high_ps) / 1000.0);
+      wait (clocks_ready);
+      period_ps = int'(lclk_a_period * 1000.0 + 0.5);
+      high_ps = period_ps / 2;
+      #(phase_a);
+      while (clocks_ready) begin
+        lclk_a = 1'b1;
+        #(high_ps / 1000.0);
+        lclk_a = 1'b0;
+        #((period_ps - high_ps) / 1000.0);
+      end
     end
   end
 
   initial begin
-    wait (clocks_ready);
-    #(phase_b);
     forever begin
-      lclk_b = 1'b1;
-      #(lclk_b_period / 2.0);
-      lclk_b = 1'b0;
-      #(lclk_b_period / 2.0);
+      wait (clocks_ready);
+      #(phase_b);
+      while (clocks_ready) begin
+        lclk_b = 1'b1;
+        #(lclk_b_period / 2.0);
+        lclk_b = 1'b0;
+        #(lclk_b_period / 2.0);
+      end
     end
   end
 
   initial begin
     int period_ps;
     int high_ps;
-    wait (clocks_ready);
-    period_ps = int'(sclk_period * 1000.0 + 0.5);
-    high_ps = period_ps / 2;
-    #(phase_s);
     forever begin
-      sclk = 1'b1;
-      #(high_ps / 1000.0);
-      sclk = 1'b0;
-      #((period_ps - high_ps) / 1000.0);
+      wait (clocks_ready);
+      period_ps = int'(sclk_period * 1000.0 + 0.5);
+      high_ps = period_ps / 2;
+      #(phase_s);
+      while (clocks_ready) begin
+        sclk = 1'b1;
+        #(high_ps / 1000.0);
+        sclk = 1'b0;
+        #((period_ps - high_ps) / 1000.0);
+      end
     end
   end
 
   initial begin
-    wait (clocks_ready);
-    #(phase_h);
     forever begin
-      hclk = 1'b1;
-      #(hclk_period / 2.0);
-      hclk = 1'b0;
-      #(hclk_period / 2.0);
+      wait (clocks_ready);
+      #(phase_h);
+      while (clocks_ready) begin
+        hclk = 1'b1;
+        #(hclk_period / 2.0);
+        hclk = 1'b0;
+        #(hclk_period / 2.0);
+      end
     end
   end
 
   initial begin
-    wait (clocks_ready);
     forever begin
-      tclk = 1'b1;
-      #(tclk_period / 2.0);
-      tclk = 1'b0;
-      #(tclk_period / 2.0);
+      wait (clocks_ready);
+      while (clocks_ready) begin
+        tclk = 1'b1;
+        #(tclk_period / 2.0);
+        tclk = 1'b0;
+        #(tclk_period / 2.0);
+      end
     end
   end
 
@@ -291,15 +303,17 @@ module jabiru_gmp_tb;
   // Errors and the verdict
 
   int    errors = 0;
+  int    errors_before_part = 0;
   int    error_limit = 40;
   string test_name = "workload";
   int    seed = 1;
 
+  // A run of several tests prints up to error_limit errors of each
   function automatic void fail(string message);
     errors++;
-    if (errors <= error_limit)
+    if (errors - errors_before_part <= error_limit)
       $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, message);
-    if (errors == error_limit)
+    if (errors - errors_before_part == error_limit)
       $display("ERROR further errors are counted only");
   endfunction
 
@@ -329,6 +343,16 @@ module jabiru_gmp_tb;
 
   function automatic bit random_percent(int percent);
     return random_range(0, 99) < percent;
+  endfunction
+
+  // The seed sets the generator and then the clock phases
+  function automatic void random_start();
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
+    void'(random_word());
+    phase_a = random_range(0, 940) / 1000.0;
+    phase_b = random_range(0, 1599) / 1000.0;
+    phase_s = random_range(0, 1110) / 1000.0;
+    phase_h = random_range(0, 3999) / 1000.0;
   endfunction
 
   // Settings that software writes, and the copies that the block applies
@@ -1511,6 +1535,150 @@ module jabiru_gmp_tb;
     other_phase = drive_other_phase;
     other_ready = drive_other_ready;
   end
+
+  // Bench state of a fresh run. A run of several tests sets it again
+  // between them, while every reset is asserted and the clocks are stopped.
+  function automatic void bench_state_start();
+    tx_schedule = new();
+    rx_schedule = new();
+    generator_schedule = new();
+
+    // client and scoreboards
+    for (int c = 0; c < CHANNELS; c++) begin
+      client_on[c] = 1'b0;
+      accepted_words[c] = 0;
+      client_stop_index[c] = 64'h7FFF_FFFF_FFFF_FFFF;
+      tx_state[c] = STREAM_CHECKED;
+      rx_state[c] = STREAM_CHECKED;
+      tx_next_index[c] = 0;
+      underflow_ok[c] = 1'b0;
+      underflow_bytes[c] = 0;
+      e2e_on[c] = 1'b0;
+      e2e_index[c] = 0;
+      egress_bytes[c] = 0;
+      tx_checked[c] = 0;
+      rx_checked[c] = 0;
+      e2e_checked[c] = 0;
+      tx_at_resume[c] = 0;
+      e2e_at_resume[c] = 0;
+      drains_done[c] = 0;
+      resumes_done[c] = 0;
+      tx_zero_announcements[c] = 0;
+      jc_captured[c] = 0;
+      cn_moved[c] = 1'b0;
+      cn_raised[c] = 1'b0;
+      rx_clear(c);
+      window_need[c] = 0;
+    end
+    client_idle_percent = 0;
+    client_next = 0;
+    client_valid = 1'b0;
+    client_chan = 0;
+    client_tready_sampled = 1'b0;
+    client_force_pending = 1'b0;
+    client_force_chan = 0;
+    client_force_active = 1'b0;
+    client_force_accepted = 1'b0;
+    client_after_srst = 1'b0;
+    client_full_pending = 1'b0;
+    client_full_chan = 0;
+    for (int s = 0; s < 8; s++)
+      for (int o = 0; o < 32; o++)
+        region_cover[s][o] = 1'b0;
+
+    // settings as written and as applied
+    for (int c = 0; c < CHANNELS; c++) begin
+      app_tx_en[c] = 1'b0;
+      app_rx_en[c] = 1'b0;
+      app_positions[c] = 0;
+      app_size_log2[c] = 2;
+      app_nominal[c] = 0;
+      written_tx_en[c] = 1'b0;
+      written_rx_en[c] = 1'b0;
+      written_base[c] = 0;
+      written_size_log2[c] = 2;
+      written_nominal[c] = 0;
+    end
+    app_rate_b = 1'b0;
+    app_entries = 40;
+    app_slot_blocks = 8;
+    written_rate_b = 1'b0;
+    written_slot_blocks = 238;
+    for (int e = 0; e < MAX_ENTRIES; e++) begin
+      app_cal_used[e] = 1'b0;
+      app_cal_chan[e] = 0;
+      written_cal_used[e] = 1'b0;
+      written_cal_chan[e] = 0;
+    end
+
+    // framer, loopback and receive generator
+    framer_cycle = 0;
+    framer_reset_cycles = 0;
+    framer_in_reset = 1'b0;
+    line_release_edges = 0;
+    tx_start_edge = -100.0;
+    rx_start_edge = -100.0;
+    framer_rate_b = 1'b0;
+    framer_on = 1'b0;
+    framer_stop_at_end = 1'b0;
+    framer_generate = 1'b0;
+    framer_density = 75;
+    framer_period_words = 160;
+    framer_cut_words = 0;
+    framer_extra_words = 0;
+    late_period_ok = 1'b0;
+    tx_periods = 0;
+    rx_periods = 0;
+    srst_zero_window = 1'b0;
+    far_cycles = 0;
+    for (int i = 0; i < FAR_RING; i++) begin
+      far_valid[i] = 1'b0;
+      far_jc_valid[i] = 1'b0;
+    end
+    far_jc_new = 1'b0;
+    tamper_crc_chan = -1;
+    tamper_extra_chan = -1;
+    tamper_drop_chan = -1;
+    tamper_done = 0;
+    rx_jc_last_cycle = -1000;
+    generator_cm.delete();
+    generator_chan = 0;
+    generator_period = 0;
+    generator_pattern = 0;
+    generator_bad_burst = 1'b0;
+    generator_word = 0;
+    generator_index = 0;
+
+    // checks and figures
+    jc_count = 0;
+    jc_bursts = 0;
+    jc_capture_armed = 1'b0;
+    jc_capturing = 1'b0;
+    watch_chan = -1;
+    watch_lead_min = 0;
+    watch_wait_max = 0;
+    latency_max = 0;
+    latency_min = 1000;
+    tx_words = 0;
+    tx_data_bytes = 0;
+    checked_bytes = 0;
+    rx_words = 0;
+    partial_words = 0;
+    last_words = 0;
+    window_on = 1'b0;
+    window_cycles = 0;
+    window_tx_words = 0;
+    window_rx_words = 0;
+    cn_check_on = 1'b1;
+    cn_bursts = 0;
+    sink_ready_percent = 100;
+    sink_stall = 0;
+    ahb_ready_time = -1.0;
+    sweep_start_reads = 0;
+    ahb_wait_max = 0;
+    ahb_wait_limit = TABLE_WAIT_MAX;
+    model_line_reset();
+  endfunction
 
   // Software and the test sequences. A class keeps them out of line, so
   // the simulator compiles each sequence once.
@@ -4147,6 +4315,59 @@ module jabiru_gmp_tb;
                race_chan, jc_captured[race_chan], table_cm[race_chan]);
     endtask
 
+    // Between the tests of one run the framer stops, every reset is
+    // asserted and the clocks stop. The bench state, the generator and the
+    // clock phases then start as at time zero, and the clocks start again on
+    // a whole microsecond, so that the next test meets what it meets in a run
+    // of its own with the same seed.
+    task automatic next_test(string name);
+      if (framer_on)
+        stop_framer();
+      for (int c = 0; c < CHANNELS; c++)
+        client_on[c] = 1'b0;
+      cn_check_on = 1'b0;
+      set_resets(1'b0, 1'b0, 1'b0);
+      repeat (4) @(negedge hclk);
+      clocks_ready = 1'b0;
+      #(2.0 * tclk_period);
+
+      random_start();
+      bench_state_start();
+      for (int c = 0; c < CHANNELS; c++) begin
+        drain_watch[c] = 1'b0;
+        drain_zero[c] = 1'b0;
+        drain_word_reported[c] = 1'b0;
+      end
+      drain_zero_count = 0;
+      egress_watch = 1'b0;
+      errors_before_part = errors;
+      test_name = name;
+      #(1000.0 * $ceil($realtime / 1000.0) - $realtime);
+      clocks_ready = 1'b1;
+    endtask
+
+    // Resets alone, the start cases and the drain cover in one run. The
+    // drain cover leaves its JC monitor running, so it goes last.
+    task automatic test_port_faults();
+      int part_errors[3];
+
+      test_name = "resets_alone";
+      test_resets_alone();
+      part_errors[0] = errors - errors_before_part;
+
+      next_test("tx_start");
+      test_tx_start();
+      part_errors[1] = errors - errors_before_part;
+
+      next_test("drain_cover");
+      test_drain_cover();
+      part_errors[2] = errors - errors_before_part;
+
+      test_name = "port_faults";
+      $display("port_faults: %0d errors in resets_alone, %0d in tx_start, %0d in drain_cover", part_errors[0],
+               part_errors[1], part_errors[2]);
+    endtask
+
   endclass
 
   // Main
@@ -4163,59 +4384,8 @@ module jabiru_gmp_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     if ($value$plusargs("period_ns=%f", period))
       lclk_a_period = period;
-    random_state = random_state ^ (64'(seed) * 64'h2545F4914F6CDD1D);
-    void'(random_word());
-    phase_a = random_range(0, 940) / 1000.0;
-    phase_b = random_range(0, 1599) / 1000.0;
-    phase_s = random_range(0, 1110) / 1000.0;
-    phase_h = random_range(0, 3999) / 1000.0;
-
-    tx_schedule = new();
-    rx_schedule = new();
-    generator_schedule = new();
-    for (int c = 0; c < CHANNELS; c++) begin
-      client_on[c] = 1'b0;
-      accepted_words[c] = 0;
-      client_stop_index[c] = 64'h7FFF_FFFF_FFFF_FFFF;
-      tx_state[c] = STREAM_CHECKED;
-      rx_state[c] = STREAM_CHECKED;
-      tx_next_index[c] = 0;
-      underflow_ok[c] = 1'b0;
-      underflow_bytes[c] = 0;
-      e2e_on[c] = 1'b0;
-      e2e_index[c] = 0;
-      egress_bytes[c] = 0;
-      tx_checked[c] = 0;
-      rx_checked[c] = 0;
-      e2e_checked[c] = 0;
-      tx_at_resume[c] = 0;
-      e2e_at_resume[c] = 0;
-      drains_done[c] = 0;
-      resumes_done[c] = 0;
-      rx_clear(c);
-      window_need[c] = 0;
-      app_tx_en[c] = 1'b0;
-      app_rx_en[c] = 1'b0;
-      app_positions[c] = 0;
-      app_size_log2[c] = 2;
-      app_nominal[c] = 0;
-      written_tx_en[c] = 1'b0;
-      written_rx_en[c] = 1'b0;
-      written_base[c] = 0;
-      written_size_log2[c] = 2;
-      written_nominal[c] = 0;
-    end
-    app_rate_b = 1'b0;
-    for (int e = 0; e < MAX_ENTRIES; e++) begin
-      app_cal_used[e] = 1'b0;
-      app_cal_chan[e] = 0;
-      written_cal_used[e] = 1'b0;
-      written_cal_chan[e] = 0;
-    end
-    for (int s = 0; s < 8; s++)
-      for (int o = 0; o < 32; o++)
-        region_cover[s][o] = 1'b0;
-    model_line_reset();
+    random_start();
+    bench_state_start();
     clocks_ready = 1'b1;
 
     watchdog_us = 400;
@@ -4247,6 +4417,7 @@ module jabiru_gmp_tb;
       "no_calendar": bench.test_no_calendar();
       "drain_start": bench.test_drain_start();
       "tx_start": bench.test_tx_start();
+      "port_faults": bench.test_port_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
