@@ -449,3 +449,94 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
        5,083 s on four threads beside another run.
      - Run r23's global route stage log, read to its last row; the fix
        has had no run
+
+Faults at the ports
+-------------------
+
+These faults break rules of *Jabiru-GMP interface* with legal input. They
+were found by directed runs at the ports after release 1.0, not in a
+review. Each was mended where its cause lay, and ``test=port_faults`` fails
+on every item with the RTL of release 1.0 and passes with the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - A draining channel announced Cm 0 while the region did not yet cover
+       the bytes owed, and a visit read the stream offset and the data
+       positions sent from different cycles, so the JC entries read 0, 14,
+       0 or 66, 0, 4, 0. The far end took the first 0 as the end of the
+       stream, and a rate switch with the receive side a period or more
+       behind lost bytes (55 of 11,904 on one channel).
+     - high
+     - Until the region covers the bytes owed, a draining channel announces
+       its regular Cm limited to half the region and at least 1. Cm 0
+       follows only when nothing is left over and the space flag stayed
+       closed since the previous visit. A visit subtracts its own cycle's
+       block counts ("Drain and resume").
+     - ``test=port_faults`` (``drain_cover``)
+   * - 2
+     - While the scheduler's q still read 0 after a calendar copy, block 1
+       of a word owned by one channel counted a wrap and took a data
+       position at Cm 0: UNDERFLOW, a byte consumed and never sent, and
+       stuff demapped as data on receive.
+     - high
+     - The double-word path is guarded against q = 0 like the single
+       block path.
+     - ``test=port_faults`` (``tx_start``)
+   * - 3
+     - ``hrst_n`` shortly after an APPLY cleared the settings while the line
+       and client domains were still copying them, so every channel
+       stopped.
+     - high
+     - The copied settings are cleared 16 ns after the AHB reset has dropped
+       the apply requests, and no write is taken during the reset.
+     - ``test=port_faults`` (``resets_alone``)
+   * - 4
+     - After ``srst_n`` alone the egress read words with the cleared client
+       BASE and SIZE_LOG2 and sent bytes never demapped for the channel.
+     - high
+     - A channel whose client copy of RX_EN is low is not served, and its
+       read pointer follows the write pointer, so what is demapped for it
+       is dropped until the next APPLY ("Resets alone").
+     - ``test=port_faults`` (``resets_alone``)
+   * - 5
+     - ``lrst_n`` and power-up left the four tables with the macro content,
+       unknown in a four-state run.
+     - medium
+     - Every entry has a written flag, cleared with the writer's side, and a
+       read of an entry not written since reads 0.
+     - ``test=port_faults`` (``resets_alone``)
+   * - 6
+     - A channel enabled without a calendar entry accepted client words it
+       could never send, and its drain never ended.
+     - medium
+     - The space flag needs the line copy of TX_EN and a P in the calendar
+       in force, and waits ``CHANNELS + 8`` cycles after a new calendar or
+       rate until every P is current.
+     - ``test=port_faults`` (``tx_start``)
+   * - 7
+     - A channel started with DRAIN set showed ``DRAINED`` while it still
+       held a client word.
+     - medium
+     - Such a channel takes no word, and its drained status waits for its
+       first visit.
+     - ``test=port_faults`` (``tx_start``)
+   * - 8
+     - The scan shift constraints held ``scan_en`` at 1, so OpenSTA passed
+       no rising edge through the ICG and every register behind a clock
+       gate went untimed in shift (13,949 scan inputs in run r17's count).
+     - high
+     - The shift case is held on the scan flops' SE pins and the clock
+       gates' SE is left free. ``make check-views`` times every handed-over
+       mode and fails on an output or register input without a setup check.
+     - ``tests/cases/shift_gated_flops.tcl`` (old constraints fail, new
+       pass), ``make check-views`` on the bad constraints in
+       ``tests/cases/shift_gated_flops_bad.sdc``; the layout run has not
+       reached sign-off
