@@ -418,8 +418,9 @@ r16, rows 8 to 10 in r16 and r17, rows 11 and 12 in r17 and r18, rows
        of ``flow/cts_post.tcl`` (30 ps plus 0.3 ps per um) leaves out both
        wires.
      - medium
-     - Fix on the branch ``t24-feeds``, judged up to global routing and
-       its ECO, not in the signed-off flow. Each pin is
+     - Fix tried in trial t24 up to global routing and its ECO, not in
+       the signed-off flow. The trial's flow changes did not land in the
+       repository, and its record describes them. Each pin is
        measured after legalisation and its tap chosen again for the
        buffer's real place; where no near tap is early enough, a feed
        buffer beside an earlier tree terminal drives the wire. Trial t24:

@@ -1,6 +1,9 @@
 Register file clock feeds
 =========================
 
+The trial ran on a branch of its own, which did not land in the
+repository. Its changes are described here, and no flow file holds them.
+
 Trial t24 takes up closure finding 16 of *Jabiru-GMP design review*: the
 register file clock pins arrive late, where the tree plan in *Jabiru-GMP
 specification* ("Clock tree") asks for 40 ps ahead of the median register.

@@ -1,6 +1,9 @@
 Trees balanced per domain
 =========================
 
+The trial ran on a branch of its own, which did not land in the
+repository. Its changes are described here, and no flow file holds them.
+
 The tree builder treats everything that ``tclk`` reaches through the test
 clock muxes and the switch as one clock, and its latency balancing for TCLK
 put 45 delay buffers on run r23's line tree to pad it towards the client

@@ -121,14 +121,15 @@ Open:
   with 45 delay buffers towards the client tree; without them r23's tree
   database reads 432 ps of insertion but 124 ps of LCLK skew
   (*Jabiru-GMP specification*, section "Tree plan from the switch"). A
-  fourth attempt built each tree under its own clock (trial t25, branch
-  `t25-domain-trees`, tree stage only): the builder then added 451 delay
+  fourth attempt built each tree under its own clock (trial t25, tree
+  stage only, whose hooks did not land in the repository): the builder then added 451 delay
   buffers and LCLK read 484 ps and 101 ps against 465 and 94 ps for r23
   at the same stage, so it was not taken.
 - Register file clock pins arrive late: in r23 the latest SCLK and HCLK
   pins are register file read clocks. A tree stage that measures them
   after legalisation, chooses their taps again and feeds the late ones
-  from earlier tree terminals (trial t24, branch `t24-feeds`, *Register
+  from earlier tree terminals (trial t24, whose flow changes did not land
+  in the repository, *Register
   file clock feeds*) took the 40 pins from 128 ps late at worst to 22 ps.
   At the tree stage SCLK skew fell from 126 to 69 ps and HCLK from 104 to
   83 ps, LCLK rose from 100 to 118 ps, and the insertion stayed at 497 ps;
@@ -136,9 +137,9 @@ Open:
   after global routing first stopped in the incremental route with the
   router's GRT-0183 on a two-pin net between hold buffers that the ECO's
   legalisation had shifted. With unchanged cells held in place during
-  that legalisation (on the same branch) both incremental routes ended,
+  that legalisation (in the same trial) both incremental routes ended,
   and the first pass of detailed routing left 61,043 violations (r23:
-  61,779). The later passes and sign-off of the branch have not run, and
+  61,779). The later passes and sign-off of the trial have not run, and
   the main line keeps the signed-off flow.
 - A `make signoff` that runs from a clean checkout within six hours: run
   r23's stages took about ten hours on this machine, and the release run
