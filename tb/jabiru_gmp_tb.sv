@@ -2799,6 +2799,40 @@ module jabiru_gmp_tb;
       ahb_expect(ADDR_JC_ERROR, 32'hFFFF_FFFF, 32'h3E800, "JC_ERROR after the bad burst");
       ahb_write(ADDR_JC_ERROR, 32'hFFFF_FFFF);
       ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_JC_ERROR);
+
+      // Channel 3 on the even entries alone, so its stream ends in block 0 of
+      // a word whose block 1 is unused. The short period keeps this cheap.
+      plan_clear(1'b0, 8);
+      for (int e = 0; e < 40; e += 2)
+        plan_entry(e, 3);
+      plan_channel(3, 0, 5);
+      cfg_tx_en[3] = 1'b0;
+      reconfigure(1'b0, none, 1'b0);
+      stop_framer();
+      e2e_on[3] = 1'b0;
+      generator_cm = '{0, 1001, 0};
+      generator_chan = 3;
+      generator_pattern = 11;
+      generator_period = 0;
+      generator_word = 0;
+      generator_schedule.set_calendar(app_entries, app_slot_blocks, app_cal_used, app_cal_chan);
+      framer_period_words = longint'(app_entries) * app_slot_blocks / 2;
+      partial_words = 0;
+      last_words = 0;
+      framer_generate = 1'b1;
+      framer_on = 1'b1;
+      wait_rx_periods(3);
+      wait_line_cycles(300);
+      framer_on = 1'b0;
+      framer_generate = 1'b0;
+
+      // 1001 bytes end with 9 in the final word
+      if (rx_count[3] != 0)
+        fail($sformatf("channel 3 keeps %0d bytes after a received Cm of 0", rx_count[3]));
+      if (partial_words != 1 || last_words != 1)
+        fail($sformatf("channel 3: %0d partial and %0d last words after a Cm of 0, expected one of each",
+                       partial_words, last_words));
+      ahb_expect(ADDR_RX_EMPTY, 32'h1 << 3, 32'h1 << 3, "RX_EMPTY of channel 3");
       final_checks(32'h0);
     endtask
 
