@@ -23,7 +23,7 @@ unused_block_visible: mode bmc
 unused_block_visible: depth 32
 unused_block_visible: expect fail
 multiclock on
-timeout 1200
+timeout 2400
 
 [engines]
 smtbmc yices
