@@ -60,10 +60,13 @@ stopped one routing rules tile of the release run (``openroad exited with
 check read ERROR. A check that can't run fails, so that run gave no
 release outcome and was stopped at 10:05, with every other check that had
 ended passing. ``signoff run --release -j 10`` was started again at
-10:05, alone on the same database. It takes about two hours, so its
-outcome is added here when it ends. With ``clock_tree`` open in
-``signoff/pending``, the release bars, under which nothing may be open,
-are expected to fail on that item.
+10:05, alone on the same database. At 12:00 every check that had ended
+had passed, and routing, ir, clocks, sdc, constrained and exceptions were
+still running. The session ended before the run did, and the machine's
+``build/`` folder was cleared before the next session, so the second run
+left no outcome either. With ``clock_tree`` open in ``signoff/pending``,
+the release bars, under which nothing may be open, would fail on that
+item in any case.
 
 Reproduction of run r23
 -----------------------

@@ -11,22 +11,33 @@ L-shaped outline with 20 register-file macros.
 
 ![Routed jabiru_gmp, 24 channels (run r23, from the final report before the routed ECO, whose threshold swaps change no wire): detailed routing with no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
 
-The design is **signed off**: run r23, `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout (RTL `c62258b`, 24 channels; flow of `dad4385`, whose
-flow, constraints, RTL, scripts and tests are those of this commit), gave
-**SIGNOFF PASS** for `jabiru_gmp` in `rate_a`, `rate_b` and `scan_shift` at
-every corner: 28 checks passed, and frozen, antenna, rebuilt, levels,
-faults and record had nothing to judge (*Clean checkout run and stage
-times*). The project's own checks on the same database passed (scan shift,
-four-state reset run, shift exceptions, clock switch, views), except the
-targets check, whose clock tree skew and insertion miss; that class stands
-in `signoff/pending` (`clock_tree`) after three attempts. So `make
-signoff` ends with a failure, from the targets check alone.
+Release 1.0 (commit `63b589c`, RTL `c62258b`) is **signed off**: run r23,
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout (24 channels,
+flow of `dad4385`), gave **SIGNOFF PASS** for `jabiru_gmp` in `rate_a`,
+`rate_b` and `scan_shift` at every corner: 28 checks passed, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge (*Clean
+checkout run and stage times*). The release run r24 repeated it. The
+project's own checks on the same database passed, except the targets
+check, whose clock tree skew and insertion miss (`clock_tree` in
+`signoff/pending`, four attempts).
 
-The run did not fit one session: its stages took about ten hours on this
-machine (2.0 GHz), detailed routing alone 2 h 56 min, and make carried on
-from its stamps in a second session. A clean `make signoff` within six
-hours is open.
+**The RTL of this commit is not signed off.** Since release 1.0 the RTL has
+been mended for seven faults at the ports (drain, first period, resets,
+egress after a client reset, tables after a line reset, channels without a
+calendar entry, a start with DRAIN set), and the scan shift constraints now
+time the registers behind the clock gates (*Jabiru-GMP design review*,
+"Faults at the ports"). The RTL checks of sign-off pass on it (lock,
+design, bench with the new `test=port_faults`, coverage, mutants), and so
+do the gate-level runs on its synthesized netlist, the four-state run and
+the formal mutant proofs (*Port fault mends and run r25*). Its layout, run
+r25 (`make signoff SIGNOFF_ARGS=--record` from this branch), did not fit
+this session: LAYOUT_STATUS. Its sign-off verdict is open, and the
+figures below are still release 1.0's.
+
+The chain does not fit one session: release 1.0's stages took about ten
+hours on this machine, detailed routing alone 2 h 25 min, and make
+carries on from its stamps only while `build/` survives between sessions.
+A clean `make signoff` within six hours is open.
 
 ## Release 1.0
 
@@ -43,8 +54,12 @@ insertion 469 ps against 350, skew LCLK 88, SCLK 135, HCLK 123 ps against
 80), so `make signoff` ends with a failure, as in r23. Release 1.0 is
 therefore signed off by `signoff` with that one open item. The first
 `signoff run --release` ran beside the sign-off run and lost one routing
-rules tile to the kernel's OOM killer, so it gave no outcome; it was
-started again alone, and its outcome is not in yet (*Release run 1.0*).
+rules tile to the kernel's OOM killer, so it gave no outcome. The second,
+alone, had passed every check that had ended when the session stopped,
+and the machine's `build/` was cleared before the next session, so it
+has no outcome either (*Release run 1.0*). Running it again needs the
+release rebuilt, about ten hours; with `clock_tree` open it would fail,
+since the release bars allow nothing open.
 
 ## Targets and results
 
@@ -146,7 +161,8 @@ Open:
   r24 took 10 h 12 min (detailed routing 2 h 25 min, sign-off 2 h 21 min).
 - The outcome of `signoff run --release` on release 1.0: its first run
   failed by an OOM stop beside the sign-off run, and the second, alone,
-  had not ended at this commit.
+  was cut by the end of its session and its results were lost with
+  `build/`.
 - CI took 2,091 s at the last landing (2,623 s at the one before) against
   its 20-minute aim. On this machine synthesis takes about 10 minutes and
   the floorplan 3 (run r24), the early sign-off run on a placed database 15 min 40 s (its
