@@ -117,13 +117,23 @@ runs with all 24 channels on the RTL and in sign-off's gate-level runs, and
 the hand-off views with their check (built and opened from run r23's
 signed-off database).
 
-RTL freeze is declared at `c62258b`: 24 channels, 140,508 cells after
+RTL freeze was declared at `c62258b`: 24 channels, 140,508 cells after
 synthesis (28,625 flops, run r13), L outline 257.5 um by 259.2 um with the notch 0.403
-of the width by 0.450 of the height, 51.4% utilization of the L (placed, run r13). From here an
-RTL change needs a reason from a report, a review or a failing test.
+of the width by 0.450 of the height, 51.4% utilization of the L (placed, run r13). From there an
+RTL change needs a reason from a report, a review or a failing test. The
+port fault mends are such a change, each with a failing test in
+`test=port_faults` or `test=jc`: 144,343 cells after synthesis and 50.1%
+utilization in global placement (run r25).
 
 Open:
 
+- Sign-off of the mended RTL: run r25 lays it out, and at this commit
+  LAYOUT_STATUS_SHORT. Detailed routing, the routed ECO, `signoff run` and
+  the own checks on its database have not run, so setup, hold, slew,
+  routing, DRC, LVS, IR, power and the gate-level run of the final
+  netlist are open for it. The crossings check on its placed database
+  passed every item but the static listing of `scan_en`, which matched no
+  crossing there (*Port fault mends and run r25*).
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
   `signoff/pending`; r23: insertion 469 ps against 350, skew LCLK 88,
   SCLK 135, HCLK 123 ps against 80). Three attempts with the tree builder
@@ -193,7 +203,7 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail (15 to 18 minutes in run r17, 23 minutes for the longest proof on the slower machine of run r25) |
 | `make check-shift-exceptions` | Every scan input is fed from its own domain, so the shift constraints cut no chain path |
 | `make check-switch` | The line clock switch testbench over 32 seeds on the RTL, and on the switch cut from the routed netlist at SS and FF |
-| `make views`, `make check-views` | Hand-off views of a routed variant in `build/views/`, and a check that opens each one |
+| `make views`, `make check-views` | Hand-off views of a routed variant in `build/views/`, and a check that opens each one and times each mode's constraints on the netlist, failing on an output or register input without a setup check |
 | `scripts/check_clock_tree.tcl` | Skew and insertion per clock domain from the register clock pins |
 | `scripts/clock_tree_stages.tcl` | Line registers grouped by the tree buffers, delay buffers and clock gates on their clock path, the latest paths stage by stage, and optionally the line tree without the tree builder's delay buffers |
 | `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
