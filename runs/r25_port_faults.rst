@@ -81,7 +81,52 @@ Layout
 threads (cores 0 to 9), with the RTL checks and testbench runs on the other
 cores.
 
-STAGE_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (r24 in brackets)
+     - Result
+   * - Synthesis
+     - 10 min 9 s (10 min 17 s)
+     - 144,343 cells
+   * - Floorplan
+     - 2 min 24 s (3 min 1 s)
+     - as before
+   * - Global placement, timing and routability driven
+     - 77 min 17 s (67 min 56 s)
+     - 50.1% utilization, overflow 0.192 at the last timing-driven
+       iteration; the formal proofs and testbench runs shared the machine
+   * - Resize and detailed placement
+     - 6 min 57 s (5 min 10 s)
+     - estimate at SS without repair: ``rate_a`` -40.8 ps (LCLK_A),
+       -9.0 ps (SCLK)
+   * - Tree, with setup and hold repair
+     - 45 min 44 s (46 min 4 s)
+     - before repair setup -88.3 ps and hold -54.9 ps, after it -1.68 ps
+       and +5.43 ps (margin 10 ps); 14,706 hold buffers (r23: 14,610) in
+       163,164 cells; utilization 55.3%, SLVT 10.3%
+   * - Global routing with repair
+     - 82 min 57 s (95 min 35 s)
+     - no overflow (34.1% of the resources used), 1,654,637 um of wire;
+       setup repair from 968 endpoints to -2.94 ps, hold repair of 2,275
+       endpoints with 2,418 buffers to +2.18 ps (r23: 1,812 endpoints,
+       2,036 buffers), 52 min of it
+   * - ECO after global routing
+     - stopped after about 2 min (r24: 19 min 18 s)
+     - GRT-0183 in the first slew and fanout repair, see below
+
+The tree stage's clock figures (``make check-targets`` at stage ``cts``,
+wires estimated from placement) are in the class that ``clock_tree``
+holds open, somewhat worse than run r23's tree stage::
+
+    FAIL insertion_rate_a_LCLK_A 520 ps above 350 ps at u_rx_extract.data_pipe[255]$_SDFF_PP0_/CLK
+    FAIL skew_rate_a_LCLK_A 129 ps over 22164 registers (above 80 ps)
+    FAIL skew_rate_a_SCLK 159 ps over 4904 registers (above 80 ps)
+    FAIL skew_rate_a_HCLK 105 ps over 1728 registers (above 80 ps)
+
+Run r23's tree stage read 465 ps and 94 ps for LCLK (*Trees balanced per
+domain*).
 
 An early sign-off run on the placed database (``--early``) passed lock,
 placement (taps on all 141,530 cells), exceptions, sdc and constrained.
@@ -93,9 +138,32 @@ placed database, since sign-off takes ``scan_en`` as 0 in the rate modes.
 Whether the final database matches it, as run r23's did, is judged by the
 whole run.
 
+ECO after global routing
+------------------------
+
+The ECO (``flow/grt_eco.tcl``) stopped in its first ``repair_design``,
+the slew and fanout repair with the incremental router active::
+
+    ECO at global route, before:
+    worst slack max -2.94
+    worst slack min 2.18
+    [ERROR GRT-0183] Net net42479: heap underflow during 3D maze routing.
+    Error: grt_eco.tcl, 76 GRT-0183
+
+``net42479`` is not in the database before the ECO, so it is a net that
+this repair made, the output of a new slew or fanout buffer. It is the
+router fault that trials of runs r21, t23 and t24 met in the ECO's
+incremental routes, which aborts where no path lies inside the net's
+reroute region. Run r23's ECO
+routed on release 1.0's placement. The cause on this placement (where
+the new buffer was legalised, and what blocks its region) was not read
+in this session, and no fix was tried.
+
 Not run
 -------
 
-Detailed routing, the routed ECO, sign-off and the own checks beside it
-did not fit the session, so the mended RTL has no sign-off verdict and
-the README keeps release 1.0's figures.
+The ECO after global routing, detailed routing, the routed ECO, sign-off
+and the own checks beside it did not run, so the mended RTL has no
+sign-off verdict and the README keeps release 1.0's figures. The stages
+up to global routing are kept in ``build/`` (``5_1_grt.odb``), so a
+change to the ECO restarts from there if ``build/`` survives.

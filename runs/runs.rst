@@ -337,6 +337,21 @@ the flow's figure for the routed cells.
      - 563 (incremental global route of the ECO, allowed)
      - 0 router violations; routing rules, DRC deck and LVS pass
      - 24,104 routed (sign-off cell area)
+   * - r25
+     - mended RTL (port faults) and shift constraints: make signoff from
+       synthesis; global routing with repair reached, no overflow; the ECO
+       after global routing stopped with GRT-0183 on a net that its slew
+       and fanout repair made
+     - 24
+     - 144,343 synthesized; 167,531 nets at the ECO
+     - -40.8 placed; -2.94 after global routing's repair (estimate)
+     - -9.0 placed
+     - n/a
+     - +2.18 ps after global routing's repair (estimate); 14,706 hold
+       buffers at the tree stage, 2,418 at global routing
+     - 0 (global routing)
+     - not routed
+     - n/a
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -353,5 +368,5 @@ r18 in *ECO rework on run r17's database*, r19 and r20 in *ECO ahead of
 detailed routing*, r21 and r22 in *Fanout split and slew margin ahead
 of detailed routing*, r23 with trial t23 in *Clean checkout run and
 stage times*, trial t24 (the tree stage and global routing) in *Register
-file clock feeds*, the release run r24 in *Release run 1.0*, and trial
-t25 in *Trees balanced per domain*.
+file clock feeds*, the release run r24 in *Release run 1.0*, trial t25 in *Trees
+balanced per domain*, and r25 in *Port fault mends and run r25*.

@@ -30,9 +30,11 @@ time the registers behind the clock gates (*Jabiru-GMP design review*,
 design, bench with the new `test=port_faults`, coverage, mutants), and so
 do the gate-level runs on its synthesized netlist, the four-state run and
 the formal mutant proofs (*Port fault mends and run r25*). Its layout, run
-r25 (`make signoff SIGNOFF_ARGS=--record` from this branch), did not fit
-this session: LAYOUT_STATUS. Its sign-off verdict is open, and the
-figures below are still release 1.0's.
+r25 (`make signoff SIGNOFF_ARGS=--record` on this commit's RTL), ran
+through global routing with no overflow (setup -2.94 ps and hold +2.18 ps
+in the estimate), and its ECO after global routing stopped with the
+router's GRT-0183 on a net that its slew and fanout repair made. Its sign-off verdict is
+open, and the figures below are still release 1.0's.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -63,8 +65,11 @@ since the release bars allow nothing open.
 
 ## Targets and results
 
-Figures name the run that made them (see *Jabiru-GMP runs*). Sign-off
-figures come from the whole `signoff run` of run r23 on the database after
+These are release 1.0's figures, since the mended RTL of this commit has
+no whole sign-off run yet; its figures up to global routing are in *Port
+fault mends and run r25*. Figures name the run that made them (see
+*Jabiru-GMP runs*). Sign-off figures come from the whole `signoff run` of
+run r23 on the database after
 its routed ECO (flow variant `base_eco`, RTL `c62258b`, flow of `dad4385`),
 with parasitics extracted from the routed layout, and the own checks ran
 on the same database, unless a row names another run. The register files
@@ -121,14 +126,16 @@ RTL freeze was declared at `c62258b`: 24 channels, 140,508 cells after
 synthesis (28,625 flops, run r13), L outline 257.5 um by 259.2 um with the notch 0.403
 of the width by 0.450 of the height, 51.4% utilization of the L (placed, run r13). From there an
 RTL change needs a reason from a report, a review or a failing test. The
-port fault mends are such a change, each with a failing test in
-`test=port_faults` or `test=jc`: 144,343 cells after synthesis and 50.1%
+port fault mends are such a change, each with a test in
+`test=port_faults` that fails without it: 144,343 cells after synthesis and 50.1%
 utilization in global placement (run r25).
 
 Open:
 
 - Sign-off of the mended RTL: run r25 lays it out, and at this commit
-  LAYOUT_STATUS_SHORT. Detailed routing, the routed ECO, `signoff run` and
+  it has run through global routing, and the ECO after global routing
+  stopped in its slew and fanout repair with GRT-0183 on a new buffer's
+  net, whose cause was not read. Detailed routing, the routed ECO, `signoff run` and
   the own checks on its database have not run, so setup, hold, slew,
   routing, DRC, LVS, IR, power and the gate-level run of the final
   netlist are open for it. The crossings check on its placed database
