@@ -62,10 +62,15 @@ It drops channel 3's final-word record when the stream ends through block
 0 of a word, and every calendar of the bench put channel 3 on odd entries
 only. ``test=jc`` now ends a stream of channel 3 on the even entries, and
 the run again gave 95.0% with survivors 9 and 109, which ``make
-check-formal`` proves to change no output. That check passed with all six
-tasks, after its time-out went from 20 to 40 minutes: the proof of
-mutant 109 took 1,423 s beside the flow (1,397 s alone), where it had
-taken 15 to 18 minutes on run r17's faster machine.
+check-formal`` proves to change no output. Its first run timed out on the
+proof of mutant 109 at the 20-minute bound. That proof took 1,397 s alone,
+where it had taken 15 to 18 minutes on run r17's faster machine, so the
+bound is now 40 minutes. In the run with the new bound all six tasks ended
+as required (both survivors proved by k-induction, the unused block
+proved, and the three visible mutants failing), but sby did not exit
+after its last task, with two solver processes left as zombies, so the
+make target gave no exit status and was stopped after 02:00. That hang
+is open.
 
 ``signoff run --only gatesim`` on the synthesized netlist passed all 12
 runs and failed the final netlist's item, which needs the routed

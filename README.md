@@ -28,8 +28,9 @@ calendar entry, a start with DRAIN set), and the scan shift constraints now
 time the registers behind the clock gates (*Jabiru-GMP design review*,
 "Faults at the ports"). The RTL checks of sign-off pass on it (lock,
 design, bench with the new `test=port_faults`, coverage, mutants), and so
-do the gate-level runs on its synthesized netlist, the four-state run and
-the formal mutant proofs (*Port fault mends and run r25*). Its layout, run
+do the gate-level runs on its synthesized netlist and the four-state run.
+Every task of the formal mutant proofs ended as required, though sby
+itself hung after the last one (*Port fault mends and run r25*). Its layout, run
 r25 (`make signoff SIGNOFF_ARGS=--record` on this commit's RTL), ran
 through global routing with no overflow (setup -2.94 ps and hold +2.18 ps
 in the estimate), and its ECO after global routing stopped with the
