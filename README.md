@@ -142,6 +142,9 @@ Open:
   netlist are open for it. The crossings check on its placed database
   passed every item but the static listing of `scan_en`, which matched no
   crossing there (*Port fault mends and run r25*).
+- `make check-formal` on the mended RTL: all six tasks ended as required,
+  but sby did not exit after the last one, so the target gave no exit
+  status (run r25's record).
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
   `signoff/pending`; r23: insertion 469 ps against 350, skew LCLK 88,
   SCLK 135, HCLK 123 ps against 80). Three attempts with the tree builder
