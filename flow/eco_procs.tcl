@@ -112,3 +112,120 @@ proc clock_slew_copies {block limit buffer_cell} {
   puts "ECO: $count clock slew buffers for $pins_moved register clock pins over $limit ps"
   return $nets
 }
+
+# Nets of many loads, split in two halves
+# Each signal net of more than `limit` loads is cut in two along the longer
+# side of its loads' box, at the median. The half whose centre lies further
+# from the driver gets a buffer of the driver's own cell (a buffer of
+# `buffer_cell` where the driver is not a buffer) at that centre, and the
+# driver keeps the near half and the new buffer. Returns the count of nets
+# split.
+proc fanout_halves {block limit buffer_cell} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] <= $limit + 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set driver_box [[$driver getInst] getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+    set far ""
+    set far_distance -1
+    foreach part $parts {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far $part
+        set far_distance $distance
+        set far_x $x
+        set far_y $y
+      }
+    }
+    set driver_master [[$driver getInst] getMaster]
+    set cell $buffer_cell
+    if {[string match BUF* [$driver_master getName]]} {
+      set cell [$driver_master getName]
+    }
+    set far_iterms [dict create]
+    foreach load $far {
+      dict set far_iterms [lindex $load 0] 1
+    }
+    set name [$net getName]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      if {[dict exists $far_iterms [sta::sta_to_db_pin $pin]]} {
+        lappend pins $pin
+      }
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+      -location [list [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]] \
+      -buffer_name fanout_half_$count -net_name fanout_half_net_$count
+    puts "ECO: fanout $name ([llength $loads] loads) split, [llength $far] loads on fanout_half_$count ($cell) at ([format %.1f [expr {$far_x / $dbu}]], [format %.1f [expr {$far_y / $dbu}]])"
+    incr count
+  }
+  puts "ECO: $count nets of more than $limit loads split in two"
+  return $count
+}
+
+# Legalisation that moves only what the ECO changed
+# The closing detailed_placement of an ECO session shifts unchanged
+# neighbours to make room for new and resized cells, and the incremental
+# route then routes every net of a shifted cell again. On run r25 that
+# route had 2,235 and 2,314 nets to route in two trials and stopped with
+# GRT-0183 on two-pin nets between hold buffers and input buffers that the
+# ECO had not touched, in the cells beside the receive framer pins, which
+# fill 92% of the area there. The router's 3D maze search only expands
+# through edges with spare capacity, and that area has none to spare. So
+# cells that are in the snapshot with their master's footprint and
+# location are held FIRM during the legalisation and set back to PLACED
+# after it. Run r25's sessions then routed 469 and 484 nets and ended.
+proc legalise_changed {block before} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] old_master old_location
+    if {$old_location eq [$inst getLocation] && [footprint $old_master] eq [footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "ECO: [llength $held] unchanged cells held during legalisation"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}

@@ -68,16 +68,29 @@ set before [eco_snapshot $block]
 # route of its 1,183 changed nets stopped with GRT-0183 ("heap underflow
 # during 3D maze routing", a fault of this router version in incremental
 # routing, which aborts where no path is found inside the net's reroute
-# region), as it did in two trials that routed the fanout repair in a
-# round of its own and stopped in the round after the clock slew copies.
-# More than 100 loads takes 6 nets, the 101-load net among them (54 buffers
-# on 30 nets with the slew repair), and its trial routed.
-set_max_fanout 100 [current_design]
+# region).
+# Up to run r24 the split was repair_design's own fanout repair
+# (set_max_fanout 100). That repair hangs 100 loads on one new BUFx2 and
+# leaves the rest on the driver. On run r25's global route, 11 nets had
+# 101 to 127 loads, and the incremental route stopped with GRT-0183 on
+# the net of the BUFx2 that took 100 of net19690's 106 loads, in a box of
+# 12 by 15 um, before the pass had reported any repair. Each
+# net is now cut in two halves at the median of its loads along the
+# longer side, and the far half gets a buffer of the driver's own cell
+# (flow/eco_procs.tcl, fanout_halves), so no net keeps more than 64 loads
+# and no weak buffer drives a large net.
+# insert_buffer places each new buffer through the detailed placer's grid,
+# which stops with a floating point exception (signal 8 in
+# dpl::Opendp::pointOffMacro) until a legalisation in the session has made
+# that grid; the legalisation moves nothing on the stage's legal database.
+detailed_placement
+fanout_halves $block 100 BUFx6f_ASAP7_75t_L
 repair_design -slew_margin 20 -cap_margin 20
 
-# A second pass for the new fanout buffers, whose own nets the first pass
-# does not repair. On run r21 two of them were left as BUFx2 with 100 loads
-# each, at 400 ps in this estimate and 341.7 ps routed.
+# A second pass for the buffers that the first pass adds, whose own nets
+# it does not repair. On run r21 two fanout buffers of repair_design were
+# left as BUFx2 with 100 loads each, at 400 ps in this estimate and
+# 341.7 ps routed.
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup
@@ -107,8 +120,7 @@ repair_timing -hold -hold_margin 10 -verbose
 # latency by little, which the hold margin and the routed ECO take.
 set clock_slew_limit 48.0
 clock_slew_copies $block $clock_slew_limit BUFx8_ASAP7_75t_SL
-detailed_placement
-check_placement
+legalise_changed $block $before
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_eco.rpt
 
 # The timing after the ECO, where the estimator allows it (see above)

@@ -67,8 +67,7 @@ set before [eco_snapshot $block]
 # global to detailed routing.
 repair_timing -hold -hold_margin 10 -verbose
 
-detailed_placement
-check_placement
+legalise_changed $block $before
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_eco_shift.rpt
 
 estimate_parasitics -global_routing

@@ -118,8 +118,10 @@ cores.
        endpoints with 2,418 buffers to +2.18 ps (r23: 1,812 endpoints,
        2,036 buffers), 52 min of it
    * - ECO after global routing
-     - stopped after about 2 min (r24: 19 min 18 s)
-     - GRT-0183 in the first slew and fanout repair, see below
+     - stopped after about 2 min (r24: 19 min 18 s); the flow of this
+       commit took 19 min and 3 min for the shift session
+     - GRT-0183 in the first slew and fanout repair; routed with the
+       fanout split in halves and unchanged cells held, see below
 
 The tree stage's clock figures (``make check-targets`` at stage ``cts``,
 wires estimated from placement) are in the class that ``clock_tree``
@@ -146,8 +148,9 @@ whole run.
 ECO after global routing
 ------------------------
 
-The ECO (``flow/grt_eco.tcl``) stopped in its first ``repair_design``,
-the slew and fanout repair with the incremental router active::
+The first ECO (``flow/grt_eco.tcl`` of release 1.0) stopped in its first
+``repair_design``, the slew and fanout repair with the incremental router
+active::
 
     ECO at global route, before:
     worst slack max -2.94
@@ -155,14 +158,58 @@ the slew and fanout repair with the incremental router active::
     [ERROR GRT-0183] Net net42479: heap underflow during 3D maze routing.
     Error: grt_eco.tcl, 76 GRT-0183
 
-``net42479`` is not in the database before the ECO, so it is a net that
-this repair made, the output of a new slew or fanout buffer. It is the
-router fault that trials of runs r21, t23 and t24 met in the ECO's
-incremental routes, which aborts where no path lies inside the net's
-reroute region. Run r23's ECO
-routed on release 1.0's placement. The cause on this placement (where
-the new buffer was legalised, and what blocks its region) was not read
-in this session, and no fix was tried.
+A probe that ran the same session up to the error found ``net42479`` to
+be the output of ``fanout42480``, a BUFx2 that the fanout repair had hung
+on 100 of the 106 loads of ``net19690``, in a box of 12 by 15 um at x =
+141 to 153 um, y = 240 to 256 um. The global route held 11 nets of 101 to
+127 loads (r23: 6). The router's 3D maze search expands only through
+edges with spare capacity inside a net's region and stops the session
+where there is none. The cells of that box sit beside the receive framer
+pins on the notch edge, and 651 cells fill 92% of an 11 by 9 um window
+there (304 hold buffers of the inputs and 128 flops).
+
+Trials on copies of the stage's database, ten threads each, as variants
+of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - tC
+     - no fanout split
+     - the repairs ran (26 slew violations, 43 buffers on 24 nets), then
+       the closing incremental route of 2,235 nets stopped with GRT-0183
+       on ``net1709``, an input buffer to a hold buffer at x = 147 um,
+       y = 250 um, which the ECO had not touched but its legalisation
+       had shifted
+   * - tA
+     - each net of more than 100 loads cut in two halves, the far half
+       on a buffer of the driver's own cell (``fanout_halves``)
+     - 11 nets split, the repairs ran; the legalisation shifted cells by
+       1,531.5 um in all, and the incremental route of 2,314 nets stopped
+       with GRT-0183 on ``net26100``, between two hold buffers at x =
+       146 um, y = 250 um
+   * - tB
+     - as tA, with unchanged cells held in place during the legalisation
+       (``legalise_changed``)
+     - routed: 469 nets routed again, 297 cells new, resized or moved and
+       142 threshold swaps; estimate after it setup +7.38 ps, hold
+       -14.01 ps
+   * - tF
+     - scan shift session on tB's database, also holding unchanged cells
+     - routed: 484 nets routed again; shift hold from -14.01 ps to
+       +9.48 ps with 344 cells new or moved
+
+tB and tF are the flow of this commit, and their databases were copied
+into the run's variant as ``5_1_grt_eco1.odb`` and ``5_1_grt.odb``, with
+their logs, instead of being made a second time by make. Make then
+carried on from detailed routing. Two more trials were stopped once tB
+had routed: one that kept a tenth of each layer's capacity back for the
+incremental route, and one with a hold repair after the clock slew
+copies. The merged session made 87 clock slew copies for 573 register
+clock pins over 48 ps (r23: 42 copies for 224 pins).
 
 Not run
 -------
