@@ -43,6 +43,8 @@ check-switch:
 
 # Equivalence proofs of the two surviving mutants. The *_visible tasks place a
 # mutant that does change the outputs, and each of them must fail.
+FORMAL_WORK  ?= build/checks/formal
+FORMAL_TASKS ?=
+
 check-formal:
-	@mkdir -p build/checks/formal
-	cd tests/formal && sby -f -j 2 --prefix ../../build/checks/formal/mutants mutants.sby
+	FORMAL_WORK=$(FORMAL_WORK) scripts/formal_mutants.sh $(FORMAL_TASKS)
