@@ -65,12 +65,19 @@ the run again gave 95.0% with survivors 9 and 109, which ``make
 check-formal`` proves to change no output. Its first run timed out on the
 proof of mutant 109 at the 20-minute bound. That proof took 1,397 s alone,
 where it had taken 15 to 18 minutes on run r17's faster machine, so the
-bound is now 40 minutes. In the run with the new bound all six tasks ended
-as required (both survivors proved by k-induction, the unused block
-proved, and the three visible mutants failing), but sby did not exit
-after its last task, with two solver processes left as zombies, so the
-make target gave no exit status and was stopped after 02:00. That hang
-is open.
+bound is now 40 minutes. That first run also never ended: sby 0.68 runs
+all tasks of one call under one job pool, and when a time-out kills
+running solvers it neither reaps them nor returns their job slots, so a
+task still waiting for a slot waits forever (two zombie solvers, stopped
+by hand at 02:00). The run with the new bound ended every task as
+required (both survivors proved by k-induction, the unused block proved,
+and the three visible mutants failing), and its log ends with the last
+task's result, but its exit status was not recorded. The target now runs
+each task in its own sby call under an outer time bound
+(``scripts/formal_mutants.sh``) and passes only when every task gives its
+required result. On this RTL it passed 6 of 6 with exit status 0 in
+22 min 48 s (``accum_gate`` 978 s, ``publish`` 1,344 s), and it fails on a
+task name that ``mutants.sby`` does not have.
 
 ``signoff run --only gatesim`` on the synthesized netlist passed all 12
 runs and failed the final netlist's item, which needs the routed

@@ -29,13 +29,15 @@ time the registers behind the clock gates (*Jabiru-GMP design review*,
 "Faults at the ports"). The RTL checks of sign-off pass on it (lock,
 design, bench with the new `test=port_faults`, coverage, mutants), and so
 do the gate-level runs on its synthesized netlist and the four-state run.
-Every task of the formal mutant proofs ended as required, though sby
-itself hung after the last one (*Port fault mends and run r25*). Its layout, run
-r25 (`make signoff SIGNOFF_ARGS=--record` on this commit's RTL), ran
-through global routing with no overflow (setup -2.94 ps and hold +2.18 ps
-in the estimate), and its ECO after global routing stopped with the
-router's GRT-0183 on a net that its slew and fanout repair made. Its sign-off verdict is
-open, and the figures below are still release 1.0's.
+`make check-formal` passes on it (6 of 6 tasks). Its layout, run r25
+(`make signoff SIGNOFF_ARGS=--record` on this RTL), ran through global
+routing with no overflow (setup -2.94 ps and hold +2.18 ps in the
+estimate). Its ECO after global routing first stopped with the router's
+GRT-0183 beside the receive framer pins, and routed once the fanout split
+cut nets in halves and the legalisation held unchanged cells (setup
++7.38 ps, shift hold +9.48 ps in the estimate). Detailed routing runs from
+there. The sign-off verdict of the mended RTL is open, and the figures
+below are still release 1.0's.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -133,18 +135,14 @@ utilization in global placement (run r25).
 
 Open:
 
-- Sign-off of the mended RTL: run r25 lays it out, and at this commit
-  it has run through global routing, and the ECO after global routing
-  stopped in its slew and fanout repair with GRT-0183 on a new buffer's
-  net, whose cause was not read. Detailed routing, the routed ECO, `signoff run` and
-  the own checks on its database have not run, so setup, hold, slew,
-  routing, DRC, LVS, IR, power and the gate-level run of the final
-  netlist are open for it. The crossings check on its placed database
-  passed every item but the static listing of `scan_en`, which matched no
-  crossing there (*Port fault mends and run r25*).
-- `make check-formal` on the mended RTL: all six tasks ended as required,
-  but sby did not exit after the last one, so the target gave no exit
-  status (run r25's record).
+- Sign-off of the mended RTL: run r25 lays it out, and at this commit it
+  has run through the ECO after global routing. Detailed routing, the
+  routed ECO, `signoff run` and the own checks on its database have not
+  ended, so setup, hold, slew, routing, DRC, LVS, IR, power and the
+  gate-level run of the final netlist are open for it. The crossings check
+  on its placed database passed every item but the static listing of
+  `scan_en`, which matched no crossing there (*Port fault mends and run
+  r25*).
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
   `signoff/pending`; r23: insertion 469 ps against 350, skew LCLK 88,
   SCLK 135, HCLK 123 ps against 80). Three attempts with the tree builder
@@ -211,7 +209,7 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks, a CI variant placed without timing-driven or routability-driven global placement, the early sign-off run on it, and the floorplan check. `.ci/run` calls it and runs the RTL checks beside the flow where 15 cores are available. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make grt_eco`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make grt_eco` is the timing ECO after global routing (slew, setup to 10 ps, hold to 10 ps, clock slew leaf copies, then hold in scan shift), ahead of the flow's one detailed route. `make eco` repairs what routing moved on the routed database by threshold swaps only, in the merged constraints, then in scan shift, then in each rate's own constraints, as the variant `FLOW_VARIANT_eco` (`ECO_VARIANT` names another); it routes nothing and fails if a routed net lost its wires |
 | `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure (clock skew per domain in every mode, insertion, utilization, SLVT share, IR share, hold buffer count) |
-| `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail (15 to 18 minutes in run r17, 23 minutes for the longest proof on the slower machine of run r25) |
+| `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail, each task in its own sby call; passes only when every task gives its required result (22 min 48 s on the RTL of run r25) |
 | `make check-shift-exceptions` | Every scan input is fed from its own domain, so the shift constraints cut no chain path |
 | `make check-switch` | The line clock switch testbench over 32 seeds on the RTL, and on the switch cut from the routed netlist at SS and FF |
 | `make views`, `make check-views` | Hand-off views of a routed variant in `build/views/`, and a check that opens each one and times each mode's constraints on the netlist, failing on an output or register input without a setup check |
