@@ -207,7 +207,7 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks, a CI variant placed without timing-driven or routability-driven global placement, the early sign-off run on it, and the floorplan check. `.ci/run` calls it and runs the RTL checks beside the flow where 15 cores are available. |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make grt_eco`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make grt_eco` is the timing ECO after global routing (slew, setup to 10 ps, hold to 10 ps, clock slew leaf copies, then hold in scan shift), ahead of the flow's one detailed route. `make eco` repairs what routing moved on the routed database by threshold swaps only, in the merged constraints, then in scan shift, then in each rate's own constraints, as the variant `FLOW_VARIANT_eco` (`ECO_VARIANT` names another); it routes nothing and fails if a routed net lost its wires |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make grt_eco`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make grt_eco` is the timing ECO after global routing (nets of more than 100 loads split in halves, slew, setup to 10 ps, hold to 10 ps, clock slew leaf copies, then hold in scan shift, with unchanged cells held in place), ahead of the flow's one detailed route. `make eco` repairs what routing moved on the routed database by threshold swaps only, in the merged constraints, then in scan shift, then in each rate's own constraints, as the variant `FLOW_VARIANT_eco` (`ECO_VARIANT` names another); it routes nothing and fails if a routed net lost its wires |
 | `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure (clock skew per domain in every mode, insertion, utilization, SLVT share, IR share, hold buffer count) |
 | `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail, each task in its own sby call; passes only when every task gives its required result (22 min 48 s on the RTL of run r25) |
 | `make check-shift-exceptions` | Every scan input is fed from its own domain, so the shift constraints cut no chain path |
