@@ -207,7 +207,8 @@ of their own:
    * - tF
      - scan shift session on tB's database, also holding unchanged cells
      - routed: 484 nets routed again; shift hold from -14.01 ps to
-       +9.48 ps with 344 cells new or moved
+       +9.48 ps with 344 cells new or moved; on its database the merged
+       constraints read setup +7.38 ps and hold +8.32 ps in the estimate
 
 tB and tF are the flow of this commit, and their databases were copied
 into the run's variant as ``5_1_grt_eco1.odb`` and ``5_1_grt.odb``, with
