@@ -47,7 +47,9 @@ A clean `make signoff` within six hours is open.
 ## Release 1.0
 
 Release 1.0 is commit `63b589c`, whose flow, constraints, RTL, scripts and
-tests are those that run r23 signed off. Its release run r24, `make
+tests are those that run r23 signed off. Its ECO scripts, whose fanout repair
+and legalisation the mended RTL's layout no longer uses, run at that
+commit. Its release run r24, `make
 signoff SIGNOFF_ARGS=--record` in a fresh clone of that commit with an
 empty `build/`, ran in two parts from the stamps and gave SIGNOFF PASS in
 `rate_a`, `rate_b` and `scan_shift` at every corner. Every database it
