@@ -129,6 +129,10 @@ cores.
        commit took 19 min and 3 min for the shift session
      - GRT-0183 in the first slew and fanout repair; routed with the
        fanout split in halves and unchanged cells held, see below
+   * - Detailed routing
+     - 2 h 23 min 30 s (r23: 2 h 56 min 26 s), peak 45.3 GB
+     - violations after each pass 65,399, 1,288, 59, 30, 30, 11, 9, 8, 8
+       and 0 (r23: 61,779, 1,299, 118, then 0 after pass 9)
 
 The tree stage's clock figures (``make check-targets`` at stage ``cts``,
 wires estimated from placement) are in the class that ``clock_tree``
