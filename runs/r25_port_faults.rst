@@ -133,6 +133,22 @@ cores.
      - 2 h 23 min 30 s (r23: 2 h 56 min 26 s), peak 45.3 GB
      - violations after each pass 65,399, 1,288, 59, 30, 30, 11, 9, 8, 8
        and 0 (r23: 61,779, 1,299, 118, then 0 after pass 9)
+   * - Fill and final report
+     - 15 min (``6_report`` 14 min 18 s)
+     -
+   * - Routed ECO, merged constraints
+     - 10 min
+     - setup from -40.23 ps (31 endpoints under 2 ps, TNS -482.7 ps) to
+       +2.05 ps with 25 swaps; hold from -0.59 ps to +1.37 ps with 1 swap;
+       all 165,540 routed nets keep their wires
+   * - Routed ECO, scan shift
+     - 2 min
+     - nothing to repair (hold +1.37 ps)
+   * - Routed ECO, ``rate_a`` and ``rate_b``
+     - 8 min
+     - 27 loads over 95% of their slew limit, 2 drivers swapped, one
+       (``place18809``, BUFx10 in SLVT) with no faster variant; hold
+       +1.09 ps after 1 swap
 
 The tree stage's clock figures (``make check-targets`` at stage ``cts``,
 wires estimated from placement) are in the class that ``clock_tree``
