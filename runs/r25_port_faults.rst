@@ -4,7 +4,7 @@ Port fault mends and run r25
 Seven faults at the ports and one fault of the scan shift constraints were
 mended after release 1.0 (*Jabiru-GMP design review*, "Faults at the
 ports"). This record gives what the mended RTL cost and what its checks
-showed, and how far its layout, run r25, came in its first session.
+showed, and how its layout, run r25, went over two sessions.
 
 What changed
 ------------
@@ -239,11 +239,45 @@ incremental route, and one with a hold repair after the clock slew
 copies. The merged session made 87 clock slew copies for 573 register
 clock pins over 48 ps (r23: 42 copies for 224 pins).
 
+Sign-off
+--------
+
+``signoff run`` on the routed ECO's database (variant ``base_eco``)
+started at 07:24 UTC on ten threads, with the own checks on the other five
+cores. By 08:20 it had passed lock, size, structure, design, placement,
+bench, equiv, coverage, lvs, gatesim (24 of 24, the final netlist's runs
+included), grid, rtl, mutants, drc, macros, parasitics, slack (63 of 63),
+corners and power, and failed two checks::
+
+    FAIL  crossings    20 of 21 items passed
+            fail static/test_mode: scan_en: matches no crossing that an earlier entry has not taken
+    FAIL  electrical   16 of 19 items passed
+            fail slew/rate_a/FF: 14 pins over; worst _252595_/A 0.327 ns (at most 0.32), _252599_/A 0.3269 ns (at most 0.32)
+
+So the mended RTL is not signed off by this run. The 14 slew misses are
+loads of ``net18808``, 85 loads in a box of 18 by 23 um driven by
+``place18809`` (BUFx10 in SLVT), which sits at the box's corner at x =
+75.0 um, y = 5.1 um, while the two worst loads lie at x = 92 um, y = 27 um.
+The ECO after global routing splits only nets of more than 100 loads, and
+the routed ECO found the driver over 95% of the limit with no faster
+variant. The cure is a split of that net, the far half on a copy of the
+driver, as a scripted ECO on the routed database with an incremental
+detailed route, or a split by distance at global routing; neither has run.
+The crossings miss is the one that the probe on the placed database
+showed: sign-off takes ``scan_en`` as 0 in the rate modes, and on this
+database it reaches no crossing that the static entry could take. Why
+run r23's database matched it was not read.
+
+The own checks beside sign-off passed: ``make check-scan`` (16 chains
+flush, 26,951 scan flops, 18 of 18), ``make check-xprop`` (12 of 12), the
+shift exceptions and ``make check-switch`` (32 seeds on the RTL and at SS
+and FF routed, shortest phase 451.1 ps against 423.4 ps). The views, the
+remaining sign-off checks and the targets check had not ended when this
+record was written.
+
 Not run
 -------
 
-The ECO after global routing, detailed routing, the routed ECO, sign-off
-and the own checks beside it did not run, so the mended RTL has no
-sign-off verdict and the README keeps release 1.0's figures. The stages
-up to global routing are kept in ``build/`` (``5_1_grt.odb``), so a
-change to the ECO restarts from there if ``build/`` survives.
+The split of ``net18808`` and a second sign-off run have not run. The
+stages up to the routed ECO are kept in ``build/``, so a routed ECO
+stage can start from ``base_eco`` if ``build/`` survives.

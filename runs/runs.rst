@@ -339,18 +339,18 @@ the flow's figure for the routed cells.
      - 24,104 routed (sign-off cell area)
    * - r25
      - mended RTL (port faults) and shift constraints: make signoff from
-       synthesis; global routing with repair reached, no overflow; the ECO
-       after global routing stopped with GRT-0183 on a net that its slew
-       and fanout repair made
+       synthesis; the ECO after global routing routed once large nets
+       were split in halves and unchanged cells held; sign-off fails
+       electrical (14 slew misses on one net) and crossings (``scan_en``)
      - 24
-     - 144,343 synthesized; 167,531 nets at the ECO
-     - -40.8 placed; -2.94 after global routing's repair (estimate)
-     - -9.0 placed
+     - 144,343 synthesized; 165,540 routed nets
+     - +2.05 after the routed ECO (from -40.23); slack passes at sign-off
+     - +51.6 after the routed ECO
      - n/a
-     - +2.18 ps after global routing's repair (estimate); 14,706 hold
-       buffers at the tree stage, 2,418 at global routing
+     - +1.09 ps after the routed ECO; 14,706 hold buffers at the tree
+       stage, 2,418 at global routing; router peak 45.3 GB, 2 h 24 min
      - 0 (global routing)
-     - not routed
+     - 0 router violations; DRC deck and LVS pass
      - n/a
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04

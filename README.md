@@ -35,9 +35,15 @@ routing with no overflow (setup -2.94 ps and hold +2.18 ps in the
 estimate). Its ECO after global routing first stopped with the router's
 GRT-0183 beside the receive framer pins, and routed once the fanout split
 cut nets in halves and the legalisation held unchanged cells (setup
-+7.38 ps, shift hold +9.48 ps in the estimate). Detailed routing runs from
-there. The sign-off verdict of the mended RTL is open, and the figures
-below are still release 1.0's.
++7.38 ps, shift hold +9.48 ps in the estimate). Detailed routing ended
+with no violation, and the routed ECO took setup from -40.23 ps to
++2.05 ps by 25 threshold swaps. Its `signoff run` passed slack (63 of 63),
+gate-level simulation of the final netlist (24 of 24), LVS, DRC, equiv,
+power and the rest that had ended by this commit, and it failed two
+checks: electrical (14 loads of one 85-load net over the slew limit at
+FF, 327 ps against 320 ps) and crossings (the static listing of `scan_en`
+matches no crossing). So the run's verdict is SIGNOFF FAIL, and the
+figures below are still release 1.0's (*Port fault mends and run r25*).
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -137,14 +143,16 @@ utilization in global placement (run r25).
 
 Open:
 
-- Sign-off of the mended RTL: run r25 lays it out, and at this commit it
-  has run through the ECO after global routing. Detailed routing, the
-  routed ECO, `signoff run` and the own checks on its database have not
-  ended, so setup, hold, slew, routing, DRC, LVS, IR, power and the
-  gate-level run of the final netlist are open for it. The crossings check
-  on its placed database passed every item but the static listing of
-  `scan_en`, which matched no crossing there (*Port fault mends and run
-  r25*).
+- Sign-off of the mended RTL: run r25's `signoff run` fails electrical
+  and crossings. The slew misses are loads of `net18808` (85 loads in
+  18 by 23 um, driven by a BUFx10 in SLVT at the corner of that box),
+  which the ECO after global routing does not split (it splits more than
+  100 loads) and the routed ECO cannot swap faster. The next step is a
+  scripted ECO on the routed database that splits that net, with an
+  incremental detailed route, then sign-off again. Why `scan_en`
+  reaches no crossing on this database, when it did on run r23's, was
+  not read. The hand-off views, the remaining sign-off checks and the
+  targets check had not ended at this commit.
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
   `signoff/pending`; r23: insertion 469 ps against 350, skew LCLK 88,
   SCLK 135, HCLK 123 ps against 80). Three attempts with the tree builder
