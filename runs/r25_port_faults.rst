@@ -247,7 +247,8 @@ started at 07:24 UTC on ten threads, with the own checks on the other five
 cores. By 08:20 it had passed lock, size, structure, design, placement,
 bench, equiv, coverage, lvs, gatesim (24 of 24, the final netlist's runs
 included), grid, rtl, mutants, drc, macros, parasitics, slack (63 of 63),
-corners and power, and failed two checks::
+corners and power, then ir and routing (5 of 5) by 09:50, and failed two
+checks::
 
     FAIL  crossings    20 of 21 items passed
             fail static/test_mode: scan_en: matches no crossing that an earlier entry has not taken

@@ -38,8 +38,8 @@ cut nets in halves and the legalisation held unchanged cells (setup
 +7.38 ps, shift hold +9.48 ps in the estimate). Detailed routing ended
 with no violation, and the routed ECO took setup from -40.23 ps to
 +2.05 ps by 25 threshold swaps. Its `signoff run` passed slack (63 of 63),
-gate-level simulation of the final netlist (24 of 24), LVS, DRC, equiv,
-power and the rest that had ended by this commit, and it failed two
+gate-level simulation of the final netlist (24 of 24), LVS, DRC, routing
+rules, IR, equiv, power and the rest that had ended by this commit, and it failed two
 checks: electrical (14 loads of one 85-load net over the slew limit at
 FF, 327 ps against 320 ps) and crossings (the static listing of `scan_en`
 matches no crossing). So the run's verdict is SIGNOFF FAIL, and the
