@@ -255,7 +255,11 @@ checks::
     FAIL  electrical   16 of 19 items passed
             fail slew/rate_a/FF: 14 pins over; worst _252595_/A 0.327 ns (at most 0.32), _252599_/A 0.3269 ns (at most 0.32)
 
-So the mended RTL is not signed off by this run. The 14 slew misses are
+The run ended at 10:18 with ``SIGNOFF FAIL jabiru_gmp (not signed off):
+25 passed; failed: crossings, electrical, goals``. The goals miss is
+``die_area_um2: 67185 (at most 66800)``, against 66,736.7 um2 for run
+r23. The cause of the larger die was not read. So the mended RTL is not
+signed off by this run. The 14 slew misses are
 loads of ``net18808``, 85 loads in a box of 18 by 23 um driven by
 ``place18809`` (BUFx10 in SLVT), which sits at the box's corner at x =
 75.0 um, y = 5.1 um, while the two worst loads lie at x = 92 um, y = 27 um.

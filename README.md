@@ -42,7 +42,8 @@ gate-level simulation of the final netlist (24 of 24), LVS, DRC, routing
 rules, IR, equiv, power and the rest that had ended by this commit, and it failed two
 checks: electrical (14 loads of one 85-load net over the slew limit at
 FF, 327 ps against 320 ps) and crossings (the static listing of `scan_en`
-matches no crossing). So the run's verdict is SIGNOFF FAIL, and the
+matches no crossing), and goals (die area 67,185 um2 against at most
+66,800). The run's verdict is SIGNOFF FAIL, 25 checks passed, and the
 figures below are still release 1.0's (*Port fault mends and run r25*).
 
 The chain does not fit one session: release 1.0's stages took about ten
