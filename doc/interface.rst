@@ -151,8 +151,10 @@ The framer marks the first word of every period with ``ln_tx_pstart`` and
 ``ln_rx_pstart``. A period start that arrives earlier or later than ``N x S /
 2`` words after the previous one restarts the calendar there and sets
 ``IRQ_STATUS.PERIOD_ERROR``. The first period start after the line domain
-takes a new rate or SLOT_BLOCKS is not checked, so the framer may change its
-period length once APPLY_BUSY is low.
+takes a new rate or SLOT_BLOCKS is not checked. The line domain takes them
+before APPLY_BUSY falls, so a framer that changes its period length applies
+the new length to the period in progress once APPLY_BUSY is low, and starts a
+new period at once where that period is already longer.
 
 After an early period start, the data positions of the old period that were
 cut off are not sent, and their client bytes stay in the region for the
