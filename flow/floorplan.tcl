@@ -76,6 +76,22 @@ for {set step 0} {$step < 20} {incr step} {
   }
   set side [expr {$side * sqrt($needed / $core_area)}]
 }
+set sized [format "%.3f x %.3f um" $width $height]
+
+# The outline was frozen with the RTL, and the die area target holds it.
+# Later netlists keep it, so their starting utilization drifts from 52%.
+if {[info exists ::env(FLOORPLAN_DIE_SIZE)]} {
+  lassign $::env(FLOORPLAN_DIE_SIZE) width height
+  set notch_x [expr {round($width * (1.0 - $notch_width) / $x_grid) * $x_grid}]
+  set notch_y [expr {round($height * (1.0 - $notch_height) / $y_grid) * $y_grid}]
+  set core_area [expr {($width - 2 * $margin_x) * ($notch_y - 2 * $margin_y)
+                       + ($notch_x - 2 * $margin_x) * ($height - $notch_y)}]
+}
+set start_utilization [expr {100.0 * $needed * $utilization / $core_area}]
+if {abs($start_utilization - $::env(FLOORPLAN_UTILIZATION)) > 2.0} {
+  utl::error FLW 901 [format "starting utilization %.1f%% is more than 2 points from %s%%" \
+    $start_utilization $::env(FLOORPLAN_UTILIZATION)]
+}
 
 set die_outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core_outline [list $margin_x $margin_y \
@@ -92,5 +108,6 @@ puts [format "  cells           %9.1f um2" $cell_area]
 puts [format "  scan swap       %9.1f um2 (%d flops)" $scan_area $flop_count]
 puts [format "  hold allowance  %9.1f um2 (%d macro inputs)" $hold_area $hold_pins]
 puts [format "  macros          %9.1f um2" $macro_area]
-puts [format "  L core          %9.1f um2 at %.0f%%" $core_area $::env(FLOORPLAN_UTILIZATION)]
+puts [format "  L core          %9.1f um2 at %.1f%%" $core_area $start_utilization]
+puts "  sized at 52%     $sized"
 puts [format "  die             %.3f x %.3f um, notch corner at (%.3f, %.3f)" $width $height $notch_x $notch_y]
