@@ -123,75 +123,115 @@ proc clock_slew_copies {block limit buffer_cell} {
 proc fanout_halves {block limit buffer_cell} {
   set count 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] <= $limit + 1 || [llength [$net getBTerms]] > 0} {
-      continue
+    if {[llength [$net getITerms]] > $limit + 1 && [split_half $net $buffer_cell fanout_half_$count]} {
+      incr count
     }
-    set driver ""
-    set loads {}
-    foreach iterm $iterms {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        continue
-      }
-      set box [[$iterm getInst] getBBox]
-      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-    }
-    if {$driver eq "" || [llength $loads] <= $limit} {
-      continue
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -real -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-    set driver_box [[$driver getInst] getBBox]
-    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
-    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
-    set far ""
-    set far_distance -1
-    foreach part $parts {
-      set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $far_distance} {
-        set far $part
-        set far_distance $distance
-        set far_x $x
-        set far_y $y
-      }
-    }
-    set driver_master [[$driver getInst] getMaster]
-    set cell $buffer_cell
-    if {[string match BUF* [$driver_master getName]]} {
-      set cell [$driver_master getName]
-    }
-    set far_iterms [dict create]
-    foreach load $far {
-      dict set far_iterms [lindex $load 0] 1
-    }
-    set name [$net getName]
-    set pins {}
-    foreach pin [get_pins -of_objects [get_nets $name]] {
-      if {[dict exists $far_iterms [sta::sta_to_db_pin $pin]]} {
-        lappend pins $pin
-      }
-    }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
-      -location [list [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]] \
-      -buffer_name fanout_half_$count -net_name fanout_half_net_$count
-    puts "ECO: fanout $name ([llength $loads] loads) split, [llength $far] loads on fanout_half_$count ($cell) at ([format %.1f [expr {$far_x / $dbu}]], [format %.1f [expr {$far_y / $dbu}]])"
-    incr count
   }
   puts "ECO: $count nets of more than $limit loads split in two"
   return $count
+}
+
+# Nets of many loads whose worst load slew in one scene of the estimate is
+# above a bound
+proc slew_halves {block min_loads scene bound buffer_cell} {
+  array set keys [list -scenes $scene]
+  set scenes [sta::parse_scenes_or_all keys]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+        || [llength [$net getITerms]] <= $min_loads} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+        }
+      }
+    }
+    if {$worst > $bound} {
+      lappend nets [list $net $worst]
+    }
+  }
+  set count 0
+  foreach entry $nets {
+    lassign $entry net worst
+    puts "ECO: [$net getName] worst load slew [format %.1f $worst] ps at $scene in the estimate"
+    if {[split_half $net $buffer_cell slew_half_$count]} {
+      incr count
+    }
+  }
+  puts "ECO: $count nets of more than $min_loads loads over [format %.0f $bound] ps at $scene split in two"
+  return $count
+}
+
+# One net cut in two halves at the median of its loads along the longer
+# side of their box; the half farther from the driver goes on a new buffer
+# of the driver's cell (or buffer_cell where the driver is no buffer)
+proc split_half {net buffer_cell buffer_name} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set driver_box [[$driver getInst] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+  set far ""
+  set far_distance -1
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $part
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set driver_master [[$driver getInst] getMaster]
+  set cell $buffer_cell
+  if {[string match BUF* [$driver_master getName]]} {
+    set cell [$driver_master getName]
+  }
+  set far_iterms [dict create]
+  foreach load $far {
+    dict set far_iterms [lindex $load 0] 1
+  }
+  set name [$net getName]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    if {[dict exists $far_iterms [sta::sta_to_db_pin $pin]]} {
+      lappend pins $pin
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+    -location [list [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  puts "ECO: $name ([llength $loads] loads) split, [llength $far] loads on $buffer_name ($cell) at ([format %.1f [expr {$far_x / $dbu}]], [format %.1f [expr {$far_y / $dbu}]])"
+  return 1
 }
 
 # Legalisation that moves only what the ECO changed

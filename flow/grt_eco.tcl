@@ -84,6 +84,14 @@ set before [eco_snapshot $block]
 # dpl::Opendp::pointOffMacro) until a legalisation in the session has made
 # that grid; the legalisation moves nothing on the stage's legal database.
 detailed_placement
+
+# On run r25 sign-off found 14 loads of one net over the slew limit at FF
+# (327 ps against 320 ps): 85 loads in a box of 17 by 23 um, driven from a
+# corner of it, which this estimate read at 237.7 ps. On r25's nets of more
+# than 24 loads the routed slew at FF was up to 1.68 times the estimate, and
+# none of the nets read at or under 200 ps here came to more than 262 ps
+# routed, so nets above 200 ps are split in two (7 of r25's nets).
+slew_halves $block 16 fast 200.0 BUFx6f_ASAP7_75t_L
 fanout_halves $block 100 BUFx6f_ASAP7_75t_L
 repair_design -slew_margin 20 -cap_margin 20
 

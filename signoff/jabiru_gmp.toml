@@ -167,10 +167,12 @@ scheme = "qualified"
 from = ["u_rx_extract.rx_row_map", "u_rx_extract.rx_final_len", "u_rx_extract.rx_final_word"]
 reason = "the row map and the final word of a channel are held by the line side until the Gray pointer or the final toggle releases them to the client side"
 
+# scan_en is held at 0 with the inserted chains, so it crosses nothing in
+# the modes that are searched and is not listed.
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "test controls, held low in functional use and changed only with the clocks stopped"
+from = ["test_mode"]
+reason = "test control, held low in functional use and changed only with the clocks stopped"
 
 # Line clock switch alone, at random source phases
 
