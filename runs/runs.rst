@@ -352,6 +352,19 @@ the flow's figure for the routed cells.
      - 0 (global routing)
      - 0 router violations; DRC deck and LVS pass
      - n/a
+   * - r26
+     - as r25 from the floorplan, in the outline frozen with the RTL,
+       with nets over 200 ps at FF split in the ECO after global
+       routing
+     - 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,736.7 um2 die (257.472 x 259.2 um), 52.3% starting utilization
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -369,4 +382,5 @@ detailed routing*, r21 and r22 in *Fanout split and slew margin ahead
 of detailed routing*, r23 with trial t23 in *Clean checkout run and
 stage times*, trial t24 (the tree stage and global routing) in *Register
 file clock feeds*, the release run r24 in *Release run 1.0*, trial t25 in *Trees
-balanced per domain*, and r25 in *Port fault mends and run r25*.
+balanced per domain*, r25 in *Port fault mends and run r25*, and r26 in *Frozen outline and
+slew split, run r26*.

@@ -1,0 +1,119 @@
+Frozen outline and slew split, run r26
+======================================
+
+Run r25's sign-off failed three checks: goals (die area), electrical (slew
+at FF on one net) and crossings (``scan_en``). This record gives the cause
+of each, the fix, and how far run r26 of the same RTL got with the fixes.
+
+Die area
+--------
+
+The goal holds the outline of RTL freeze, at most 66,800 um2 for the L's
+box. Run r25's die was 259.2 x 259.2 um (67,184.6 um2), against 257.472 x
+259.2 um (66,736.7 um2) for run r23. The floorplan script sized the
+outline again from each synthesized netlist, and the mended RTL needs
+27,561 um2 of cells, scan swap, hold allowance and macros, which at 52%
+no longer fits the frozen box (52,650 um2 of core), so the script took
+one more site column::
+
+    Floorplan sizing
+      cells             20141.4 um2
+      scan swap          1964.7 um2 (26951 flops)
+      hold allowance      552.2 um2 (1515 macro inputs)
+      macros             4902.9 um2
+      L core            52650.4 um2 at 52.3%
+      sized at 52%     259.200 x 259.200 um
+      die             257.472 x 259.200 um, notch corner at (153.792, 142.560)
+
+The script now keeps the frozen outline (``FLOORPLAN_DIE_SIZE`` in
+``flow/floorplan.mk``), prints what it would have sized, and stops if the
+starting utilization is more than 2 points from 52%. The lines above are
+from run r26's floorplan.
+
+Slew at FF
+----------
+
+The 14 loads over the limit were all on ``net18808``: 85 loads in a box of
+17 by 23 um driven by a BUFx10 at one corner of it. A probe read every net
+of 24 loads or more on r25's database twice at FF, in the estimate of the
+globally routed database after the ECO and routed with the flow's SPEF
+(the routed figure of ``net18808``'s worst load equals sign-off's, 327.0
+ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads
+     - Box (um)
+     - Estimate (ps)
+     - Routed (ps)
+   * - ``net18808``
+     - 85
+     - 17.4 x 23.2
+     - 237.7
+     - 327.0
+   * - ``net22726``
+     - 24
+     - 7.0 x 4.3
+     - 207.0
+     - 298.0
+   * - ``net22109``
+     - 99
+     - 14.7 x 8.6
+     - 197.8
+     - 262.1
+   * - ``net19009``
+     - 76
+     - 18.4 x 12.2
+     - 237.4
+     - 261.0
+   * - ``net24478``
+     - 50
+     - 32.5 x 16.5
+     - 174.9
+     - 256.1
+
+The routed slew came to up to 1.68 times the estimate, and none of these nets read at
+or under 200 ps in the estimate came to more than 262 ps routed. A slew
+margin for ``repair_design`` would take every net over 200 ps in either
+corner. A first trial of the split with the bound over both corners
+picked 100 nets, most of them driven by logic and read at SS, and was
+stopped in the setup repair that followed, as too wide a change. So
+the ECO after global routing now splits only nets of more than 16 loads
+whose worst load reads over 200 ps at FF (``slew_halves`` in
+``flow/eco_procs.tcl``), in halves as the fanout split does. On r25's
+database before the ECO (trial tG, ``flow/grt_eco.tcl`` of this commit) it
+split 15 nets, ``net18808`` among them, and the session ended as r25's
+did::
+
+    ECO: 15 nets of more than 16 loads over 200 ps at fast split in two
+    ECO: 8 nets of more than 100 loads split in two
+    [INFO GRT-0009] rerouting 475 nets.
+    ECO at global route, after:
+    worst slack max 6.45
+    worst slack min -14.08
+
+Run r25's session (trial tB) had read setup +7.38 ps and hold -14.01 ps at
+this point, before the scan shift session repaired hold.
+
+Crossings
+---------
+
+Sign-off holds ``scan_en`` at 0 for the inserted chains (``[[inserted]]``
+in the configuration), so in the two rate modes it reaches nothing, and
+scan shift is not searched. The static entry named it, and a name that
+matches nothing fails. It was taken out of the entry. ``signoff run
+--only crossings`` on r25's routed ECO database then passed 21 of 21 in
+330 s.
+
+Run r26
+-------
+
+Run r26 is ``make grt`` and then ``make eco`` at 10 threads on this
+commit's flow, from the floorplan (synthesis was unchanged and kept).
+
+Not run
+-------
+
+Sign-off has not run on r26.

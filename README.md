@@ -39,12 +39,24 @@ cut nets in halves and the legalisation held unchanged cells (setup
 with no violation, and the routed ECO took setup from -40.23 ps to
 +2.05 ps by 25 threshold swaps. Its `signoff run` passed slack (63 of 63),
 gate-level simulation of the final netlist (24 of 24), LVS, DRC, routing
-rules, IR, equiv, power and the rest that had ended by this commit, and it failed two
-checks: electrical (14 loads of one 85-load net over the slew limit at
-FF, 327 ps against 320 ps) and crossings (the static listing of `scan_en`
-matches no crossing), and goals (die area 67,185 um2 against at most
-66,800). The run's verdict is SIGNOFF FAIL, 25 checks passed, and the
-figures below are still release 1.0's (*Port fault mends and run r25*).
+rules, IR, equiv, power and 25 checks in all, and failed three:
+electrical (14 loads of one 85-load net over the slew limit at FF, 327 ps
+against 320 ps), crossings (the static listing of `scan_en`, which
+sign-off holds at 0 with the inserted chains, matches no crossing) and
+goals (die area 67,185 um2 against at most 66,800, because the floorplan
+script had sized the outline again from the larger netlist). The run's
+verdict is SIGNOFF FAIL, and the figures below are still release 1.0's
+(*Port fault mends and run r25*).
+
+This commit mends all three (*Frozen outline and slew split, run r26*).
+The floorplan keeps the outline frozen with the RTL (257.472 x 259.2 um,
+66,736.7 um2, 52.3% starting utilization for the mended netlist). The ECO
+after global routing splits every net of more than 16 loads that reads
+over 200 ps at FF in the estimate, which took r25's failing net and 14
+others on r25's database, and routed. The crossings entry no longer lists
+`scan_en`, and `signoff run --only crossings` on r25's database passed 21
+of 21. Run r26 lays the mended RTL out again from the floorplan with these
+fixes and has not reached sign-off at this commit.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -144,16 +156,10 @@ utilization in global placement (run r25).
 
 Open:
 
-- Sign-off of the mended RTL: run r25's `signoff run` fails electrical
-  and crossings. The slew misses are loads of `net18808` (85 loads in
-  18 by 23 um, driven by a BUFx10 in SLVT at the corner of that box),
-  which the ECO after global routing does not split (it splits more than
-  100 loads) and the routed ECO cannot swap faster. The next step is a
-  scripted ECO on the routed database that splits that net, with an
-  incremental detailed route, then sign-off again. Why `scan_en`
-  reaches no crossing on this database, when it did on run r23's, was
-  not read. The hand-off views, the remaining sign-off checks and the
-  targets check had not ended at this commit.
+- Sign-off of the mended RTL: run r25's `signoff run` failed electrical,
+  crossings and goals, whose fixes are in this commit. Run r26, the
+  layout with those fixes, had not reached sign-off at this commit, so
+  whether they hold on the routed database is open.
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
   `signoff/pending`; r23: insertion 469 ps against 350, skew LCLK 88,
   SCLK 135, HCLK 123 ps against 80). Three attempts with the tree builder
