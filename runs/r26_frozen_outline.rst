@@ -107,6 +107,27 @@ matches nothing fails. It was taken out of the entry. ``signoff run
 --only crossings`` on r25's routed ECO database then passed 21 of 21 in
 330 s.
 
+Run r25's checks after sign-off
+-------------------------------
+
+The hand-off views of r25's routed ECO database and their check passed
+(GDS, LEF, netlists, SPEF, the three modes' constraints timed on the
+netlist, five Liberty views). The targets check failed, as on every run
+since r16, on the clock trees (``clock_tree`` in ``signoff/pending``),
+and now also on the IR drop share that the specification gives the
+block::
+
+    FAIL insertion_rate_a_LCLK_A 496 ps above 350 ps at u_tx_sched.s3_double$_SDFF_PP0_/CLK
+    FAIL skew_rate_a_LCLK_A 116 ps over 22164 registers
+    FAIL skew_rate_a_SCLK 135 ps over 4904 registers
+    FAIL skew_rate_a_HCLK 109 ps over 1728 registers
+    FAIL ir_drop_share 1.62% above the block share of 1.5% (limit 3%)
+
+Sign-off's IR check passed against the 3% limit: VSS 1.62% (11.3 mV at
+``macro_clkbuf_21``, x = 121.4 um, y = 66.4 um) and VDD 1.49%. Run r23
+read 1.36%. The power grid is the same, and the cause of the rise was
+not read.
+
 Run r26
 -------
 

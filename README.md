@@ -160,6 +160,10 @@ Open:
   crossings and goals, whose fixes are in this commit. Run r26, the
   layout with those fixes, had not reached sign-off at this commit, so
   whether they hold on the routed database is open.
+- IR drop share: run r25 read 1.62% on VSS (sign-off's IR check passes at
+  3%), above the 1.5% that the specification gives the block, so the
+  targets check fails on it as well as on the clock trees. Run r23 read
+  1.36% on the same grid, and the cause of the rise was not read.
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
   `signoff/pending`; r23: insertion 469 ps against 350, skew LCLK 88,
   SCLK 135, HCLK 123 ps against 80). Three attempts with the tree builder
