@@ -132,9 +132,71 @@ Run r26
 -------
 
 Run r26 is ``make grt`` and then ``make eco`` at 10 threads on this
-commit's flow, from the floorplan (synthesis was unchanged and kept).
+commit's flow, from the floorplan (synthesis was unchanged and kept). The
+floorplan check passed on its placed database (257.5 x 259.2 um, 51.7%
+of the L core, macros, keep-outs, pins, layers and 16 chains of 26,951
+flops). It then read worse than r25 at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r25
+     - r26
+   * - Placement (elapsed)
+     - 77 min
+     - 80 min
+   * - Tree stage: setup before its repair, after it
+     - -88.3, -1.68 ps
+     - -194.9, -1.22 ps
+   * - Tree stage: hold buffers, hold after them
+     - 14,706, +5.43 ps
+     - 11,400, -35.02 ps (``RSZ-0064``)
+   * - Global routing: overflow
+     - 0
+     - 0
+   * - Global routing: setup after its repair
+     - -2.94 ps
+     - -34.84 ps, 39 endpoints
+   * - Global routing: elapsed
+     - 83 min
+     - 131 min (hold repair 103 min)
+   * - ECO after global routing: clock slew at the reference pin
+     - 34.8 ps
+     - 64.0 ps
+   * - ECO: clock slew copies
+     - 87 buffers, 573 clock pins
+     - 123 buffers, 946 clock pins
+   * - ECO: nets split for slew, for fanout
+     - 15, 8 (trial tG)
+     - 19, 3
+   * - ECO: incremental route
+     - 469 nets, ended
+     - 664 nets, stopped with GRT-0183
+
+The tree stage's hold repair stayed at -34.8 ps on
+``u_tx_count.u_macro/wdata_in[9]`` through one pass of its 10,079
+endpoints. The global routing stage's hold repair stayed at -37.5 ps on
+the scan input of ``u_ahb_regs.ch_base[159]`` for most of its pass over
+3,581 endpoints and ended at +7.7 ps. The buffer count in its table fell
+from 3,575 to 352 during the pass, so its closing total (61) is not the
+number inserted. At the tree stage that scan input's clock arrives 84 ps
+after its launching flop's (262 against 177 ps, FF, placement estimate).
+The ECO after global routing started at setup -34.05 ps
+(TNS -208.3 ps) and hold -3.86 ps, and its incremental route stopped::
+
+    [INFO GRT-0009] rerouting 664 nets.
+    [ERROR GRT-0183] Net clknet_0_u_ahb_regs.g_line_copy\[15\].line_channel_clk: heap underflow during 3D maze routing.
+
+That net is the root net of a gated line-copy clock of the AHB
+registers. The clock slew copies hang on the input net of the buffer they
+copy, so copies of that tree's first-level buffers add loads to it, and
+r26's trees gave 946 clock pins over the 48 ps bound against 573 on r25.
+Why r26's trees have more slew than r25's on a placement in nearly the
+same outline was not read.
 
 Not run
 -------
 
-Sign-off has not run on r26.
+Detailed routing, the routed ECO and sign-off have not run on r26. The
+fix for the incremental route's stop is not made.

@@ -355,14 +355,16 @@ the flow's figure for the routed cells.
    * - r26
      - as r25 from the floorplan, in the outline frozen with the RTL,
        with nets over 200 ps at FF split in the ECO after global
-       routing
+       routing; the ECO's incremental route stopped with GRT-0183 on a
+       gated clock's root net
      - 24
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - not counted
+     - -34.05 before the ECO after global routing (estimate, SS)
+     - not read
+     - -0.208 before the ECO after global routing
+     - -3.86 ps before the ECO after global routing; 11,400 hold buffers
+       at the tree stage
+     - 0 (global routing)
      - n/a
      - 66,736.7 um2 die (257.472 x 259.2 um), 52.3% starting utilization
 

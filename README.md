@@ -55,8 +55,13 @@ after global routing splits every net of more than 16 loads that reads
 over 200 ps at FF in the estimate, which took r25's failing net and 14
 others on r25's database, and routed. The crossings entry no longer lists
 `scan_en`, and `signoff run --only crossings` on r25's database passed 21
-of 21. Run r26 lays the mended RTL out again from the floorplan with these
-fixes and has not reached sign-off at this commit.
+of 21. Run r26 laid the mended RTL out again from the floorplan with these
+fixes. It read worse than r25 from the tree stage on (setup -34.8 ps after
+global routing's repair, 946 clock pins over the clock slew bound against
+573), and its ECO after global routing stopped in the incremental route
+with the router's GRT-0183 on the root net of a gated clock, which the
+clock slew copies had loaded. So r26 has no routed database, and the
+mended RTL has no sign-off that passes.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -158,8 +163,10 @@ Open:
 
 - Sign-off of the mended RTL: run r25's `signoff run` failed electrical,
   crossings and goals, whose fixes are in this commit. Run r26, the
-  layout with those fixes, had not reached sign-off at this commit, so
-  whether they hold on the routed database is open.
+  layout with those fixes, stopped in the ECO after global routing
+  (GRT-0183 on a clock root net that the clock slew copies load), so
+  whether the fixes hold on a routed database is open, and the stop
+  needs a fix first.
 - IR drop share: run r25 read 1.62% on VSS (sign-off's IR check passes at
   3%), above the 1.5% that the specification gives the block, so the
   targets check fails on it as well as on the clock trees. Run r23 read
