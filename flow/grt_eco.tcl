@@ -128,6 +128,22 @@ repair_timing -hold -hold_margin 10 -verbose
 # latency by little, which the hold margin and the routed ECO take.
 set clock_slew_limit 48.0
 clock_slew_copies $block $clock_slew_limit BUFx8_ASAP7_75t_SL
+
+# Clock nets that feed a copy lose the tree's non-default rule. On run
+# r26 the copies loaded 16 root nets of gated trees, and the incremental
+# route stopped on one of them with GRT-0183 (heap underflow in the 3D
+# maze, clknet_0 of u_ahb_regs.g_line_copy[15]). With the rule taken off
+# those nets, the same session routed its 664 nets (trial tH).
+foreach inst [$block getInsts] {
+  if {![string match clock_slew_buf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    puts "ECO: rule [[$net getNonDefaultRule] getName] taken off [$net getName]"
+    $net setNonDefaultRule NULL
+  }
+}
 legalise_changed $block $before
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_eco.rpt
 
