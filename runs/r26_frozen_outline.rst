@@ -195,8 +195,33 @@ r26's trees gave 946 clock pins over the 48 ps bound against 573 on r25.
 Why r26's trees have more slew than r25's on a placement in nearly the
 same outline was not read.
 
+Trial tH ran the same session on r26's database before the ECO, with the
+tree's non-default rule taken off every clock net that feeds a copy (16
+nets, all root nets of gated trees in ``u_ahb_regs`` and
+``u_rx_extract``). The incremental route then ended, and so did the scan
+shift session after it::
+
+    [INFO GRT-0009] rerouting 664 nets.
+    Total          6683129       2332507           34.90%             7 /  6 / 393
+    ECO at global route, after:
+    worst slack max -16.34
+    worst slack min -9.83
+    tns max -52.98
+    ...
+    [INFO RSZ-0032] Inserted 428 hold buffers.
+    [INFO GRT-0009] rerouting 616 nets.
+    worst slack min 10.00
+
+``flow/grt_eco.tcl`` now takes the rule off those nets. The trial's two
+databases were copied into the ``base`` variant (the logs there are the
+trial's, which print the change as ``TRIAL:``), the ECO's stamps were
+written by make's own input hash, and detailed routing started from them
+at 21:50 UTC. Setup reads -16.34 ps in the estimate where r25 read
++7.38 ps, and r25 lost 47.6 ps from this estimate to the routed database,
+so r26 is not expected to close setup by threshold swaps alone.
+
 Not run
 -------
 
-Detailed routing, the routed ECO and sign-off have not run on r26. The
-fix for the incremental route's stop is not made.
+Detailed routing of r26 had not ended when this record was written, and
+the routed ECO and sign-off have not run on r26.

@@ -356,15 +356,18 @@ the flow's figure for the routed cells.
      - as r25 from the floorplan, in the outline frozen with the RTL,
        with nets over 200 ps at FF split in the ECO after global
        routing; the ECO's incremental route stopped with GRT-0183 on a
-       gated clock's root net
+       gated clock's root net, and routed with the tree's rule taken off
+       the nets that feed clock slew copies (trial tH); detailed routing
+       started
      - 24
      - not counted
-     - -34.05 before the ECO after global routing (estimate, SS)
+     - -34.05 before the ECO after global routing, -16.34 after it
+       (estimate, SS)
      - not read
-     - -0.208 before the ECO after global routing
-     - -3.86 ps before the ECO after global routing; 11,400 hold buffers
-       at the tree stage
-     - 0 (global routing)
+     - -0.208 before the ECO after global routing, -0.053 after it
+     - -3.86 ps before the ECO after global routing, +10.00 ps in scan
+       shift after it; 11,400 hold buffers at the tree stage
+     - 0 (global routing); 393 in the ECO's incremental route (allowed)
      - n/a
      - 66,736.7 um2 die (257.472 x 259.2 um), 52.3% starting utilization
 

@@ -60,8 +60,11 @@ fixes. It read worse than r25 from the tree stage on (setup -34.8 ps after
 global routing's repair, 946 clock pins over the clock slew bound against
 573), and its ECO after global routing stopped in the incremental route
 with the router's GRT-0183 on the root net of a gated clock, which the
-clock slew copies had loaded. So r26 has no routed database, and the
-mended RTL has no sign-off that passes.
+clock slew copies had loaded. With the tree's non-default rule taken off
+the nets that feed a copy, the ECO routed (trial tH: setup -16.34 ps, shift
+hold +10.00 ps in the estimate), and r26's detailed routing started from
+that database. It had not ended at this commit, so the mended RTL has no
+sign-off that passes.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -163,10 +166,12 @@ Open:
 
 - Sign-off of the mended RTL: run r25's `signoff run` failed electrical,
   crossings and goals, whose fixes are in this commit. Run r26, the
-  layout with those fixes, stopped in the ECO after global routing
-  (GRT-0183 on a clock root net that the clock slew copies load), so
-  whether the fixes hold on a routed database is open, and the stop
-  needs a fix first.
+  layout with those fixes, reads setup -16.34 ps after the ECO after
+  global routing (r25: +7.38 ps), and r25 lost 47.6 ps from there to the
+  routed database, so threshold swaps alone are not expected to close it.
+  Its detailed routing had not ended at this commit. Why r26's clock trees
+  have more slew than r25's (946 clock pins over the 48 ps bound against
+  573) and its tree stage left hold at -35 ps was not read.
 - IR drop share: run r25 read 1.62% on VSS (sign-off's IR check passes at
   3%), above the 1.5% that the specification gives the block, so the
   targets check fails on it as well as on the clock trees. Run r23 read
