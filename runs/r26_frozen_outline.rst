@@ -135,7 +135,10 @@ Run r26 is ``make grt`` and then ``make eco`` at 10 threads on this
 commit's flow, from the floorplan (synthesis was unchanged and kept). The
 floorplan check passed on its placed database (257.5 x 259.2 um, 51.7%
 of the L core, macros, keep-outs, pins, layers and 16 chains of 26,951
-flops). It then read worse than r25 at every stage:
+flops). The CI variant, placed with this flow without timing-driven or
+routability-driven placement, passed the same check at 53.8%; its early
+sign-off run was not run here. Run r26 then read worse than r25 at every
+stage:
 
 .. list-table::
    :header-rows: 1
