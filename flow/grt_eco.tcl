@@ -90,7 +90,7 @@ detailed_placement
 # corner of it, which this estimate read at 237.7 ps. On r25's nets of more
 # than 24 loads the routed slew at FF was up to 1.68 times the estimate, and
 # none of the nets read at or under 200 ps here came to more than 262 ps
-# routed, so nets above 200 ps are split in two (7 of r25's nets).
+# routed, so nets above 200 ps are split in two (15 on r25's database).
 slew_halves $block 16 fast 200.0 BUFx6f_ASAP7_75t_L
 fanout_halves $block 100 BUFx6f_ASAP7_75t_L
 repair_design -slew_margin 20 -cap_margin 20
