@@ -253,19 +253,26 @@ module gmp_sched #(
   logic [13:0] period_words;
   logic [13:0] period_words_new;
   logic        period_seen;
+  logic        rate_b_last;
+  logic [7:0]  slot_blocks_last;
 
   assign period_words_new = (rate_b ? 14'd40 : 14'd20) * {6'b0, slot_blocks};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       period_words <= '0;
+      rate_b_last <= 1'b0;
+      slot_blocks_last <= '0;
     end else begin
       period_words <= period_words_new;
+      rate_b_last <= rate_b;
+      slot_blocks_last <= slot_blocks;
     end
   end
 
   // A new rate or SLOT_BLOCKS starts the check afresh, so the first period
-  // start under the new calendar is not measured against the old one.
+  // start under the new calendar is not measured against the old one, also
+  // when the new period has the same length in words.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_count <= '0;
@@ -280,7 +287,7 @@ module gmp_sched #(
         if (in_req && word_count != '1) begin
           word_count <= word_count + 14'd1;
         end
-        if (period_words_new != period_words) begin
+        if (rate_b != rate_b_last || slot_blocks != slot_blocks_last) begin
           period_seen <= 1'b0;
         end
       end

@@ -270,7 +270,11 @@ module rx_egress #(
   end
 
   // rx_final_word and rx_final_len are stable from a toggle until the next
-  // flush of the channel, at least two periods later.
+  // flush of the channel, at least two periods later. The record is taken
+  // whatever the client copy of RX_EN is, because it arrives before the
+  // pointer of the final word and RX_EN may rise in between. With RX_EN low
+  // it is dropped only once the read pointer, which then follows the write
+  // pointer, has passed the final word.
   always_ff @(posedge s_clk) begin
     if (clear) begin
       toggle_seen <= '0;
@@ -279,8 +283,8 @@ module rx_egress #(
       for (int c = 0; c < CHANNELS; c++) begin
         if (toggle_sync[c] != toggle_seen[c]) begin
           toggle_seen[c] <= toggle_sync[c];
-          final_pending[c] <= record_open[c] && cl_rx_en[c];
-        end else if ((b_grant[c] && b_last) || !cl_rx_en[c]) begin
+          final_pending[c] <= record_open[c];
+        end else if ((b_grant[c] && b_last) || (!cl_rx_en[c] && !record_open[c])) begin
           final_pending[c] <= 1'b0;
         end
       end
