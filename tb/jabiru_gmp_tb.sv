@@ -4380,6 +4380,351 @@ module jabiru_gmp_tb;
       clocks_ready = 1'b1;
     endtask
 
+    // Stream end against the APPLY after srst_n
+
+    localparam int RACE_CHAN = 13;
+    localparam int RACE_CM = 103;
+    localparam int RACE_PATTERN = 5;
+    localparam int RACE_WORDS = 8;
+    localparam int RACE_TRIALS = 24;
+
+    bit           race_watch = 1'b0;
+    int           race_count = 0;
+    logic [255:0] race_data[RACE_WORDS];
+    logic [31:0]  race_keep[RACE_WORDS];
+    logic         race_last[RACE_WORDS];
+
+    // Hold the receive generator before its next period start
+    task automatic hold_generator();
+      while (generator_word == 0)
+        wait_line_cycles(1);
+      while (generator_word != 0)
+        wait_line_cycles(1);
+      framer_density = 0;
+    endtask
+
+    function automatic int race_match(int w, longint start, longint first, longint count, int length);
+      int i;
+      for (i = 0; i < length && start + i < count; i++)
+        if (race_data[w][8 * i +: 8] != client_byte(RACE_CHAN + RACE_PATTERN, first + start + i))
+          break;
+      return i;
+    endfunction
+
+    // The words of one trial must be bytes of the stream in order, from any
+    // byte on, and the word with the last byte must carry cl_out_tlast.
+    // Returns 1 when the final word came out, 0 when nothing did.
+    function automatic int race_check(int trial, longint first, longint count, real lead);
+      longint position;
+      string  where;
+
+      where = $sformatf("trial %0d, period start of Cm 0 %0.1f ns before the APPLY write", trial, lead);
+      if (race_count == 0)
+        return 0;
+      if (race_count > RACE_WORDS) begin
+        fail($sformatf("%s: %0d egress words of channel %0d from a stream of %0d bytes", where, race_count,
+                       RACE_CHAN, count));
+        return 1;
+      end
+
+      position = -1;
+      for (int w = 0; w < race_count; w++) begin
+        int length;
+        int matched;
+        longint start;
+
+        length = 0;
+        while (length < WORD_BYTES && race_keep[w][length])
+          length++;
+        start = position;
+        if (w == 0) begin
+          for (longint j = 0; j < count && start < 0; j++)
+            if (race_match(w, j, first, count, length) == length)
+              start = j;
+          for (longint j = 0; j < count && start < 0; j++)
+            if (j + race_match(w, j, first, count, length) == count)
+              start = j;
+          if (start < 0)
+            start = 0;
+        end
+        matched = race_match(w, start, first, count, length);
+        if (matched != length) begin
+          if (start + matched == count)
+            fail($sformatf("%s: channel %0d sends the last %0d bytes of its stream followed by %0d bytes that were never demapped (tkeep %08x, tlast %0d, %s...)",
+                           where, RACE_CHAN, matched, length - matched, race_keep[w], race_last[w],
+                           byte_list(race_data[w], 8)));
+          else
+            fail($sformatf("%s: egress word %s... (tkeep %08x, tlast %0d) of channel %0d is not the next part of its stream",
+                           where, byte_list(race_data[w], 8), race_keep[w], race_last[w], RACE_CHAN));
+          return 1;
+        end
+        position = start + length;
+        if (position == count && !race_last[w])
+          fail($sformatf("%s: the word with the last byte of the stream has no cl_out_tlast (tkeep %08x)", where,
+                         race_keep[w]));
+        if (position != count && race_last[w])
+          fail($sformatf("%s: cl_out_tlast %0d bytes before the end of the stream", where, count - position));
+      end
+      if (position != count)
+        fail($sformatf("%s: the last %0d bytes of the stream never leave", where, count - position));
+      return 1;
+    endfunction
+
+    // Channel 13 alone receives from the generator, one period at Cm 103 and
+    // then Cm 0. Before every stream srst_n clears the client copy of RX_EN,
+    // and the APPLY that sets it again is written around the stream end. We
+    // hold the period start of Cm 0 and let it go a little earlier against
+    // the APPLY write in each trial, until the stream no longer comes out.
+    // The step is shorter than the few sclk cycles between the final-word
+    // record and the pointer of that word, so one trial raises RX_EN between
+    // them whatever the clock phases.
+    task automatic test_egress_final_race();
+      real    target;
+      real    lead;
+      real    step;
+      int     sent;
+      int     silent;
+      int     silent_run;
+      int     trials;
+      longint first;
+      longint count;
+      logic [31:0] value;
+
+      power_up(RESET_MIN_NS);
+      cn_check_on = 1'b0;
+      plan_clear(1'b0, 8);
+      plan_entry(2 * RACE_CHAN + 1, RACE_CHAN);
+      plan_channel(RACE_CHAN, 0, 2);
+      cfg_tx_en[RACE_CHAN] = 1'b0;
+      write_settings();
+      ahb_write(ADDR_IRQ_ENABLE, 32'h1E);
+      apply();
+
+      // receive generator, Cm 0 and the stream period in turn
+      rx_state[RACE_CHAN] = STREAM_UNCHECKED;
+      generator_cm.delete();
+      for (int t = 0; t <= RACE_TRIALS; t++) begin
+        generator_cm.push_back(0);
+        generator_cm.push_back(RACE_CM);
+      end
+      generator_chan = RACE_CHAN;
+      generator_pattern = RACE_PATTERN;
+      generator_schedule.set_calendar(app_entries, app_slot_blocks, app_cal_used, app_cal_chan);
+      framer_period_words = longint'(app_entries) * app_slot_blocks / 2;
+      framer_density = 100;
+      framer_generate = 1'b1;
+      framer_on = 1'b1;
+      hold_generator();
+
+      race_watch = 1'b1;
+      fork
+        while (race_watch) begin
+          @(negedge sclk);
+          #(0.1);
+          if (cl_out_tvalid && cl_out_tready && int'(cl_out_tdest) == RACE_CHAN) begin
+            if (race_count < RACE_WORDS) begin
+              race_data[race_count] = cl_out_tdata;
+              race_keep[race_count] = cl_out_tkeep;
+              race_last[race_count] = cl_out_tlast;
+            end
+            race_count++;
+          end
+        end
+      join_none
+
+      target = 8.0;
+      step = 0.8;
+      sent = 0;
+      silent = 0;
+      silent_run = 0;
+      trials = 0;
+      while (trials < RACE_TRIALS && silent_run < 2) begin
+        realtime anchor;
+        realtime write_edge;
+        realtime release_time;
+        int      hclk_waits;
+
+        // srst_n, then the stream with RX_EN low in the client copy
+        @(negedge sclk);
+        set_resets(lrst_n, 1'b0, hrst_n);
+        #(RESET_MIN_NS);
+        @(posedge sclk);
+        #(0.05);
+        set_resets(lrst_n, 1'b1, hrst_n);
+        repeat (RELEASE_GRACE) @(negedge sclk);
+        first = generator_index;
+        framer_density = 100;
+        hold_generator();
+        count = generator_index - first;
+        if (count != RACE_CM)
+          fail($sformatf("bench: stream of %0d bytes, expected %0d", count, RACE_CM));
+
+        // period start of Cm 0 placed against the APPLY write
+        race_count = 0;
+        @(negedge hclk);
+        anchor = $realtime;
+        hclk_waits = 0;
+        while ((hclk_waits + 2.5) * hclk_period - target - lclk_a_period < 0.2)
+          hclk_waits++;
+        write_edge = anchor + (hclk_waits + 2.5) * hclk_period;
+        release_time = write_edge - target - lclk_a_period;
+        fork
+          begin
+            realtime wake;
+            wake = release_time;
+            #(wake - $realtime);
+            framer_density = 100;
+          end
+        join_none
+        repeat (hclk_waits) @(negedge hclk);
+        apply();
+        hold_generator();
+        lead = write_edge - rx_start_edge;
+
+        if (race_check(trials, first, count, lead) != 0) begin
+          sent++;
+          silent_run = 0;
+        end else begin
+          silent++;
+          silent_run++;
+        end
+        ahb_read(ADDR_RX_EMPTY, value);
+        if (!value[RACE_CHAN])
+          fail($sformatf("trial %0d: RX_EMPTY of channel %0d low after its stream ended", trials, RACE_CHAN));
+        if (race_count == 0)
+          $display("trial %0d: period start of Cm 0 %0.1f ns before the APPLY write, no egress word", trials, lead);
+        else
+          $display("trial %0d: period start of Cm 0 %0.1f ns before the APPLY write, %0d egress words, the last with tkeep %08x and tlast %0d",
+                   trials, lead, race_count, race_keep[(race_count - 1) % RACE_WORDS],
+                   race_last[(race_count - 1) % RACE_WORDS]);
+        target = target + step;
+        trials++;
+      end
+      race_watch = 1'b0;
+
+      if (sent == 0 || silent_run == 0)
+        fail($sformatf("the trials never crossed the stream end: %0d with egress words, %0d without", sent,
+                       silent));
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1E, 32'h0, "IRQ_STATUS after the trials");
+      ahb_expect(ADDR_RX_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "RX_OVERFLOW after the trials");
+      $display("egress_final_race: %0d trials, %0d with egress words, %0d without any word",
+               trials, sent, silent);
+    endtask
+
+    // Rate switch by the register sequence, with the framer stopped
+    // stop_words into a period before the new settings are applied. Running
+    // channels are drained first, and the given channels resume afterwards.
+    task automatic switch_mid_period(bit rate_b, int stop_words, bit [CHANNELS-1:0] channels);
+      bit [CHANNELS-1:0] running;
+      bit keep_tx[CHANNELS];
+      bit keep_rx[CHANNELS];
+      logic [31:0] status;
+      int polls;
+
+      running = '0;
+      for (int c = 0; c < CHANNELS; c++)
+        running[c] = app_tx_en[c];
+      if (running != 0)
+        switch_drain(running);
+      for (int c = 0; c < CHANNELS; c++) begin
+        keep_tx[c] = cfg_tx_en[c];
+        keep_rx[c] = cfg_rx_en[c];
+      end
+      stop_channels();
+      restart_scoreboard(running);
+
+      // framer stops part-way through a period
+      while (framer_on && framer_word != stop_words)
+        wait_line_cycles(1);
+      framer_on = 1'b0;
+      wait_line_cycles(LATENCY + LOOP_DELAY + 8);
+
+      write_settings();
+      apply();
+      polls = 0;
+      do begin
+        ahb_read(ADDR_STATUS, status);
+        polls++;
+      end while (status[1] != rate_b && polls < 100);
+      if (status[1] != rate_b)
+        fail("STATUS.RATE_ACTIVE does not follow the new rate");
+      start_framer(rate_b);
+
+      // the first period start on each side is not checked
+      wait_line_cycles(64);
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h0,
+                 $sformatf("PERIOD_ERROR at the first period start after a stop %0d words into a period", stop_words));
+      if (ahb_irq)
+        fail("ahb_irq high after the first period start at the new rate");
+      ahb_write(ADDR_IRQ_STATUS, 32'h1F);
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_tx_en[c] = keep_tx[c];
+        cfg_rx_en[c] = keep_rx[c];
+        if (cfg_tx_en[c] || cfg_rx_en[c])
+          write_channel(c);
+      end
+      resume(channels);
+      clients_on(channels);
+    endtask
+
+    // A period start 24 words early still sets PERIOD_ERROR
+    task automatic early_start_error(string when);
+      wait_line_cycles(64);
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h0,
+                 $sformatf("PERIOD_ERROR with whole periods %s", when));
+      framer_cut_words = framer_period_words - 24;
+      wait_tx_periods(2);
+      wait_line_cycles(64);
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR, 32'h1 << IRQ_PERIOD_ERROR,
+                 $sformatf("PERIOD_ERROR after an early period start %s", when));
+      if (!ahb_irq)
+        fail($sformatf("ahb_irq low with PERIOD_ERROR pending and enabled %s", when));
+      ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_PERIOD_ERROR);
+    endtask
+
+    // Rate A with SLOT_BLOCKS 34 to rate B with 17 and rate B with 11 to
+    // rate A with 22. Both pairs give the same period length in words (680
+    // and 440), so only the rate and SLOT_BLOCKS tell the period check to
+    // start afresh.
+    task automatic test_switch_same_length();
+      bit [CHANNELS-1:0] all;
+
+      all = '1;
+      power_up(150.0);
+      framer_density = 100;
+      plan_spread(1'b0, 34, 650);
+      bring_up(all);
+      wait_tx_periods(2);
+
+      plan_spread(1'b1, 17, 880);
+      switch_mid_period(1'b1, 513, all);
+      wait_tx_periods(1);
+      early_start_error("at rate B with SLOT_BLOCKS 17");
+
+      // rate B with 11, applied with every channel stopped
+      drain(all, 1'b0);
+      restart_scoreboard(all);
+      stop_channels();
+      stop_framer();
+      plan_spread(1'b1, 11, 880);
+      for (int c = 0; c < CHANNELS; c++) begin
+        cfg_tx_en[c] = 1'b0;
+        cfg_rx_en[c] = 1'b0;
+      end
+      write_settings();
+      apply();
+      start_framer(1'b1);
+      wait_tx_periods(1);
+
+      plan_spread(1'b0, 22, 650);
+      switch_mid_period(1'b0, 317, all);
+      wait_tx_periods(1);
+      early_start_error("at rate A with SLOT_BLOCKS 22");
+      drain(all, 1'b0);
+      final_checks(32'h0);
+    endtask
+
     // Resets alone, the start cases and the drain cover in one run. The
     // drain cover leaves its JC monitor running, so it goes last.
     task automatic test_port_faults();
@@ -4452,6 +4797,8 @@ module jabiru_gmp_tb;
       "drain_start": bench.test_drain_start();
       "tx_start": bench.test_tx_start();
       "port_faults": bench.test_port_faults();
+      "egress_final_race": bench.test_egress_final_race();
+      "switch_same_length": bench.test_switch_same_length();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
