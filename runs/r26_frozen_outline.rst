@@ -226,5 +226,10 @@ so r26 is not expected to close setup by threshold swaps alone.
 Not run
 -------
 
-Detailed routing of r26 had not ended when this record was written, and
-the routed ECO and sign-off have not run on r26.
+Detailed routing of r26 was stopped by the end of the session in its
+first pass (40% of the pass, 16,836 violations so far), so r26 has no
+routed database, and the routed ECO and sign-off did not run on it. Two
+more faults at the ports were then mended in the RTL (the egress's
+final-word record after a client reset, and the period check across a
+rate switch to a period of the same length), so the layout was started
+again from synthesis as run r27, with r26's flow.
