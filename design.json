@@ -52,9 +52,7 @@
       "+test=backpressure",
       "+test=calendar",
       "+test=startup",
-      "+test=port_faults +seed=4",
-      "+test=egress_final_race +seed=5",
-      "+test=switch_same_length +seed=6"
+      "+test=port_faults +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4609,6 +4609,10 @@ module jabiru_gmp_tb;
       ahb_expect(ADDR_RX_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "RX_OVERFLOW after the trials");
       $display("egress_final_race: %0d trials, %0d with egress words, %0d without any word",
                trials, sent, silent);
+
+      // The generator holds the framer between trials, so both stop here.
+      framer_on = 1'b0;
+      framer_generate = 1'b0;
     endtask
 
     // Rate switch by the register sequence, with the framer stopped
@@ -4725,10 +4729,11 @@ module jabiru_gmp_tb;
       final_checks(32'h0);
     endtask
 
-    // Resets alone, the start cases and the drain cover in one run. The
-    // drain cover leaves its JC monitor running, so it goes last.
+    // Resets alone, the start cases, the egress race, the same-length
+    // switches and the drain cover in one run. The drain cover leaves its JC
+    // monitor running, so it goes last.
     task automatic test_port_faults();
-      int part_errors[3];
+      int part_errors[5];
 
       test_name = "resets_alone";
       test_resets_alone();
@@ -4738,13 +4743,21 @@ module jabiru_gmp_tb;
       test_tx_start();
       part_errors[1] = errors - errors_before_part;
 
-      next_test("drain_cover");
-      test_drain_cover();
+      next_test("egress_final_race");
+      test_egress_final_race();
       part_errors[2] = errors - errors_before_part;
 
+      next_test("switch_same_length");
+      test_switch_same_length();
+      part_errors[3] = errors - errors_before_part;
+
+      next_test("drain_cover");
+      test_drain_cover();
+      part_errors[4] = errors - errors_before_part;
+
       test_name = "port_faults";
-      $display("port_faults: %0d errors in resets_alone, %0d in tx_start, %0d in drain_cover", part_errors[0],
-               part_errors[1], part_errors[2]);
+      $display("port_faults: %0d errors in resets_alone, %0d in tx_start, %0d in egress_final_race, %0d in switch_same_length, %0d in drain_cover",
+               part_errors[0], part_errors[1], part_errors[2], part_errors[3], part_errors[4]);
     endtask
 
   endclass
