@@ -177,12 +177,15 @@ proc choose_tap {tap_list x y wanted through dbu} {
 # buffer's real place, and a late pin gets a feed from an earlier terminal.
 # The aim never lies before the earliest leaf of its tree. In a domain whose
 # leaves bunch early, the full lead made the register file pin the earliest
-# sink, and on run r26's placement SCLK read 129 ps of skew instead of 92.
+# sink, and on run r26's placement SCLK read 129 ps of skew instead of 93.
 set macro_lead 40.0
 set buffer_delay 30.0
 set ::wire_delay_per_um 0.3
 set ::tap_reach 40.0
-set tap_tolerance 5.0
+# Pins within 20 ps of the aim keep their taps, because each further tap on an
+# upper line tree net delayed the registers below it (LCLK 100.5 ps of skew
+# at 5 ps, 97.6 ps at 20 ps, on run r26's placement).
+set tap_tolerance 20.0
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set serial 0
