@@ -387,5 +387,6 @@ detailed routing*, r21 and r22 in *Fanout split and slew margin ahead
 of detailed routing*, r23 with trial t23 in *Clean checkout run and
 stage times*, trial t24 (the tree stage and global routing) in *Register
 file clock feeds*, the release run r24 in *Release run 1.0*, trial t25 in *Trees
-balanced per domain*, r25 in *Port fault mends and run r25*, and r26 in *Frozen outline and
-slew split, run r26*.
+balanced per domain*, r25 in *Port fault mends and run r25*, r26 in *Frozen outline and
+slew split, run r26*, and r27 with trial t27 in *Egress race, same-length
+switch and register file taps, run r27*.

@@ -1,0 +1,179 @@
+Egress race, same-length switch and register file taps, run r27
+================================================================
+
+Two more faults at the ports were mended in the RTL, and the tree stage
+now taps the register file clock pins again after legalisation. Run r27
+lays the result out from synthesis with r26's flow and that tree stage.
+
+RTL mends
+---------
+
+The egress took a channel's final-word record only while its client copy
+of RX_EN was high, and dropped it whenever RX_EN was low. The record
+reaches the egress four ``sclk`` cycles before the pointer of the final
+word, so an APPLY after ``srst_n`` that set RX_EN in between lost the
+record, and the final word went out as a full word of stale bytes without
+``cl_out_tlast``. The record is now taken whatever RX_EN is, and dropped
+with RX_EN low only once the read pointer, which then follows the write
+pointer, has passed the final word. The other RX_EN conditions of the
+egress (eligibility and the read pointer following the write pointer)
+read the same client copy in the same cycle and have no such window.
+
+The period check of both schedulers started afresh only when the period
+length in words changed, so a rate switch between calendars of the same
+length (rate A with SLOT_BLOCKS 34 and rate B with 17, 680 words) checked
+the first period start against the words counted before the stop. It now
+starts afresh on any change of rate or SLOT_BLOCKS.
+
+Both are directed parts of ``test=port_faults`` (*Jabiru-GMP
+specification*, verification plan), because sign-off allows twelve bench
+runs. On the RTL before the mend the run ends::
+
+    port_faults: 0 errors in resets_alone, 0 in tx_start, 4 in egress_final_race, 4 in switch_same_length, 0 in drain_cover
+    BENCH FAIL: 8 errors in port_faults
+
+and on the mended RTL with ``BENCH PASS`` (seed 4, 6.6 s). The race part
+failed on the old RTL for each of seeds 1 to 9 when run alone, with 4 to
+6 of its trials in the window.
+
+On the mended RTL, ``signoff run --only lock,design,bench,coverage,mutants``
+passed 5 of 5 (bench 19 of 19 items, lines 99.7%, branches 99.1%, mutants
+96.7% of all and 95.0% of control, survivors 9 and 109 as before), ``make
+check-formal`` passed 6 of 6 (the proof of mutant 109 took 1,289 s), and
+``make check-xprop`` passed 12 of 12 on r27's synthesized netlist.
+
+Register file taps at the tree stage
+------------------------------------
+
+The tree figures quoted for r23 and r25 came from two scripts.
+``scripts/check_clock_tree.tcl`` takes the midpoint of early and late
+arrival, ``scripts/check_targets.tcl`` the late one, about 30 ps more.
+Measured alike (rate A, placement estimates, SS, each tree stage database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - LCLK insertion
+     - LCLK skew
+     - SCLK skew
+     - HCLK skew
+   * - r23, check_clock_tree
+     - 465.2
+     - 93.9
+     - 120.2
+     - 97.7
+   * - r25, check_clock_tree
+     - 484.7
+     - 116.6
+     - 149.2
+     - 99.1
+   * - r26, check_clock_tree
+     - 455.2
+     - 94.2
+     - 137.2
+     - 100.2
+   * - r23, check_targets
+     - 496
+     - 100
+     - 126
+     - 104
+   * - r25, check_targets
+     - 520
+     - 129
+     - 159
+     - 105
+   * - r26, check_targets
+     - 487
+     - 102
+     - 146
+     - 105
+
+The mended RTL adds nothing to the trees: the same 24 clock gates, the
+same 454 clock nets with the same sink counts in r25's and r26's logs, and
+the same tree depths. r25's line tree owes its skew to its placement, and
+r26's reads like r23's. SCLK and HCLK, however, were set by the register
+file read clocks. On r26 the latest SCLK sink was ``u_rx_cmcn.u_macro/rclk``
+at 542.7 ps, and the eight egress read clocks came 131 to 154 ps after
+their aim, because every tap within reach was a late leaf. The same
+effect on a write clock (``u_tx_count.u_macro/wclk``, 74.7 ps after its
+writing register at FF) is where r26's tree-stage hold repair stopped.
+
+The tree stage now measures each pin after legalisation, taps it again
+for its buffer's real place, and gives a late pin a BUFx12f feed from an
+earlier terminal of its tree. The aim is never before the earliest
+register of the tree, and pins within 20 ps of the aim keep their taps.
+Trial t27 ran the tree stage alone on r26's placement
+(``scripts/check_clock_tree.tcl``, rate A):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage on r26's placement
+     - LCLK insertion
+     - LCLK skew
+     - SCLK skew
+     - HCLK skew
+   * - taps chosen once
+     - 455.2
+     - 94.2
+     - 137.2
+     - 100.2
+   * - taps again and feeds, no aim floor
+     - 465.8
+     - 100.7
+     - 129.2
+     - 71.0
+   * - with the aim floor
+     - 461.5
+     - 100.5
+     - 91.6
+     - 71.8
+   * - with the 20 ps tolerance (this flow)
+     - 458.5
+     - 97.6
+     - 92.9
+     - 71.8
+
+Run r27
+-------
+
+Synthesis of the mended RTL, the frozen outline at 52.4% starting
+utilization, and placement (global placement 3,911 s). At the tree stage
+the register file pins came from 0.5 to 114 ps late on their first taps,
+and from 8.5 ps early to 29.4 ps late after 13 feeds. Timing repair there
+took setup from -146.47 to -1.37 ps and hold from -69.30 to -30.43 ps with
+13,430 hold buffers (r26: 11,400, stopped at -35.02 ps); its hold repair
+stopped on scan inputs (``u_ahb_regs.client_pending[20]/SI``).
+
+Tree stage figures (placement estimates, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - LCLK insertion
+     - LCLK skew
+     - SCLK skew
+     - HCLK skew
+   * - check_clock_tree, rate A
+     - 454.7
+     - 92.6
+     - 126.2
+     - 74.9
+   * - check_targets, rate A
+     - 486
+     - 99
+     - 135
+     - 81
+
+HCLK and SCLK read better than r26's tree stage, but on this placement the
+latest SCLK sink is a register (``u_tx_ingress.fifo_wdata[237]``), not a
+register file pin, so SCLK stays above the trial's 92.9 ps.
+
+Not run
+-------
+
+Global routing of r27 was running when this record was written. The tree
+figures above are estimates from placement, and the routed figures come
+from ``make check-targets`` after the routed ECO.
