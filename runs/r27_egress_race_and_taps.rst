@@ -171,9 +171,59 @@ HCLK and SCLK read better than r26's tree stage, but on this placement the
 latest SCLK sink is a register (``u_tx_ingress.fifo_wdata[237]``), not a
 register file pin, so SCLK stays above the trial's 92.9 ps.
 
+Global routing took 4,989 s (r26: about 131 minutes) with no overflow.
+Its repair took setup to -7.37 ps on 51 endpoints (r26: -34.84 ps on 39).
+Its hold repair found 1,907 endpoints and stopped at -65.89 ps on
+``u_tx_ingress.overflow_evt[15]/D``. That register is the capture of a path
+from ``cl_in_tvalid``, whose input delay uses half the ``sclk`` period, and
+its clock comes through ``clkbuf_leaf_307_s_clk_regs`` about 60 ps after the
+mean arrival of the port registers that the port budgets count from. A
+hold buffer there costs the setup of the same path, and the repair leaves
+it.
+
+The ECO after global routing, against r26 and trial tH:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global routing's repair
+     - r26 (tH)
+     - r27
+   * - Clock slew at the reference pin
+     - 64.0 ps
+     - 35.7 ps
+   * - Clock slew copies
+     - 123 for 946 pins
+     - 67 for 470 pins
+   * - Nets split (slew, fanout)
+     - 19, 3
+     - 14, 2
+   * - Setup before and after the ECO
+     - -34.05 ps, -16.34 ps
+     - -11.08 ps, -5.60 ps
+   * - TNS after the ECO
+     - -52.98 ps
+     - -10.50 ps
+   * - Hold before and after the ECO
+     - -3.86 ps, -9.83 ps
+     - -65.58 ps, -42.36 ps
+   * - Scan shift hold after its session
+     - +10.00 ps
+     - +10.01 ps (226 hold buffers)
+   * - Overflow in the incremental route
+     - 393
+     - 225
+
+Setup is nearer than r26's, and the clock slew copies halved with the
+trees' lower slew. The hold miss at ``u_tx_ingress.overflow_evt[15]/D``
+remains (-54.22 ps after the ECO's hold repair, -42.36 ps after the clock
+slew copies). Detailed routing started at 04:38 UTC from this database,
+followed by the final stage and the routed ECO.
+
 Not run
 -------
 
-Global routing of r27 was running when this record was written. The tree
-figures above are estimates from placement, and the routed figures come
-from ``make check-targets`` after the routed ECO.
+The routed database, the routed ECO, sign-off and the routed tree figures
+of ``make check-targets`` were not available when this record was written.
+Whether the routed ECO's threshold swaps can take the port path's hold
+miss was not known then.
