@@ -174,12 +174,13 @@ register file pin, so SCLK stays above the trial's 92.9 ps.
 Global routing took 4,989 s (r26: about 131 minutes) with no overflow.
 Its repair took setup to -7.37 ps on 51 endpoints (r26: -34.84 ps on 39).
 Its hold repair found 1,907 endpoints and stopped at -65.89 ps on
-``u_tx_ingress.overflow_evt[15]/D``. That register is the capture of a path
-from ``cl_in_tvalid``, whose input delay uses half the ``sclk`` period, and
-its clock comes through ``clkbuf_leaf_307_s_clk_regs`` about 60 ps after the
-mean arrival of the port registers that the port budgets count from. A
-hold buffer there costs the setup of the same path, and the repair leaves
-it.
+``u_tx_ingress.overflow_evt[15]/D``. That register is clocked late in the
+SCLK tree (386 ps at FF through ``clkbuf_leaf_307_s_clk_regs``, placement
+estimate), and it also ends a path from ``cl_in_tvalid`` whose input delay
+takes half the ``sclk`` period. On the placement estimate of the same
+database that path reads -118 ps of setup at SS, so a hold buffer there
+would cost setup. Which startpoint sets the hold miss in the estimate from
+global routing was not read.
 
 The ECO after global routing, against r26 and trial tH:
 
