@@ -22,49 +22,36 @@ check, whose clock tree skew and insertion miss (`clock_tree` in
 `signoff/pending`, four attempts).
 
 **The RTL of this commit is not signed off.** Since release 1.0 the RTL has
-been mended for seven faults at the ports (drain, first period, resets,
+been mended for nine faults at the ports (drain, first period, resets,
 egress after a client reset, tables after a line reset, channels without a
-calendar entry, a start with DRAIN set), and the scan shift constraints now
-time the registers behind the clock gates (*Jabiru-GMP design review*,
-"Faults at the ports"). The RTL checks of sign-off pass on it (lock,
-design, bench with the new `test=port_faults`, coverage, mutants), and so
-do the gate-level runs on its synthesized netlist and the four-state run.
-`make check-formal` passes on it (6 of 6 tasks). Its layout, run r25
-(`make signoff SIGNOFF_ARGS=--record` on this RTL), ran through global
-routing with no overflow (setup -2.94 ps and hold +2.18 ps in the
-estimate). Its ECO after global routing first stopped with the router's
-GRT-0183 beside the receive framer pins, and routed once the fanout split
-cut nets in halves and the legalisation held unchanged cells (setup
-+7.38 ps, shift hold +9.48 ps in the estimate). Detailed routing ended
-with no violation, and the routed ECO took setup from -40.23 ps to
-+2.05 ps by 25 threshold swaps. Its `signoff run` passed slack (63 of 63),
-gate-level simulation of the final netlist (24 of 24), LVS, DRC, routing
-rules, IR, equiv, power and 25 checks in all, and failed three:
-electrical (14 loads of one 85-load net over the slew limit at FF, 327 ps
-against 320 ps), crossings (the static listing of `scan_en`, which
-sign-off holds at 0 with the inserted chains, matches no crossing) and
-goals (die area 67,185 um2 against at most 66,800, because the floorplan
-script had sized the outline again from the larger netlist). The run's
-verdict is SIGNOFF FAIL, and the figures below are still release 1.0's
-(*Port fault mends and run r25*).
+calendar entry, a start with DRAIN set, the final word of a stream that
+ends just before RX_EN is applied again after `srst_n`, and the period
+check after a rate switch to a calendar of the same period length), and
+the scan shift constraints now time the registers behind the clock gates
+(*Jabiru-GMP design review*, "Faults at the ports"). Each mend has a
+directed part in `test=port_faults` that fails without it. On this RTL
+the RTL checks of sign-off pass (lock, design, bench 19 of 19, coverage
+99.7% of lines and 99.1% of branches, mutants 96.7% and 95.0%), sign-off's
+gate-level runs pass on the synthesized netlist (12 of 12; the final
+netlist's run needs a routed database), `make check-xprop` passes 12 of 12
+and `make check-formal` 6 of 6.
 
-This commit mends all three (*Frozen outline and slew split, run r26*).
-The floorplan keeps the outline frozen with the RTL (257.472 x 259.2 um,
-66,736.7 um2, 52.3% starting utilization for the mended netlist). The ECO
-after global routing splits every net of more than 16 loads that reads
-over 200 ps at FF in the estimate, which took r25's failing net and 14
-others on r25's database, and routed. The crossings entry no longer lists
-`scan_en`, and `signoff run --only crossings` on r25's database passed 21
-of 21. Run r26 laid the mended RTL out again from the floorplan with these
-fixes. It read worse than r25 from the tree stage on (setup -34.8 ps after
-global routing's repair, 946 clock pins over the clock slew bound against
-573), and its ECO after global routing stopped in the incremental route
-with the router's GRT-0183 on the root net of a gated clock, which the
-clock slew copies had loaded. With the tree's non-default rule taken off
-the nets that feed a copy, the ECO routed (trial tH: setup -16.34 ps, shift
-hold +10.00 ps in the estimate), and r26's detailed routing started from
-that database. It had not ended at this commit, so the mended RTL has no
-sign-off that passes.
+Run r25, the first layout of the mended RTL, failed sign-off on three
+checks (electrical, crossings and goals), whose fixes are in this commit
+(*Frozen outline and slew split, run r26*). Run r26 laid the RTL out with
+them, and its detailed routing was cut by the end of a session. Run r27
+lays out this commit's RTL with r26's flow, and its tree stage now taps
+the register file clock pins again after legalisation, with feeds from
+earlier tree terminals for late pins (*Egress race, same-length switch and
+register file taps, run r27*). At r27's tree stage the skews read LCLK 99,
+SCLK 135 and HCLK 81 ps and the insertion 486 ps (`scripts/check_targets.tcl`
+in rate A, placement estimates; release 1.0's run r23 read 100, 126, 104
+and 496 ps at the same stage). Global routing ended with no overflow, and
+its ECO left setup at -5.60 ps (TNS -10.5 ps) and scan shift hold at
++10.01 ps in the estimate, but a hold miss of -42.36 ps at
+`u_tx_ingress.overflow_evt[15]/D`, a late register of the SCLK tree.
+Detailed routing started from that database at 04:38 UTC and had not
+ended at this commit, so the mended RTL has no sign-off that passes.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -159,19 +146,18 @@ synthesis (28,625 flops, run r13), L outline 257.5 um by 259.2 um with the notch
 of the width by 0.450 of the height, 51.4% utilization of the L (placed, run r13). From there an
 RTL change needs a reason from a report, a review or a failing test. The
 port fault mends are such a change, each with a test in
-`test=port_faults` that fails without it: 144,343 cells after synthesis and 50.1%
-utilization in global placement (run r25).
+`test=port_faults` that fails without it: 144,452 cells after synthesis and 50.8%
+utilization in global placement (run r27).
 
 Open:
 
-- Sign-off of the mended RTL: run r25's `signoff run` failed electrical,
-  crossings and goals, whose fixes are in this commit. Run r26, the
-  layout with those fixes, reads setup -16.34 ps after the ECO after
-  global routing (r25: +7.38 ps), and r25 lost 47.6 ps from there to the
-  routed database, so threshold swaps alone are not expected to close it.
-  Its detailed routing had not ended at this commit. Why r26's clock trees
-  have more slew than r25's (946 clock pins over the 48 ps bound against
-  573) and its tree stage left hold at -35 ps was not read.
+- Sign-off of the mended RTL: run r27's detailed routing had not ended
+  at this commit. Its ECO after global routing left setup at -5.60 ps,
+  which the routed ECO's threshold swaps took from -40.23 ps on r25, and a
+  hold miss of -42.36 ps at `u_tx_ingress.overflow_evt[15]/D` that the
+  repair left, because the register is clocked late in the SCLK tree and
+  also ends a port path with little setup to spare. Whether the routed
+  ECO's swaps can take it was not known at this commit.
 - IR drop share: run r25 read 1.62% on VSS (sign-off's IR check passes at
   3%), above the 1.5% that the specification gives the block, so the
   targets check fails on it as well as on the clock trees. Run r23 read
@@ -192,22 +178,14 @@ Open:
   stage only, whose hooks did not land in the repository): the builder then added 451 delay
   buffers and LCLK read 484 ps and 101 ps against 465 and 94 ps for r23
   at the same stage, so it was not taken.
-- Register file clock pins arrive late: in r23 the latest SCLK and HCLK
-  pins are register file read clocks. A tree stage that measures them
-  after legalisation, chooses their taps again and feeds the late ones
-  from earlier tree terminals (trial t24, whose flow changes did not land
-  in the repository, *Register
-  file clock feeds*) took the 40 pins from 128 ps late at worst to 22 ps.
-  At the tree stage SCLK skew fell from 126 to 69 ps and HCLK from 104 to
-  83 ps, LCLK rose from 100 to 118 ps, and the insertion stayed at 497 ps;
-  up to global routing it saved 1,726 of 16,646 hold buffers. Its ECO
-  after global routing first stopped in the incremental route with the
-  router's GRT-0183 on a two-pin net between hold buffers that the ECO's
-  legalisation had shifted. With unchanged cells held in place during
-  that legalisation (in the same trial) both incremental routes ended,
-  and the first pass of detailed routing left 61,043 violations (r23:
-  61,779). The later passes and sign-off of the trial have not run, and
-  the main line keeps the signed-off flow.
+- Register file clock pins: the tree stage now measures them after
+  legalisation, taps them again and feeds late ones from earlier tree
+  terminals. On r26's placement (trial t27, tree stage only) this took
+  SCLK skew from 137.2 to 92.9 ps and HCLK from 100.2 to 71.8 ps, with
+  LCLK from 94.2 to 97.6 ps (`scripts/check_clock_tree.tcl`). On r27's
+  own placement SCLK still reads 126.2 ps there, set by a register
+  (`u_tx_ingress.fifo_wdata[237]`), not a register file pin. The routed
+  figures of r27 are not known at this commit.
 - A `make signoff` that runs from a clean checkout within six hours: run
   r23's stages took about ten hours on this machine, and the release run
   r24 took 10 h 12 min (detailed routing 2 h 25 min, sign-off 2 h 21 min).
@@ -226,8 +204,9 @@ Open:
   the taps on 135,540 of 137,345 cells only, so it was not adopted.
 
 Figures in this file come from run r23 (RTL `c62258b`, flow of `dad4385`)
-unless a row names another run; r23's sign-off ran from the flow files of
-this commit. The record of r23 is *Clean checkout run and stage times*;
+unless a row or paragraph names another run. Runs r25 to r27 ran the
+mended RTL with the flows that their records name, and r27 ran the RTL and
+flow of this commit. The record of r23 is *Clean checkout run and stage times*;
 runs r19 and r20 are in *ECO ahead of detailed routing*, and earlier runs
 in *make signoff end to end* and *ECO rework on run r17's database*.
 
