@@ -182,6 +182,15 @@ database that path reads -118 ps of setup at SS, so a hold buffer there
 would cost setup. Which startpoint sets the hold miss in the estimate from
 global routing was not read.
 
+A probe then read the database after the ECO in ``rate_a`` alone, with the
+FF libraries alone and clock wires estimated on M5 as the tree stage does
+(placement estimate, not global routing's). There the same endpoint has
++108.9 ps of hold, and the worst hold endpoint of each group reads -3.6 ps
+(LCLK_A, ``u_ahb_regs.line_batch_toggle/SI``), +5.1 ps (HCLK), +4.7 ps
+(SCLK) and +15.2 ps (LCLK_B). So the miss comes from the flow's merged
+constraints with both corners loaded, which sign-off does not judge, and
+the routed ECO's hold swaps per rate judge each mode on its own.
+
 The ECO after global routing, against r26 and trial tH:
 
 .. list-table::
@@ -226,5 +235,5 @@ Not run
 
 The routed database, the routed ECO, sign-off and the routed tree figures
 of ``make check-targets`` were not available when this record was written.
-Whether the routed ECO's threshold swaps can take the port path's hold
-miss was not known then.
+Whether the hold miss of the merged constraints stays away from
+sign-off's modes once routed was not known then.

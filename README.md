@@ -49,8 +49,8 @@ in rate A, placement estimates; release 1.0's run r23 read 100, 126, 104
 and 496 ps at the same stage). Global routing ended with no overflow, and
 its ECO left setup at -5.60 ps (TNS -10.5 ps) and scan shift hold at
 +10.01 ps in the estimate, but a hold miss of -42.36 ps at
-`u_tx_ingress.overflow_evt[15]/D`, a late register of the SCLK tree.
-Detailed routing started from that database at 04:38 UTC and had not
+`u_tx_ingress.overflow_evt[15]/D` in the flow's merged constraints (in
+`rate_a` alone at FF that endpoint reads +108.9 ps). Detailed routing started from that database at 04:38 UTC and had not
 ended at this commit, so the mended RTL has no sign-off that passes.
 
 The chain does not fit one session: release 1.0's stages took about ten
@@ -154,10 +154,11 @@ Open:
 - Sign-off of the mended RTL: run r27's detailed routing had not ended
   at this commit. Its ECO after global routing left setup at -5.60 ps,
   which the routed ECO's threshold swaps took from -40.23 ps on r25, and a
-  hold miss of -42.36 ps at `u_tx_ingress.overflow_evt[15]/D` that the
-  repair left, because the register is clocked late in the SCLK tree and
-  also ends a port path with little setup to spare. Whether the routed
-  ECO's swaps can take it was not known at this commit.
+  hold miss of -42.36 ps at `u_tx_ingress.overflow_evt[15]/D` in the
+  flow's merged constraints with both corners loaded. Read in `rate_a`
+  alone at FF (placement estimate), that endpoint has +108.9 ps and the
+  worst endpoint -3.6 ps, so the miss is expected to stay out of
+  sign-off's modes, which was not yet shown on the routed database.
 - IR drop share: run r25 read 1.62% on VSS (sign-off's IR check passes at
   3%), above the 1.5% that the specification gives the block, so the
   targets check fails on it as well as on the clock trees. Run r23 read
