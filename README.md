@@ -32,8 +32,9 @@ the scan shift constraints now time the registers behind the clock gates
 directed part in `test=port_faults` that fails without it. On this RTL
 the RTL checks of sign-off pass (lock, design, bench 19 of 19, coverage
 99.7% of lines and 99.1% of branches, mutants 96.7% and 95.0%), sign-off's
-gate-level runs pass on the synthesized netlist (12 of 12; the final
-netlist's run needs a routed database), `make check-xprop` passes 12 of 12
+gate-level runs pass on the synthesized netlist (12 of their 13 items;
+the 13th builds the final netlist, which needs a routed database, and
+ended in an error without one), `make check-xprop` passes 12 of 12
 and `make check-formal` 6 of 6.
 
 Run r25, the first layout of the mended RTL, failed sign-off on three
