@@ -228,7 +228,10 @@ Setup is nearer than r26's, and the clock slew copies halved with the
 trees' lower slew. The hold miss at ``u_tx_ingress.overflow_evt[15]/D``
 remains (-54.22 ps after the ECO's hold repair, -42.36 ps after the clock
 slew copies). Detailed routing started at 04:38 UTC from this database,
-followed by the final stage and the routed ECO.
+to be followed by the final stage and the routed ECO. Its first pass
+ended with 62,265 violations (r23: 61,779 after pass 0)::
+
+    Pass 0: window 5, 62265 violations
 
 Not run
 -------

@@ -51,8 +51,9 @@ and 496 ps at the same stage). Global routing ended with no overflow, and
 its ECO left setup at -5.60 ps (TNS -10.5 ps) and scan shift hold at
 +10.01 ps in the estimate, but a hold miss of -42.36 ps at
 `u_tx_ingress.overflow_evt[15]/D` in the flow's merged constraints (in
-`rate_a` alone at FF that endpoint reads +108.9 ps). Detailed routing started from that database at 04:38 UTC and had not
-ended at this commit, so the mended RTL has no sign-off that passes.
+`rate_a` alone at FF that endpoint reads +108.9 ps). Detailed routing started from that database at 04:38 UTC, left 62,265
+violations after its first pass (r23: 61,779), and had not ended at this
+commit, so the mended RTL has no sign-off that passes.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
