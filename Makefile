@@ -40,7 +40,7 @@ GRT_ECO_INPUTS   := flow/grt_eco.tcl flow/grt_eco_shift.tcl flow/eco_procs.tcl \
                     constraints/jabiru_gmp_scan_shift.sdc constraints/jabiru_gmp_common.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_steps.tcl
 FINAL_INPUTS     := flow/final_pre.tcl
-FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)$(if $(FLOW_ARGS), $(FLOW_ARGS))
+FLOW_SETTINGS    := $(FLOW_HOME) $(RTL_FILES) $(FLOW_SDC) $(DONT_USE) $(NUM_CORES)$(if $(FLOW_ARGS), $(FLOW_ARGS))$(if $(DETAIL_PLACEMENT_ARGS), $(DETAIL_PLACEMENT_ARGS))
 
 .PHONY: ci_place ci_early ci_floorplan all synth floorplan place cts grt grt_eco route final eco check_floorplan image signoff_rtl signoff_early signoff ci clean_flow FORCE
 all: place
@@ -206,11 +206,19 @@ signoff: eco
 # scan targets) need neither, and timing-driven placement alone took 32 to
 # 35 minutes in runs r15 and r16. The floorplan check needs the legalised
 # database, since global placement leaves cells inside the macro halos.
+# The ingress register files stand in a block of eight with no rows between
+# them, and on the mended RTL a buffer that repair_design put on a net across
+# that block (at 92.5, 65.5 um) had the nearest rows about 26 um to the left
+# and 34 um below, so detailed placement's default search of 500 sites and
+# 100 rows (27 um each way) failed it (DPL-0036). CI's search reaches 60 um.
+# The setting goes through the environment, since the flow's own make calls
+# split a command-line value at its spaces.
 CI_FLOW := FLOW_VARIANT=ci FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
+CI_DPL  := -max_displacement 60
 CI_DB   := $(WORK_HOME)/results/asap7/jabiru_gmp/ci/3_place.odb
 
 ci_place:
-	$(MAKE) --no-print-directory place $(CI_FLOW)
+	DETAIL_PLACEMENT_ARGS="$(CI_DPL)" $(MAKE) --no-print-directory place $(CI_FLOW)
 ci_early:
 	signoff run $(SIGNOFF_CONFIG) -D variant=ci --early $(CI_DB) -j $(NUM_CORES)
 ci_floorplan:

@@ -196,7 +196,13 @@ Open:
   failed by an OOM stop beside the sign-off run, and the second, alone,
   was cut by the end of its session and its results were lost with
   `build/`.
-- CI took 2,091 s at the last landing (2,623 s at the one before) against
+- CI failed at the last landing after 1,505 s: detailed placement of the
+  CI variant left one buffer of repair_design inside the block of ingress
+  register files (DPL-0036), past the default search of 27 um. The CI
+  variant now searches 60 um (`CI_DPL` in the Makefile); at this commit
+  `make ci_place`, `make ci_early` and `make ci_floorplan` passed on this
+  machine at eight flow threads, but CI itself has not run it. CI took
+  2,091 s at the landing before (2,623 s at the one before that) against
   its 20-minute aim. On this machine synthesis takes about 10 minutes and
   the floorplan 3 (run r24), the early sign-off run on a placed database 15 min 40 s (its
   `constrained` check alone 940 s, on r23's placed database), and the RTL
