@@ -227,16 +227,55 @@ The ECO after global routing, against r26 and trial tH:
 Setup is nearer than r26's, and the clock slew copies halved with the
 trees' lower slew. The hold miss at ``u_tx_ingress.overflow_evt[15]/D``
 remains (-54.22 ps after the ECO's hold repair, -42.36 ps after the clock
-slew copies). Detailed routing started at 04:38 UTC from this database,
-to be followed by the final stage and the routed ECO. Its first pass
-ended with 62,265 violations (r23: 61,779 after pass 0)::
+slew copies).
+
+Detailed routing and the routed ECO
+-----------------------------------
+
+Detailed routing ran from this database. A first start at 04:38 UTC was
+cut by the end of its session during the second pass; it had ended its
+first pass with 62,265 violations. The second start, at 07:29 UTC, ended
+the first pass with the same count, as a run at a fixed thread count
+repeats, and reached 0 violations after ten passes in 2 h 10 min 46 s on
+ten threads, at a peak of 45.7 GB (r25: 65,399 after the first pass,
+0 after ten, 2 h 24 min, 45.3 GB)::
 
     Pass 0: window 5, 62265 violations
+    Number of violations = 1303.
+    Number of violations = 104.
+    Number of violations = 0.
+
+The final stage read setup -38.92 ps (TNS -46.11 ps) and hold -4.26 ps in
+the flow's merged constraints with the routed parasitics. The hold miss
+at ``u_tx_ingress.overflow_evt[15]/D`` of the estimate is gone with the
+routed wires. The routed ECO (``make eco``, variant ``base_eco``, 30
+minutes) made threshold swaps only, and every one of the 164,828 routed
+nets kept its wires:
+
+.. list-table:: Routed ECO, run r27 (logs of ``base_eco``)
+   :header-rows: 1
+
+   * - Session
+     - Swaps
+     - After
+   * - Merged constraints
+     - 16 for setup (3 rounds), 7 for hold (3 rounds), 20 cells
+     - setup +5.29 ps, hold +1.36 ps
+   * - ``scan_shift``
+     - none (hold +1.86 ps before)
+     - hold +1.86 ps
+   * - ``rate_a``
+     - 1 slew driver, 4 for hold
+     - setup +5.29 ps, hold +1.26 ps
+   * - ``rate_b``
+     - none
+     - setup +20.89 ps, hold +1.26 ps
+
+r25 lost 47.6 ps of setup from the estimate after its ECO to the routed
+database; r27 lost 33.3 ps (-5.60 to -38.92 ps), and the swaps closed it.
 
 Not run
 -------
 
-The routed database, the routed ECO, sign-off and the routed tree figures
-of ``make check-targets`` were not available when this record was written.
-Whether the hold miss of the merged constraints stays away from
-sign-off's modes once routed was not known then.
+Sign-off and the routed tree figures of ``make check-targets`` were
+running when this part of the record was written.
