@@ -240,9 +240,15 @@ repeats, and reached 0 violations after ten passes in 2 h 10 min 46 s on
 ten threads, at a peak of 45.7 GB (r25: 65,399 after the first pass,
 0 after ten, 2 h 24 min, 45.3 GB)::
 
-    Pass 0: window 5, 62265 violations
+    Number of violations = 62265.
     Number of violations = 1303.
     Number of violations = 104.
+    Number of violations = 42.
+    Number of violations = 25.
+    Number of violations = 23.
+    Number of violations = 23.
+    Number of violations = 1.
+    Number of violations = 1.
     Number of violations = 0.
 
 The final stage read setup -38.92 ps (TNS -46.11 ps) and hold -4.26 ps in
