@@ -280,8 +280,76 @@ nets kept its wires:
 r25 lost 47.6 ps of setup from the estimate after its ECO to the routed
 database; r27 lost 33.3 ps (-5.60 to -38.92 ps), and the swaps closed it.
 
-Not run
--------
+Sign-off
+--------
 
-Sign-off and the routed tree figures of ``make check-targets`` were
-running when this part of the record was written.
+``make signoff SIGNOFF_ARGS=--record`` started at 10:26 UTC on the routed
+ECO's database, ``signoff run`` on ten jobs (its ``constrained`` check
+ended at 9,010 s) and the own checks on the other five cores. It gave
+**SIGNOFF FAIL**::
+
+   FAIL  drc          3 of 4 items passed, 2500 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (173.62, 134.87) in jabiru_gmp; stock blocks have none
+   FAIL  routing      4 of 5 items passed, 8180 s
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _062782_ and net25028 at 173.619 134.865 um
+   FAIL  clocks       27 of 33 items passed, 8626 s
+           fail port_skew/rate_a/SS/SCLK: 0.14865 ns (at most 0.05555), u_tx_ingress.overflow_evt[6]$_SDFF_PP0_/CLK at 0.5125, mean 0.3639; 15 of 790 port registers over
+   SIGNOFF FAIL jabiru_gmp (not signed off): 25 passed; failed: routing, drc, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The port skew item fails alike in ``rate_a`` and ``rate_b`` at SS, TT and
+FF (0.134 to 0.149 ns). Every other check passed, gatesim 24 of 24 with
+the final netlist, slack 63 of 63 (worst setup +5.3 ps in ``rate_a`` at
+SS, +19.5 ps in ``rate_b``, hold +0.76 ps at FF), electrical 19 of 19,
+IR 1.36% (9.5 mV), power 166.3 mW, goals 6 of 6. ``runs/signoff.csv`` was
+not committed from this run.
+
+Both routing markers are one M3 corner between the nets of two cells at
+(173.62, 134.87) um, beside the transmit count register file; the router
+had reported 0 violations. The late SCLK port registers are
+``u_tx_ingress.overflow_evt[*]``, the endpoint group that held the hold
+miss of the estimate; why their clock arrives some 150 ps after the mean
+of the SCLK port registers was not read.
+
+The own checks passed: scan 18 of 18, the four-state run 12 of 12, the
+scan shift exceptions, the line clock switch over 32 seeds (RTL, SS and
+FF, shortest phase 451.1 ps against 423.4 ps), and the hand-off views
+with their check. ``make check-targets`` failed 14 of 20 on the clock
+trees:
+
+.. list-table:: Routed clock trees, ``make check-targets`` (r27 against release 1.0's r23)
+   :header-rows: 1
+
+   * - Figure
+     - r23
+     - r27
+   * - Insertion, ``lclk_a`` / ``lclk_b``
+     - 469 / 468 ps
+     - 461 / 462 ps
+   * - Skew LCLK
+     - 88 ps
+     - 84 ps
+   * - Skew SCLK
+     - 135 ps
+     - 221 ps (earliest ``u_egress_r1_c1.u_macro/rclk``, latest
+       ``u_ahb_regs.client_pending[17]``)
+   * - Skew HCLK
+     - 123 ps
+     - 95 ps
+   * - Hold buffers
+     - 16,926
+     - 16,175 of 165,550 cells (9.8%)
+   * - IR share
+     - 1.36%
+     - 1.36% (passes the block's 1.5%)
+
+Insertion and the LCLK and HCLK skews came back below release 1.0's; the
+SCLK skew grew from 135 to 221 ps, which is the larger miss listed in the
+targets table and in ``clock_tree``.
+
+Not done
+--------
+
+No ECO for the three failures was run in this session: the routed markers
+need an incremental detailed route of the two nets, and the port skew a
+look at the clock path of ``u_tx_ingress.overflow_evt[*]``, and sign-off
+again takes about 2 h 30 min.

@@ -370,6 +370,24 @@ the flow's figure for the routed cells.
      - 0 (global routing); 393 in the ECO's incremental route (allowed)
      - n/a
      - 66,736.7 um2 die (257.472 x 259.2 um), 52.3% starting utilization
+   * - r27
+     - RTL with the egress race and same-length switch mends, r26's flow
+       with the register file clock pins tapped again after legalisation;
+       make signoff from synthesis; sign-off fails routing and DRC (one
+       M3 corner spacing marker) and clocks (SCLK port skew, 15 of 790
+       port registers)
+     - 24
+     - 144,432 synthesized; 165,550 placed at sign-off
+     - +5.3 at sign-off (rate_a, SS, extracted), from -38.92 before the
+       routed ECO
+     - +19.5 at sign-off (rate_b, SS)
+     - n/a
+     - +0.76 ps at FF at sign-off; 16,175 hold buffers; router peak
+       45.7 GB, 2 h 11 min
+     - 0 (global routing); 225 in the ECO's incremental route (allowed)
+     - 0 router violations; sign-off's routing rules and DRC deck each
+       find one M3 corner spacing marker; LVS passes
+     - 66,736.7 um2 die, 56.2% utilization at final
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks

@@ -9,7 +9,7 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Routed jabiru_gmp, 24 channels (run r25 of the mended RTL, from the final report before the routed ECO, whose threshold swaps change no wire): detailed routing with no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
+![Routed jabiru_gmp, 24 channels (run r27 of the mended RTL, from the final report before the routed ECO, whose threshold swaps change no wire): detailed routing with no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
 
 Release 1.0 (commit `63b589c`, RTL `c62258b`) is **signed off**: run r23,
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout (24 channels,
@@ -32,28 +32,30 @@ the scan shift constraints now time the registers behind the clock gates
 directed part in `test=port_faults` that fails without it. On this RTL
 the RTL checks of sign-off pass (lock, design, bench 19 of 19, coverage
 99.7% of lines and 99.1% of branches, mutants 96.7% and 95.0%), sign-off's
-gate-level runs pass on the synthesized netlist (12 of their 13 items;
-the 13th builds the final netlist, which needs a routed database, and
-ended in an error without one), `make check-xprop` passes 12 of 12
-and `make check-formal` 6 of 6.
+gate-level runs pass 24 of 24 on the synthesized and the final netlist of
+run r27, `make check-xprop` passes 12 of 12 and `make check-formal` 6 of 6.
 
 Run r25, the first layout of the mended RTL, failed sign-off on three
-checks (electrical, crossings and goals), whose fixes are in this commit
-(*Frozen outline and slew split, run r26*). Run r26 laid the RTL out with
-them, and its detailed routing was cut by the end of a session. Run r27
-lays out this commit's RTL with r26's flow, and its tree stage now taps
-the register file clock pins again after legalisation, with feeds from
-earlier tree terminals for late pins (*Egress race, same-length switch and
-register file taps, run r27*). At r27's tree stage the skews read LCLK 99,
-SCLK 135 and HCLK 81 ps and the insertion 486 ps (`scripts/check_targets.tcl`
-in rate A, placement estimates; release 1.0's run r23 read 100, 126, 104
-and 496 ps at the same stage). Global routing ended with no overflow, and
-its ECO left setup at -5.60 ps (TNS -10.5 ps) and scan shift hold at
-+10.01 ps in the estimate, but a hold miss of -42.36 ps at
-`u_tx_ingress.overflow_evt[15]/D` in the flow's merged constraints (in
-`rate_a` alone at FF that endpoint reads +108.9 ps). Detailed routing started from that database at 04:38 UTC, left 62,265
-violations after its first pass (r23: 61,779), and had not ended at this
-commit, so the mended RTL has no sign-off that passes.
+checks (electrical, crossings and goals), whose fixes are in the flow
+(*Frozen outline and slew split, run r26*). Run r27 laid out the mended
+RTL with them, and its tree stage taps the register file clock pins again
+after legalisation (*Egress race, same-length switch and register file
+taps, run r27*). Detailed routing ended with 0 violations, and the routed
+ECO's threshold swaps took setup from -38.92 to +5.29 ps. `make signoff`
+on it gave **SIGNOFF FAIL**: 25 checks passed (slack 63 of 63, gatesim
+24 of 24 with the final netlist, electrical, IR, LVS, goals), and three
+failed:
+
+- routing and drc: one M3 corner-to-corner spacing marker between the
+  nets of `_062782_` and `net25028` at (173.62, 134.87) um, which the
+  router had not reported;
+- clocks: SCLK port register skew 0.149 ns at SS against 0.0556 ns in
+  both rates and at every corner, on 15 of 790 port registers, the latest
+  `u_tx_ingress.overflow_evt[6]`.
+
+The own checks on that database passed (scan, four-state run, shift
+exceptions, line clock switch, hand-off views), except the targets check
+on the clock trees. No ECO for the three failures has run yet.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -87,8 +89,9 @@ since the release bars allow nothing open.
 ## Targets and results
 
 These are release 1.0's figures, since the mended RTL of this commit has
-no whole sign-off run yet; its figures up to global routing are in *Port
-fault mends and run r25*. Figures name the run that made them (see
+no sign-off that passes; the clock tree rows also give the routed figures
+of its run r27, whose other figures are in *Egress race, same-length
+switch and register file taps, run r27*. Figures name the run that made them (see
 *Jabiru-GMP runs*). Sign-off figures come from the whole `signoff run` of
 run r23 on the database after
 its routed ECO (flow variant `base_eco`, RTL `c62258b`, flow of `dad4385`),
@@ -111,8 +114,8 @@ estimate.
 | Hold, every mode and corner | 0 ps | met: worst +1.1 ps at FF in both rates and in scan shift (r20: +1.5 ps; r19: -0.56 ps on one port path) | r23 sign-off | met |
 | Slew | Liberty's | met, electrical 19 of 19 (r20: 1 pin at 320.3 ps against 320 ps; r19: 7 pins; r17: 18 pins at SS) | r23 sign-off | met |
 | Clock slew and port register skew | 60 ps; sign-off's port skew | clock slew 48.9 ps (sign-off's figure), port skew passes, clocks 33 of 33 (r20: 60.086 ps on 2 pins) | r23 sign-off | met |
-| Clock skew per domain | 80 ps | LCLK 88, SCLK 135, HCLK 123 ps (scan shift: line 88, client 157, AHB 123 ps); the latest SCLK and HCLK pins are register file read clocks | r23, `make check-targets` | missed |
-| Clock insertion, both rates | 350 ps | 469 ps from `lclk_a`, 468 ps from `lclk_b` | r23, `make check-targets` | missed |
+| Clock skew per domain | 80 ps | LCLK 88, SCLK 135, HCLK 123 ps (scan shift: line 88, client 157, AHB 123 ps); the latest SCLK and HCLK pins are register file read clocks. Mended RTL, routed r27: LCLK 84, SCLK 221, HCLK 95 ps (the same in scan shift), so SCLK misses by more than release 1.0's | r23 and r27, `make check-targets` | missed |
+| Clock insertion, both rates | 350 ps | 469 ps from `lclk_a`, 468 ps from `lclk_b`; mended RTL, routed r27: 461 and 462 ps | r23 and r27, `make check-targets` | missed |
 | Detailed routing | no violation | router: 0 after 10 passes; sign-off's routing rules 5 of 5 (r20: one M3 corner spacing marker); DRC deck 0 violations, LVS 7 of 7 | r23 route and sign-off | met |
 | Power on the workload | none set | 165.8 mW | r23 sign-off | figure |
 | Static IR drop per rail | 3% (block share 1.5%) | 1.36% (9.5 mV; TT, workload power, fed over the M7 pins) | r23 sign-off | met |
@@ -153,18 +156,12 @@ utilization in global placement (run r27).
 
 Open:
 
-- Sign-off of the mended RTL: run r27's detailed routing had not ended
-  at this commit. Its ECO after global routing left setup at -5.60 ps,
-  which the routed ECO's threshold swaps took from -40.23 ps on r25, and a
-  hold miss of -42.36 ps at `u_tx_ingress.overflow_evt[15]/D` in the
-  flow's merged constraints with both corners loaded. Read in `rate_a`
-  alone at FF (placement estimate), that endpoint has +108.9 ps and the
-  worst endpoint -3.6 ps, so the miss is expected to stay out of
-  sign-off's modes, which was not yet shown on the routed database.
-- IR drop share: run r25 read 1.62% on VSS (sign-off's IR check passes at
-  3%), above the 1.5% that the specification gives the block, so the
-  targets check fails on it as well as on the clock trees. Run r23 read
-  1.36% on the same grid, and the cause of the rise was not read.
+- Sign-off of the mended RTL: run r27 fails routing and drc (one M3
+  corner spacing marker) and clocks (SCLK port skew on 15 port
+  registers, `u_tx_ingress.overflow_evt[*]` latest), see above. The
+  cause of the late clock at those registers was not read.
+- IR drop share: r27 reads 1.36% (9.5 mV), within the block's 1.5%; r25
+  had read 1.62%, and the cause of that rise was not read.
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
   `signoff/pending`; r23: insertion 469 ps against 350, skew LCLK 88,
   SCLK 135, HCLK 123 ps against 80). Three attempts with the tree builder
@@ -187,8 +184,10 @@ Open:
   SCLK skew from 137.2 to 92.9 ps and HCLK from 100.2 to 71.8 ps, with
   LCLK from 94.2 to 97.6 ps (`scripts/check_clock_tree.tcl`). On r27's
   own placement SCLK still reads 126.2 ps there, set by a register
-  (`u_tx_ingress.fifo_wdata[237]`), not a register file pin. The routed
-  figures of r27 are not known at this commit.
+  (`u_tx_ingress.fifo_wdata[237]`), not a register file pin. Routed, r27
+  reads SCLK 221 ps, set by the register file read clock
+  `u_egress_r1_c1.u_macro/rclk` (earliest) and
+  `u_ahb_regs.client_pending[17]` (latest).
 - A `make signoff` that runs from a clean checkout within six hours: run
   r23's stages took about ten hours on this machine, and the release run
   r24 took 10 h 12 min (detailed routing 2 h 25 min, sign-off 2 h 21 min).
