@@ -19,8 +19,9 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # The detailed router frees each batch of routed regions when the batch ends.
 # With glibc's allocator that memory stayed with the process, and the first
 # pass of run r13 outgrew the machine's 48 GB. jemalloc hands it back. Only
-# detailed routing uses it, because OpenROAD stopped with signal 11 under it
-# in sessions that read the constraints (run r15b).
+# detailed routing (the flow's, and the routed ECO's first session) uses it,
+# because OpenROAD stopped with signal 11 under it in sessions that read the
+# constraints (run r15b).
 JEMALLOC     ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 
 ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -121,18 +122,24 @@ grt_eco: $(STAMPS)/grt_eco.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
-# Timing ECO on the routed database of FLOW_VARIANT, written as a variant of
-# its own from which the final report and the GDS are made again. It makes
-# threshold swaps only, against the merged constraints (flow/eco.tcl), then
-# against the scan shift constraints (flow/eco_shift.tcl), then against each
-# rate's own constraints for hold and slew (flow/eco_modes.tcl), so no wire
-# changes and nothing is routed again; each session fails if it made any
-# other change or a routed net lost its wires.
+# Routed ECO on the routed database of FLOW_VARIANT, written as a variant of
+# its own from which the final report and the GDS are made again. A first
+# session (flow/eco_retap.tcl) moves far leaf buffers of the client register
+# tree to a near feeder and removes the hold buffers that the move leaves
+# without purpose; a second (flow/eco_route.tcl) routes again the nets that
+# this changed and the nets listed for a routing repair; the others keep
+# their wires. The timing
+# sessions that follow make threshold swaps only, against the merged
+# constraints (flow/eco.tcl), then against the scan shift constraints
+# (flow/eco_shift.tcl), then against each rate's own constraints for hold
+# and slew (flow/eco_modes.tcl), so they change no wire and route nothing;
+# each of them fails if it made any other change or a routed net lost its
+# wires.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 # The ECO's stamps carry the ECO variant's name, so that a second ECO
 # variant of one flow variant is not taken for the first.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/jabiru_gmp/$(ECO_VARIANT)
-ECO_INPUTS  := flow/eco.tcl flow/eco_shift.tcl flow/eco_modes.tcl flow/eco_procs.tcl flow/eco_swaps.tcl \
+ECO_INPUTS  := flow/eco_retap.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_modes.tcl flow/eco_procs.tcl flow/eco_swaps.tcl \
                constraints/jabiru_gmp_scan_shift.sdc constraints/jabiru_gmp_rate_a.sdc \
                constraints/jabiru_gmp_rate_b.sdc constraints/jabiru_gmp_common.tcl \
                constraints/jabiru_gmp_ports.tcl
@@ -142,9 +149,11 @@ $(STAMPS)/$(ECO_VARIANT).inputs: FORCE
 
 $(STAMPS)/$(ECO_VARIANT).done: $(STAMPS)/$(ECO_VARIANT).inputs $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS)
-	for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_in.$$ext; done
+	for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_pre.$$ext; done
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_retap.tcl RUN_LOG_NAME_STEM=7_0_eco_retap
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_0_eco_route
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cp constraints/jabiru_gmp_scan_shift.sdc $(ECO_RESULTS)/7_1_shift.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=fast run RUN_SCRIPT=flow/eco_shift.tcl RUN_LOG_NAME_STEM=7_1_eco_shift
@@ -242,5 +251,9 @@ picture: place
 # doc/images/jabiru_gmp_routed.png (white crosses are the router's markers)
 picture-routed: final
 	convert $(REPORTS)/final_routing.webp.png -resize 480x480 -colors 64 doc/images/jabiru_gmp_routed.png
+
+# The same picture from the final report after the routed ECO
+picture-routed-eco: eco
+	convert $(WORK_HOME)/reports/asap7/jabiru_gmp/$(ECO_VARIANT)/final_routing.webp.png -resize 480x480 -colors 64 doc/images/jabiru_gmp_routed.png
 
 -include flow/views.mk

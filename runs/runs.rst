@@ -388,6 +388,23 @@ the flow's figure for the routed cells.
      - 0 router violations; sign-off's routing rules and DRC deck each
        find one M3 corner spacing marker; LVS passes
      - 66,736.7 um2 die, 56.2% utilization at final
+   * - r28
+     - routed ECO on r27's database: five far leaf buffers of the client
+       register tree moved to a near feeder, 30 hold buffers removed in
+       front of the moved registers, ``_062782_`` routed again (12 nets
+       routed in all); sign-off not run
+     - 24
+     - as r27, less 30 hold buffers
+     - +4.27 after the routed ECO (merged constraints and both rates,
+       extracted, SS), from -10.21
+     - not read
+     - n/a
+     - -25.85 ps in every mode after the routed ECO (two scan paths from
+       moved registers); router peak 44.9 GB, 71 min
+     - n/a
+     - 80 router violations after the incremental pass, 0 after four
+       repair passes
+     - as r27
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -406,5 +423,6 @@ of detailed routing*, r23 with trial t23 in *Clean checkout run and
 stage times*, trial t24 (the tree stage and global routing) in *Register
 file clock feeds*, the release run r24 in *Release run 1.0*, trial t25 in *Trees
 balanced per domain*, r25 in *Port fault mends and run r25*, r26 in *Frozen outline and
-slew split, run r26*, and r27 with trial t27 in *Egress race, same-length
-switch and register file taps, run r27*.
+slew split, run r26*, r27 with trial t27 in *Egress race, same-length
+switch and register file taps, run r27*, and r28 in *Routed ECO with
+clock taps and a routing repair, run r28*.

@@ -9,7 +9,7 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Routed jabiru_gmp, 24 channels (run r27 of the mended RTL, from the final report before the routed ECO, whose threshold swaps change no wire): detailed routing with no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
+![Routed jabiru_gmp, 24 channels (run r28: run r27's routed database of the mended RTL after the routed ECO, from its final report, `make picture-routed-eco`): no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
 
 Release 1.0 (commit `63b589c`, RTL `c62258b`) is **signed off**: run r23,
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout (24 channels,
@@ -55,7 +55,21 @@ failed:
 
 The own checks on that database passed (scan, four-state run, shift
 exceptions, line clock switch, hand-off views), except the targets check
-on the clock trees. No ECO for the three failures has run yet.
+on the clock trees.
+
+Run r28 repaired both causes on r27's routed database, in two new
+sessions of `make eco` (*Routed ECO with clock taps and a routing repair,
+run r28*). The late SCLK port registers hung on five leaf buffers 70 um
+from their feeder; they now hang on a feeder 2 to 7 um away, and 30 hold
+buffers that the late clock had made necessary in front of them are
+removed. The net at the M3 marker is routed again. The detailed router
+routed the 12 changed nets with 0 violations left, and every other routed
+net kept its wires. After the threshold swaps, setup is +4.27 ps in every
+mode, but two scan paths that start at the moved registers miss hold by
+25.85 and 14.08 ps in every mode: they end at a leaf buffer of another
+far branch that is still late. Moving that branch's near leaf buffers as
+well is the next run. **Sign-off has not been run on r28**, since its slack
+check would fail on those two paths.
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -114,7 +128,7 @@ estimate.
 | Hold, every mode and corner | 0 ps | met: worst +1.1 ps at FF in both rates and in scan shift (r20: +1.5 ps; r19: -0.56 ps on one port path) | r23 sign-off | met |
 | Slew | Liberty's | met, electrical 19 of 19 (r20: 1 pin at 320.3 ps against 320 ps; r19: 7 pins; r17: 18 pins at SS) | r23 sign-off | met |
 | Clock slew and port register skew | 60 ps; sign-off's port skew | clock slew 48.9 ps (sign-off's figure), port skew passes, clocks 33 of 33 (r20: 60.086 ps on 2 pins) | r23 sign-off | met |
-| Clock skew per domain | 80 ps | LCLK 88, SCLK 135, HCLK 123 ps (scan shift: line 88, client 157, AHB 123 ps); the latest SCLK and HCLK pins are register file read clocks. Mended RTL, routed r27: LCLK 84, SCLK 221, HCLK 95 ps (the same in scan shift), so SCLK misses by more than release 1.0's | r23 and r27, `make check-targets` | missed |
+| Clock skew per domain | 80 ps | LCLK 88, SCLK 135, HCLK 123 ps (scan shift: line 88, client 157, AHB 123 ps); the latest SCLK and HCLK pins are register file read clocks. Mended RTL, routed r27: LCLK 84, SCLK 221, HCLK 95 ps (the same in scan shift), so SCLK misses by more than release 1.0's; after r28's routed ECO SCLK reads 162 ps | r23, r27 and r28, `make check-targets` | missed |
 | Clock insertion, both rates | 350 ps | 469 ps from `lclk_a`, 468 ps from `lclk_b`; mended RTL, routed r27: 461 and 462 ps | r23 and r27, `make check-targets` | missed |
 | Detailed routing | no violation | router: 0 after 10 passes; sign-off's routing rules 5 of 5 (r20: one M3 corner spacing marker); DRC deck 0 violations, LVS 7 of 7 | r23 route and sign-off | met |
 | Power on the workload | none set | 165.8 mW | r23 sign-off | figure |
@@ -227,7 +241,7 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks, a CI variant placed without timing-driven or routability-driven global placement, the early sign-off run on it, and the floorplan check. `.ci/run` calls it and runs the RTL checks beside the flow where 15 cores are available. |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make grt_eco`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make grt_eco` is the timing ECO after global routing (nets of more than 100 loads split in halves, slew, setup to 10 ps, hold to 10 ps, clock slew leaf copies, then hold in scan shift, with unchanged cells held in place), ahead of the flow's one detailed route. `make eco` repairs what routing moved on the routed database by threshold swaps only, in the merged constraints, then in scan shift, then in each rate's own constraints, as the variant `FLOW_VARIANT_eco` (`ECO_VARIANT` names another); it routes nothing and fails if a routed net lost its wires |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make grt_eco`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make grt_eco` is the timing ECO after global routing (nets of more than 100 loads split in halves, slew, setup to 10 ps, hold to 10 ps, clock slew leaf copies, then hold in scan shift, with unchanged cells held in place), ahead of the flow's one detailed route. `make eco` works on the routed database as the variant `FLOW_VARIANT_eco` (`ECO_VARIANT` names another): it moves far leaf buffers of the listed client tree feeders to a near feeder and removes the hold buffers that the move frees (`flow/eco_retap.tcl`), routes the changed nets and the nets listed for a routing repair with the detailed router, keeping every other net's wires (`flow/eco_route.tcl`), then repairs timing by threshold swaps only, in the merged constraints, then in scan shift, then in each rate's own constraints; it fails if the router leaves a violation or an open net, or if a swap session lost a net's wires |
 | `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure (clock skew per domain in every mode, insertion, utilization, SLVT share, IR share, hold buffer count) |
 | `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail, each task in its own sby call; passes only when every task gives its required result (22 min 48 s on the RTL of run r25) |
 | `make check-shift-exceptions` | Every scan input is fed from its own domain, so the shift constraints cut no chain path |
@@ -237,7 +251,7 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | `scripts/clock_tree_stages.tcl` | Line registers grouped by the tree buffers, delay buffers and clock gates on their clock path, the latest paths stage by stage, and optionally the line tree without the tree builder's delay buffers |
 | `scripts/module_cells.sh` | Cell count and slack estimate of one RTL unit alone |
 | `scripts/equiv_rtl.sh REV MODULE [PARAM=VALUE ...]` | Sequential equivalence of one RTL module against its copy at commit REV, for timing changes that keep every register |
-| `make picture`, `make picture-routed` | Redraw doc/images/jabiru_gmp_placed.png from the placed database, and doc/images/jabiru_gmp_routed.png from the final report's routing view (needs ImageMagick's `convert`) |
+| `make picture`, `make picture-routed`, `make picture-routed-eco` | Redraw doc/images/jabiru_gmp_placed.png from the placed database, and doc/images/jabiru_gmp_routed.png from the final report's routing view, before or after the routed ECO (needs ImageMagick's `convert`) |
 | `make signoff` | The whole flow to GDS, both ECO parts, `signoff run` with the own checks and views beside it on the other five cores, and the targets check after it; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` from the run (commit it only from a passing run). Run r17 took 3 h 44 min to the final stage; run r23, on a slower machine, took about ten hours in all (3 h 43 min to the end of global routing, 2 h 56 min of detailed routing, 2 h 5 min of sign-off with the own checks beside it) |
 
 `build/` holds every result and is never committed.
