@@ -123,12 +123,12 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 # Routed ECO on the routed database of FLOW_VARIANT, written as a variant of
-# its own from which the final report and the GDS are made again. A first
-# session (flow/eco_retap.tcl) moves far leaf buffers of the client register
-# tree to a near feeder and removes the hold buffers that the move leaves
-# without purpose; a second (flow/eco_route.tcl) routes again the nets that
-# this changed and the nets listed for a routing repair; the others keep
-# their wires. The timing
+# its own from which the final report and the GDS are made again. With
+# ECO_ROUTE=1, a first session (flow/eco_retap.tcl) moves far leaf buffers
+# of the client register tree to a near feeder and removes the hold buffers
+# that the move leaves without purpose, and a second (flow/eco_route.tcl)
+# routes again the nets that this changed and the nets listed for a routing
+# repair (see ECO_ROUTE below for why it is off). The timing
 # sessions that follow make threshold swaps only, against the merged
 # constraints (flow/eco.tcl), then against the scan shift constraints
 # (flow/eco_shift.tcl), then against each rate's own constraints for hold
@@ -139,7 +139,15 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 # The ECO's stamps carry the ECO variant's name, so that a second ECO
 # variant of one flow variant is not taken for the first.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/jabiru_gmp/$(ECO_VARIANT)
-ECO_INPUTS  := flow/eco_retap.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_modes.tcl flow/eco_procs.tcl flow/eco_swaps.tcl \
+# The taps and routing sessions run only with ECO_ROUTE=1: on run r28 the
+# routing session's detailed router wrote back the wires of every net, not
+# only of the nets it routed, and the DRC deck then found 53 database
+# shapes missing from the GDS and 53,245 V1.M2.EN.2 markers in its sampled
+# windows, far from any changed net (the GDS writer joined 89 M2 paths
+# with short end segments). Until the unchanged nets keep their own wires,
+# the routed ECO is the threshold swaps alone, as in run r27.
+ECO_ROUTE   ?= 0
+ECO_INPUTS  := $(if $(filter 1,$(ECO_ROUTE)),flow/eco_retap.tcl flow/eco_route.tcl) flow/eco.tcl flow/eco_shift.tcl flow/eco_modes.tcl flow/eco_procs.tcl flow/eco_swaps.tcl \
                constraints/jabiru_gmp_scan_shift.sdc constraints/jabiru_gmp_rate_a.sdc \
                constraints/jabiru_gmp_rate_b.sdc constraints/jabiru_gmp_common.tcl \
                constraints/jabiru_gmp_ports.tcl
@@ -149,11 +157,15 @@ $(STAMPS)/$(ECO_VARIANT).inputs: FORCE
 
 $(STAMPS)/$(ECO_VARIANT).done: $(STAMPS)/$(ECO_VARIANT).inputs $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS)
-	for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_pre.$$ext; done
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_retap.tcl RUN_LOG_NAME_STEM=7_0_eco_retap
-	LD_PRELOAD=$(JEMALLOC) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_0_eco_route
+	if [ "$(ECO_ROUTE)" = 1 ]; then \
+	  for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_pre.$$ext; done && \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_retap.tcl RUN_LOG_NAME_STEM=7_0_eco_retap && \
+	  LD_PRELOAD=$(JEMALLOC) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_0_eco_route || exit 1; \
+	else \
+	  for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_in.$$ext; done; \
+	fi
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cp constraints/jabiru_gmp_scan_shift.sdc $(ECO_RESULTS)/7_1_shift.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=fast run RUN_SCRIPT=flow/eco_shift.tcl RUN_LOG_NAME_STEM=7_1_eco_shift

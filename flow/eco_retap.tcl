@@ -34,15 +34,18 @@ set dbu [$block getDefUnits]
 # buffers' inputs, and put the registers at 547 ps where the port
 # registers' mean is 364 ps. The feeder of clknet_5_9__leaf_s_clk_regs,
 # one level above the leaves like the first, stands 2 to 7 um from them,
-# and each of the five moves to it.
-# The tree builder left ten more leaf buffers of this tree more than 40 um
-# from their feeder with another feeder within 10 um. They clock no port
-# register outside sign-off's limit and keep their taps: on run r27 the
-# setup slack at their registers' data pins is as small as 53.7 ps where
-# the move would take up to 60 ps of clock. The line and host trees pass
-# their port skew (at most 0.024 ns) and keep their taps too.
+# and each of the five moves to it (run r28).
+# Run r28 left the far leaf buffers of clknet_5_11__leaf_s_clk_regs
+# (feeder at 120.3, 63.5 um) in place, and two scan paths from the moved
+# registers to cl_in_space[3] and overflow_evt[3] on its leaf 308, still
+# 60 ps late at SS, missed hold. Its five far leaf buffers with a near
+# feeder (308, 309 and 278 by the clknet_5_9 feeder, 194 and 195 by the
+# clknet_5_27 feeder) move too. The tree's other five such leaf buffers
+# (on clknet_5_20, 5_22 and 5_9, 6 to 32 ps late) keep their taps, and so
+# do the line and host trees, which pass their port skew (at most
+# 0.024 ns).
 set retap_tree     s_clk_regs
-set retap_feeders  {clknet_5_10__leaf_s_clk_regs}
+set retap_feeders  {clknet_5_10__leaf_s_clk_regs clknet_5_11__leaf_s_clk_regs}
 set retap_far_um   40.0
 set retap_near_um  10.0
 
@@ -177,6 +180,7 @@ proc pin_arrivals {pin} {
 # Plan every move and removal on the timing of the database as read
 set moves [far_leaf_retaps $block $retap_tree $retap_feeders $retap_far_um $retap_near_um]
 set removals {}
+set take_at_ff {}
 foreach move $moves {
   lassign $move iterm from to distance near
   set leaf [[$iterm getInst] getName]
@@ -199,6 +203,7 @@ foreach move $moves {
   lassign [pin_arrivals $nearest] new_max new_min
   set take_max [expr {$old_max - $new_max}]
   set take_min [expr {$old_min - $new_min}]
+  lappend take_at_ff $leaf $take_min
   puts [format "Leaf %s: %.1f ps earlier at SS, %.1f ps at FF (by %s)"     $leaf $take_max $take_min [get_full_name $nearest]]
   set leaf_net [[[$iterm getInst] findITerm Y] getNet]
   foreach clock_pin [$leaf_net getITerms] {
@@ -247,6 +252,67 @@ foreach move $moves {
       puts [format "  %s/D: setup %.1f, hold %.1f; %d hold buffers out; estimate setup %.1f, hold %.1f%s"         $register $setup $hold [llength $removed] $setup_after $hold_after         [expr {$setup_after < 0 ? " SHORT" : ""}]]
     }
   }
+}
+
+# Hold of the paths that start at the moved registers: the launch comes
+# earlier by the clock that the move takes at FF, and the capture too where
+# the capturing register is moved. Run r28 checked only the data pins of
+# the moved registers, and two scan paths from them to a register on a
+# leaf that stayed late missed hold by 25.85 and 14.08 ps. A path whose
+# estimate is under hold_target_ps is listed as SHORT; the session fails
+# if any is, since the swap sessions cannot mend such a miss.
+set leaf_take [dict create]
+foreach move $moves {
+  lassign $move iterm from to distance near
+  dict set leaf_take [[$iterm getInst] getName] 0.0
+}
+foreach {leaf take} $take_at_ff {
+  dict set leaf_take $leaf $take
+}
+set launch_short 0
+foreach move $moves {
+  lassign $move iterm from to distance near
+  set leaf [[$iterm getInst] getName]
+  set leaf_net [[[$iterm getInst] findITerm Y] getNet]
+  foreach clock_pin [$leaf_net getITerms] {
+    if {![$clock_pin isInputSignal]} {
+      continue
+    }
+    set register [[$clock_pin getInst] getName]
+    set clk [get_pins -quiet $register/[[$clock_pin getMTerm] getName]]
+    set ends {}
+    foreach end [find_timing_paths -from $clk -path_delay min -group_path_count 200 \
+                   -endpoint_path_count 1 -slack_max 200] {
+      # the timer gives a path end's slack in seconds
+      lappend ends [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+    }
+    foreach end $ends {
+      lassign $end end_name slack
+      set capture_take 0.0
+      set end_pin [get_pins -quiet $end_name]
+      if {[llength $end_pin] == 1} {
+        set end_cell [get_cells -of_objects $end_pin]
+        foreach cp [get_pins -quiet -of_objects $end_cell -filter "is_clock==1"] {
+          set cnet [$block findNet [get_full_name [get_nets -of_objects $cp]]]
+          if {$cnet ne "NULL" && [$cnet getFirstOutput] ne "NULL"} {
+            set cleaf [[[$cnet getFirstOutput] getInst] getName]
+            if {[dict exists $leaf_take $cleaf]} {
+              set capture_take [dict get $leaf_take $cleaf]
+            }
+          }
+        }
+      }
+      set after [expr {$slack - [dict get $leaf_take $leaf] + $capture_take}]
+      if {$after < $hold_target_ps} {
+        incr launch_short
+        puts [format "  SHORT launch %s to %s: hold %.1f, estimate %.1f" $register $end_name $slack $after]
+      }
+    }
+  }
+}
+puts "Paths from moved registers short of hold in the estimate: $launch_short"
+if {$launch_short > 0} {
+  error "ECO taps: $launch_short paths from moved registers would miss hold"
 }
 
 # Apply: moves, then removals, then fill

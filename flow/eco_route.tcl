@@ -10,6 +10,10 @@
 # nets that have no wires, and then repairs only where it finds a violation.
 # The session fails if the router leaves a violation or a net unrouted, or
 # if a listed net is missing from the database.
+# Known fault (run r28): the router writes back the wires of every net it
+# read, not only of those it routed, and the written wires lost their M2
+# ends across the die (53,245 V1.M2.EN.2 markers in the DRC deck's sampled
+# windows). The Makefile runs this session only with ECO_ROUTE=1.
 
 # The session reads the database alone: it times nothing, and it runs under
 # jemalloc like the flow's detailed routing (Makefile), under which OpenROAD

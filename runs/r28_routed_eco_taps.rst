@@ -4,10 +4,12 @@ Routed ECO with clock taps and a routing repair, run r28
 Run r27's sign-off failed three checks (*Egress race, same-length switch
 and register file taps, run r27*): routing and drc on one M3
 corner-to-corner spacing marker, and clocks on the SCLK port register
-skew. Run r28 repairs both on r27's routed database, in two new sessions
-ahead of the routed ECO's threshold swaps (``make eco``, flow variant
-``base_eco``, from r27's ``base`` variant, whose stages did not run
-again).
+skew. Run r28 tried to repair both on r27's routed database, in two new
+sessions ahead of the routed ECO's threshold swaps (``make eco
+ECO_ROUTE=1`` as committed now, flow variant ``base_eco``, from r27's
+``base`` variant, whose stages did not run again). The router left no
+violation, but the DRC deck found the written wires broken across the
+die, so the sessions are off by default.
 
 Causes read on r27
 ------------------
@@ -101,11 +103,56 @@ stand 2 to 9 um from the ``clknet_5_9`` feeder; moving them as well, with
 the same removal of hold buffers in front of their data pins, and a
 launch-side hold estimate in the taps session, is the next run.
 
+Layout rule check of r28
+------------------------
+
+``signoff run --only clocks,drc`` with its own output folder, on r28's
+database (the run is no sign-off). drc fails, 2 of 9 items::
+
+    fail gds/wires: 53 wires, vias or pins of the database are missing from the GDS: on M2 at 193.794 10.305 um, ...
+    fail rule/V1.M2.EN.2: 53245 of 'enclosure of V1 by M2 on one side : 5nm' at (137.10, 17.70) ...
+    fail rule/M3.S.6: 4259 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (136.90, 12.86) ...
+    fail rule/M2.S.6: 1105 ..., rule/V1.S.3: 73 ..., rule/M4.S.2: 4 ..., rule/M2.S.2: 3 ...
+
+r27's database had one M3.S.6 marker in the same 136 windows. The
+markers lie across the die, far from the 12 routed nets (the first at
+(137.1, 17.7) um), and the GDS writer joined 89 M2 paths of the final
+DEF "because of short-edged begin or end segments" (r27: none). The
+router's totals barely moved (1,335,524 um of wire and 1,945,594 vias
+against r27's 1,335,604 um and 1,945,853), so the wires were not routed
+anew: the detailed router read every net's wires into its own model and
+wrote them all back at the end, and the written wires differ from the
+ones read at their ends. Which part of the read and write loses the M2
+ends was not looked into further.
+
+The routing sessions are therefore off by default (``ECO_ROUTE=1`` turns
+them on), and ``make eco`` is the threshold swaps alone, as in r27,
+whose database lost only to the corner spacing marker and the port skew.
+A routing session that keeps the unchanged nets' own wires (writing back
+only the routed nets, or copying the others' wires from the database it
+read) is the next step for both repairs.
+
+The clocks check of this folder had not ended when the session landed.
+
+Taps with the second far branch (probe)
+---------------------------------------
+
+The taps session was then given the far leaf buffers of
+``clknet_5_11__leaf_s_clk_regs`` as well, and an estimate of the hold of
+the paths that start at the moved registers (less the clock that the
+move takes from the launch at FF, plus what it takes from the capture
+where that register moves too); the session fails if one is under 8 ps.
+Run alone on r27's database, it moved 10 leaf buffers (308, 309 and 278
+to the ``clknet_5_9`` feeder 38 to 44 ps earlier at FF, 194 and 195 to
+the ``clknet_5_27`` feeder 62 ps earlier), removed 33 hold buffers, and
+found no path from a moved register short of hold in its estimate;
+``overflow_evt[15]/D`` stays at -16.6 ps in the estimate before the
+swaps. Nothing was routed from it.
+
 Not done
 --------
 
-- Sign-off was not run on r28's database: with the two hold misses the
-  slack check would fail, and a whole sign-off (about 2 h 30 min) did not
-  fit the session after the ECO.
+- Whole sign-off was not run on r28's database: its drc fails, and the
+  two hold misses would fail slack.
 - The taps session's estimates are not compared with the routed figures
   register by register.

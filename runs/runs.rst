@@ -392,7 +392,9 @@ the flow's figure for the routed cells.
      - routed ECO on r27's database: five far leaf buffers of the client
        register tree moved to a near feeder, 30 hold buffers removed in
        front of the moved registers, ``_062782_`` routed again (12 nets
-       routed in all); sign-off not run
+       routed in all); the router wrote back every net's wires and broke
+       their M2 ends, so these sessions are off by default; sign-off not
+       run
      - 24
      - as r27, less 30 hold buffers
      - +4.27 after the routed ECO (merged constraints and both rates,
@@ -403,7 +405,9 @@ the flow's figure for the routed cells.
        moved registers); router peak 44.9 GB, 71 min
      - n/a
      - 80 router violations after the incremental pass, 0 after four
-       repair passes
+       repair passes; the DRC deck finds 53,245 V1.M2.EN.2 markers and
+       five more rules across the die, and 53 database shapes missing
+       from the GDS
      - as r27
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04

@@ -9,7 +9,7 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Routed jabiru_gmp, 24 channels (run r28: run r27's routed database of the mended RTL after the routed ECO, from its final report, `make picture-routed-eco`): no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
+![Routed jabiru_gmp, 24 channels (run r27 of the mended RTL, from the final report before the routed ECO, whose threshold swaps change no wire, `make picture-routed`): detailed routing with no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
 
 Release 1.0 (commit `63b589c`, RTL `c62258b`) is **signed off**: run r23,
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout (24 channels,
@@ -57,19 +57,21 @@ The own checks on that database passed (scan, four-state run, shift
 exceptions, line clock switch, hand-off views), except the targets check
 on the clock trees.
 
-Run r28 repaired both causes on r27's routed database, in two new
-sessions of `make eco` (*Routed ECO with clock taps and a routing repair,
-run r28*). The late SCLK port registers hung on five leaf buffers 70 um
-from their feeder; they now hang on a feeder 2 to 7 um away, and 30 hold
-buffers that the late clock had made necessary in front of them are
-removed. The net at the M3 marker is routed again. The detailed router
-routed the 12 changed nets with 0 violations left, and every other routed
-net kept its wires. After the threshold swaps, setup is +4.27 ps in every
-mode, but two scan paths that start at the moved registers miss hold by
-25.85 and 14.08 ps in every mode: they end at a leaf buffer of another
-far branch that is still late. Moving that branch's near leaf buffers as
-well is the next run. **Sign-off has not been run on r28**, since its slack
-check would fail on those two paths.
+Run r28 tried to repair both causes on r27's routed database, in two new
+sessions ahead of the routed ECO's swaps (*Routed ECO with clock taps and
+a routing repair, run r28*). The late SCLK port registers hung on five
+leaf buffers 70 um from their feeder; they were moved to a feeder 2 to
+7 um away, and 30 hold buffers that the late clock had made necessary in
+front of them were removed. The net at the M3 marker was routed again.
+The detailed router routed the 12 changed nets with 0 violations left,
+but it wrote back the wires of every net, and the DRC deck (`signoff run
+--only clocks,drc`, no sign-off) then found 53,245 V1.M2.EN.2 markers and
+five more rules failing across the die, with 53 database shapes missing
+from the GDS. Two scan paths from the moved registers also missed hold
+by 25.85 and 14.08 ps. These sessions are therefore off by default
+(`ECO_ROUTE=1` turns them on), `make eco` is the threshold swaps alone as
+in r27, and r27's three sign-off failures stay open. **No database of
+this RTL has passed sign-off.**
 
 The chain does not fit one session: release 1.0's stages took about ten
 hours on this machine, detailed routing alone 2 h 25 min, and make
@@ -172,8 +174,14 @@ Open:
 
 - Sign-off of the mended RTL: run r27 fails routing and drc (one M3
   corner spacing marker) and clocks (SCLK port skew on 15 port
-  registers, `u_tx_ingress.overflow_evt[*]` latest), see above. The
-  cause of the late clock at those registers was not read.
+  registers, `u_tx_ingress.overflow_evt[*]` latest), see above. The late
+  clock comes from five leaf buffers 70 um from their feeder, with a
+  feeder 2 to 7 um away. Run r28's routed ECO moved them and routed the
+  changed nets, but the detailed router's write-back broke the M2 wire
+  ends of the whole die (DRC deck), so those sessions are off by default.
+  Open: a routing session that writes back only the nets it routed, then
+  the taps with the second far branch (which its estimate finds free of
+  hold misses) and sign-off again.
 - IR drop share: r27 reads 1.36% (9.5 mV), within the block's 1.5%; r25
   had read 1.62%, and the cause of that rise was not read.
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
@@ -209,14 +217,9 @@ Open:
   failed by an OOM stop beside the sign-off run, and the second, alone,
   was cut by the end of its session and its results were lost with
   `build/`.
-- CI failed at the last landing after 1,505 s: detailed placement of the
-  CI variant left one buffer of repair_design inside the block of ingress
-  register files (DPL-0036), past the default search of 27 um. The CI
-  variant now searches 60 um (`CI_DPL` in the Makefile); at this commit
-  `make ci_place`, `make ci_early` and `make ci_floorplan` passed on this
-  machine at eight flow threads, but CI itself has not run it. CI took
-  2,091 s at the landing before (2,623 s at the one before that) against
-  its 20-minute aim. On this machine synthesis takes about 10 minutes and
+- CI time: CI passed at the last landing in 2,124 s, with the CI
+  variant's detailed placement searching 60 um (`CI_DPL` in the
+  Makefile), against its 20-minute aim. On this machine synthesis takes about 10 minutes and
   the floorplan 3 (run r24), the early sign-off run on a placed database 15 min 40 s (its
   `constrained` check alone 940 s, on r23's placed database), and the RTL
   checks beside the flow 23 minutes on five cores shared with a trial,
@@ -228,7 +231,10 @@ Open:
 Figures in this file come from run r23 (RTL `c62258b`, flow of `dad4385`)
 unless a row or paragraph names another run. Runs r25 to r27 ran the
 mended RTL with the flows that their records name, and r27 ran the RTL and
-flow of this commit. The record of r23 is *Clean checkout run and stage times*;
+flow of this commit; r28 ran this commit's routed ECO with `ECO_ROUTE=1`
+on r27's routed database, with the taps session before its second far
+branch and launch-side hold estimate were added (those ran as a probe
+only). The record of r23 is *Clean checkout run and stage times*;
 runs r19 and r20 are in *ECO ahead of detailed routing*, and earlier runs
 in *make signoff end to end* and *ECO rework on run r17's database*.
 
@@ -241,7 +247,7 @@ Icarus Verilog, OpenROAD, KLayout's Python module (`$PYTHON_EXE`) and jemalloc (
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks, a CI variant placed without timing-driven or routability-driven global placement, the early sign-off run on it, and the floorplan check. `.ci/run` calls it and runs the RTL checks beside the flow where 15 cores are available. |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make grt_eco`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make grt_eco` is the timing ECO after global routing (nets of more than 100 loads split in halves, slew, setup to 10 ps, hold to 10 ps, clock slew leaf copies, then hold in scan shift, with unchanged cells held in place), ahead of the flow's one detailed route. `make eco` works on the routed database as the variant `FLOW_VARIANT_eco` (`ECO_VARIANT` names another): it moves far leaf buffers of the listed client tree feeders to a near feeder and removes the hold buffers that the move frees (`flow/eco_retap.tcl`), routes the changed nets and the nets listed for a routing repair with the detailed router, keeping every other net's wires (`flow/eco_route.tcl`), then repairs timing by threshold swaps only, in the merged constraints, then in scan shift, then in each rate's own constraints; it fails if the router leaves a violation or an open net, or if a swap session lost a net's wires |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make grt_eco`, `make route`, `make final`, `make eco` | Flow stages, on ten threads by default; each rebuilds when the content of its inputs changes. `make grt_eco` is the timing ECO after global routing (nets of more than 100 loads split in halves, slew, setup to 10 ps, hold to 10 ps, clock slew leaf copies, then hold in scan shift, with unchanged cells held in place), ahead of the flow's one detailed route. `make eco` repairs what routing moved on the routed database by threshold swaps only, in the merged constraints, then in scan shift, then in each rate's own constraints, as the variant `FLOW_VARIANT_eco` (`ECO_VARIANT` names another); it fails if a routed net lost its wires. With `ECO_ROUTE=1` it first moves far leaf buffers of the listed client tree feeders to a near feeder and removes the hold buffers that the move frees (`flow/eco_retap.tcl`), and routes the changed nets and the nets listed for a routing repair (`flow/eco_route.tcl`); that routing broke the wire ends of unchanged nets in run r28, so it is off by default |
 | `make check-scan`, `make check-xprop`, `make check-targets` | The project's own checks: scan shift simulation, four-state reset run, and the targets that `signoff` does not measure (clock skew per domain in every mode, insertion, utilization, SLVT share, IR share, hold buffer count) |
 | `make check-formal` | Proofs by k-induction that surviving mutants 9 and 109 change no output, with three visible mutants that must fail, each task in its own sby call; passes only when every task gives its required result (22 min 48 s on the RTL of run r25) |
 | `make check-shift-exceptions` | Every scan input is fed from its own domain, so the shift constraints cut no chain path |
