@@ -13,3 +13,8 @@ export JABIRU_SDC         = $(SDC_FILE)
 # Register files need about 50 ps of hold on every input at both corners.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+# The built and legalised tree ahead of the POST_CTS hook, kept as
+# 4_1_pre_repair_hold_setup.odb, so that the hook's tree edits can be read
+# again without building the tree anew.
+export CTS_SNAPSHOTS      = 1

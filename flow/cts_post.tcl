@@ -62,6 +62,9 @@ source /opt/signoff/sdc.tcl
 source constraints/jabiru_gmp_ports.tcl
 estimate_parasitics -placement
 
+# Far leaf buffers go to a near feeder before the taps below are read
+source [file join [file dirname [info script]] cts_far_leaves.tcl]
+
 proc driver_arrival {net} {
   set driver [$net getFirstOutput]
   set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
