@@ -409,6 +409,22 @@ the flow's figure for the routed cells.
        five more rules across the die, and 53 database shapes missing
        from the GDS
      - as r27
+   * - r29
+     - r27's RTL, tree stage moving far leaf buffers to a near feeder
+       (flow of ``96e95db``); stopped in the timing ECO after global
+       routing (GRT-0183 on a Cm leaf clock net after the clock slew
+       copies)
+     - 24
+     - 162,306 at the tree stage
+     - -1.37, worst of all clocks, after the tree stage's repair
+       (estimate)
+     - n/a
+     - n/a
+     - -7.27 ps after the tree stage's repair; 13,298 + 2,239 hold
+       buffers
+     - 0 after global routing
+     - n/a
+     - n/a
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -428,5 +444,6 @@ stage times*, trial t24 (the tree stage and global routing) in *Register
 file clock feeds*, the release run r24 in *Release run 1.0*, trial t25 in *Trees
 balanced per domain*, r25 in *Port fault mends and run r25*, r26 in *Frozen outline and
 slew split, run r26*, r27 with trial t27 in *Egress race, same-length
-switch and register file taps, run r27*, and r28 in *Routed ECO with
-clock taps and a routing repair, run r28*.
+switch and register file taps, run r27*, r28 in *Routed ECO with
+clock taps and a routing repair, run r28*, and r29 in *Run r29, far leaf
+buffers in the tree stage*.

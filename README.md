@@ -11,72 +11,34 @@ L-shaped outline with 20 register-file macros.
 
 ![Routed jabiru_gmp, 24 channels (run r27 of the mended RTL, from the final report before the routed ECO, whose threshold swaps change no wire, `make picture-routed`): detailed routing with no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
 
-Release 1.0 (commit `63b589c`, RTL `c62258b`) is **signed off**: run r23,
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout (24 channels,
-flow of `dad4385`), gave **SIGNOFF PASS** for `jabiru_gmp` in `rate_a`,
-`rate_b` and `scan_shift` at every corner: 28 checks passed, and frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge (*Clean
-checkout run and stage times*). The release run r24 repeated it. The
-project's own checks on the same database passed, except the targets
-check, whose clock tree skew and insertion miss (`clock_tree` in
-`signoff/pending`, four attempts).
+## Status
 
-**The RTL of this commit is not signed off.** Since release 1.0 the RTL has
-been mended for nine faults at the ports (drain, first period, resets,
-egress after a client reset, tables after a line reset, channels without a
-calendar entry, a start with DRAIN set, the final word of a stream that
-ends just before RX_EN is applied again after `srst_n`, and the period
-check after a rate switch to a calendar of the same period length), and
-the scan shift constraints now time the registers behind the clock gates
-(*Jabiru-GMP design review*, "Faults at the ports"). Each mend has a
-directed part in `test=port_faults` that fails without it. On this RTL
-the RTL checks of sign-off pass (lock, design, bench 19 of 19, coverage
-99.7% of lines and 99.1% of branches, mutants 96.7% and 95.0%), sign-off's
-gate-level runs pass 24 of 24 on the synthesized and the final netlist of
-run r27, `make check-xprop` passes 12 of 12 and `make check-formal` 6 of 6.
+| Item | State |
+|---|---|
+| Last passing sign-off | Release 1.0, commit `63b589c` (RTL `c62258b`): run r23, **SIGNOFF PASS** in `rate_a`, `rate_b` and `scan_shift` at every corner (28 checks; setup +2.3 ps, hold +1.1 ps), repeated by the release run r24 |
+| RTL of this commit | **Not signed off.** It carries the nine port fault mends and the scan shift constraints that time the registers behind the clock gates (*Jabiru-GMP design review*, "Faults at the ports"), each with a directed part in `test=port_faults` that fails without it. Its RTL checks pass: lock, design, bench 19 of 19, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 95.0%, `make check-xprop` 12 of 12, `make check-formal` 6 of 6 |
+| Last finished layout of this RTL | Run r27, commit `48027a2`: **SIGNOFF FAIL**. 25 checks pass (slack 63 of 63 with setup +5.3 ps and hold +0.76 ps, gatesim 24 of 24 on the final netlist, electrical, IR 1.36%, LVS, goals) and three fail, listed below |
+| Flow of this commit | The tree stage moves leaf buffers that hang on a far feeder to a near feeder of the same level (`flow/cts_far_leaves.tcl`). Run r29 laid it out up to the timing ECO after global routing, which stopped with GRT-0183 (heap underflow in the 3D maze) on a Cm leaf clock net after its clock slew copies; so no routed database of this commit exists and no sign-off of it has run (*Run r29, far leaf buffers in the tree stage*) |
 
-Run r25, the first layout of the mended RTL, failed sign-off on three
-checks (electrical, crossings and goals), whose fixes are in the flow
-(*Frozen outline and slew split, run r26*). Run r27 laid out the mended
-RTL with them, and its tree stage taps the register file clock pins again
-after legalisation (*Egress race, same-length switch and register file
-taps, run r27*). Detailed routing ended with 0 violations, and the routed
-ECO's threshold swaps took setup from -38.92 to +5.29 ps. `make signoff`
-on it gave **SIGNOFF FAIL**: 25 checks passed (slack 63 of 63, gatesim
-24 of 24 with the final netlist, electrical, IR, LVS, goals), and three
-failed:
+Sign-off failures of run r27, the last finished layout of this RTL, and
+what this commit does about each:
 
-- routing and drc: one M3 corner-to-corner spacing marker between the
-  nets of `_062782_` and `net25028` at (173.62, 134.87) um, which the
-  router had not reported;
-- clocks: SCLK port register skew 0.149 ns at SS against 0.0556 ns in
-  both rates and at every corner, on 15 of 790 port registers, the latest
-  `u_tx_ingress.overflow_evt[6]`.
+| Sign-off item | Figure in r27 | This commit |
+|---|---|---|
+| `clocks:port_skew/*/SCLK`, both rates, SS, TT and FF | 0.134 to 0.149 ns against at most 0.05555 ns; 15 of 790 port registers over, all `u_tx_ingress.overflow_evt[*]`, clocked by leaf buffers 70 um from their feeder | The tree stage moves such leaf buffers to a feeder 2 to 10 um away. Run r29's tree stage: the ten leaf buffers of that branch read 844 to 862 ps at the input against a tree median of 849.9 ps (before the move 889 to 910 ps). Routed figure: none, since run r29 stopped before detailed routing. Open |
+| `routing:rules/Corner_Spacing/M3` and `drc:rule/M3.S.6` | one marker between the nets `_062782_` and `net25028` at (173.62, 134.87) um; the router had reported 0 violations | No fix. The router's repair passes after the first route only the windows that hold a marker and check only those windows, so a marker can be lost at a window's edge (read from the router's source, not traced on the layout). Whether a new route has such a marker is known only from its sign-off. Open |
+| `record:excepted_endpoints` | 2.3726e+05 against 2.372e+05 in `runs/signoff.csv`, within the 2% of the check | `runs/signoff.csv` holds release 1.0's figures. A layout of this RTL whose figures move by more than 2% fails the record check until a passing run writes the file with `SIGNOFF_ARGS=--record` |
 
-The own checks on that database passed (scan, four-state run, shift
-exceptions, line clock switch, hand-off views), except the targets check
-on the clock trees.
+The routed ECO sessions `flow/eco_retap.tcl` and `flow/eco_route.tcl` are
+off by default (`ECO_ROUTE ?= 0`): their detailed routing writes back the
+wires of every net, and the DRC deck then fails across the die. They run
+as they stood at commit `fde38eb` with `make eco ECO_ROUTE=1`; the tree
+stage's move takes the place of their leaf buffer moves.
 
-Run r28 tried to repair both causes on r27's routed database, in two new
-sessions ahead of the routed ECO's swaps (*Routed ECO with clock taps and
-a routing repair, run r28*). The late SCLK port registers hung on five
-leaf buffers 70 um from their feeder; they were moved to a feeder 2 to
-7 um away, and 30 hold buffers that the late clock had made necessary in
-front of them were removed. The net at the M3 marker was routed again.
-The detailed router routed the 12 changed nets with 0 violations left,
-but it wrote back the wires of every net, and the DRC deck (`signoff run
---only clocks,drc`, no sign-off) then found 53,245 V1.M2.EN.2 markers and
-five more rules failing across the die, with 53 database shapes missing
-from the GDS. Two scan paths from the moved registers also missed hold
-by 25.85 and 14.08 ps. These sessions are therefore off by default
-(`ECO_ROUTE=1` turns them on), `make eco` is the threshold swaps alone as
-in r27, and r27's three sign-off failures stay open. **No database of
-this RTL has passed sign-off.**
-
-The chain does not fit one session: release 1.0's stages took about ten
-hours on this machine, detailed routing alone 2 h 25 min, and make
-carries on from its stamps only while `build/` survives between sessions.
-A clean `make signoff` within six hours is open.
+The chain does not fit one session with its sign-off: run r29 took
+1 h 44 min to the end of global routing at ten threads, detailed routing
+took 2 h 11 min in run r27, and sign-off takes about 2 h 30 min more.
+make carries on from its stamps only while `build/` survives.
 
 ## Release 1.0
 
@@ -172,16 +134,16 @@ utilization in global placement (run r27).
 
 Open:
 
-- Sign-off of the mended RTL: run r27 fails routing and drc (one M3
-  corner spacing marker) and clocks (SCLK port skew on 15 port
-  registers, `u_tx_ingress.overflow_evt[*]` latest), see above. The late
-  clock comes from five leaf buffers 70 um from their feeder, with a
-  feeder 2 to 7 um away. Run r28's routed ECO moved them and routed the
-  changed nets, but the detailed router's write-back broke the M2 wire
-  ends of the whole die (DRC deck), so those sessions are off by default.
-  Open: a routing session that writes back only the nets it routed, then
-  the taps with the second far branch (which its estimate finds free of
-  hold misses) and sign-off again.
+- Sign-off of the RTL of this commit: no layout of it has passed. Run
+  r27's three failures (clocks, routing, drc) and what this commit does
+  about each are in the status above; the port skew fix and the corner
+  spacing marker wait for a routed layout and its sign-off.
+- The timing ECO after global routing on run r29's database stops with
+  GRT-0183 (heap underflow in the 3D maze) on
+  `clknet_1_0__leaf_u_cm_cn.g_chan[2].cm_clk`, one of ten Cm leaf nets
+  whose clock slew copies stand within 8 um of each other at about
+  (204, 43) um; it carries no non-default rule. Detailed routing of this
+  commit waits on it.
 - IR drop share: r27 reads 1.36% (9.5 mV), within the block's 1.5%; r25
   had read 1.62%, and the cause of that rise was not read.
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
@@ -229,12 +191,10 @@ Open:
   the taps on 135,540 of 137,345 cells only, so it was not adopted.
 
 Figures in this file come from run r23 (RTL `c62258b`, flow of `dad4385`)
-unless a row or paragraph names another run. Runs r25 to r27 ran the
-mended RTL with the flows that their records name, and r27 ran the RTL and
-flow of this commit; r28 ran this commit's routed ECO with `ECO_ROUTE=1`
-on r27's routed database, with the taps session before its second far
-branch and launch-side hold estimate were added (those ran as a probe
-only). The record of r23 is *Clean checkout run and stage times*;
+unless a row or paragraph names another run. Run r27 ran the RTL of this
+commit with the flow of `48027a2`, run r28 the routed ECO sessions of
+`4b9400f` on r27's routed database, and run r29 this commit's RTL and
+flow. The record of r23 is *Clean checkout run and stage times*;
 runs r19 and r20 are in *ECO ahead of detailed routing*, and earlier runs
 in *make signoff end to end* and *ECO rework on run r17's database*.
 
