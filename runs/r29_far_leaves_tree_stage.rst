@@ -83,3 +83,13 @@ rule came off two other nets, as in earlier runs). A second start with
 the rule also taken off every net whose sinks moved to a copy stopped on
 the same net, so that change was not kept. Run r27's ECO, on r27's tree,
 routed its copies without this error. The cause was not read further.
+
+A third start caught the error and routed every net again from the start
+in the same session (``global_route -allow_congestion`` after the failed
+``-end_incremental``). That route ended with no overflow, but the flow's
+merged constraints then read setup -55.96 ps with TNS -4,400 ps and hold
+-49.55 ps on the estimate, against -10.01 ps setup, -441 ps TNS and
++9.20 ps hold before the ECO (r27 after its ECO: setup -5.60 ps, TNS
+-10.50 ps). The repairs had been made against the incremental routes, so
+that change was not kept either, and no database of it went on to
+detailed routing.

@@ -142,8 +142,10 @@ Open:
   GRT-0183 (heap underflow in the 3D maze) on
   `clknet_1_0__leaf_u_cm_cn.g_chan[2].cm_clk`, one of ten Cm leaf nets
   whose clock slew copies stand within 8 um of each other at about
-  (204, 43) um; it carries no non-default rule. Detailed routing of this
-  commit waits on it.
+  (204, 43) um; it carries no non-default rule. Routing every net again
+  after the stop ends with no overflow but setup -55.96 ps and TNS
+  -4,400 ps on the estimate, so it is not in the flow. Detailed routing
+  of this commit waits on it.
 - IR drop share: r27 reads 1.36% (9.5 mV), within the block's 1.5%; r25
   had read 1.62%, and the cause of that rise was not read.
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
