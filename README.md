@@ -27,7 +27,7 @@ what this commit does about each:
 |---|---|---|
 | `clocks:port_skew/*/SCLK`, both rates, SS, TT and FF | 0.134 to 0.149 ns against at most 0.05555 ns; 15 of 790 port registers over, all `u_tx_ingress.overflow_evt[*]`, clocked by leaf buffers 70 um from their feeder | The tree stage moves such leaf buffers to a feeder 2 to 10 um away. Run r29's tree stage: the ten leaf buffers of that branch read 844 to 862 ps at the input against a tree median of 849.9 ps (before the move 889 to 910 ps). Routed figure: none, since run r29 stopped before detailed routing. Open |
 | `routing:rules/Corner_Spacing/M3` and `drc:rule/M3.S.6` | one marker between the nets `_062782_` and `net25028` at (173.62, 134.87) um; the router had reported 0 violations | No fix. The router's repair passes after the first route only the windows that hold a marker and check only those windows, so a marker can be lost at a window's edge (read from the router's source, not traced on the layout). Whether a new route has such a marker is known only from its sign-off. Open |
-| `record:excepted_endpoints` | 2.3726e+05 against 2.372e+05 in `runs/signoff.csv`, within the 2% of the check | `runs/signoff.csv` holds release 1.0's figures. A layout of this RTL whose figures move by more than 2% fails the record check until a passing run writes the file with `SIGNOFF_ARGS=--record` |
+| `record:excepted_endpoints` | 2.3726e+05 against 2.372e+05 in `runs/signoff.csv`, within the 2% of the check | `runs/signoff.csv` holds the figures of run r25, the first layout of this RTL (commit `2e31d96`). A layout of this RTL whose figures move by more than 2% fails the record check until a passing run writes the file with `SIGNOFF_ARGS=--record` |
 
 The routed ECO sessions `flow/eco_retap.tcl` and `flow/eco_route.tcl` are
 off by default (`ECO_ROUTE ?= 0`): their detailed routing writes back the
