@@ -181,16 +181,15 @@ Open:
   failed by an OOM stop beside the sign-off run, and the second, alone,
   was cut by the end of its session and its results were lost with
   `build/`.
-- CI time: CI passed at the last landing in 2,124 s, with the CI
-  variant's detailed placement searching 60 um (`CI_DPL` in the
-  Makefile), against its 20-minute aim. On this machine synthesis takes about 10 minutes and
-  the floorplan 3 (run r24), the early sign-off run on a placed database 15 min 40 s (its
-  `constrained` check alone 940 s, on r23's placed database), and the RTL
-  checks beside the flow 23 minutes on five cores shared with a trial,
-  mutants alone 1,378 s.
-  Every part is one that the requirements ask of CI. An early run on the
-  globally placed database, which could run beside legalisation, judged
-  the taps on 135,540 of 137,345 cells only, so it was not adopted.
+- CI time: CI passed at the last landing in 2,477 s, against its
+  20-minute aim. `.ci/run` in a fresh clone of commit `46f5532` with an
+  empty HOME passed on this machine in about 20 min 30 s (4 passed,
+  0 failed; the early run's `constrained` check 408 s, mutants 506 s),
+  with the CI variant's detailed placement searching 60 um (`CI_DPL` in
+  the Makefile). Every part is one that the requirements ask of CI. An
+  early run on the globally placed database, which could run beside
+  legalisation, judged the taps on 135,540 of 137,345 cells only, so it
+  was not adopted.
 
 Figures in this file come from run r23 (RTL `c62258b`, flow of `dad4385`)
 unless a row or paragraph names another run. Run r27 ran the RTL of this
