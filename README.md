@@ -174,9 +174,10 @@ Open:
   reads SCLK 221 ps, set by the register file read clock
   `u_egress_r1_c1.u_macro/rclk` (earliest) and
   `u_ahb_regs.client_pending[17]` (latest).
-- A `make signoff` that runs from a clean checkout within six hours: run
-  r23's stages took about ten hours on this machine, and the release run
-  r24 took 10 h 12 min (detailed routing 2 h 25 min, sign-off 2 h 21 min).
+- A `make signoff` that runs from a clean checkout within six hours: the
+  release run r24 took 10 h 12 min; run r29 reached the end of global
+  routing in 1 h 44 min, and with detailed routing (2 h 11 min in r27)
+  and sign-off (about 2 h 30 min) the chain needs about 7 h 30 min.
 - The outcome of `signoff run --release` on release 1.0: its first run
   failed by an OOM stop beside the sign-off run, and the second, alone,
   was cut by the end of its session and its results were lost with
