@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/p
 PLACE_INPUTS     := flow/place.mk flow/outline.tcl flow/place.tcl flow/scan_insert.tcl
 CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_far_leaves.tcl flow/cts_budgets.tcl
 GRT_INPUTS       := flow/route.mk flow/route_pre.tcl
-GRT_ECO_INPUTS   := flow/grt_eco.tcl flow/grt_eco_shift.tcl flow/eco_procs.tcl \
+GRT_ECO_INPUTS   := flow/grt_eco.tcl flow/grt_eco_clock.tcl flow/grt_eco_shift.tcl flow/eco_procs.tcl \
                     constraints/jabiru_gmp_scan_shift.sdc constraints/jabiru_gmp_common.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_steps.tcl
 FINAL_INPUTS     := flow/final_pre.tcl
@@ -92,14 +92,42 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.inputs $(STAMPS)/cts.done
 	touch $@
 
 # Timing ECO after global routing: the merged constraints (flow/grt_eco.tcl),
-# then hold in scan shift (flow/grt_eco_shift.tcl, fast corner only). It
-# reads the stock stage's database, kept as 5_1_grt_pre_eco.odb, and writes
-# 5_1_grt.odb for detailed routing.
+# the clock slew copies (flow/grt_eco_clock.tcl), then hold in scan shift
+# (flow/grt_eco_shift.tcl, fast corner only). It reads the stock stage's
+# database, kept as 5_1_grt_pre_eco.odb, and writes 5_1_grt.odb for
+# detailed routing.
+# Where the clock slew session's incremental route stops with GRT-0183 on
+# a net, the session runs again with that net in CLOCK_SLEW_SKIP (a copy's
+# own net, clock_slew_net_N, stands for the leaf net it was cut from), up to
+# GRT_ECO_CLOCK_TRIES sessions in all. Any other stop, or a stop on a net
+# that is already skipped, ends the stage. Each
+# session's log is kept as 5_1_grt_eco_clock_N.log.
+GRT_ECO_CLOCK_TRIES ?= 8
+GRT_ECO_CLOCK_LOG   := $(WORK_HOME)/logs/asap7/jabiru_gmp/$(FLOW_VARIANT)/5_1_grt_eco_clock.log
+
 $(STAMPS)/grt_eco.inputs: FORCE
 	$(call hash_inputs,$(GRT_ECO_INPUTS))
 
 $(STAMPS)/grt_eco.done: $(STAMPS)/grt_eco.inputs $(STAMPS)/grt.done
 	$(ORFS) run RUN_SCRIPT=flow/grt_eco.tcl RUN_LOG_NAME_STEM=5_1_grt_eco
+	@skip=""; try=1; \
+	while :; do \
+	  echo "clock slew session $$try, CLOCK_SLEW_SKIP=\"$$skip\""; \
+	  if CLOCK_SLEW_SKIP="$$skip" $(ORFS) run RUN_SCRIPT=flow/grt_eco_clock.tcl RUN_LOG_NAME_STEM=5_1_grt_eco_clock; then \
+	    cp $(GRT_ECO_CLOCK_LOG) $(GRT_ECO_CLOCK_LOG:.log=_$$try.log); break; \
+	  fi; \
+	  cp $(GRT_ECO_CLOCK_LOG) $(GRT_ECO_CLOCK_LOG:.log=_$$try.log); \
+	  net=`sed -n 's/^\[ERROR GRT-0183\] Net \(.*\): heap underflow.*/\1/p' $(GRT_ECO_CLOCK_LOG) | tr -d '\\\\'`; \
+	  case "$$net" in \
+	    clock_slew_net_*) net=`sed -n "s/^ECO: clock slew clock_slew_buf_$${net#clock_slew_net_} on \([^ ]*\) for .*/\1/p" $(GRT_ECO_CLOCK_LOG) | tr -d '\\\\'`;; \
+	  esac; \
+	  case " $$skip " in *" $$net "*) net="";; esac; \
+	  if [ -z "$$net" ] || [ $$try -ge $(GRT_ECO_CLOCK_TRIES) ]; then \
+	    echo "clock slew session $$try stopped, no further session"; exit 1; \
+	  fi; \
+	  echo "clock slew session $$try stopped with GRT-0183 on $$net"; \
+	  skip="$$skip $$net"; try=`expr $$try + 1`; \
+	done
 	cp constraints/jabiru_gmp_scan_shift.sdc $(RESULTS)/7_1_shift.sdc
 	$(ORFS) CORNERS=fast run RUN_SCRIPT=flow/grt_eco_shift.tcl RUN_LOG_NAME_STEM=5_1_grt_eco_shift
 	touch $@

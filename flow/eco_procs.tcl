@@ -50,9 +50,11 @@ proc eco_changes {block before} {
 # sits at the centre of the far sinks and drives only them, at the same depth
 # as before. Where the driver is not a buffer, a buffer is inserted. Register
 # file clock pins are not register clock pins in this check, and their
-# buffers were planned beside them, so they are left alone. Returns the nets
-# that lost sinks.
-proc clock_slew_copies {block limit buffer_cell} {
+# buffers were planned beside them, so they are left alone. No copy is made
+# on a leaf net named in `skip`, or whose driver's input net is named there
+# (names without escapes); each such net is reported with its sinks over
+# the limit. Returns the nets that lost sinks.
+proc clock_slew_copies {block limit buffer_cell {skip {}}} {
   set slow_sinks [dict create]
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
     if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -65,8 +67,28 @@ proc clock_slew_copies {block limit buffer_cell} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
   set pins_moved 0
+  set skipped 0
   set nets {}
   dict for {net_name pins} $slow_sinks {
+    set names [list [string map {\\ {}} $net_name]]
+    set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
+    if {[llength $driver] == 1} {
+      set driver_input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      if {[llength $driver_input] == 1} {
+        lappend names [string map {\\ {}} [get_full_name [get_nets -of_objects $driver_input]]]
+      }
+    }
+    set named {}
+    foreach name $names {
+      if {$name in $skip} {
+        lappend named $name
+      }
+    }
+    if {[llength $named]} {
+      puts "ECO: clock slew, no copy on $net_name ([join $named {, }] in CLOCK_SLEW_SKIP): [llength $pins] sinks over $limit ps, worst [format %.1f [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]] ps"
+      incr skipped
+      continue
+    }
     set x 0.0
     set y 0.0
     foreach pin $pins {
@@ -109,7 +131,7 @@ proc clock_slew_copies {block limit buffer_cell} {
     incr count
     incr pins_moved [llength $pins]
   }
-  puts "ECO: $count clock slew buffers for $pins_moved register clock pins over $limit ps"
+  puts "ECO: $count clock slew buffers for $pins_moved register clock pins over $limit ps, $skipped leaf nets skipped"
   return $nets
 }
 

@@ -10,7 +10,8 @@
 # threshold variants and so needs no routing.
 #
 # Input 5_1_grt_pre_eco.odb is the stock global route stage's database;
-# its output goes to 5_1_grt_eco1.odb for the scan shift session
+# its output goes to 5_1_grt_eco0.odb for the clock slew session
+# (flow/grt_eco_clock.tcl), whose output goes to the scan shift session
 # (flow/grt_eco_shift.tcl), which writes 5_1_grt.odb for detailed routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -110,53 +111,15 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # Hold, to the flow's margin of 10 ps, against what the changes above did
 repair_timing -hold -hold_margin 10 -verbose
 
-# Clock slew
-# Sign-off reads the slew at TT, the timer here at SS from the global
-# route's estimate. On r17's globally routed database the slow scene read
-# 91.3 ps on the pin where sign-off read 79.9 ps at TT after routing; 54 ps
-# took 80 pins on 19 leaf nets, about the set that flow/eco.tcl took on the
-# routed database with its 56 ps (84 pins on 19 nets, run r18). On run r19
-# the pins that stayed under 54 ps here read up to 1.154 times their
-# estimate routed at TT (u_ahb_regs.ln_size_log2[13]: 52.98 ps here after
-# the ECO, 60.09 ps at sign-off, run r20), so the threshold is 48 ps, which
-# at that ratio ends at 55.4 ps; on r19's database after this ECO 120 pins
-# read over 48 ps.
-# The copies are made last, after the repairs: with nets changed by hand the
-# estimator refused every later estimate (EST-0104, "inconsistent parasitics
-# state", run r19), and the repairs need their estimate. The sinks are
-# found on the estimate that the repairs leave; a copy moves a leaf's
-# latency by little, which the hold margin and the routed ECO take.
-set clock_slew_limit 48.0
-clock_slew_copies $block $clock_slew_limit BUFx8_ASAP7_75t_SL
-
-# Clock nets that feed a copy lose the tree's non-default rule. On run
-# r26 the copies loaded 16 root nets of gated trees, and the incremental
-# route stopped on one of them with GRT-0183 (heap underflow in the 3D
-# maze, clknet_0 of u_ahb_regs.g_line_copy[15]). With the rule taken off
-# those nets, the same session routed its 664 nets (trial tH).
-foreach inst [$block getInsts] {
-  if {![string match clock_slew_buf_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm A] getNet]
-  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-    puts "ECO: rule [[$net getNonDefaultRule] getName] taken off [$net getName]"
-    $net setNonDefaultRule NULL
-  }
-}
 legalise_changed $block $before
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_eco.rpt
 
-# The timing after the ECO, where the estimator allows it (see above)
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "ECO at global route: no estimate after the clock slew copies ($message)"
-} else {
-  puts "ECO at global route, after:"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
+estimate_parasitics -global_routing
+puts "ECO at global route, after:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 lassign [eco_changes $block $before] changed swaps
 puts "ECO at global route: $changed cells new, resized to another footprint or moved, $swaps threshold swaps"
 
-write_db $::env(RESULTS_DIR)/5_1_grt_eco1.odb
+write_db $::env(RESULTS_DIR)/5_1_grt_eco0.odb
