@@ -425,6 +425,22 @@ the flow's figure for the routed cells.
      - 0 after global routing
      - n/a
      - n/a
+   * - r30
+     - r27's RTL, flow of ``561532e`` from r29's stamps (clock slew
+       copies in a session of their own, run again without the copy on
+       the net of a GRT-0183 stop); sign-off: SIGNOFF FAIL, 26 passed,
+       failed routing, clocks and record
+     - 24
+     - 144,432 synthesized; 164,441 routed nets at the routed ECO
+     - +2.47 at sign-off (rate_a, SS, extracted), from -12.67 before the
+       routed ECO
+     - +33.75 at sign-off (rate_b, SS)
+     - n/a
+     - +1.10 ps at FF at sign-off; router peak 45.6 GB, 1 h 9 min
+     - 0 (global routing)
+     - 1 router violation (M2 spacing to the notch obstruction), which
+       sign-off's routing rules also find; DRC deck and LVS pass
+     - 66,737 um2 die
 
 Records: r01 and r02 in *Trial synthesis*, r03 in *Scan insertion stop*, r04
 in *First placement*, the scan shift and four-state runs (r05) in *Own checks
@@ -445,5 +461,6 @@ file clock feeds*, the release run r24 in *Release run 1.0*, trial t25 in *Trees
 balanced per domain*, r25 in *Port fault mends and run r25*, r26 in *Frozen outline and
 slew split, run r26*, r27 with trial t27 in *Egress race, same-length
 switch and register file taps, run r27*, r28 in *Routed ECO with
-clock taps and a routing repair, run r28*, and r29 in *Run r29, far leaf
-buffers in the tree stage*.
+clock taps and a routing repair, run r28*, r29 in *Run r29, far leaf
+buffers in the tree stage*, and r30 in *Run r30, clock slew copies in a
+session of their own*.

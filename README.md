@@ -9,7 +9,7 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Routed jabiru_gmp, 24 channels (run r27 of the mended RTL, from the final report before the routed ECO, whose threshold swaps change no wire, `make picture-routed`): detailed routing with no router violation, macros in blue](doc/images/jabiru_gmp_routed.png)
+![Routed jabiru_gmp, 24 channels (run r30 of the mended RTL, from the final report after the routed ECO, whose threshold swaps change no wire, `make picture-routed-eco`): detailed routing with one router violation left (an M2 spacing at the notch edge), macros in blue](doc/images/jabiru_gmp_routed.png)
 
 ## Status
 
@@ -17,17 +17,17 @@ L-shaped outline with 20 register-file macros.
 |---|---|
 | Last passing sign-off | Release 1.0, commit `63b589c` (RTL `c62258b`): run r23, **SIGNOFF PASS** in `rate_a`, `rate_b` and `scan_shift` at every corner (28 checks; setup +2.3 ps, hold +1.1 ps), repeated by the release run r24 |
 | RTL of this commit | **Not signed off.** It carries the nine port fault mends and the scan shift constraints that time the registers behind the clock gates (*Jabiru-GMP design review*, "Faults at the ports"), each with a directed part in `test=port_faults` that fails without it. Its RTL checks pass: lock, design, bench 19 of 19, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 95.0%, `make check-xprop` 12 of 12, `make check-formal` 6 of 6 |
-| Last finished layout of this RTL | Run r27, commit `48027a2`: **SIGNOFF FAIL**. 25 checks pass (slack 63 of 63 with setup +5.3 ps and hold +0.76 ps, gatesim 24 of 24 on the final netlist, electrical, IR 1.36%, LVS, goals) and three fail, listed below |
-| Flow of this commit | The tree stage moves leaf buffers that hang on a far feeder to a near feeder of the same level (`flow/cts_far_leaves.tcl`). Run r29 laid it out up to the timing ECO after global routing, which stopped with GRT-0183 (heap underflow in the 3D maze) on a Cm leaf clock net after its clock slew copies; so no routed database of this commit exists and no sign-off of it has run (*Run r29, far leaf buffers in the tree stage*) |
+| Last finished layout of this RTL | Run r30, commit `561532e`: **SIGNOFF FAIL**. 26 checks pass (slack 63 of 63 with setup +2.47 ps and hold +1.10 ps, gatesim 24 of 24, drc, LVS, electrical, IR, goals) and three fail, listed below (*Run r30, clock slew copies in a session of their own*) |
+| Flow of this commit | The tree stage moves leaf buffers that hang on a far feeder to a near feeder of the same level (`flow/cts_far_leaves.tcl`). The timing ECO after global routing makes its clock slew copies in a session of their own (`flow/grt_eco_clock.tcl`), which the Makefile runs again without the copy on a net where the incremental route stops with GRT-0183. Run r30 laid it out from r29's stamps (synthesis to global routing) to sign-off |
 
-Sign-off failures of run r27, the last finished layout of this RTL, and
-what this commit does about each:
+Sign-off failures of run r27 and of run r30 (the layout of this commit):
 
-| Sign-off item | Figure in r27 | This commit |
-|---|---|---|
-| `clocks:port_skew/*/SCLK`, both rates, SS, TT and FF | 0.134 to 0.149 ns against at most 0.05555 ns; 15 of 790 port registers over, all `u_tx_ingress.overflow_evt[*]`, clocked by leaf buffers 70 um from their feeder | The tree stage moves such leaf buffers to a feeder 2 to 10 um away. Run r29's tree stage: the ten leaf buffers of that branch read 844 to 862 ps at the input against a tree median of 849.9 ps (before the move 889 to 910 ps). Routed figure: none, since run r29 stopped before detailed routing. Open |
-| `routing:rules/Corner_Spacing/M3` and `drc:rule/M3.S.6` | one marker between the nets `_062782_` and `net25028` at (173.62, 134.87) um; the router had reported 0 violations | No fix. The router's repair passes after the first route only the windows that hold a marker and check only those windows, so a marker can be lost at a window's edge (read from the router's source, not traced on the layout). Whether a new route has such a marker is known only from its sign-off. Open |
-| `record:excepted_endpoints` | 2.3726e+05 against 2.372e+05 in `runs/signoff.csv`, within the 2% of the check | `runs/signoff.csv` holds the figures of run r25, the first layout of this RTL (commit `2e31d96`). A layout of this RTL whose figures move by more than 2% fails the record check until a passing run writes the file with `SIGNOFF_ARGS=--record` |
+| Sign-off item | r27 | r30 | State |
+|---|---|---|---|
+| `clocks:port_skew/*/SCLK` | 0.134 to 0.149 ns at SS, TT and FF in both rates, against at most 0.05555 ns; 15 of 790 port registers over, all `u_tx_ingress.overflow_evt[*]` | 0.0577 ns at SS in both rates; 1 of 790 over, `u_ahb_regs.client_ack$_SDFF_PP0_/CLK` at 0.4145 ns against a mean of 0.3569 ns; TT and FF pass | Open: 2.1 ps over at SS |
+| `routing:rules/Corner_Spacing/M3` and `drc:rule/M3.S.6` | one marker between `_062782_` and `net25028` at (173.62, 134.87) um, which the router had not reported | none; `drc` passes 3 of 3 on 136 of 676 windows | Passed in r30. The flow has no fix for how the marker arose (the router's repair passes reroute and check only the windows that hold a marker, read from its source and not traced on the layout), so a new route can have one |
+| `routing:rules/Metal_Spacing/M2` | none | one: `net22321` ends on M2 13 nm from the obstruction over the outline's notch, at (153.786, 189.459) um; the router reported this one violation from pass 9 to its last pass, 16 | Open: no fix |
+| `record:excepted_endpoints` | 237,258 against 237,200 in `runs/signoff.csv` | 237,258 against 237,200 | Open. The exceptions check gives the figure a scale of 1, so the record allows 0.02 endpoints, not 2%. `runs/signoff.csv` holds run r25's figures (commit `2e31d96`) |
 
 The routed ECO sessions `flow/eco_retap.tcl` and `flow/eco_route.tcl` are
 off by default (`ECO_ROUTE ?= 0`): their detailed routing writes back the
@@ -35,10 +35,12 @@ wires of every net, and the DRC deck then fails across the die. They run
 as they stood at commit `fde38eb` with `make eco ECO_ROUTE=1`; the tree
 stage's move takes the place of their leaf buffer moves.
 
-The chain does not fit one session with its sign-off: run r29 took
-1 h 44 min to the end of global routing at ten threads, detailed routing
-took 2 h 11 min in run r27, and sign-off takes about 2 h 30 min more.
-make carries on from its stamps only while `build/` survives.
+From a clean checkout the chain takes about 5 h 30 min at ten threads:
+run r29 took 1 h 44 min to the end of global routing, and run r30
+14 min for the ECO after global routing, 1 h 9 min for detailed routing,
+9 min for the final report, 24 min for the routed ECO and about 1 h 30 min
+for sign-off. make carries on from its stamps only while `build/`
+survives.
 
 ## Release 1.0
 
@@ -135,19 +137,18 @@ utilization in global placement (run r27).
 Open:
 
 - Sign-off of the RTL of this commit: no layout of it has passed. Run
-  r27's three failures (clocks, routing, drc) and what this commit does
-  about each are in the status above; the port skew fix and the corner
-  spacing marker wait for a routed layout and its sign-off.
-- The timing ECO after global routing on run r29's database stops with
-  GRT-0183 (heap underflow in the 3D maze) on
-  `clknet_1_0__leaf_u_cm_cn.g_chan[2].cm_clk`, one of ten Cm leaf nets
-  whose clock slew copies stand within 8 um of each other at about
-  (204, 43) um; it carries no non-default rule. Routing every net again
-  after the stop ends with no overflow but setup -55.96 ps and TNS
-  -4,400 ps on the estimate, so it is not in the flow. Detailed routing
-  of this commit waits on it.
-- IR drop share: r27 reads 1.36% (9.5 mV), within the block's 1.5%; r25
-  had read 1.62%, and the cause of that rise was not read.
+  r30, the layout of this commit, fails three items (status above): the
+  SCLK port skew at SS by 2.1 ps on one register, one M2 spacing marker
+  at the notch's edge, and the record of `excepted_endpoints`.
+- The clock slew session's retry leaves the skipped leaf net's sinks with
+  their slew: in run r30, 14 sinks of
+  `clknet_1_0__leaf_u_cm_cn.g_chan[2].cm_clk` at up to 58.0 ps at the
+  slow corner on the global route's estimate. Sign-off's clock slew item
+  passes (worst 49.9 ps at TT). The router fault itself (GRT-0183 in the
+  incremental 3D maze) is in OpenROAD, and the first clock slew session
+  stops on it in r29 and r30.
+- IR drop share: r27 and r30 read 1.36% (9.5 mV), within the block's
+  1.5%; r25 had read 1.62%, and the cause of that rise was not read.
 - Clock trees: skew and insertion miss on every tree (`clock_tree` in
   `signoff/pending`; r23: insertion 469 ps against 350, skew LCLK 88,
   SCLK 135, HCLK 123 ps against 80). Three attempts with the tree builder
@@ -174,15 +175,15 @@ Open:
   reads SCLK 221 ps, set by the register file read clock
   `u_egress_r1_c1.u_macro/rclk` (earliest) and
   `u_ahb_regs.client_pending[17]` (latest).
-- A `make signoff` that runs from a clean checkout within six hours: the
-  release run r24 took 10 h 12 min; run r29 reached the end of global
-  routing in 1 h 44 min, and with detailed routing (2 h 11 min in r27)
-  and sign-off (about 2 h 30 min) the chain needs about 7 h 30 min.
+- A `make signoff` that runs from a clean checkout within six hours:
+  the release run r24 took 10 h 12 min; from run r29's and r30's stages
+  the chain now takes about 5 h 30 min, which no single run has shown
+  from a clean `build/`.
 - The outcome of `signoff run --release` on release 1.0: its first run
   failed by an OOM stop beside the sign-off run, and the second, alone,
   was cut by the end of its session and its results were lost with
   `build/`.
-- CI time: CI passed at the last landing in 2,477 s, against its
+- CI time: CI passed at the last landing in 1,202 s, within its
   20-minute aim. `.ci/run` in a fresh clone of commit `46f5532` with an
   empty HOME passed on this machine in about 20 min 30 s (4 passed,
   0 failed; the early run's `constrained` check 408 s, mutants 506 s),
@@ -195,8 +196,9 @@ Open:
 Figures in this file come from run r23 (RTL `c62258b`, flow of `dad4385`)
 unless a row or paragraph names another run. Run r27 ran the RTL of this
 commit with the flow of `48027a2`, run r28 the routed ECO sessions of
-`4b9400f` on r27's routed database, and run r29 this commit's RTL and
-flow. The record of r23 is *Clean checkout run and stage times*;
+`4b9400f` on r27's routed database, run r29 this commit's RTL with the
+flow of `96e95db`, and run r30 this commit's RTL and flow (*Run r30,
+clock slew copies in a session of their own*). The record of r23 is *Clean checkout run and stage times*;
 runs r19 and r20 are in *ECO ahead of detailed routing*, and earlier runs
 in *make signoff end to end* and *ECO rework on run r17's database*.
 
