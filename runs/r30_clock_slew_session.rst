@@ -142,3 +142,24 @@ Against run r27's three failures:
 Main figures: setup +2.47 ps (rate_a, SS), hold +1.10 ps (FF), IR drop
 and the 63 slack items pass, gatesim 24 of 24, LVS 7 of 7, power
 166.24 mW, wire length 1.335e6 um, die 66,737 um2.
+
+The late port register
+----------------------
+
+A timing session on sign-off's database and SS parasitics (rate_a
+constraints, ``report_checks -format full_clock_expanded``) gives the
+clock path of ``u_ahb_regs.client_ack$_SDFF_PP0_``. Its leaf buffer
+``clkbuf_leaf_274_s_clk_regs`` (136.0, 33.9 um) hangs on
+``clknet_5_10__leaf_s_clk_regs``, and that net's input at the leaf buffer
+reads 99.25 ps of slew after 23.04 ps of wire::
+
+     8   40.53   67.72   33.44 1438.70 ^ clkbuf_5_10__f_s_clk_regs/Y (BUFx8_ASAP7_75t_SL)
+                 99.25   23.04 1461.74 ^ clkbuf_leaf_274_s_clk_regs/A (BUFx8_ASAP7_75t_SL)
+     5    7.02   22.60   35.09 1496.83 ^ clkbuf_leaf_274_s_clk_regs/Y (BUFx8_ASAP7_75t_SL)
+
+The feeder ``clkbuf_5_10__f_s_clk_regs`` (a BUFx8 at 120.6, 52.0 um)
+drives eight leaf buffers from x = 72.7 um (``clkbuf_leaf_279``) to
+x = 166.5 um (``clkbuf_leaf_270``), 40.5 fF in all. Every cell on the
+path is already of the SL flavour, so the routed ECO's threshold swaps
+cannot make it earlier. The tree stage's far leaf move left these eight
+on the net: none of them had a feeder of the same level within 10 um.
