@@ -163,3 +163,13 @@ x = 166.5 um (``clkbuf_leaf_270``), 40.5 fF in all. Every cell on the
 path is already of the SL flavour, so the routed ECO's threshold swaps
 cannot make it earlier. The tree stage's far leaf move left these eight
 on the net: none of them had a feeder of the same level within 10 um.
+
+Excepted endpoints recorded
+---------------------------
+
+``signoff run --only exceptions --record`` on run r30's database
+(``variant=base_eco``, ten jobs, 4,727 s): exceptions 3 of 3 passed, and
+the run wrote exceptions = 26, excepted_endpoints = 237,258 and
+max_delays_ns = 22.652 to ``runs/signoff.csv``. Only
+``excepted_endpoints`` changed (237,200 before, run r25). No whole
+sign-off has been run against the file since.

@@ -7,7 +7,7 @@ jabiru_gmp,bench_tx_gbps_rate_b,160
 jabiru_gmp,cell_area_um2,24552.3
 jabiru_gmp,core_area_um2,65184
 jabiru_gmp,die_area_um2,67184.6
-jabiru_gmp,excepted_endpoints,237200
+jabiru_gmp,excepted_endpoints,237258
 jabiru_gmp,exceptions,26
 jabiru_gmp,hold_slack_ns,0.000813
 jabiru_gmp,max_delays_ns,22.652
