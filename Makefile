@@ -35,7 +35,7 @@ SYNTH_INPUTS     := flow/config.mk flow/synth.mk $(RTL_FILES) $(SDC_INPUTS)
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
                     flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/outline.tcl flow/place.tcl flow/scan_insert.tcl
-CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_far_leaves.tcl flow/cts_budgets.tcl
+CTS_INPUTS       := $(SDC_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_far_leaves.tcl flow/cts_split_feeders.tcl flow/cts_budgets.tcl
 GRT_INPUTS       := flow/route.mk flow/route_pre.tcl
 GRT_ECO_INPUTS   := flow/grt_eco.tcl flow/grt_eco_clock.tcl flow/grt_eco_shift.tcl flow/eco_procs.tcl \
                     constraints/jabiru_gmp_scan_shift.sdc constraints/jabiru_gmp_common.tcl

@@ -64,6 +64,8 @@ estimate_parasitics -placement
 
 # Far leaf buffers go to a near feeder before the taps below are read
 source [file join [file dirname [info script]] cts_far_leaves.tcl]
+# Feeders whose leaf buffers stay spread after that are split
+source [file join [file dirname [info script]] cts_split_feeders.tcl]
 
 proc driver_arrival {net} {
   set driver [$net getFirstOutput]

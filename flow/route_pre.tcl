@@ -6,6 +6,59 @@
 # eightfold there under the notch corner, where the gated trees start.
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Notch edge strips
+# OpenROAD covers the outline's notch with an obstruction on every layer. The
+# last track of a routing layer that runs along a notch edge keeps the
+# layer's own spacing to it, but a via on that track does not: in run r30 a
+# V2 on the M3 track at x 153.765 um put its M2 enclosure 13 nm from the
+# notch's vertical edge at 153.792 um, a Metal Spacing marker that the
+# detailed router kept from its pass 9 to its last. Each layer that runs
+# along an edge is therefore obstructed over the 144 nm next to it (four M3
+# tracks, three M4 and M5 tracks, two M6 and M7 tracks), so that no via
+# lands there: M3, M5 and M7 beside the vertical edge, M2, M4 and M6 below
+# the horizontal edge, each strip carried 144 nm past the inside corner.
+# The cross layers are left open, because the framer's pins (M4 and M6 on
+# the vertical edge, M5 on the horizontal edge) reach the edge on them.
+source [file join [file dirname [info script]] outline.tcl]
+lassign [die_outline] die_width die_height notch_x notch_y
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set strip 0.144
+set strips [list \
+  [list {M3 M5 M7} [expr {$notch_x - $strip}] [expr {$notch_y - $strip}] $notch_x $die_height] \
+  [list {M2 M4 M6} [expr {$notch_x - $strip}] [expr {$notch_y - $strip}] $die_width $notch_y]]
+set strip_count 0
+foreach entry $strips {
+  lassign $entry layers x1 y1 x2 y2
+  set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    # A strip must not cover a supply shape, or the router would read it as
+    # a short against the obstruction.
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox getTechLayer] ne $layer} {
+            continue
+          }
+          if {[$sbox xMin] < [lindex $box 2] && [$sbox xMax] > [lindex $box 0] \
+                && [$sbox yMin] < [lindex $box 3] && [$sbox yMax] > [lindex $box 1]} {
+            utl::error FLW 932 "notch edge strip on $layer_name overlaps a shape of [$net getName]"
+          }
+        }
+      }
+    }
+    odb::dbObstruction_create $block $layer {*}$box
+    incr strip_count
+  }
+}
+puts [format "Notch edge strips: %d obstructions of %.3f um beside the notch at (%.3f, %.3f)" \
+  $strip_count $strip $notch_x $notch_y]
+
 # Layer adjustments
 # The first detailed pass of run r14 left 80% of its markers on M2 and M3,
 # all over the standard cell area, while global routing had put only 19% to

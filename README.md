@@ -18,7 +18,7 @@ L-shaped outline with 20 register-file macros.
 | Last passing sign-off | Release 1.0, commit `63b589c` (RTL `c62258b`): run r23, **SIGNOFF PASS** in `rate_a`, `rate_b` and `scan_shift` at every corner (28 checks; setup +2.3 ps, hold +1.1 ps), repeated by the release run r24 |
 | RTL of this commit | **Not signed off.** It carries the nine port fault mends and the scan shift constraints that time the registers behind the clock gates (*Jabiru-GMP design review*, "Faults at the ports"), each with a directed part in `test=port_faults` that fails without it. Its RTL checks pass: lock, design, bench 19 of 19, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 95.0%, `make check-xprop` 12 of 12, `make check-formal` 6 of 6 |
 | Last finished layout of this RTL | Run r30, commit `561532e`: **SIGNOFF FAIL**. 26 checks pass (slack 63 of 63 with setup +2.47 ps and hold +1.10 ps, gatesim 24 of 24, drc, LVS, electrical, IR, goals) and three fail, listed below (*Run r30, clock slew copies in a session of their own*) |
-| Flow of this commit | The tree stage moves leaf buffers that hang on a far feeder to a near feeder of the same level (`flow/cts_far_leaves.tcl`). The timing ECO after global routing makes its clock slew copies in a session of their own (`flow/grt_eco_clock.tcl`), which the Makefile runs again without the copy on a net where the incremental route stops with GRT-0183. Run r30 laid it out from r29's stamps (synthesis to global routing) to sign-off |
+| Flow of this commit | The tree stage moves leaf buffers that hang on a far feeder to a near feeder of the same level (`flow/cts_far_leaves.tcl`), then splits each feeder that still has a leaf buffer more than 40 um away, giving the far part a copy of the feeder at its centre (`flow/cts_split_feeders.tcl`). Before global routing, each routing layer that runs along an edge of the notch is obstructed over the 144 nm next to it, so that no via lands on its last tracks (`flow/route_pre.tcl`). The timing ECO after global routing makes its clock slew copies in a session of their own (`flow/grt_eco_clock.tcl`), which the Makefile runs again without the copy on a net where the incremental route stops with GRT-0183. Run r30 laid it out from r29's stamps (synthesis to global routing) to sign-off |
 
 Sign-off failures of run r27 and of run r30 (the layout of this commit):
 
@@ -183,8 +183,9 @@ Open:
   failed by an OOM stop beside the sign-off run, and the second, alone,
   was cut by the end of its session and its results were lost with
   `build/`.
-- CI time: CI passed at the last landing in 1,202 s, within its
-  20-minute aim. `.ci/run` in a fresh clone of commit `46f5532` with an
+- CI time: over its 20-minute aim (1,200 s). CI passed at the landing
+  of `d74bd1f` in 1,345 s, 145 s over the aim, and at the landing before
+  it in 1,202 s, 2 s over. `.ci/run` in a fresh clone of commit `46f5532` with an
   empty HOME passed on this machine in about 20 min 30 s (4 passed,
   0 failed; the early run's `constrained` check 408 s, mutants 506 s),
   with the CI variant's detailed placement searching 60 um (`CI_DPL` in
