@@ -11,19 +11,31 @@
 # any of the eight, so the far leaf move had nothing to offer.
 #
 # A feeder with a leaf buffer input more than split_far_um from its driver
-# is split: its leaf buffers are parted in two by distance (two-means on
-# their places), and the part whose centre lies further from the driver
-# moves to a copy of the feeder, fed from the feeder's own input net and
-# set at that part's centre. The nearer part is split again while a leaf
-# buffer of it stays that far, up to split_max_copies copies per feeder.
-# The copies are of the feeder's level, so every leaf keeps its depth.
-# Each feeder's splits are measured on the placement estimate and taken
-# back unless they brought the leaf buffers of the feeder and of its sibling
-# feeders nearer to the tree's median input arrival (the largest distance
-# from it falls).
+# is split: its leaf buffers are parted in two by place (two-means), and
+# the part whose centre lies further from the driver moves to a copy of the
+# feeder, set beside the feeder and fed from the feeder's own input net. The
+# copy is of the feeder's level, so every leaf keeps its depth, and each of
+# the two drivers carries about half the wire. On the tree stage snapshot of
+# run r31 a copy set at its part's centre made the part later instead, by
+# the wire that it added to the input net (clknet_5_10__leaf_s_clk_regs and
+# its sibling: largest distance from the median 66.5 to 94.4 ps), and a copy
+# beside the feeder took it to 61.5 ps; BUFx12f in place of both BUFx8 gave
+# 63.6 ps, so the drivers keep their size.
+# Every split is measured on the placement estimate and taken back unless it
+# brought the leaf buffers of the feeder and of its sibling feeders (those
+# on the same input net) nearer to the tree's median input arrival: the
+# largest distance from it, read before any split, must fall.
 
+# split_place: driver (beside the feeder) or centre (at the part's centre);
+# split_upsize: a master for both drivers, or "" to keep theirs; split_dry 1
+# takes every split back after measuring it (trials on a snapshot).
 set split_far_um     40.0
-set split_max_copies 3
+set split_max_copies 1
+foreach {name value} {split_place driver split_upsize "" split_dry 0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 
 proc split_median_arrivals {block} {
   set arrivals [dict create]
@@ -150,7 +162,7 @@ proc split_worst {names median} {
   return $worst
 }
 
-proc split_feeders {far_um max_copies} {
+proc split_feeders {far_um max_copies place upsize dry} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set far [expr {$far_um * $dbu}]
@@ -185,20 +197,27 @@ proc split_feeders {far_um max_copies} {
     lappend feeders [list $net $level $tree $dx $dy $furthest]
   }
 
-  # Split each, keeping the names of the leaf buffers measured before
-  set serial 0
-  set records {}
+  # The leaf buffers of each feeder and its siblings, measured before any
+  # split
+  set measured {}
   foreach feeder $feeders {
     lassign $feeder net level tree dx dy furthest
-    set driver_inst [[$net getFirstOutput] getInst]
-    set master [$driver_inst getMaster]
-    set input_net [[$driver_inst findITerm A] getNet]
     set median [dict get $medians $tree]
     set names [split_sibling_leaves $net]
     set before [split_worst $names $median]
-    if {$before eq ""} {
-      continue
+    if {$before ne ""} {
+      lappend measured [list {*}$feeder $median $names $before]
     }
+  }
+
+  # Split each
+  set serial 0
+  set records {}
+  foreach feeder $measured {
+    lassign $feeder net level tree dx dy furthest median names before
+    set driver_inst [[$net getFirstOutput] getInst]
+    set master [$driver_inst getMaster]
+    set input_net [[$driver_inst findITerm A] getNet]
     set remaining [split_leaf_inputs $net]
     set copies {}
     while {[llength $copies] < $max_copies && [llength $remaining] >= 2} {
@@ -234,6 +253,10 @@ proc split_feeders {far_um max_copies} {
         lappend moved $iterm
       }
       lassign $centre cx cy
+      if {$place eq "driver"} {
+        set cx $dx
+        set cy $dy
+      }
       set core [$block getCoreArea]
       set x [expr {min(max([$core xMin], $cx - [$master getWidth] / 2), [$core xMax] - [$master getWidth])}]
       set y [expr {min(max([$core yMin], $cy - [$master getHeight] / 2), [$core yMax] - [$master getHeight])}]
@@ -242,8 +265,18 @@ proc split_feeders {far_um max_copies} {
       lappend copies [list $copy $copy_net $moved $cx $cy]
       set remaining $near_part
     }
+    set swapped {}
+    if {[llength $copies] > 0 && $upsize ne ""} {
+      set strong [[ord::get_db] findMaster $upsize]
+      foreach inst [concat [list $driver_inst] [lmap copy $copies {lindex $copy 0}]] {
+        if {[$inst getMaster] ne $strong} {
+          lappend swapped [list $inst [$inst getMaster]]
+          $inst swapMaster $strong
+        }
+      }
+    }
     if {[llength $copies] > 0} {
-      lappend records [list $net $input_net $tree $median $names $before $furthest $copies]
+      lappend records [list $net $input_net $tree $median $names $before $furthest $copies $swapped]
     }
   }
   if {[llength $records] == 0} {
@@ -256,9 +289,9 @@ proc split_feeders {far_um max_copies} {
   set taken_back 0
   set undo {}
   foreach record $records {
-    lassign $record net input_net tree median names before furthest copies
+    lassign $record net input_net tree median names before furthest copies swapped
     set after [split_worst $names $median]
-    if {$after ne "" && $after < $before} {
+    if {!$dry && $after ne "" && $after < $before} {
       incr kept
       set verdict "kept"
     } else {
@@ -278,7 +311,11 @@ proc split_feeders {far_um max_copies} {
       [llength $names] $median $before [expr {$after eq "" ? "unknown" : [format %.1f $after]}] $verdict]
   }
   foreach record $undo {
-    lassign $record net input_net tree median names before furthest copies
+    lassign $record net input_net tree median names before furthest copies swapped
+    foreach entry $swapped {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
     foreach copy $copies {
       lassign $copy copy_inst copy_net moved
       foreach iterm $moved {
@@ -297,4 +334,4 @@ proc split_feeders {far_um max_copies} {
   puts "Split feeders: [llength $records] with a leaf buffer over $far_um um from the driver, $kept split, $taken_back taken back"
 }
 
-split_feeders $split_far_um $split_max_copies
+split_feeders $split_far_um $split_max_copies $split_place $split_upsize $split_dry
