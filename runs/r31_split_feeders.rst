@@ -72,3 +72,21 @@ the estimate with 13,294 hold buffers, as in r29. The stage took 25 min.
 ``make check-targets TARGETS_STAGE=cts`` on the stage's database (rate A,
 placement estimate): insertion 486 ps (LCLK_A), skew LCLK 98, SCLK 119,
 HCLK 76 ps, against r29's 486 ps and 99, 126 and 81 ps at the same stage.
+
+Global routing and the ECO after it
+-----------------------------------
+
+Global routing (``5_1_grt.log``, 38 min) placed the six notch edge strips
+(``Notch edge strips: 6 obstructions of 0.144 um beside the notch at
+(153.792, 142.560)``) and ended with no overflow on any layer (M2 51.2%,
+M3 51.3% of capacity), 1,640,535 um of wire and 1,727 hold buffers.
+
+The timing ECO after global routing, merged constraints, from the
+sessions' logs: before it, setup -9.14 ps (TNS -46.64 ps) and hold
++9.37 ps; after the repairs +6.92 / +10.00 ps (211 cells, 76 threshold
+swaps); after the clock slew copies +6.92 / -2.88 ps (60 cells); after
+hold in scan shift (fast corner) +9.97 ps. The first clock slew session
+stopped with GRT-0183 on ``clknet_1_0__leaf_u_cm_cn.g_chan[2].cm_clk``, as
+in runs r29 and r30, and the second, without a copy on that net, routed;
+the skipped net keeps 14 sinks over 48.0 ps, worst 55.8 ps (slow corner,
+estimate). The stage took 15 min.
