@@ -12,13 +12,17 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # layer's own spacing to it, but a via on that track does not: in run r30 a
 # V2 on the M3 track at x 153.765 um put its M2 enclosure 13 nm from the
 # notch's vertical edge at 153.792 um, a Metal Spacing marker that the
-# detailed router kept from its pass 9 to its last. Each layer that runs
-# along an edge is therefore obstructed over the 144 nm next to it (four M3
-# tracks, three M4 and M5 tracks, two M6 and M7 tracks), so that no via
-# lands there: M3, M5 and M7 beside the vertical edge, M2, M4 and M6 below
-# the horizontal edge, each strip carried 144 nm past the inside corner.
-# The cross layers are left open, because the framer's pins (M4 and M6 on
-# the vertical edge, M5 on the horizontal edge) reach the edge on them.
+# detailed router kept from its pass 9 to its last. The lowest layer that
+# runs along each edge is therefore obstructed over the 144 nm next to it
+# (four tracks), so that no via lands there: M3 beside the vertical edge
+# and M2 below the horizontal edge, each strip carried 144 nm past the
+# inside corner.
+# Only M2 and M3, below the framer's pin layers. In run r31 the strips
+# also covered M5 and M7 beside the vertical edge (and M4 and M6 below the
+# horizontal one); the M6 pins on the vertical edge then took their V5 to
+# M5 left of the strip, and the M6 wires of 21 pin nets ended beside the
+# end of a VDD stripe on M6 (x 153.48 um), a Metal Spacing marker each after
+# the last pass.
 source [file join [file dirname [info script]] outline.tcl]
 lassign [die_outline] die_width die_height notch_x notch_y
 set block [ord::get_db_block]
@@ -26,8 +30,8 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 set strip 0.144
 set strips [list \
-  [list {M3 M5 M7} [expr {$notch_x - $strip}] [expr {$notch_y - $strip}] $notch_x $die_height] \
-  [list {M2 M4 M6} [expr {$notch_x - $strip}] [expr {$notch_y - $strip}] $die_width $notch_y]]
+  [list {M3} [expr {$notch_x - $strip}] [expr {$notch_y - $strip}] $notch_x $die_height] \
+  [list {M2} [expr {$notch_x - $strip}] [expr {$notch_y - $strip}] $die_width $notch_y]]
 set strip_count 0
 foreach entry $strips {
   lassign $entry layers x1 y1 x2 y2
