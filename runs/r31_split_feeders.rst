@@ -90,3 +90,62 @@ stopped with GRT-0183 on ``clknet_1_0__leaf_u_cm_cn.g_chan[2].cm_clk``, as
 in runs r29 and r30, and the second, without a copy on that net, routed;
 the skipped net keeps 14 sinks over 48.0 ps, worst 55.8 ps (slow corner,
 estimate). The stage took 15 min.
+
+Detailed routing
+----------------
+
+Detailed routing took 1 h 12 min 55 s (peak 45.6 GB). Violations after
+each pass: 62,269 after the first pass, 1,304, 112, 41, 22, 22, then 21
+from pass 7 to the last pass, 16. All 21 are Metal Spacing markers on M6
+between a framer pin net and ``VDD``, in the strip x 153.480 to
+153.541 um beside the notch's vertical edge, for example::
+
+    violation type: Metal Spacing
+        srcs: net:ln_rx_data[207] net:VDD
+        bbox = (153.4800, 240.4800) - (153.5410, 240.5130) on Layer M6
+
+The ``VDD`` shape is the PDN's M6 stripe that ends at x = 153.48 um
+(x 2.16 to 153.48 um, y 240.513 to 240.801 um, read from the floorplan
+database). With M5 and M7 obstructed over the 144 nm beside the vertical
+edge, the M6 pins there (``ln_tx_*``, ``ln_rx_*``) could not take a via
+beside the edge, and their M6 wires ended next to the end of that stripe.
+No marker stands on M2 or M3 at the notch, where run r30's marker was.
+The flow of commit ``76ef4c5`` keeps the strips on M3 (vertical edge) and
+M2 (horizontal edge) only; it has not been laid out.
+
+Routed ECO
+----------
+
+Merged constraints, extracted (``7_eco.log``): setup -38.43 ps and hold
+-2.35 ps before, +4.60 ps and +1.16 ps after 127 threshold swaps. Scan
+shift (``7_1_eco_shift.log``): hold +1.16 ps. The rate sessions end at
+setup +4.60 ps (rate_a) and +24.85 ps (rate_b), and at hold -7.39 ps in
+both: ``u_tx_ingress.count_wdata[5]$_SDFF_PP0_/SI`` from ``scan_in[6]``,
+with three endpoints left that have no cell to swap. The stage took 29 min.
+
+Sign-off
+--------
+
+``make signoff``: **SIGNOFF FAIL**, 26 passed; failed routing, slack and
+electrical::
+
+    FAIL  electrical   10 of 19 items passed, 1895 s
+            fail slew/rate_a/SS: 21 pins over; worst _153895_/B 0.3362 ns (at most 0.32), _153858_/B 0.336 ns (at most 0.32)
+    FAIL  slack        61 of 63 items passed, 1903 s
+            fail hold/rate_a/FF: -0.007622 ns (at least 0), scan_in[6] to u_tx_ingress.count_wdata[5]$_SDFF_PP0_/SI; 3 of 56751 endpoints miss, by 0.01378 ns in all
+    PASS  clocks       33 of 33 items passed, 5597 s
+    FAIL  routing      4 of 5 items passed, 5650 s
+            fail rules/Metal_Spacing/M6: 21 in .../routing/violations.txt: VDD and ln_rx_data[123] at 153.510 224.464 um, ...
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL jabiru_gmp (not signed off): 26 passed; failed: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slew items fail alike in every mode (TT 16 pins, FF 24 pins). The
+pins are loads of ``net18977``, 79 loads driven by ``place18978``
+(BUFx10, at 129.9, 2.7 um). Figures from ``report.json``: port skew
+0.0515 ns, clock slew 49.2 ps, setup +4.6 ps (rate_a, SS), +24.5 ps
+(rate_b, SS), hold -7.6 ps (both rates, FF), +1.16 ps (scan shift, FF),
+IR 1.36% (9.5 mV), power 166.23 mW, wire 1,334,101 um.
+
+``make check-targets`` after it, on the routed ECO database (rate A):
+insertion 476 ps (LCLK_A), 478 ps (LCLK_B); skew LCLK 97, SCLK 127,
+HCLK 98 ps; SLVT share 10.6%; 15,205 hold buffers of 164,548 cells.

@@ -9,7 +9,7 @@ rate B) through an on-chip glitch-free clock switch. The block is built flat
 in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, on an
 L-shaped outline with 20 register-file macros.
 
-![Routed jabiru_gmp, 24 channels (run r30 of the mended RTL, from the final report after the routed ECO, whose threshold swaps change no wire, `make picture-routed-eco`): detailed routing with one router violation left (an M2 spacing at the notch edge), macros in blue](doc/images/jabiru_gmp_routed.png)
+![Routed jabiru_gmp, 24 channels (run r31 of the mended RTL, from the final report after the routed ECO, whose threshold swaps change no wire, made as `make picture-routed-eco` does): detailed routing with 21 router violations left (M6 at the notch's vertical edge), macros in blue](doc/images/jabiru_gmp_routed.png)
 
 ## Status
 
@@ -17,17 +17,21 @@ L-shaped outline with 20 register-file macros.
 |---|---|
 | Last passing sign-off | Release 1.0, commit `63b589c` (RTL `c62258b`): run r23, **SIGNOFF PASS** in `rate_a`, `rate_b` and `scan_shift` at every corner (28 checks; setup +2.3 ps, hold +1.1 ps), repeated by the release run r24 |
 | RTL of this commit | **Not signed off.** It carries the nine port fault mends and the scan shift constraints that time the registers behind the clock gates (*Jabiru-GMP design review*, "Faults at the ports"), each with a directed part in `test=port_faults` that fails without it. Its RTL checks pass: lock, design, bench 19 of 19, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 95.0%, `make check-xprop` 12 of 12, `make check-formal` 6 of 6 |
-| Last finished layout of this RTL | Run r30, commit `561532e`: **SIGNOFF FAIL**. 26 checks pass (slack 63 of 63 with setup +2.47 ps and hold +1.10 ps, gatesim 24 of 24, drc, LVS, electrical, IR, goals) and three fail, listed below (*Run r30, clock slew copies in a session of their own*) |
-| Flow of this commit | The tree stage moves leaf buffers that hang on a far feeder to a near feeder of the same level (`flow/cts_far_leaves.tcl`), then splits each feeder that still has a leaf buffer more than 40 um away, giving the far part a copy of the feeder at its centre (`flow/cts_split_feeders.tcl`). Before global routing, each routing layer that runs along an edge of the notch is obstructed over the 144 nm next to it, so that no via lands on its last tracks (`flow/route_pre.tcl`). The timing ECO after global routing makes its clock slew copies in a session of their own (`flow/grt_eco_clock.tcl`), which the Makefile runs again without the copy on a net where the incremental route stops with GRT-0183. Run r30 laid it out from r29's stamps (synthesis to global routing) to sign-off |
+| Layout before it | Run r30, commit `561532e`: **SIGNOFF FAIL**. 26 checks pass (slack 63 of 63 with setup +2.47 ps and hold +1.10 ps, gatesim 24 of 24, drc, LVS, electrical, IR, goals) and three fail, listed below (*Run r30, clock slew copies in a session of their own*) |
+| Last finished layout of this RTL | Run r31, flow of commit `6d60a40`, from an empty `build/`: **SIGNOFF FAIL**, 26 passed; failed `routing` (21 M6 markers), `slack` (hold -7.6 ps at FF on one port path) and `electrical` (slew, 21 pins); `clocks` 33 of 33 (port skew 0.0515 ns), `record` 20 of 20, drc, LVS, gatesim 24 of 24 pass (*Run r31, split feeders and notch edge strips*). Commit `76ef4c5` changed the notch strips after it; that flow has not been laid out |
+| Flow of this commit | The tree stage moves leaf buffers that hang on a far feeder to a near feeder of the same level (`flow/cts_far_leaves.tcl`), then splits each feeder that still has a leaf buffer more than 40 um away, giving the far part a copy of the feeder beside it (`flow/cts_split_feeders.tcl`). Before global routing, the lowest layer along each edge of the notch (M3 beside the vertical edge, M2 below the horizontal edge) is obstructed over the 144 nm next to it, so that no via lands on its last tracks (`flow/route_pre.tcl`). The timing ECO after global routing makes its clock slew copies in a session of their own (`flow/grt_eco_clock.tcl`), which the Makefile runs again without the copy on a net where the incremental route stops with GRT-0183. Run r31 laid out this flow with strips on M2 to M7; the M2 and M3 strips alone have not been laid out |
 
-Sign-off failures of run r27 and of run r30 (the layout of this commit):
+Sign-off failures of runs r30 and r31:
 
-| Sign-off item | r27 | r30 | State |
+| Sign-off item | r30 (flow `561532e`) | r31 (flow `6d60a40`) | State |
 |---|---|---|---|
-| `clocks:port_skew/*/SCLK` | 0.134 to 0.149 ns at SS, TT and FF in both rates, against at most 0.05555 ns; 15 of 790 port registers over, all `u_tx_ingress.overflow_evt[*]` | 0.0577 ns at SS in both rates; 1 of 790 over, `u_ahb_regs.client_ack$_SDFF_PP0_/CLK` at 0.4145 ns against a mean of 0.3569 ns; TT and FF pass | Open: 2.1 ps over at SS. Its leaf buffer hangs on `clknet_5_10__leaf_s_clk_regs`, one BUFx8 that drives eight leaf buffers spread over 94 um (99 ps of slew at this leaf's input, SS); every cell on the path is SL already, so the routed ECO's swaps cannot move it |
-| `routing:rules/Corner_Spacing/M3` and `drc:rule/M3.S.6` | one marker between `_062782_` and `net25028` at (173.62, 134.87) um, which the router had not reported | none; `drc` passes 3 of 3 on 136 of 676 windows | Passed in r30. The flow has no fix for how the marker arose (the router's repair passes reroute and check only the windows that hold a marker, read from its source and not traced on the layout), so a new route can have one |
-| `routing:rules/Metal_Spacing/M2` | none | one: `net22321` ends on M2 13 nm from the obstruction over the outline's notch, at (153.786, 189.459) um; the router reported this one violation from pass 9 to its last pass, 16 | Open: no fix |
-| `record:excepted_endpoints` | 237,258 against 237,200 in `runs/signoff.csv` | 237,258 against 237,200 | The exceptions check gives the figure a scale of 1, so the record allows 0.02 endpoints, not 2%. `signoff run --only exceptions --record` on r30's database (exceptions 3 of 3 passed) wrote 237,258 to `runs/signoff.csv`; the file's other figures are still run r25's (commit `2e31d96`). No whole sign-off has run against the new figure |
+| `clocks:port_skew/*/SCLK` | 0.0577 ns at SS in both rates, against at most 0.05555 ns; 1 of 790 port registers over, `u_ahb_regs.client_ack$_SDFF_PP0_/CLK` at 0.4145 ns against a mean of 0.3569 ns; TT and FF pass | passes in every mode and corner: port skew 0.0515 ns (sign-off figure), clocks 33 of 33 | Passed in r31, with the split of the feeder pair of `client_ack`'s leaf |
+| `routing:rules/Metal_Spacing/M2` | one: `net22321` ends on M2 13 nm from the obstruction over the outline's notch, at (153.786, 189.459) um (a V2 on the last M3 track) | none on M2 or M3 | The M3 and M2 strips keep vias off the last tracks; r31 had them and no marker there |
+| `routing:rules/Metal_Spacing/M6` (router) | none | 21 between framer pin nets and the end of the M6 `VDD` stripe at x 153.48 um, caused by r31's M5 and M7 strips beside the vertical edge | Open: the flow of `76ef4c5` drops those strips; not laid out |
+| `electrical:slew/*` | passes, 19 of 19 | 21 pins at SS over 320 ps, worst `_153895_/B` 336.2 ps; the loads of `net18977`, 79 loads on one BUFx10 (`place18978`, at 129.9, 2.7 um) | Open: the routed ECO swaps thresholds only and cannot split a net |
+| `slack:hold/rate_a/FF`, `hold/rate_b/FF` | passes | -7.6 ps, `scan_in[6]` to `u_tx_ingress.count_wdata[5]$_SDFF_PP0_/SI`, 3 of 56,751 endpoints; the routed ECO's rate sessions ended at -7.39 ps with no cell left to swap | Open; the cause was not read |
+| `record:excepted_endpoints` | 237,258 against 237,200 | record 20 of 20 passes against 237,258 | `signoff run --only exceptions --record` on r30's database wrote 237,258 to `runs/signoff.csv` |
+| `routing:rules/Corner_Spacing/M3`, `drc:rule/M3.S.6` | none (r27 had one) | `drc` passes 3 of 3 | Passed in r30 and r31; the flow has no fix for how r27's marker arose |
 
 The routed ECO sessions `flow/eco_retap.tcl` and `flow/eco_route.tcl` are
 off by default (`ECO_ROUTE ?= 0`): their detailed routing writes back the
@@ -35,12 +39,12 @@ wires of every net, and the DRC deck then fails across the die. They run
 as they stood at commit `fde38eb` with `make eco ECO_ROUTE=1`; the tree
 stage's move takes the place of their leaf buffer moves.
 
-From a clean checkout the chain takes about 5 h 30 min at ten threads:
-run r29 took 1 h 44 min to the end of global routing, and run r30
-14 min for the ECO after global routing, 1 h 9 min for detailed routing,
-9 min for the final report, 24 min for the routed ECO and about 1 h 30 min
-for sign-off. make carries on from its stamps only while `build/`
-survives.
+From a clean checkout the chain takes about 6 h at ten threads, from run
+r31's stages: synthesis 6 min, floorplan and placement 42 min, tree stage
+25 min, global routing 38 min, the ECO after it 15 min, detailed routing
+1 h 13 min, fill, final report and GDS 9 min, routed ECO 29 min, and
+sign-off about 1 h 30 min. make carries on from its stamps only while
+`build/` survives.
 
 ## Release 1.0
 
